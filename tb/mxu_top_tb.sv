@@ -155,6 +155,8 @@ module mxu_top_tb;
   real last_beat_time[$];
   int last_beat_depth[$];
   longint status_cycle[$];
+  beat_t last_drain_data;
+  bit last_drain_known;
   longint beats_seen;
   longint statuses_seen;
   int fault_statuses;
@@ -215,7 +217,11 @@ module mxu_top_tb;
   // drain sink: take every beat offered and compare it with the model
   function automatic void drain_sink();
     mxu_command command;
+    beat_t next_beat;
+    bit next_known;
     if (core_checks_on && dr_valid === 1'b1) begin
+      last_drain_data = dr_data;
+      last_drain_known = core_rst_n;
       if (!drain_ready_before)
         error("dr_valid high although dr_ready was low at the edge before");
       command = model.drain_head();
@@ -240,6 +246,18 @@ module mxu_top_tb;
       end
     end else if (core_checks_on && dr_last === 1'b1) begin
       error("dr_last high without dr_valid");
+    end
+
+    // The drain output register is loaded only while the beat FIFO holds a beat, so
+    // between beats dr_data keeps the last beat or already shows the next one.
+    if (core_checks_on && core_rst_n && dr_valid !== 1'b1 && last_drain_known) begin
+      command = model.drain_head();
+      next_known = command != null && command.state == CMD_READY;
+      if (next_known)
+        next_beat = command.drain_beat(command.beats_seen);
+      check_count++;
+      if (dr_data !== last_drain_data && !(next_known && dr_data === next_beat))
+        error($sformatf("dr_data changed between beats to %064x, neither the last beat nor the next", dr_data));
     end
     drain_ready_before = dr_ready;
     dr_ready = $urandom_range(99) < drain_ready_percent;
@@ -461,6 +479,7 @@ module mxu_top_tb;
       core_rst_n = 0;
       core_reset_fall = core_cycle;
       core_reset_fall_time = $realtime;
+      last_drain_known = 0;
       model.core_in_reset = 1;
       fork
         begin
@@ -472,6 +491,7 @@ module mxu_top_tb;
       core_rst_n = 1;
       core_reset_rise = core_cycle;
       core_reset_rise_time = $realtime;
+      last_drain_known = 0;
       model.core_in_reset = 0;
     endtask
 
@@ -733,6 +753,13 @@ module mxu_top_tb;
 
     task arm_injection(bit both, int tile, int position, int bit_index);
       ring_write_sync(REG_INJECT, inject_word(1, both, tile, position, bit_index));
+    endtask
+
+    // Return once the write is made, at the slot close 14 ring cycles after byte 0, and leave
+    // its reply to the ring monitor.
+    task arm_injection_early(bit both, int tile, int position, int bit_index);
+      ring_write(REG_INJECT, inject_word(1, both, tile, position, bit_index));
+      ring_cycles(14 - FRAME_BYTES);
     endtask
 
     //--------------------------------------------------------------------------
@@ -1527,11 +1554,26 @@ module mxu_top_tb;
         queue_stream(1, $urandom_range(depth, 1), random_mask(), random_mask(), 0);
     endtask
 
+    // K = 1: each tile holds a single nonzero accumulator, -1 at local row 'row' and column 'column'
+    task queue_lone_result(int row, int column);
+      beat_t beat;
+      beat = '0;
+      for (int r = 0; r < 4; r++)
+        beat[8*(4*r + row) +: 8] = 8'h01;
+      for (int c = 0; c < 2; c++)
+        beat[128 + 8*(8*c + column) +: 8] = 8'hFF;
+      load_queue.push_back(beat);
+      load_last_queue.push_back(1);
+      queue_command(predicted_buffer, 0, 1, 16'hFFFF, 16'hFFFF);
+      predicted_buffer = 1 - predicted_buffer;
+    endtask
+
     task run_inject();
       bit [31:0] data;
       int tile;
       int position;
       int result;
+      int first_entry;
 
       // every accumulator bit through retry
       note("inject: an inversion at each accumulator bit 0 to 31 is retried, with the status naming each tile");
@@ -1599,6 +1641,20 @@ module mxu_top_tb;
       check_log_entries(model.log_count - 64, 6);
       check_log_entries(model.log_count - 8, 8);
       ring_write_sync(REG_FAULT_CLEAR, 1);
+
+      // Clearing bit 3 to 13 or 19 to 29 of a lone -1 accumulator leaves the check's row and column
+      // differences with a zero carry word, a case of the zero test that random operands almost never reach.
+      note("inject: a bit cleared in a lone -1 accumulator at every row and column of every tile, with the syndromes logged");
+      first_entry = model.log_count;
+      for (int target = 0; target < 64; target++) begin
+        wait_commands_taken();
+        arm_injection_early(0, target / 8, 8 * (target % 4) + target % 8,
+                            $urandom_range(1) ? $urandom_range(13, 3) : $urandom_range(29, 19));
+        queue_lone_result(target % 4, target % 8);
+      end
+      wait_quiet(4000, "lone accumulators");
+      ring_check(REG_LOG_COUNT);
+      check_log_entries(first_entry, 64);
 
       // checksum words after a rerun
       note("inject: checksum words of a retried result and of the result after it");
@@ -2283,6 +2339,7 @@ module mxu_top_tb;
     status_ready_before = 0;
     drain_ready_before = 0;
     beats_seen = 0;
+    last_drain_known = 0;
     statuses_seen = 0;
     fault_statuses = 0;
     retried_statuses = 0;
