@@ -5,12 +5,13 @@ export THREADS
 
 BLOCK_MAKE = $(MAKE) --no-print-directory -f flow/lib/block.mk
 
-.PHONY: all tile-synth tile-floorplan tile-global-place tile-place tile-picture ci-flow ci signoff
+.PHONY: all tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-grt tile-route tile-final \
+  tile-picture ci-flow ci signoff
 
-all: tile-place
+all: tile-final
 
 # tile stages
-tile-synth tile-floorplan tile-global-place tile-place tile-picture:
+tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-grt tile-route tile-final tile-picture:
 	$(BLOCK_MAKE) BLOCK=mxu_tile $(patsubst tile-%,%,$@)
 
 # Run the tile through global placement
@@ -20,9 +21,16 @@ ci-flow: tile-global-place
 ci:
 	scripts/ci.sh
 
+# Rebuild both levels to GDS, sign each off whole and run the project's own
+# checks. Every step runs, and the target fails when any of them failed.
+SIGNOFF_THREADS ?= 8
 signoff:
-	@echo "make signoff: the routed levels and their sign-off runs are not in the flow yet"
-	@exit 1
+	$(MAKE) tile-final top-final THREADS=$(SIGNOFF_THREADS)
+	status=0; \
+	signoff run signoff/mxu_tile.toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/mxu_top.toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) checks-final || status=1; \
+	exit $$status
 
 # model checks
 -include flow/model.mk

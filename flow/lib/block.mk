@@ -27,11 +27,16 @@ SYNTH_KEY := $(call stage_key,$(RTL_FILES) $(SYNTH_BLACKBOX_LIBERTY) flow/lib/as
 FLOORPLAN_KEY := $(call stage_key,$(LIB_TCL) flow/lib/2_floorplan.tcl $(SDC_FILE) \
   $(wildcard $(addprefix flow/$(BLOCK)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl)) \
   $(MACRO_LEF_FILES) $(MACRO_LIB_FILES_SS) $(MACRO_LIB_FILES_FF) $(FLOORPLAN_TILE_CELLS), \
-  THREADS FLOW_VTS OCV_DERATE SDC_FILE %ROUTING_LAYERS FLOORPLAN_% PDN_% SCAN_%, \
+  THREADS FLOW_VTS FLOW_FREE_INPUTS FLOW_FREE_CLOCK OCV_DERATE SDC_FILE %ROUTING_LAYERS FLOORPLAN_% PDN_% SCAN_%, \
   $(SYNTH_KEY) $(shell openroad -version))
 GLOBAL_PLACE_KEY := $(call stage_key,$(LIB_TCL) flow/lib/3_1_global_place.tcl $(wildcard flow/$(BLOCK)/scan.tcl), \
   GLOBAL_PLACE_%,$(FLOORPLAN_KEY))
 PLACE_KEY := $(call stage_key,$(LIB_TCL) flow/lib/3_2_place.tcl,PLACE_%,$(GLOBAL_PLACE_KEY))
+hooks = $(wildcard $(addprefix flow/$(BLOCK)/,$(addsuffix .tcl,$(1))))
+CTS_KEY := $(call stage_key,$(LIB_TCL) flow/lib/4_cts.tcl $(call hooks,cts_pre cts_post),CTS_%,$(PLACE_KEY))
+GRT_KEY := $(call stage_key,$(LIB_TCL) flow/lib/5_1_grt.tcl $(call hooks,grt_pre grt_post),GRT_%,$(CTS_KEY))
+ROUTE_KEY := $(call stage_key,$(LIB_TCL) flow/lib/5_2_route.tcl $(call hooks,route_pre route_post),ROUTE_%,$(GRT_KEY))
+FINAL_KEY := $(call stage_key,$(LIB_TCL) flow/lib/6_final.tcl flow/lib/gds.mk $(MACRO_GDS_FILES),FINAL_%,$(ROUTE_KEY))
 
 # Forget a stage whose database is gone
 forget = $(if $(wildcard $(BLOCK_BUILD)/$(1).odb $(BLOCK_BUILD)/$(1).v),,$(shell rm -f $(STAMPS)/$(1).*))
@@ -39,12 +44,20 @@ $(call forget,1_synth)
 $(call forget,2_floorplan)
 $(call forget,3_1_place_gp)
 $(call forget,3_place)
+$(call forget,4_cts)
+$(call forget,5_1_grt)
+$(call forget,5_2_route)
+$(call forget,6_final)
 
-.PHONY: synth floorplan global-place place
+.PHONY: synth floorplan global-place place cts grt route final
 synth: $(STAMPS)/1_synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/2_floorplan.$(FLOORPLAN_KEY)
 global-place: $(STAMPS)/3_1_place_gp.$(GLOBAL_PLACE_KEY)
 place: $(STAMPS)/3_place.$(PLACE_KEY)
+cts: $(STAMPS)/4_cts.$(CTS_KEY)
+grt: $(STAMPS)/5_1_grt.$(GRT_KEY)
+route: $(STAMPS)/5_2_route.$(ROUTE_KEY)
+final: $(STAMPS)/6_final.$(FINAL_KEY)
 
 $(STAMPS)/1_synth.$(SYNTH_KEY):
 	rm -f $(STAMPS)/1_synth.*
@@ -72,6 +85,31 @@ $(STAMPS)/3_place.$(PLACE_KEY): | $(STAMPS)/3_1_place_gp.$(GLOBAL_PLACE_KEY)
 	@echo "Repairing and legalizing $(BLOCK)"
 	$(OPENROAD) flow/lib/3_2_place.tcl > $(LOGS)/3_place.log 2>&1 || { tail -20 $(LOGS)/3_place.log; exit 1; }
 	grep FLW- $(LOGS)/3_place.log
+	touch $@
+
+# Run a stage script from the database of the stage before
+define run_stage
+	rm -f $(STAMPS)/$(1).*
+	@echo "$(2) $(BLOCK)"
+	$(OPENROAD) flow/lib/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	grep FLW- $(LOGS)/$(1).log
+endef
+
+$(STAMPS)/4_cts.$(CTS_KEY): | $(STAMPS)/3_place.$(PLACE_KEY)
+	$(call run_stage,4_cts,Building the clock tree of)
+	touch $@
+
+$(STAMPS)/5_1_grt.$(GRT_KEY): | $(STAMPS)/4_cts.$(CTS_KEY)
+	$(call run_stage,5_1_grt,Routing globally)
+	touch $@
+
+$(STAMPS)/5_2_route.$(ROUTE_KEY): | $(STAMPS)/5_1_grt.$(GRT_KEY)
+	$(call run_stage,5_2_route,Routing in detail)
+	touch $@
+
+$(STAMPS)/6_final.$(FINAL_KEY): | $(STAMPS)/5_2_route.$(ROUTE_KEY)
+	$(call run_stage,6_final,Filling and extracting)
+	$(MAKE) --no-print-directory -f flow/lib/gds.mk
 	touch $@
 
 # Draw the placed block for the run records

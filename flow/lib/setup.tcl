@@ -37,6 +37,7 @@ proc read_constraints {} {
   if {[regexp {\[WARNING STA-\d+\][^\n]*(not found|no valid objects)[^\n]*} $messages line]} {
     utl::error FLW 106 "The SDC names an object that matches nothing: $line"
   }
+  free_flow_inputs
   set_timing_derate -early [expr {1.0 - $::env(OCV_DERATE)}]
   set_timing_derate -late [expr {1.0 + $::env(OCV_DERATE)}]
   source $::platform_dir/setRC.tcl
@@ -44,15 +45,46 @@ proc read_constraints {} {
   set_dont_use $::dont_use_cells
 }
 
+# Free the scan enable in the flow. Both sign-off modes hold it by case
+# analysis, which would leave its net unbuffered and the shift paths without
+# hold repair, so the flow drops the case analysis and gives the enable the
+# whole cycle of its clock.
+proc free_flow_inputs {} {
+  if {![info exists ::env(FLOW_FREE_INPUTS)]} {
+    return
+  }
+  set ports [get_ports $::env(FLOW_FREE_INPUTS)]
+  set clock [get_clocks $::env(FLOW_FREE_CLOCK)]
+  unset_case_analysis $ports
+  set_input_delay -clock $clock -max 0 $ports
+  set_input_delay -clock $clock -min 0 $ports
+}
+
+# Source a block's own step when it has one
+proc source_hook {name} {
+  set file $::env(FLOW_DIR)/$::env(BLOCK)/$name.tcl
+  if {[file exists $file]} {
+    utl::info FLW 101 "Sourcing $file."
+    uplevel #0 [list source $file]
+  }
+}
+
 proc set_layers {} {
   set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 }
 
-# Restart from the database of an earlier stage
+# Restart from the database of an earlier stage. Once the tree is built, the
+# SDC counts its port budgets from the propagated clock.
 proc open_stage {name} {
   read_libraries 0
   read_db $::block_build/$name.odb
+  if {[regexp {^[456]_} $name]} {
+    set ::clock_tree_built 1
+  }
   read_constraints
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   set_layers
 }
 
@@ -99,12 +131,20 @@ proc report_stage {name} {
   set file $::reports/$name.rpt
   set summary [format "SS setup WNS %.1f ps, TNS %.1f ps" \
     [sta::worst_slack -corner ss -max] [sta::total_negative_slack -corner ss -max]]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    append summary [format ", FF hold WNS %.1f ps, TNS %.1f ps" \
+      [sta::worst_slack -corner ff -min] [sta::total_negative_slack -corner ff -min]]
+  }
   set channel [open $file w]
   puts $channel $summary
   puts $channel [report_vt_share]
   close $channel
   report_checks -path_delay max -corner ss -group_path_count 5 \
     -fields {slew cap input_pins fanout} -format full_clock_expanded >> $file
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    report_checks -path_delay min -corner ff -group_path_count 5 \
+      -fields {slew cap input_pins fanout} -format full_clock_expanded >> $file
+  }
   utl::info FLW 105 "$summary, [report_vt_share]"
 }
 

@@ -17,6 +17,7 @@ export FLOORPLAN_UTILIZATION
 export VIEW_DB := $(abspath build/$(BLOCK)/$(VIEW_STAGE).odb)
 export VIEWS_DIR := $(abspath $(VIEWS_DIR))
 export VIEW_PROPAGATED_CLOCK := $(if $(filter 1_% 2_% 3_%,$(VIEW_STAGE)),0,1)
+export VIEW_SPEF := $(if $(filter 6_%,$(VIEW_STAGE)),$(abspath build/$(BLOCK)/$(VIEW_STAGE).spef))
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 STAMPS := $(VIEWS_DIR)/stamps
@@ -28,7 +29,7 @@ $(error $(VIEW_DB) does not exist: run the $(BLOCK) flow to $(VIEW_STAGE) first)
 endif
 
 # The key hashes the block's database, its constraints and this script
-VIEWS_KEY := $(firstword $(shell cat $(VIEW_DB) $(wildcard constraints/$(DESIGN)_*.sdc) \
+VIEWS_KEY := $(firstword $(shell cat $(VIEW_DB) $(VIEW_SPEF) $(wildcard constraints/$(DESIGN)_*.sdc) \
   flow/lib/asap7.tcl flow/lib/views.tcl flow/lib/views.mk | sha256sum))
 
 .PHONY: views

@@ -22,6 +22,9 @@ rename set_driving_cell ""
 proc set_driving_cell {args} {}
 rename set_case_analysis ""
 proc set_case_analysis {args} {}
+if {$::env(VIEW_PROPAGATED_CLOCK)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 
 # Time the clock as built once the block has a tree
@@ -29,10 +32,15 @@ if {$::env(VIEW_PROPAGATED_CLOCK)} {
   set_propagated_clock [all_clocks]
 }
 
-# Estimate parasitics as the block's own stages do
-source $::platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# Read the extracted parasitics of a routed block, else estimate them as the
+# block's own stages do
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # Write the timing model; port delays, loads and derates are set aside by the tool
 set lib_file $views_dir/${design}_$corner.lib

@@ -20,12 +20,12 @@ export SYNTH_FLATTEN_MODULES = mxu_clock_gate mxu_tile_compressor
 
 # floorplan, with the growth from scan netlist to the routed tile allowed for
 export FLOORPLAN_UTILIZATION = 0.58
-export FLOORPLAN_REPAIR_ALLOWANCE = 0.06
+export FLOORPLAN_REPAIR_ALLOWANCE = 0.04
 export FLOORPLAN_MARGIN_UM = 1.08
 export FLOORPLAN_TOP_ASPECT = 1.6
-export FLOORPLAN_TOP_WEST_UM = 60
-export FLOORPLAN_TOP_STRIPS_UM = 33
-export FLOORPLAN_CHANNEL_UM = 10
+export FLOORPLAN_TOP_WEST_UM = 62.2
+export FLOORPLAN_TOP_STRIPS_UM = 46.9
+export FLOORPLAN_CHANNEL_UM = 0
 
 # power grid
 export PDN_M5_PITCH_UM = 5.4
@@ -33,7 +33,9 @@ export PDN_M5_OFFSET_UM = 0.3
 export PDN_M6_PITCH_UM = 5.4
 export PDN_M6_OFFSET_UM = 0.513
 
-# scan
+# scan, with the enable left free in the flow
+export FLOW_FREE_INPUTS = scan_en
+export FLOW_FREE_CLOCK = core_clk
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_INPUT_PORT = scan_in
 export SCAN_OUTPUT_PORT = scan_out
@@ -45,3 +47,15 @@ export GLOBAL_PLACE_DENSITY = 0.73
 # repair and detailed placement, with margin for the clock tree and legalization
 export PLACE_SETUP_MARGIN_PS = 20
 export PLACE_MAX_UTILIZATION = 70
+
+# clock tree
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER_UM = 40
+export CTS_SETUP_MARGIN_PS = 10
+export CTS_HOLD_MARGIN_PS = 12
+
+# global and detailed routing
+export GRT_LAYER_ADJUSTMENTS = M2-M3 0.3 M4-M6 0.2
+export GRT_SETUP_MARGIN_PS = 5
+export GRT_HOLD_MARGIN_PS = 10
+export ROUTE_END_ITERATION = 64

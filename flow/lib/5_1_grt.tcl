@@ -1,0 +1,37 @@
+# Global routing stage
+
+source $::env(FLOW_DIR)/lib/setup.tcl
+open_stage 4_cts
+
+# Reserve routing resources by layer
+foreach {layers adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+source_hook grt_pre
+
+# Route, and stop on any overflow that is left
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $::reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_grt_before_repair
+
+# Repair slew and timing on the routed wires
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::reports/5_1_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 \
+  -max_utilization $::env(PLACE_MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) \
+  -max_utilization $::env(PLACE_MAX_UTILIZATION) -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::reports/5_1_congestion_timing.rpt
+estimate_parasitics -global_routing
+
+source_hook grt_post
+check_placement -verbose
+global_connect
+save_stage 5_1_grt
+report_stage 5_1_grt
