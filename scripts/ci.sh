@@ -85,9 +85,9 @@ top_synthesis() {
 # Locked limits
 step ci/lock signoff lock
 
-# Design and bench at both levels, mutants over the whole design at the top
-step ci/function_tile signoff run signoff/mxu_tile.toml --only lock,design,bench -j "$threads" --out "$out/function_tile"
-step ci/function_top signoff run signoff/mxu_top.toml --only lock,design,bench,mutants -j "$threads" --out "$out/function_top"
+# Design, bench and coverage at both levels, mutants over the whole design at the top
+step ci/function_tile signoff run signoff/mxu_tile.toml --only lock,design,bench,coverage -j "$threads" --out "$out/function_tile"
+step ci/function_top signoff run signoff/mxu_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/function_top"
 
 # Tile through global placement, and the top's netlist
 step ci/flow_tile make ci-flow THREADS="$threads"

@@ -1,6 +1,6 @@
 # mxu_tile sign-off
 
-include = "signoff/mxu_tile.limits.toml"
+include = ["signoff/mxu_tile.limits.toml", "signoff/mxu_tile.coverage.toml", "flow/mxu_top/tile_power_sources.toml"]
 design = "designs/mxu_tile.json"
 
 [files]

@@ -1,6 +1,6 @@
 # mxu_top sign-off
 
-include = "signoff/mxu_top.limits.toml"
+include = ["signoff/mxu_top.limits.toml", "signoff/mxu_top.coverage.toml", "flow/mxu_top/power_sources.toml"]
 design = "design.json"
 
 [files]

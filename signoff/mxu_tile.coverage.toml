@@ -1,0 +1,1 @@
+# mxu_tile coverage exclusions
