@@ -3,4 +3,4 @@
 [[coverage.exclude]]
 module = "mxu_check_unit"
 text = ["end else if (finish) begin"]
-reason = "In DECIDE the drain collector is always idle, because only the check unit starts it and its eight check requests end before the last check word returns, so finish is true whenever a first failure is not being retried and the else arm is never taken"
+reason = "the arm where neither 'fail && !attempt' nor finish holds in DECIDE needs the drain collector busy there, which no input reaches: only the check unit starts the collector, and its eight check requests end before the last check word returns"
