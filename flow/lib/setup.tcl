@@ -47,8 +47,9 @@ proc read_constraints {} {
 
 # Free the scan enable in the flow. Both sign-off modes hold it by case
 # analysis, which would leave its net unbuffered and the shift paths without
-# hold repair, so the flow drops the case analysis and gives the enable the
-# whole cycle of its clock.
+# hold repair, so the flow drops the case analysis, gives the enable the
+# whole cycle of its clock and leaves its own hold untimed. Neither mode
+# times the enable, so this asks for nothing that sign-off needs.
 proc free_flow_inputs {} {
   if {![info exists ::env(FLOW_FREE_INPUTS)]} {
     return
@@ -58,6 +59,7 @@ proc free_flow_inputs {} {
   unset_case_analysis $ports
   set_input_delay -clock $clock -max 0 $ports
   set_input_delay -clock $clock -min 0 $ports
+  set_false_path -hold -from $ports
 }
 
 # Source a block's own step when it has one
