@@ -187,3 +187,54 @@ before it wrote ``3_1_place_gp.odb``. The scan figure therefore comes from a
 plain ``global_placement`` (density 0.62) of ``build/mxu_tile/2_floorplan.odb``
 followed by the flow's ``stitch_scan_chains``, run into ``build/checks/scan/``.
 Run ``make check-scan`` again once the flow writes its database.
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures the bench itself. Its coverage check needs 90%
+of the RTL's lines and 90% of its branches over all bench runs, at each level,
+and its mutant check draws single-bit changes of the RTL that some run must
+catch. Both need only the sources. Give each run its own output folder,
+because a run empties it.
+
+.. code-block:: sh
+
+   signoff run signoff/mxu_top.toml --only coverage -j 4 --out build/coverage/top
+   signoff run signoff/mxu_tile.toml --only coverage -j 4 --out build/coverage/tile
+   signoff run signoff/mxu_top.toml --only mutants -j 4 --out build/bench/mutants
+
+The tile has no bench of its own. It is measured on ``u_tile_r0_c0`` and the
+other seven tiles of the top-level bench, with the nine runs that
+``designs/mxu_tile.json`` lists. Lines and branches that were not reached are
+listed in ``coverage/uncovered.txt`` of the output folder.
+
+Code that no input can reach is excluded in ``signoff/mxu_top.coverage.toml``
+or ``signoff/mxu_tile.coverage.toml``, never by a pragma, and each exclusion
+gives its reason. An exclusion matches a whole source line, so it also drops
+the reached arm of the same line.
+
+============== ============================== ==========================================
+Level          Excluded                       Reason
+============== ============================== ==========================================
+mxu_top        ``mxu_check_unit``, DECIDE,    only the check unit starts the drain
+               the arm in which neither a     collector, and the collector's eight check
+               rerun nor ``finish`` is        requests end before the last check word
+               decided                        returns, so it is idle in DECIDE and
+                                              ``finish`` is true whenever no rerun is
+                                              decided
+mxu_tile       nothing                        every line and branch is reached
+============== ============================== ==========================================
+
+Two checks of the bench exist because earlier mutants survived without them.
+Between drain beats, ``dr_data`` must show the last beat or the beat that
+leaves next, because the drain output register is loaded only while the beat
+FIFO holds a beat (Top level, Clock gating). The check starts with the first
+beat after each core reset. The ``inject`` run clears one bit (3 to 13 or 19
+to 29) of a lone -1 accumulator at eight positions of each tile, which cover
+its four rows and eight columns, and reads all 64 retry log entries back. These
+inversions leave the check's row and column differences with a zero carry
+word, which random operands almost never do, so the syndrome bits of that
+case are seen in the log.
+
+A mutant that changes no output cannot be caught. The survivors, with the
+reason for each, are in the Mutants record.
