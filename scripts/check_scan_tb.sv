@@ -1,50 +1,18 @@
-// Tile scan shift testbench
+// Scan shift testbench
 
 `timescale 1ns / 1ps
 
-module check_scan_tb;
+module check_scan_shift #(
+  parameter int CHAINS = 1
+) (
+  input  logic              clk,
+  output logic [CHAINS-1:0] scan_in,
+  input  logic [CHAINS-1:0] scan_out
+);
 
-  import mxu_pkg::*;
-
-  localparam int CHAINS = TILE_SCAN_CHAINS;
   localparam int MAX_LENGTH = 600;
   localparam int MAX_PATTERN_BITS = 4096;
   localparam int MAX_CYCLES = MAX_LENGTH + MAX_PATTERN_BITS;
-  localparam real PERIOD_NS = 10.0;
-
-  logic                 core_clk = 1'b0;
-  logic [CHAINS-1:0]    scan_in;
-  logic [CHAINS-1:0]    scan_out;
-  logic                 drain_valid;
-  logic [127:0]         drain_data;
-
-  // Shift with the functional inputs held at zero
-  mxu_tile dut (
-    .core_clk          (core_clk),
-    .rst_n             (1'b1),
-    .step_active_early (1'b0),
-    .step_valid        (1'b0),
-    .step_first        (1'b0),
-    .step_last         (1'b0),
-    .step_set          ({SET_BITS{1'b0}}),
-    .step_row_en       ({TILE_ROWS{1'b0}}),
-    .step_col_en       ({TILE_COLS{1'b0}}),
-    .step_a            ({8*TILE_ROWS{1'b0}}),
-    .step_b            ({8*TILE_COLS{1'b0}}),
-    .step_inject       (1'b0),
-    .inject_position   (5'd0),
-    .inject_bit        (5'd0),
-    .drain_req         (1'b0),
-    .drain_set         ({SET_BITS{1'b0}}),
-    .drain_word        (4'd0),
-    .drain_valid       (drain_valid),
-    .drain_data        (drain_data),
-    .scan_en           (1'b1),
-    .scan_in           (scan_in),
-    .scan_out          (scan_out)
-  );
-
-  always #(PERIOD_NS / 2) core_clk = !core_clk;
 
   int  length [CHAINS];
   int  parity [CHAINS];
@@ -113,7 +81,7 @@ module check_scan_tb;
         pattern[chain][cycle] = state[0];
       end
     end
-    $display("scan check: shifting %0d cycles at %0.0f ns from all X with scan_en high", cycles, PERIOD_NS);
+    $display("scan check: shifting %0d chains for %0d cycles at 10 ns from all X with scan_en high", CHAINS, cycles);
 
     // Shift: a bit enters at each rising edge, and after m edges the chain
     // output holds the bit that entered at edge m - length, inverted where
@@ -122,8 +90,8 @@ module check_scan_tb;
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = pattern[chain][cycle];
       end
-      @(posedge core_clk);
-      @(negedge core_clk);
+      @(posedge clk);
+      @(negedge clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (first_known[chain] < 0 && (scan_out[chain] === 1'b0 || scan_out[chain] === 1'b1)) begin
           first_known[chain] = cycle + 1;
@@ -134,6 +102,9 @@ module check_scan_tb;
             mismatches[chain]++;
           end
         end
+      end
+      if ((cycle + 1) % 100 == 0) begin
+        $display("scan check: %0d of %0d cycles shifted", cycle + 1, cycles);
       end
     end
 
@@ -157,5 +128,114 @@ module check_scan_tb;
     end
     $finish;
   end
+
+endmodule
+
+module check_scan_tile_tb;
+
+  import mxu_pkg::*;
+
+  logic                        core_clk = 1'b0;
+  logic [TILE_SCAN_CHAINS-1:0] scan_in;
+  logic [TILE_SCAN_CHAINS-1:0] scan_out;
+  logic                        drain_valid;
+  logic [127:0]                drain_data;
+
+  // Shift with the functional inputs held at zero
+  mxu_tile dut (
+    .core_clk          (core_clk),
+    .rst_n             (1'b1),
+    .step_active_early (1'b0),
+    .step_valid        (1'b0),
+    .step_first        (1'b0),
+    .step_last         (1'b0),
+    .step_set          ({SET_BITS{1'b0}}),
+    .step_row_en       ({TILE_ROWS{1'b0}}),
+    .step_col_en       ({TILE_COLS{1'b0}}),
+    .step_a            ({8*TILE_ROWS{1'b0}}),
+    .step_b            ({8*TILE_COLS{1'b0}}),
+    .step_inject       (1'b0),
+    .inject_position   (5'd0),
+    .inject_bit        (5'd0),
+    .drain_req         (1'b0),
+    .drain_set         ({SET_BITS{1'b0}}),
+    .drain_word        (4'd0),
+    .drain_valid       (drain_valid),
+    .drain_data        (drain_data),
+    .scan_en           (1'b1),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  check_scan_shift #(
+    .CHAINS (TILE_SCAN_CHAINS)
+  ) shifter (
+    .clk      (core_clk),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
+
+  always #5 core_clk = !core_clk;
+
+endmodule
+
+module check_scan_top_tb;
+
+  import mxu_pkg::*;
+
+  logic                   shift_clk = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic                   cmd_ready;
+  logic                   cmd_sts_valid;
+  logic [15:0]            cmd_sts_data;
+  logic                   ld_ready;
+  logic                   dr_valid;
+  logic [255:0]           dr_data;
+  logic                   dr_last;
+  logic                   fault;
+  logic                   ring_out_valid;
+  logic [7:0]             ring_out_data;
+
+  // Shift both clock domains from one 10 ns clock, with both resets
+  // released and the functional inputs held at zero
+  mxu_top dut (
+    .core_clk       (shift_clk),
+    .core_rst_n     (1'b1),
+    .ring_clk       (shift_clk),
+    .ring_rst_n     (1'b1),
+    .cmd_valid      (1'b0),
+    .cmd_ready      (cmd_ready),
+    .cmd_data       (64'd0),
+    .cmd_sts_valid  (cmd_sts_valid),
+    .cmd_sts_ready  (1'b0),
+    .cmd_sts_data   (cmd_sts_data),
+    .ld_valid       (1'b0),
+    .ld_ready       (ld_ready),
+    .ld_data        (256'd0),
+    .ld_last        (1'b0),
+    .dr_valid       (dr_valid),
+    .dr_ready       (1'b0),
+    .dr_data        (dr_data),
+    .dr_last        (dr_last),
+    .fault          (fault),
+    .ring_in_valid  (1'b0),
+    .ring_in_data   (8'd0),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b1),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  check_scan_shift #(
+    .CHAINS (SCAN_CHAINS)
+  ) shifter (
+    .clk      (shift_clk),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
+
+  always #5 shift_clk = !shift_clk;
 
 endmodule

@@ -7,11 +7,32 @@ set check "scan check"
 set level $::env(CHECK_LEVEL)
 set design $::env(CHECK_DESIGN)
 set max_length [expr {[info exists ::env(CHECK_MAX_LENGTH)] ? $::env(CHECK_MAX_LENGTH) : 600}]
-set block [open_design $check $design $level {}]
+set macro_lefs [expr {[info exists ::env(CHECK_MACRO_LEFS)] ? $::env(CHECK_MACRO_LEFS) : {}}]
+set block [open_design $check $design $level $macro_lefs]
+
+# Read the tile's own chains, which a chain of the top passes whole
+set tile_chains [dict create]
+if {[info exists ::env(CHECK_TILE_CHAINS)]} {
+  set tile_file $::env(CHECK_TILE_CHAINS)
+  if {![file exists $tile_file]} {
+    check_fail $check "the tile's chains $tile_file do not exist, so run the tile first"
+  }
+  if {[file mtime $tile_file] < [file mtime $::env(CHECK_TILE_DESIGN)]} {
+    check_fail $check "$tile_file is older than $::env(CHECK_TILE_DESIGN), so run the tile again"
+  }
+  set channel [open $tile_file]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] == 3} {
+      dict set tile_chains [lindex $line 0] [lrange $line 1 2]
+    }
+  }
+  close $channel
+  puts "$check: read [dict size $tile_chains] tile chains from $tile_file"
+}
 
 # Find where a net leads along the chain: scan inputs of scan flops and
-# scan output ports, through buffers and inverters, counting the inverters.
-# Functional loads of a flop's output are left aside.
+# tiles and scan output ports, through buffers and inverters, counting the
+# inverters. Functional loads of a flop's output are left aside.
 proc chain_loads {net} {
   set found {}
   set queue [list [list $net 0]]
@@ -32,6 +53,8 @@ proc chain_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDF* $master_name] && $pin eq "SI"} {
         lappend found [list flop $inst $inverters]
+      } elseif {[[$inst getMaster] isBlock] && [string match {scan_in\[*} $pin]} {
+        lappend found [list tile $iterm $inverters]
       } elseif {[regexp {^(BUF|HB)} $master_name] && $pin eq "A"} {
         lappend queue [list [[$inst findITerm Y] getNet] $inverters]
       } elseif {[regexp {^INV} $master_name] && $pin eq "A"} {
@@ -72,9 +95,11 @@ foreach entry [lsort -integer -index 0 $inputs] {
   lassign $entry index bterm
   set net [$bterm getNet]
   set length 0
+  set own_flops 0
   set inverters 0
   set end ""
-  while {$net ne "NULL" && $length <= $scan_flops} {
+  set passed {}
+  while {$net ne "NULL" && $own_flops <= $scan_flops} {
     set loads [chain_loads $net]
     if {[llength $loads] != 1} {
       break
@@ -85,7 +110,24 @@ foreach entry [lsort -integer -index 0 $inputs] {
       set end [$object getName]
       break
     }
+    if {$kind eq "tile"} {
+      set tile [$object getInst]
+      regexp {\[(\d+)\]} [[$object getMTerm] getName] -> tile_index
+      if {![dict exists $tile_chains $tile_index]} {
+        set net "NULL"
+        lappend problems "scan_in\[$index\] reaches chain $tile_index of [$tile getName], which the tile's chains do not list"
+        break
+      }
+      # Take the tile chain's length and sense as the tile run traced them
+      lassign [dict get $tile_chains $tile_index] tile_length tile_parity
+      incr length $tile_length
+      incr inverters $tile_parity
+      lappend passed "[$tile getName] chain $tile_index"
+      set net [[$tile findITerm "scan_out\[$tile_index\]"] getNet]
+      continue
+    }
     incr length
+    incr own_flops
     set net [[$object findITerm QN] getNet]
   }
   if {$end eq ""} {
@@ -94,22 +136,22 @@ foreach entry [lsort -integer -index 0 $inputs] {
     continue
   }
   # Each flop inverts, because the scan flop has QN only
-  set parity [expr {($length + $inverters) % 2}]
-  lappend chains [list $index $length $inverters $parity $end]
-  incr on_chains $length
+  set parity [expr {($own_flops + $inverters) % 2}]
+  lappend chains [list $index $length $inverters $parity $end [join $passed {, }]]
+  incr on_chains $own_flops
   if {$length > $max_length} {
     lappend problems "chain $index has $length flops, above $max_length"
   }
 }
 
 # Report the chains
-puts [format "%s: %-6s %-14s %-15s %7s %10s  %s" $check chain input output length inverters sense]
+puts [format "%s: %-6s %-14s %-15s %7s %10s  %-8s  %s" $check chain input output length inverters sense through]
 foreach chain $chains {
-  lassign $chain index length inverters parity end
-  puts [format "%s: %-6d %-14s %-15s %7d %10d  %s" $check $index "scan_in\[$index\]" $end \
-    $length $inverters [expr {$parity ? "inverted" : "true"}]]
+  lassign $chain index length inverters parity end through
+  puts [format "%s: %-6d %-14s %-15s %7d %10d  %-8s  %s" $check $index "scan_in\[$index\]" $end \
+    $length $inverters [expr {$parity ? "inverted" : "true"}] $through]
 }
-puts "$check: $on_chains of $scan_flops scan flops are on the [llength $chains] chains"
+puts "$check: $on_chains of the $scan_flops scan flops of $level are on the [llength $chains] chains"
 
 # Write the chains for the shift simulation and the netlist it runs on
 if {[info exists ::env(CHECK_CHAINS_OUT)]} {
