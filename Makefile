@@ -6,12 +6,12 @@ export THREADS
 BLOCK_MAKE = $(MAKE) --no-print-directory -f flow/lib/block.mk
 
 .PHONY: all tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-grt tile-route tile-final \
-  tile-picture ci-flow ci signoff
+  tile-picture tile-route-picture ci-flow ci signoff
 
 all: tile-final
 
 # tile stages
-tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-grt tile-route tile-final tile-picture:
+tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-grt tile-route tile-final tile-picture tile-route-picture:
 	$(BLOCK_MAKE) BLOCK=mxu_tile $(patsubst tile-%,%,$@)
 
 # Run the tile through global placement

@@ -119,3 +119,10 @@ picture: | $(STAMPS)/3_place.$(PLACE_KEY)
 	  $(OPENROAD) flow/lib/picture.tcl > $(LOGS)/picture.log 2>&1
 	DESIGN=$(DESIGN) PICTURE_BOXES=$(BLOCK_BUILD)/reports/3_place_boxes.txt PICTURE_WIDTH=900 \
 	  PICTURE_FILE=runs/$(BLOCK)_place.png $(PYTHON_EXE) flow/lib/picture.py
+
+# Draw the routed block for the run records
+.PHONY: route-picture
+route-picture: | $(STAMPS)/6_final.$(FINAL_KEY)
+	PICTURE_DB=$(BLOCK_BUILD)/6_final.odb PICTURE_FILE=runs/$(BLOCK)_route.png PICTURE_WIDTH=900 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/lib/route_picture.tcl \
+	  > $(LOGS)/route_picture.log 2>&1
