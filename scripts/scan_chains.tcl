@@ -99,6 +99,7 @@ foreach entry [lsort -integer -index 0 $inputs] {
   set inverters 0
   set end ""
   set passed {}
+  set faulted 0
   while {$net ne "NULL" && $own_flops <= $scan_flops} {
     set loads [chain_loads $net]
     if {[llength $loads] != 1} {
@@ -114,8 +115,8 @@ foreach entry [lsort -integer -index 0 $inputs] {
       set tile [$object getInst]
       regexp {\[(\d+)\]} [[$object getMTerm] getName] -> tile_index
       if {![dict exists $tile_chains $tile_index]} {
-        set net "NULL"
         lappend problems "scan_in\[$index\] reaches chain $tile_index of [$tile getName], which the tile's chains do not list"
+        set faulted 1
         break
       }
       # Take the tile chain's length and sense as the tile run traced them
@@ -129,6 +130,9 @@ foreach entry [lsort -integer -index 0 $inputs] {
     incr length
     incr own_flops
     set net [[$object findITerm QN] getNet]
+  }
+  if {$faulted} {
+    continue
   }
   if {$end eq ""} {
     set where [expr {$net eq "NULL" ? "an unconnected output" : "net [$net getName] with [llength [chain_loads $net]] chain loads"}]
