@@ -4,6 +4,11 @@ FLOW_HOME ?= /opt/orfs/flow
 CHECK_STAGE ?= 1_synth
 CHECK_LEVELS ?= mxu_tile mxu_top
 CHECK_SCAN_STAGE ?= 3_1_place_gp
+CHECK_SCAN_LEVELS ?= mxu_tile
+CHECK_FINAL_STAGE ?= 6_final
+CHECK_FINAL_SPEF ?= 6_final_%c.spef
+CHECK_CASE_STAGE ?= 3_place
+CHECK_JOBS ?= 3
 CHECKS_DIR := build/checks
 CHECK_RUN := scripts/run_check.sh
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 2
@@ -14,11 +19,39 @@ CHECK_TOP_LEFS = build/mxu_top/views/mxu_tile.lef \
 # The synthesized netlist, or the database of a later stage
 check_design = build/$(1)/$(CHECK_STAGE)$(if $(filter 1_synth,$(CHECK_STAGE)),.v,.odb)
 
-.PHONY: checks checks-cases check-gating check-gating-cases check-slvt check-slvt-cases \
-  check-xprop check-xprop-cases check-scan check-scan-cases
+# Netlist and parasitics of a level at a stage: the flow's own files at the
+# final stage, else a netlist and placement estimate written from the database
+CHECK_VIEWS := $(CHECKS_DIR)/views
+check_netlist = $(if $(filter 6_final,$(2)),build/$(1)/6_final.v,$(CHECK_VIEWS)/$(1)/$(2).v)
+check_spef = $(if $(filter 6_final,$(2)),build/$(1)/$(subst %c,$(3),$(CHECK_FINAL_SPEF)),$(CHECK_VIEWS)/$(1)/$(2)_$(3).spef)
+check_propagated = $(if $(filter 4_% 5_% 6_%,$(1)),1,0)
+check_views = $(call check_netlist,mxu_tile,$(1)) $(call check_netlist,mxu_top,$(1))
+
+$(CHECK_VIEWS)/mxu_tile/%.v: build/mxu_tile/%.odb
+	mkdir -p $(@D)
+	CHECK_OUT=$(@D) CHECK_STAGE=$* CHECK_DB=$< FLOW_HOME=$(FLOW_HOME) \
+	  $(CHECK_OPENROAD) scripts/check_export.tcl > $(@D)/$*_export.log 2>&1 || { tail -5 $(@D)/$*_export.log; exit 1; }
+$(CHECK_VIEWS)/mxu_top/%.v: build/mxu_top/%.odb
+	mkdir -p $(@D)
+	CHECK_OUT=$(@D) CHECK_STAGE=$* CHECK_DB=$< FLOW_HOME=$(FLOW_HOME) \
+	  $(CHECK_OPENROAD) scripts/check_export.tcl > $(@D)/$*_export.log 2>&1 || { tail -5 $(@D)/$*_export.log; exit 1; }
+
+.PHONY: checks checks-final checks-cases checks-cases-ci check-gating check-gating-cases check-slvt check-slvt-cases \
+  check-xprop check-xprop-cases check-scan check-scan-cases check-utilization check-utilization-cases \
+  check-scan-top-cases check-timing check-timing-cases check-power check-power-cases
 
 checks: check-gating check-slvt check-xprop check-scan
-checks-cases: check-gating-cases check-slvt-cases check-xprop-cases check-scan-cases
+checks-cases: checks-cases-ci check-scan-top-cases check-timing-cases check-power-cases
+
+# The failing cases that need no placed top
+checks-cases-ci: check-gating-cases check-slvt-cases check-xprop-cases check-scan-cases check-utilization-cases
+
+# Every check on the final layout of both levels
+checks-final:
+	$(MAKE) --no-print-directory -k check-gating check-slvt check-utilization check-timing check-power \
+	  CHECK_STAGE=$(CHECK_FINAL_STAGE)
+	$(MAKE) --no-print-directory check-scan CHECK_SCAN_STAGE=$(CHECK_FINAL_STAGE) CHECK_SCAN_LEVELS="mxu_tile mxu_top"
+	$(MAKE) --no-print-directory check-xprop
 
 # Run a share check on the tile, then on the top with each tile counted.
 # CHECK_LEVELS=mxu_tile leaves the top out, for a stage that only the tile has reached.
@@ -51,6 +84,20 @@ check-slvt-cases:
 	  env CHECK_LEVEL=mxu_tile CHECK_DESIGN=tests/cases/check_slvt/slvt_heavy_tile.v \
 	  $(CHECK_OPENROAD) scripts/check_slvt.tcl
 
+# Utilization of the tile, and of the top flat with each tile's cells
+check-utilization:
+	$(if $(filter mxu_tile,$(CHECK_LEVELS)),$(CHECK_RUN) $(CHECKS_DIR)/utilization/mxu_tile_$(CHECK_STAGE).log \
+	  env CHECK_DB=build/mxu_tile/$(CHECK_STAGE).odb CHECK_SETTINGS=flow/mxu_tile/setup.mk CHECK_ONLY=utilization \
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
+	$(if $(filter mxu_top,$(CHECK_LEVELS)),$(CHECK_RUN) $(CHECKS_DIR)/utilization/mxu_top_$(CHECK_STAGE).log \
+	  env CHECK_DB=build/mxu_top/$(CHECK_STAGE).odb CHECK_SETTINGS=flow/mxu_top/setup.mk CHECK_ONLY=utilization \
+	  CHECK_TILE_DB=build/mxu_tile/$(CHECK_STAGE).odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
+
+check-utilization-cases:
+	$(CHECK_RUN) --expect-fail "FAIL utilization: 30.0%" $(CHECKS_DIR)/cases/sparse_tile.log \
+	  env CHECK_DB=tests/cases/check_utilization/sparse_tile.def CHECK_SETTINGS=flow/mxu_tile/setup.mk \
+	  CHECK_ONLY=utilization $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
 # Four-state reset simulation
 check-xprop:
 	scripts/check_xprop.sh
@@ -63,9 +110,18 @@ check-xprop-cases:
 	  --out $(CHECKS_DIR)/cases/fault_without_reset \
 	  --swap rtl/mxu_check_unit.sv=$(CHECKS_DIR)/cases/fault_without_reset/mxu_check_unit.sv
 
-# Scan shift simulation of the stitched tile
+# Scan shift simulation of each level's chains. The flow's final netlist is
+# simulated as it stands; a database of an earlier stage is written out first.
+# The top's chains pass the tile's, so the tile runs first.
+scan_design = build/$(1)/$(CHECK_SCAN_STAGE)$(if $(filter 6_final,$(CHECK_SCAN_STAGE)),.v,.odb)
+scan_tile_netlist = $(if $(filter 6_final,$(CHECK_SCAN_STAGE)),build/mxu_tile/6_final.v,$(CHECKS_DIR)/scan/mxu_tile_$(CHECK_SCAN_STAGE).v)
+
 check-scan:
-	scripts/check_scan.sh --design build/mxu_tile/$(CHECK_SCAN_STAGE).odb --out $(CHECKS_DIR)/scan
+	$(if $(filter mxu_tile,$(CHECK_SCAN_LEVELS)),scripts/check_scan.sh --level mxu_tile \
+	  --design $(call scan_design,mxu_tile) --out $(CHECKS_DIR)/scan)
+	$(if $(filter mxu_top,$(CHECK_SCAN_LEVELS)),scripts/check_scan.sh --level mxu_top \
+	  --design $(call scan_design,mxu_top) --out $(CHECKS_DIR)/scan \
+	  --tile-chains $(CHECKS_DIR)/scan/mxu_tile_$(CHECK_SCAN_STAGE).chains --tile-netlist $(scan_tile_netlist))
 
 check-scan-cases:
 	$(CHECK_RUN) --expect-fail "FAIL: 1 of 8 chains do not shift as the netlist predicts" \
@@ -74,3 +130,45 @@ check-scan-cases:
 	$(CHECK_RUN) --expect-fail "chain 0 has 601 flops, above 600" \
 	  $(CHECKS_DIR)/cases/chain_over_limit.log scripts/check_scan.sh \
 	  --design tests/cases/check_scan/chain_over_limit.v --out $(CHECKS_DIR)/cases/chain_over_limit
+
+check-scan-top-cases: $(call check_views,$(CHECK_CASE_STAGE))
+	mkdir -p $(CHECKS_DIR)/cases/tile_chain_missing
+	cp tests/cases/check_scan/tile_chains_without_7.txt $(CHECKS_DIR)/cases/tile_chain_missing/tile.chains
+	$(CHECK_RUN) --expect-fail "reaches chain 7 of u_tile_r0_c0, which the tile's chains do not list" \
+	  $(CHECKS_DIR)/cases/tile_chain_missing.log scripts/check_scan.sh --level mxu_top \
+	  --design $(call check_netlist,mxu_top,$(CHECK_CASE_STAGE)) --out $(CHECKS_DIR)/cases/tile_chain_missing \
+	  --tile-chains $(CHECKS_DIR)/cases/tile_chain_missing/tile.chains \
+	  --tile-netlist $(call check_netlist,mxu_tile,$(CHECK_CASE_STAGE))
+
+# Flat timing of the top with every tile's netlist and parasitics
+check-timing: $(call check_views,$(CHECK_STAGE))
+	scripts/check_timing.sh --top-netlist $(call check_netlist,mxu_top,$(CHECK_STAGE)) \
+	  --tile-netlist $(call check_netlist,mxu_tile,$(CHECK_STAGE)) \
+	  --top-spef $(call check_spef,mxu_top,$(CHECK_STAGE),%c) --tile-spef $(call check_spef,mxu_tile,$(CHECK_STAGE),%c) \
+	  --propagated $(call check_propagated,$(CHECK_STAGE)) --jobs $(CHECK_JOBS) --out $(CHECKS_DIR)/timing/$(CHECK_STAGE)
+
+check-timing-cases: $(call check_views,$(CHECK_CASE_STAGE))
+	tclsh tests/cases/check_timing/gen_heavy_spef.tcl $(call check_spef,mxu_tile,$(CHECK_CASE_STAGE),ss) \
+	  $(CHECKS_DIR)/cases/heavy_tile/mxu_tile_ss.spef
+	$(CHECK_RUN) --expect-fail "timing check: func ss: FAIL: setup WNS -" $(CHECKS_DIR)/cases/heavy_tile.log \
+	  scripts/check_timing.sh --top-netlist $(call check_netlist,mxu_top,$(CHECK_CASE_STAGE)) \
+	  --tile-netlist $(call check_netlist,mxu_tile,$(CHECK_CASE_STAGE)) \
+	  --top-spef $(call check_spef,mxu_top,$(CHECK_CASE_STAGE),%c) \
+	  --tile-spef $(CHECKS_DIR)/cases/heavy_tile/mxu_tile_%c.spef \
+	  --propagated $(call check_propagated,$(CHECK_CASE_STAGE)) --sessions func:ss --out $(CHECKS_DIR)/cases/heavy_tile
+
+# Power of the full, partial and idle workloads from the bench's activity
+check-power: $(call check_views,$(CHECK_STAGE))
+	scripts/check_power.sh --top-netlist $(call check_netlist,mxu_top,$(CHECK_STAGE)) \
+	  --tile-netlist $(call check_netlist,mxu_tile,$(CHECK_STAGE)) \
+	  --top-spef $(call check_spef,mxu_top,$(CHECK_STAGE),ss) --tile-spef $(call check_spef,mxu_tile,$(CHECK_STAGE),ss) \
+	  --propagated $(call check_propagated,$(CHECK_STAGE)) --jobs $(CHECK_JOBS) --out $(CHECKS_DIR)/power/$(CHECK_STAGE)
+
+check-power-cases: $(call check_views,$(CHECK_CASE_STAGE))
+	$(CHECK_RUN) --expect-fail "power check: FAIL: idle at" $(CHECKS_DIR)/cases/busy_idle.log \
+	  scripts/check_power.sh --top-netlist $(call check_netlist,mxu_top,$(CHECK_CASE_STAGE)) \
+	  --tile-netlist $(call check_netlist,mxu_tile,$(CHECK_CASE_STAGE)) \
+	  --top-spef $(call check_spef,mxu_top,$(CHECK_CASE_STAGE),ss) \
+	  --tile-spef $(call check_spef,mxu_tile,$(CHECK_CASE_STAGE),ss) \
+	  --propagated $(call check_propagated,$(CHECK_CASE_STAGE)) --jobs $(CHECK_JOBS) --out $(CHECKS_DIR)/cases/busy_idle \
+	  --activity idle=$(CHECKS_DIR)/cases/busy_idle/full.activity
