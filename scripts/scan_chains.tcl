@@ -157,7 +157,12 @@ foreach chain $chains {
 }
 puts "$check: $on_chains of the $scan_flops scan flops of $level are on the [llength $chains] chains"
 
-# Write the chains for the shift simulation and the netlist it runs on
+# Write the netlist for the shift simulation, then the chains, which the
+# top's run must find newer than the tile netlist
+if {[info exists ::env(CHECK_NETLIST_OUT)]} {
+  write_verilog $::env(CHECK_NETLIST_OUT)
+  puts "$check: wrote $::env(CHECK_NETLIST_OUT)"
+}
 if {[info exists ::env(CHECK_CHAINS_OUT)]} {
   set channel [open $::env(CHECK_CHAINS_OUT) w]
   foreach chain $chains {
@@ -165,10 +170,6 @@ if {[info exists ::env(CHECK_CHAINS_OUT)]} {
     puts $channel "$index $length $parity"
   }
   close $channel
-}
-if {[info exists ::env(CHECK_NETLIST_OUT)]} {
-  write_verilog $::env(CHECK_NETLIST_OUT)
-  puts "$check: wrote $::env(CHECK_NETLIST_OUT)"
 }
 
 foreach problem $problems {
