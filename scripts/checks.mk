@@ -46,12 +46,17 @@ checks-cases: checks-cases-ci check-scan-top-cases check-timing-cases check-powe
 # The failing cases that need no placed top
 checks-cases-ci: check-gating-cases check-slvt-cases check-xprop-cases check-scan-cases check-utilization-cases
 
-# Every check on the final layout of both levels
+# Every check on the final layout of both levels, each run even when an
+# earlier one fails
 checks-final:
-	$(MAKE) --no-print-directory -k check-gating check-slvt check-utilization check-timing check-power \
-	  CHECK_STAGE=$(CHECK_FINAL_STAGE)
-	$(MAKE) --no-print-directory check-scan CHECK_SCAN_STAGE=$(CHECK_FINAL_STAGE) CHECK_SCAN_LEVELS="mxu_tile mxu_top"
-	$(MAKE) --no-print-directory check-xprop
+	status=0; \
+	for check in check-gating check-slvt check-utilization check-timing check-power; do \
+	  $(MAKE) --no-print-directory $$check CHECK_STAGE=$(CHECK_FINAL_STAGE) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-scan CHECK_SCAN_STAGE=$(CHECK_FINAL_STAGE) \
+	  CHECK_SCAN_LEVELS="mxu_tile mxu_top" || status=1; \
+	$(MAKE) --no-print-directory check-xprop || status=1; \
+	exit $$status
 
 # Run a share check on the tile, then on the top with each tile counted.
 # CHECK_LEVELS=mxu_tile leaves the top out, for a stage that only the tile has reached.
