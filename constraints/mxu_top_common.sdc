@@ -68,6 +68,14 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
+# Reset inputs, west and south edges. Each is asynchronous and has no budget
+# outside the macro, so its external delay is zero on the clock of its
+# synchronizer, and the bound below covers the whole way from the pin.
+set_input_delay {*}$core_outside -max 0 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$ring_outside -max 0 [get_ports ring_rst_n]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
+
 # Bound the asynchronous reset inputs to one core period. Each reaches only
 # the first stage of its two-flop synchronizer.
 set reset_inputs [get_ports {core_rst_n ring_rst_n}]
