@@ -1,25 +1,57 @@
 Project checks
 ==============
 
-Four targets of the specification are not measured by the sign-off command,
+Some targets of the specification are not measured by the sign-off command,
 so the project checks them with short scripts of its own. Each check prints
 its progress, ends with a line that holds ``PASS`` or ``FAIL`` and its figure,
 and exits non-zero on a failure. A check that cannot run (a missing tool,
-netlist or database, a crash or an unparsed result) fails. Every check has a
-failing case in ``tests/cases/`` that you can run to see it fail.
+netlist, database or parasitics file, a crash or an unparsed result) fails.
+Every check has a failing case in ``tests/cases/`` that you can run to see it
+fail.
 
-================== ============================= ================== ================
-Check              Target                        Make target        Failing cases
-================== ============================= ================== ================
-gated-flop share   at least 90% of flops         ``check-gating``   ``check-gating-cases``
-SLVT share         at most 28% of cells          ``check-slvt``     ``check-slvt-cases``
-reset in 4 states  no control output X or Z      ``check-xprop``    ``check-xprop-cases``
-scan shift         every chain, at most 600      ``check-scan``     ``check-scan-cases``
-================== ============================= ================== ================
+================== ===================================== ===================== ===========================
+Check              Target                                Make target           Failing cases
+================== ===================================== ===================== ===========================
+gated-flop share   at least 90% of flops                 ``check-gating``      ``check-gating-cases``
+SLVT share         at most 28% of cells                  ``check-slvt``        ``check-slvt-cases``
+utilization        58% in the tile, 52% flat at the      ``check-utilization`` ``check-utilization-cases``
+                   top, within 3 points
+reset in 4 states  no control output X or Z              ``check-xprop``       ``check-xprop-cases``
+scan shift         every chain of both levels shifts,    ``check-scan``        ``check-scan-cases``,
+                   at most 600 flops                                           ``check-scan-top-cases``
+flat timing        setup and hold met at SS and FF in    ``check-timing``      ``check-timing-cases``
+                   both modes, clock slew at most 60 ps
+                   at TT
+workload power     idle at most 15% and partial load at  ``check-power``       ``check-power-cases``
+                   most 40% of full load
+================== ===================================== ===================== ===========================
 
-``make checks`` runs all four and ``make checks-cases`` runs every failing
-case, which passes only when each check fails with its expected line. Logs
-are written under ``build/checks/``. Each run uses at most two threads.
+``make checks-final`` runs every check on the final layout of both levels
+(``6_final``). It reads ``build/<level>/6_final.odb``, the flow's final
+netlist ``6_final.v`` and its parasitics ``6_final_ss.spef`` and
+``6_final_ff.spef`` (``CHECK_FINAL_SPEF`` names them, with ``%c`` for the
+corner). It takes about 40 minutes, and 8 more when the power check's bench
+must be built again. ``make checks-cases`` runs every failing case, which
+passes only when each check fails with its expected line. ``make checks-cases-ci`` leaves out the cases of the
+scan trace of the top, of flat timing and of power, because they need the
+placed top (``CHECK_CASE_STAGE``, by default ``3_place``). Logs are written
+under ``build/checks/``.
+
+Every check also runs on an earlier stage. ``CHECK_STAGE`` names it for the
+share, utilization, timing and power checks, and ``CHECK_SCAN_STAGE`` with
+``CHECK_SCAN_LEVELS`` for the scan check. Before the final stage, the timing
+and power checks read a netlist and placement parasitics that
+``scripts/check_export.tcl`` writes from the level's database into
+``build/checks/views/``, and clocks are ideal before ``4_cts``. The timing
+check runs ``CHECK_JOBS`` OpenSTA sessions at a time (3 by default) and the
+power check one session for each of its three windows at once, each on one
+thread. The other checks use at most two threads.
+
+.. code-block:: sh
+
+   make checks-final
+   make check-timing CHECK_STAGE=3_place
+   make check-scan CHECK_SCAN_STAGE=3_place CHECK_SCAN_LEVELS="mxu_tile mxu_top"
 
 Gated-flop share
 ----------------
@@ -52,6 +84,17 @@ limit on its own cells, and the top also flat with each tile counted as in
 the gating check. The make target takes ``CHECK_STAGE`` and ``CHECK_LEVELS``
 in the same way. Synthesis maps to LVT and RVT only and SLVT comes from timing
 repair, so the figure that matters is that of a placed or routed database.
+
+Utilization
+-----------
+
+``make check-utilization`` runs the utilization group of the floorplan check
+(``scripts/check_floorplan.tcl``, described in Constraints) on the database of
+``CHECK_STAGE``. The tile's figure is its cells over its core. The top's is
+the flat figure: its own cells, each placed tile's cells and the six SRAMs over
+the top core, with the tile's cells read from the tile's database of the same
+stage. Cells include taps and leave out fill and decap cells. Each figure must
+lie within 3 points of its target.
 
 Reset in four states
 --------------------
@@ -94,7 +137,8 @@ The SRAMs use the kit's ``fakeram_256x128`` model, read from the kit with its
 path, and the project's models of the two 64-word macros. The ICG cell is
 replaced by a behavioural latch model in ``tests/xprop/icg_model.sv``. The
 testbenches are ``tests/xprop/mxu_top_xprop_tb.sv`` and
-``tests/xprop/mxu_tile_xprop_tb.sv``.
+``tests/xprop/mxu_tile_xprop_tb.sv``. The check runs on the RTL, so
+``checks-final`` runs it unchanged.
 
 .. code-block:: sh
 
@@ -104,52 +148,189 @@ testbenches are ``tests/xprop/mxu_top_xprop_tb.sv`` and
 Scan shift
 ----------
 
-``scripts/check_scan.sh`` reads the scan-stitched tile, which the flow writes
-after global placement (``build/mxu_tile/3_1_place_gp.odb``). OpenROAD traces
-each chain from ``scan_in[i]`` along the ``SI`` pins of the scan flops to
-``scan_out[i]`` (``scripts/scan_chains.tcl``), through any buffers and
-inverters. The trace fails when a chain forks, stops or holds more than 600
-flops. Because the ASAP7 scan flop has only an inverted output, every stage
-inverts, so a chain of L flops with n inverters passes its input through
-inverted when L + n is odd. The trace writes the netlist of the database
-with ``write_verilog``.
+``scripts/check_scan.sh`` traces the chains of one level in OpenROAD
+(``scripts/scan_chains.tcl``) and then shifts a pattern through all of them
+in Icarus. At the final stage it reads the flow's netlist ``6_final.v``, and
+at an earlier stage the database, from which it writes the netlist with
+``write_verilog``.
 
-The shift is then simulated in Icarus on that netlist with the kit's cell
-models, which are renamed for the LVT and SLVT cells because the kit ships
-RVT models only. ``scan_en`` is high, ``core_clk`` runs at 10 ns and every
-flop starts unknown. Each chain gets its own pseudo-random pattern, which runs
-for the longest chain's length plus 64 cycles. A chain passes when its output
-first becomes known after exactly its traced length and then carries the
-pattern, with the predicted sense, in every cycle.
+The trace follows each chain from ``scan_in[i]`` along the ``SI`` pins of the
+scan flops to ``scan_out[i]``, through any buffers and inverters. It fails when
+a chain forks, stops or holds more than 600 flops. Because the ASAP7 scan flop
+has only an inverted output, every stage inverts, so a chain of L flops with n
+inverters passes its input through inverted when L + n is odd. At the top, a
+chain that reaches a tile's ``scan_in[j]`` goes on at that tile's
+``scan_out[j]`` and takes the length and sense of tile chain j from the tile's
+own trace. The tile therefore runs first, and its trace must be newer than the
+tile netlist.
+
+The simulation uses the kit's cell models, which are renamed for the LVT and
+SLVT cells because the kit ships RVT models only. The top's simulation also
+reads the tile's netlist for its eight tiles, the kit's ``fakeram_256x128``
+model without its ``specify`` block and the project's models of the two
+64-word SRAMs. A cell that has the name of a net, as the scan tie cells of the
+synchronizer stages do, is renamed in the simulated copy, because Verilog
+allows no such pair. ``scan_en`` is high, ``core_clk`` and ``ring_clk`` run
+together at 10 ns, both resets are released and every flop starts unknown.
+Each chain gets its own pseudo-random pattern, which runs for the longest
+chain's length plus 64 cycles. A chain passes when its output first becomes
+known after exactly its traced length and then carries the pattern, with the
+predicted sense, in every cycle. The tile takes about 3 minutes, the top about
+20 minutes and 6 GB.
 
 .. code-block:: sh
 
-   make check-scan
-   make check-scan CHECK_SCAN_STAGE=3_place
+   make check-scan                                          # tile, 3_1_place_gp
+   make check-scan CHECK_SCAN_STAGE=6_final CHECK_SCAN_LEVELS="mxu_tile mxu_top"
    scripts/check_scan.sh --design build/mxu_tile/3_place.odb --pattern-bits 600
+
+Flat timing
+-----------
+
+``scripts/check_timing.sh`` times the top flat in OpenSTA, one session for
+each mode and corner (``scripts/check_timing.tcl``). A session reads the
+kit's LVT, RVT and SLVT Liberty files of its corner and the typical views of
+the SRAMs, the tile's netlist and the top's netlist, and links ``mxu_top``,
+so every tile register is timed as a cell of the top. It reads the top's
+parasitics and then the tile's under each tile instance (``read_spef -path``).
+The mode's committed top SDC follows, with its 5% derate on cells and nets and
+10% on the SRAMs. At ``4_cts`` and later the clocks are propagated, and the
+SDC counts its port budgets from the mean clock arrival of all registers,
+the tiles' included.
+
+A session reports setup and hold WNS and TNS with the worst path of each path
+group, and the largest slew at a register clock pin (flops and SRAMs).
+Sessions at SS and FF pass when setup and hold slack are not negative. The
+constraints set no ``set_max_transition``, so the clock slew is held to the
+sign-off limit of ASAP7, 60 ps at the typical corner, by a ``func`` session at
+TT. ASAP7 has one set of extraction rules, so the TT session reads the SS
+parasitics. Every session also fails when a loaded net has no parasitics,
+except a net driven by a tie cell, which carries a constant.
+
+================ ======== ====================================
+Sessions         Corner   Judged
+================ ======== ====================================
+func, shift      SS       setup and hold
+func, shift      FF       setup and hold
+func             TT       clock slew at register clock pins
+================ ======== ====================================
+
+A session takes about 3.5 minutes and 3 GB at the current size, so the five
+sessions take about 7 minutes at three at a time.
+
+.. code-block:: sh
+
+   make check-timing CHECK_STAGE=6_final
+   scripts/check_timing.sh --sessions func:ss --out build/checks/timing_ss
+
+Workload power
+--------------
+
+``scripts/check_power.sh`` measures the standard-cell power of three windows
+of the bench's ``workload`` run, which the bench names with its figures.
+
+========= ===================================== =========================================
+Workload  Window                                Traffic
+========= ===================================== =========================================
+full      ``full_start_ns`` to ``full_end_ns``  results 3 to 13 of 14 back-to-back K = 256
+                                                results with full masks, operands streamed
+partial   ``partial_start_ns`` to               results 2 to 7 of 8 K = 256 results masked
+          ``partial_end_ns``                    to the 8x8 corner, two tiles busy
+idle      ``idle_start_ns`` to ``idle_end_ns``  2,000 cycles with the clock running and no
+                                                command
+========= ===================================== =========================================
+
+The activity comes from the RTL. Verilator builds the bench with SAIF
+recording under ``scripts/check_power_tb.sv``, which instantiates the bench
+unchanged, records the design from the start of a window and stops the run at
+its end. Verilator's own optimizations are turned off (``-O0``), because with
+recording on it stops with an internal error at the bench's clock processes.
+The clock gate and the operand SRAM have models of their own in
+``scripts/check_power_models.sv``. The SRAM model writes the word as given,
+because the kit's model ORs it into the old word. The workload first runs
+whole and must pass, which gives the window times, and each window is then
+recorded in a run of its own. ``scripts/check_power_saif.py`` flattens each
+SAIF file into a table of signal bits with their time high and toggle count.
+
+Each window is then reported in an OpenSTA session of its own
+(``scripts/check_power.tcl``) at the typical corner, which the sign-off
+command also takes for power, on the final netlists of both levels with the
+SS parasitics and the ``func`` SDC. The session sets the activity of every
+object that the RTL names, and OpenSTA propagates the rest:
+
+================== =====================================================
+Object             Activity
+================== =====================================================
+flop output        the RTL register that the flop's name gives, with the
+                   ``$_DFF``-type suffix of synthesis removed. The scan
+                   flop drives QN only, so its duty is inverted.
+clock gate output  ``GCLK`` of the RTL's ICG instance
+SRAM output pin    the same pin of the RTL's SRAM instance
+input port         the same port of ``mxu_top``
+everything else    propagated by OpenSTA: through the Liberty function of
+                   each combinational cell with no delay and no glitches,
+                   from the clock or a gate's ``GCLK`` down the clock
+                   tree, and from D for a flop that the RTL does not name
+================== =====================================================
+
+Register names in the netlist are those of the RTL, so 43,227 of the 45,647
+flops get their own activity, with all 1,047 clock gates, 796 SRAM output pins
+and 416 inputs. That is 45,486 of 1,616,156 pins (2.8%), and OpenSTA
+propagates the other 97%, which is mostly combinational logic. The 2,420
+flops that are left to propagation are the drain collector's beat queue
+(2,048 flops named after the wire that the generate block drives), the
+command queue and the sequencer's records (300 flops, whose array words
+synthesis renumbers), 67 drain stage and index flops, two recoded state bits
+of the check unit and three renamed status flops. Verilator counts one toggle
+for every bit that is high when the recording starts, which adds at most one
+toggle to a window of 1,280 to 2,560 cycles.
+
+The power of a window is the total less the SRAMs (the ``Macro`` group of
+``report_power``), because the specification's power figures count standard
+cells only. Idle must stay at or below 15% and partial load at or below 40%
+of full load. The session also prints the power of each tile. The three
+sessions run at once and take about 6 minutes with 3 GB each, and the
+Verilator build, about 8 minutes, is repeated only when a source changes.
+
+.. code-block:: sh
+
+   make check-power CHECK_STAGE=6_final
+   scripts/check_power.sh --top-netlist build/mxu_top/6_final.v --tile-netlist build/mxu_tile/6_final.v
 
 Failing cases
 -------------
 
-=============================================== ===================================================
-Case                                            Expected failure
-=============================================== ===================================================
-``tests/cases/check_gating/ungated_tile.v``     six of ten flops behind a gate through a buffer,
-                                                so the share is 60%
-``tests/cases/check_slvt/slvt_heavy_tile.v``    four of ten inverters SLVT, so the share is 40%,
-                                                with a tap cell that is not counted
-``gen_fault_without_reset.tcl``                 the check unit with its ``fault`` register kept
-(``tests/cases/check_xprop/``)                  in reset, written from the current RTL into
-                                                ``build/checks/cases/``, so ``fault`` stays X
-``tests/cases/check_scan/``                     chain 3 with one flop whose scan enable is tied
-``scan_enable_tied_low.v``                      low, and chain 5 with an inverter that the trace
-                                                must predict
-``tests/cases/check_scan/chain_over_limit.v``   chain 0 with 601 flops
-=============================================== ===================================================
+=================================================== ===================================================
+Case                                                Expected failure
+=================================================== ===================================================
+``tests/cases/check_gating/ungated_tile.v``         six of ten flops behind a gate through a buffer,
+                                                    so the share is 60%
+``tests/cases/check_slvt/slvt_heavy_tile.v``        four of ten inverters SLVT, so the share is 40%,
+                                                    with a tap cell that is not counted
+``tests/cases/check_utilization/sparse_tile.def``   a tile core of 116.6 um2 with 35.0 um2 of flops,
+                                                    so the utilization is 30.0%
+``gen_fault_without_reset.tcl``                     the check unit with its ``fault`` register kept
+(``tests/cases/check_xprop/``)                      in reset, written from the current RTL into
+                                                    ``build/checks/cases/``, so ``fault`` stays X
+``tests/cases/check_scan/``                         chain 3 with one flop whose scan enable is tied
+``scan_enable_tied_low.v``                          low, and chain 5 with an inverter that the trace
+                                                    must predict
+``tests/cases/check_scan/chain_over_limit.v``       chain 0 with 601 flops
+``tests/cases/check_scan/``                         the tile's chains without chain 7, so eight
+``tile_chains_without_7.txt``                       chains of the placed top reach a tile chain that
+                                                    the list lacks
+``gen_heavy_spef.tcl``                              the placed tile's parasitics with every
+(``tests/cases/check_timing/``)                     capacitance twenty times as large, written into
+                                                    ``build/checks/cases/``, so the flat top misses
+                                                    setup at SS in ``func``
+``check-power-cases``                               the full window's activity given as the idle
+                                                    window's, so idle is above 15% of full load
+=================================================== ===================================================
 
-The netlists are written by the generators beside them, which say so in their
-first line. The xprop case is generated on every run, because a committed copy
-of the check unit would fall behind the RTL.
+The netlists and the database of the cases are written by the generators
+beside them, which say so in their first line. The xprop and timing cases are
+generated on every run, because a committed copy of the check unit or of the
+tile's parasitics would fall behind the design.
 
 Results
 -------
@@ -157,36 +338,29 @@ Results
 =================== ========== ======================================= =============================
 Check               Level      Figure                                  Input
 =================== ========== ======================================= =============================
-gated-flop share    mxu_tile   93.36% (4,221 of 4,521 flops)           synthesized netlist and
-                                                                       floorplan database
-gated-flop share    mxu_top    92.25% flat (40,587 of 43,997 flops),   synthesized netlist
-                               87.10% of the top's own 7,829
-gated-flop share    mxu_top    92.20% flat (40,603 of 44,039 flops),   floorplan database
+gated-flop share    mxu_tile   92.86% (4,385 of 4,722 flops)           placed database
+gated-flop share    mxu_top    91.82% flat (41,915 of 45,647 flops),   placed database
                                86.84% of the top's own 7,871
-SLVT share          mxu_tile   0.00% of 54,430 cells                   synthesized netlist
-SLVT share          mxu_top    0.00% own (36,376 cells), 0.00% flat    synthesized netlist
-reset in 4 states   both       PASS, 15 top and 1 tile outputs known   RTL at commit 6a6fc1a
-scan shift          mxu_tile   PASS, 8 chains: seven of 565 flops      stitched after a global
-                               (inverted) and one of 566 (true)        placement of the floorplan
+SLVT share          mxu_tile   0.00% of 50,757 cells                   placed database
+SLVT share          mxu_top    0.90% own (369 of 41,025 cells), 0.08%  placed database
+                               flat
+utilization         mxu_tile   55.8% of a 12,656 um2 core              placed database
+utilization         mxu_top    50.1% flat of a 139,950 um2 core        placed database
+reset in 4 states   both       PASS, 15 top and 1 tile outputs known   RTL
+scan shift          mxu_tile   PASS, 8 chains of 590 and 591 flops     placed database
+scan shift          mxu_top    PASS, 79 chains: 64 through the tiles   placed database
+                               (590 and 591), 14 core chains (544 and
+                               545) and the ring chain (239)
+flat timing         mxu_top    FAIL on ideal clocks: setup WNS         placed netlists, estimated
+                               -330.7 ps at SS (inside the top), hold  parasitics
+                               WNS -9.7 ps at FF, clock slew 83 ns
+workload power      mxu_top    PASS, full 455.5 mW, partial 122.5 mW   placed netlists, estimated
+                               (26.9%), idle 8.1 mW (1.8%)             parasitics
 =================== ========== ======================================= =============================
 
-The share figures were taken with the checks at commit ac8d96d on the
-netlists and floorplan databases that the flow had written in ``build/`` at
-the time, whose RTL commit the flow does not record. The SLVT share of a
-placed database after timing repair is not measured yet, because no such
-database exists.
-
-The reset check at commit 6a6fc1a ran with the design file lists
-regenerated from ``rtl/`` (``scripts/gen_designs.py --worktree``), because
-``design.json`` and ``designs/mxu_tile.json`` did not yet list
-``rtl/mxu_tile_residue_multiplier.sv``. With the committed lists the check
-fails, as it must, because Icarus and Yosys cannot elaborate the tile.
-
-The flow's own global placement of the tile stopped at its supply check
-before it wrote ``3_1_place_gp.odb``. The scan figure therefore comes from a
-plain ``global_placement`` (density 0.62) of ``build/mxu_tile/2_floorplan.odb``
-followed by the flow's ``stitch_scan_chains``, run into ``build/checks/scan/``.
-Run ``make check-scan`` again once the flow writes its database.
+The figures are from the placed databases of both levels. The project check
+run record gives the databases, the run times and the full figures. No check
+has run on the final stage yet, because neither level has a final layout.
 
 Coverage and mutants
 --------------------

@@ -1,0 +1,137 @@
+Project check runs
+==================
+
+Neither level has a final layout yet, so the project checks ran on the placed
+databases that the flow had written in ``build/`` (``3_place``), with the
+checks at commit 3fc0050. The tile database was written at 12:44 and the
+top's at 13:53, after the reshaped tile (104.058 x 126.360 um) was placed and
+its views written, so the two levels match. The flow does not record the RTL
+commit of a database. Clocks are ideal at this stage, and the parasitics of
+the timing and power runs are the placement estimates that
+``scripts/check_export.tcl`` writes (``build/checks/views/``).
+
+============================== ========= ======== =================================================== ======
+Check                          Level     Verdict  Figure                                              Time
+============================== ========= ======== =================================================== ======
+gated-flop share               mxu_tile  PASS     92.86% (4,385 of 4,722 flops)                       6 s
+gated-flop share               mxu_top   PASS     91.82% flat (41,915 of 45,647), 86.84% own
+SLVT share                     mxu_tile  PASS     0.00% of 50,757 cells                               4 s
+SLVT share                     mxu_top   PASS     0.90% own (369 of 41,025), 0.08% flat
+utilization                    mxu_tile  PASS     55.8% of a 12,656 um2 core (58% +/- 3 points)       5 s
+utilization                    mxu_top   PASS     50.1% flat of a 139,950 um2 core (52% +/- 3 points)
+reset in 4 states              both      PASS     15 top and 1 tile control outputs known             21 s
+scan shift                     mxu_tile  PASS     8 chains of 590 and 591 flops                       3 min
+scan shift                     mxu_top   PASS     79 chains, see below                                19 min
+flat timing                    mxu_top   FAIL     setup -330.7 ps at SS, hold -9.7 ps at FF,          7 min
+                                                  clock slew 83 ns at TT
+workload power                 mxu_top   PASS     idle 1.8%, partial 26.9% of full load               7 min
+============================== ========= ======== =================================================== ======
+
+The times of the two levels of a share or utilization check are together.
+The tile's database after global routing (``5_1_grt``, written at 13:13) gave
+92.86% gated flops, 0.12% SLVT (69 of 55,260 cells) and a utilization of
+59.5%, all passing. The clock tree and the repairs after it added 4,503 cells,
+which raised the tile's utilization from 55.8% to 59.5%.
+
+Every failing case of ``make checks-cases`` failed with its expected line:
+the gating, SLVT, utilization and reset cases in 22 s together, the two tile
+scan cases and the top's missing tile chain in 5 s together, the heavy tile
+parasitics in 3 min 40 s (setup WNS -6,456.8 ps at SS) and the busy idle
+window in 6 min (idle at 154.8% of full load, because the full window's
+toggles are spread over the shorter idle window).
+
+Scan shift
+----------
+
+The top's trace follows 64 chains into the tiles, eight for each tile, and
+takes each tile chain's length and sense from the tile's own trace:
+
+======== ============================= ======= ==========
+Chains   Path                          Flops   Sense
+======== ============================= ======= ==========
+0 to 63  tile chain j of tile i/8      590     true
+         (j = 3 and 7: 591)            591     inverted
+64 to 77 core flops of the top         544     true
+                                       545     inverted
+78       ring flops                    239     inverted
+======== ============================= ======= ==========
+
+7,863 of the top's 7,871 scan flops are on its chains. The other eight are the
+synchronizer stages, whose scan inputs are tied. The shift simulation ran
+655 cycles over the top netlist with the eight tile netlists (about 450,000
+cells) in 19 minutes, and every chain gave its pattern out after exactly its
+traced length. A run on the previous top of the same size used 5.9 GB. The first attempt stopped in Icarus, because the
+scan tie cells of the synchronizer stages have the names of their nets:
+
+.. code-block:: text
+
+   error: 'u_core_reset_sync/rst_sync_n$_DFF_P__scan_tie' has already been declared in this scope.
+
+The check now renames such a cell in its simulated copy. The netlist itself is
+unchanged, and sign-off's simulation of the netlist may meet the same pair.
+
+Flat timing
+-----------
+
+====== ====== ========= ============= ======== =========== ==========
+Mode   Corner Setup WNS Setup TNS     Hold WNS Hold TNS    Verdict
+====== ====== ========= ============= ======== =========== ==========
+func   SS     -330.7 ps -51,973.5 ps  +10.8 ps 0           FAIL
+func   FF     +10.7 ps  0             -9.7 ps  -230.3 ps   FAIL
+shift  SS     +700.0 ps 0             +15.0 ps 0           PASS
+shift  FF     +863.1 ps 0             +1.0 ps  0           PASS
+func   TT     -107.4 ps -3,581.7 ps   +5.8 ps  0           FAIL (slew)
+====== ====== ========= ============= ======== =========== ==========
+
+The worst setup path lies inside the top, from the drain collector's check
+words to the check unit's column vector (``u_drain/check_upper[68]`` to
+``u_check/column_vector[10]``, 1,277 ps). Timed alone with the tile's SS
+Liberty view in place of its netlist, the top gives the same -330.7 ps, so
+this is the top's own miss on ideal clocks, and the flow's report of the same
+database gives -595.9 ps. The worst hold paths at FF end at the SRAM data
+inputs (``u_load/write_data[133]`` to the B even bank), which need 50 ps of
+hold and get no hold repair before the clock tree. The clock slew of 83 ns at
+the tile registers is that of the clock nets before the tree is built. None of
+these says anything about the final layout. One session takes about 3.5
+minutes and 3 GB. 16 pins on the scan tie nets of the synchronizer
+stages have no parasitics, because the estimate names their internal nodes in
+a way that OpenSTA does not find. They carry a constant and are not counted.
+
+An earlier flat run paired the current tile with the top placed around the
+previous tile shape (100.872 x 132.840 um). There the SS setup slack was
++11.0 ps, but the wires at the tile pins did not match the tile, so that run
+is not kept.
+
+Workload power
+--------------
+
+Power is at the typical corner with the SS estimate of the parasitics, in mW
+of standard cells:
+
+========= ======== ========= ========== ============= ======= ======== =================
+Workload  Window   Total     Sequential Combinational Clock   Share    Each tile
+========= ======== ========= ========== ============= ======= ======== =================
+full      2,560 ns 455.46    74.20      372.06        9.25    100%     54.5 to 55.0
+partial   1,280 ns 122.52    24.44      95.13         3.00    26.9%    53.1 and 53.6 busy,
+                                                                       0.60 to 0.63 idle
+idle      2,000 ns 8.12      6.34       1.10          0.72    1.8%     0.56 to 0.64
+========= ======== ========= ========== ============= ======= ======== =================
+
+The SRAMs add about 17 mW in every window and are not counted. In the partial
+window the two busy tiles are ``u_tile_r0_c0`` and ``u_tile_r1_c0``, which own
+the 8x8 corner. 43,227 of the 45,647 flops, all 1,047 clock gates, the 796 SRAM
+output pins and the 416 inputs took their activity from the RTL, 45,486 of
+1,616,156 pins, and OpenSTA propagated the rest. Most of the full-load power
+is combinational and rests on that propagation, which treats the inputs of a
+cell as independent and counts no glitches, so the absolute figures are
+estimates. The shares are the specification's targets and both pass with a
+wide margin. The runs of the three windows took 30 s on the bench, and the
+three OpenSTA sessions about 6 minutes at once.
+
+Not run
+-------
+
+No check has run on ``6_final``. The flow now writes one parasitics file
+(``6_final.spef``), while ``make checks-final`` reads
+``6_final_ss.spef`` and ``6_final_ff.spef``. Set ``CHECK_FINAL_SPEF`` to the
+file name, with ``%c`` for the corner, if the flow keeps one file.
