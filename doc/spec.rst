@@ -81,24 +81,26 @@ The top is rectangular at 1.6:1. Its utilization is the flat figure, the
 standard cells of the top and of all eight tiles plus the six SRAMs over the
 top core, and the floorplan script sizes the core from it:
 
-   core = (8 x tile cells + 1.12 x (top cells + scan swap) + SRAMs) / 0.52
+   core = (8 x tile cells + 1.25 x (top cells + scan swap) + SRAMs) / 0.52
 
 Each tile counts with the cell area that its own core was sized for (58% of
 its core) until the tile is routed, and with its routed cells from then on,
 because the tile's clock tree and later repairs still add cells. The factor
-1.12 is the top's own allowance for repair and the clock tree. The current
-figures come from the placed tile and the synthesized top, and they are
-estimates until the outline is fixed at RTL freeze:
+1.25 is the top's own allowance for its growth from the scan netlist to the
+routed top: port and repair buffers, the scan enable tree, the clock tree
+and the hold buffers that the SRAM inputs and the scan chains take. The
+current figures come from the placed tile and the synthesized top, and they
+are estimates until the outline is fixed at RTL freeze:
 
 ============================== =================================
 Quantity                       Value
 ============================== =================================
-top cells, synthesized         4,856 um2, 6,082 um2 with scan and allowance
-tile cells                     7,482 um2 planned (7,066 um2 placed), eight times
+top cells, synthesized         4,856 um2, 6,788 um2 with scan and allowance
+tile cells                     7,340 um2 planned, eight times
 SRAMs                          7,262 um2
-core                           474.822 x 296.460 um (140,766 um2, 1.602:1)
-die                            476.982 x 298.620 um (1.08 um margin)
-flat utilization               52.0% planned, 49.7% on the placed top
+core                           472.932 x 295.920 um (139,950 um2, 1.598:1)
+die                            475.092 x 298.080 um (1.08 um margin)
+flat utilization               52.0% planned
 ============================== =================================
 
 From south to north the core holds a 6.21 um strip, the lower tile row
@@ -108,25 +110,28 @@ their signal pins north. Physical column p holds ``u_tile_r<p>_c0`` above
 ``u_tile_r<p>_c1``, so column p carries A bytes 4p to 4p+3. The column pitch is
 the tile width rounded up to the 4.8 um pitch of the top's M7 straps, so that
 the straps land on the same points of every tile (Power grid). With the
-100.872 x 132.840 um tile the pitch is 105.6 um, which leaves 4.728 um column
-channels and a 5.4 um gap at the east edge. The row channel leaves room for
+104.058 x 126.360 um tile the pitch is 105.6 um, which leaves 1.542 um column
+channels and a 0.354 um gap at the east edge. The row channel leaves room for
 the via stacks that take the lower row's M7 wires down to its M5 pins, and for
 their repeaters. All channels stay under the 10 um limit.
 
-The north strip holds the load registers, the feeder copies and the drain
-collector (``u_load``, ``u_feeder``, ``u_drain``). The floorplan stops when the
-strip is lower than those modules' cells need at 50% density across the core:
-2,810 um2 of cells need 13.3 um, and the strip is 16.5 um. The command unit
+The north strip holds the load registers, the feeder copies of all eight
+tiles and the drain collector (``u_load``, ``u_feeder``, ``u_drain``). The
+floorplan stops when the strip is lower than those modules' cells need at
+50% density across the core: 2,810 um2 of cells need 14.9 um, and the strip
+is 28.9 um. The command unit
 is placed in the north-west, in the west channel and the strip's west end
 next to the command pins. The ring node, its crossing and the fault register
 are placed in the south-west corner below the retry log, next to their pins
 on the south edge. The south strip holds the ring reset synchronizer, and the
 core reset synchronizer sits at its pin on the west edge. No region
 holds any unit in place, because each of them is drawn to its pins and
-macros. The column channels and the gap east of the array have no cell rows:
-after the keep-outs their rows would be under 5 um wide, between tile edges
-that carry no pins. The row channel keeps its rows for the lower row's pin
-drops, its feeder registers and their repeaters.
+macros. The column channels and the gap east of the array have no cell
+rows, because the keep-outs of the tiles beside them cover them. The row
+channel keeps its rows for the repeaters of the lower row's wires, under a
+soft placement blockage: global placement puts no logic there, and repair
+may put buffers there. With the check unit and the lower row's feeder
+copies in the row channel, global routing overflowed along it.
 
 Every horizontal wire of the top runs in the strips or the row channel,
 because the tile's abstract blocks M2, M4 and M6 and the top routes only up
@@ -134,13 +139,17 @@ to M7. About 1,300 nets cross each boundary between two tile columns (drain
 words on their way to the collector, operand copies on their way to the
 feeders). M2, M4 and M6 give 62 horizontal tracks per um, of which about
 half remain after the cells' pins, the supply straps and the router's
-derating, so the 30.8 um of strips and row channel of this outline give about
-900 tracks, and global routing of the placed top overflows there.
-Closing the column channels with a tile just under 105.6 um wide (one
-105.6 um pitch) and about 127 um tall at the same area raises the north strip
-to about 28 um and the tracks to about 1,300, which removes most of the
-horizontal overflow. Global routing still reports vertical overflow over
-the upper tiles, so the top does not route yet.
+derating. The tile is shaped just under one 105.6 um pitch wide, so that
+the column channels close and the 43.2 um of strips and row channel give
+about 1,300 tracks.
+
+Over a tile, M7 is the only vertical layer that the top has, and every wire
+of the lower row crosses the upper tile on it. The global router closes its
+top routing layer over any macro that obstructs the layer below it, which
+with M7 as the top layer closed M7 over all eight tiles and left the lower
+row's wires on the blocked M3 and M5. The top's global routing therefore
+sees M8 as a layer of no capacity, so that M7 stays open over the tiles, and
+no wire can use M8.
 
 The SRAM block stands on the west side against the north strip, with an 8 um
 channel to the core's west edge and 9 um or more to the first tile column.
@@ -160,13 +169,13 @@ tracks.
 ============== ==================== ====== =========================
 Role           Instance             Orient Lower left (um)
 ============== ==================== ====== =========================
-A even         gen_bank[0].u_sram_a R0     9.504, 197.040
-A odd          gen_bank[1].u_sram_a R0     9.504, 113.040
-B even         gen_bank[0].u_sram_b MY     26.224, 197.040
-B odd          gen_bank[1].u_sram_b MY     26.224, 113.040
-checksum store u_sram_checksum      MY     9.694, 63.216
-retry log      u_sram_log           MY     28.314, 54.192
-tiles c = 0    u_tile_r<p>_c0       R0     52.800 + 105.6 p, 148.230
+A even         gen_bank[0].u_sram_a R0     9.504, 184.080
+A odd          gen_bank[1].u_sram_a R0     9.504, 100.080
+B even         gen_bank[0].u_sram_b MY     26.224, 184.080
+B odd          gen_bank[1].u_sram_b MY     26.224, 100.080
+checksum store u_sram_checksum      MY     9.694, 50.256
+retry log      u_sram_log           MY     28.314, 41.232
+tiles c = 0    u_tile_r<p>_c0       R0     52.800 + 105.6 p, 141.750
 tiles c = 1    u_tile_r<p>_c1       R0     52.800 + 105.6 p, 7.290
 ============== ==================== ====== =========================
 
@@ -253,9 +262,9 @@ M1    horizontal 0.018       0.54       on the cell rails
 M2    horizontal 0.018       0.54       on the cell rails
 M5    vertical   0.12        4.8        under each M7 strap of the net
 M6    horizontal 0.288       9.6        2.4 um above the core's south edge
-M7    vertical   0.544       4.8        2.416 um east of every tile origin
+M7    vertical   0.544       4.8        2.544 um east of every tile origin
 M8    horizontal 1.6         9.6        2.4 um above the core's south edge
-M9    vertical   1.6         9.6        2.416 um east of every tile origin
+M9    vertical   1.6         9.6        2.544 um east of every tile origin
 ===== ========== =========== ========== ===============================================
 
 The vias join M1 to M2, M2 to M5, M5 to M6 and each layer to the next one
@@ -271,11 +280,14 @@ them, and nothing else of the top reaches the tile. The tile column pitch is
 a multiple of the M7 pitch, so the landing points are the same in all eight
 tiles. In tile coordinates (the tile in R0) they are
 
-   VDD: x = 2.416 + 4.8 k,  VSS: x = 4.816 + 4.8 k
+   VDD: x = 2.544 + 4.8 k,  VSS: x = 4.944 + 4.8 k
 
-on every M6 strap of that net, each a 4 x 7 array of V6 cuts. With the
-100.872 um tile this gives 21 VDD columns (k = 0 to 20) and 20 VSS columns
-(k = 0 to 19), 525 and 500 points on the tile's 25 straps of each net. The
+on every M6 strap of that net, each a 4 x 7 array of V6 cuts. The floorplan
+starts from an offset of 2.416 um and moves it east by one M7 track at a
+time while a strap would end partly over the end of the tile's M6 straps,
+because the via there would be narrower than its cut. With the 104.058 um
+tile this gives 2.544 um and 21 columns of each net (k = 0 to 20), 483
+points of each net on the tile's 23 straps of each net. The
 tile's own IR run is fed at exactly these points. The list is generated from
 the top's floorplan by ``make top-power-sources`` into
 ``flow/mxu_top/tile_power_sources.toml``, and the generator stops if any

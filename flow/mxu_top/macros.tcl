@@ -120,6 +120,15 @@ foreach y [list $lower_y $upper_y] {
   }
 }
 
+# Keep the placer's logic out of the row channel with a soft blockage, so
+# that its horizontal tracks serve the lower row's pin drops and repeaters.
+# Global routing overflowed there while the check unit and the lower row's
+# feeder copies stood in the channel. Repair may still put buffers there.
+set row_channel [list $array_x [expr {$lower_y + $tile_height}] $core_x1 $upper_y]
+set blockage [odb::dbBlockage_create $block {*}[lmap value $row_channel {expr {round($value * $dbu)}}]]
+$blockage setSoft
+utl::info FLW 157 [format "Soft blockage over the row channel from %.3f %.3f to %.3f %.3f." {*}$row_channel]
+
 set ::tile_array_x $array_x
 set ::tile_pitch $tile_pitch
 set ::north_strip $north_strip

@@ -14,6 +14,40 @@ set pitch $::env(PDN_MESH_PITCH_UM)
 set half [expr {$pitch / 2.0}]
 set m7_pitch $::env(PDN_M7_PITCH_UM)
 set landing $::env(PDN_TILE_LANDING_UM)
+
+# Move the landing east along the M7 tracks while a strap would end partly
+# over the end of a tile's M6 straps, which leaves a via narrower than its
+# cut. The straps of both nets repeat every half M7 pitch.
+set tile_master [[ord::get_db] findMaster mxu_tile]
+set strap_ends {}
+foreach net_name {VDD VSS} {
+  foreach mpin [[$tile_master findMTerm $net_name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M6"} {
+        lappend strap_ends [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+      }
+    }
+  }
+}
+set strap_ends [lsort -unique -real $strap_ends]
+set clearance [expr {0.544 / 2.0 + 0.064}]
+set tile_width [expr {[$tile_master getWidth] / double($dbu)}]
+while {1} {
+  set partial 0
+  for {set centre $landing} {$centre < $tile_width} {set centre [expr {$centre + $m7_pitch / 2.0}]} {
+    foreach end $strap_ends {
+      if {abs($centre - $end) < $clearance} {
+        set partial 1
+      }
+    }
+  }
+  if {!$partial} {
+    break
+  }
+  set landing [expr {$landing + 0.064}]
+}
+utl::info FLW 159 [format "M7 straps land %.3f um east of every tile origin." $landing]
+
 set vertical_offset [expr {fmod($::tile_array_x + $landing - $core_x0, $pitch)}]
 set m7_offset [expr {fmod($vertical_offset, $m7_pitch)}]
 set horizontal_offset $::env(PDN_HORIZONTAL_OFFSET_UM)

@@ -111,3 +111,94 @@ foreach {clock first last} [list core_clk 0 end-1 ring_clk end end] {
 if {[dict size $domains] > 0} {
   utl::error FLW 184 "Scan flops on clocks outside the chains: [dict keys $domains]."
 }
+
+# Split items {iterm x y} into groups of at most a size, halving the longer side
+proc split_groups {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_groups [lrange $sorted $half end] $size]]
+}
+
+# Buffer the scan enable as a tree. Left to repair, its 7,900 loads became
+# one chain of seventy buffers, 1.5 ns long. Take its loads off the buffers
+# that placement put on it, and remove those. Each level then groups its
+# loads by location and drives each group from a buffer at the load nearest
+# the group's centre, until the port drives few enough.
+set enable_net [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
+set loads {}
+set buffers {}
+set nets [list $enable_net]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+      lappend nets [[$inst findITerm Y] getNet]
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+}
+foreach item $loads {
+  [lindex $item 0] disconnect
+}
+foreach inst $buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+foreach item $loads {
+  [lindex $item 0] connect $enable_net
+}
+set level 0
+foreach {size base} $::env(SCAN_ENABLE_TREE) {
+  if {[llength $loads] <= $size} {
+    break
+  }
+  set master [[ord::get_db] findMaster [cell_name $base]]
+  set drivers {}
+  set index 0
+  foreach group [split_groups $loads $size] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $group {
+      set sum_x [expr {$sum_x + [lindex $item 1]}]
+      set sum_y [expr {$sum_y + [lindex $item 2]}]
+    }
+    set centre_x [expr {$sum_x / [llength $group]}]
+    set centre_y [expr {$sum_y / [llength $group]}]
+    set site [lindex [lsort -real -index 3 [lmap item $group {
+      list {*}$item [expr {abs([lindex $item 1] - $centre_x) + abs([lindex $item 2] - $centre_y)}]
+    }]] 0]
+    set name scan_enable_${level}_[incr index]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [lindex $site 1] [lindex $site 2]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm Y] connect $net
+    foreach item $group {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $net
+    }
+    lappend drivers [list [$buffer findITerm A] [lindex $site 1] [lindex $site 2]]
+  }
+  foreach driver $drivers {
+    [lindex $driver 0] connect $enable_net
+  }
+  utl::info FLW 185 "Scan enable level $level: [llength $loads] loads in [llength $drivers] groups under $base."
+  set loads $drivers
+  incr level
+}

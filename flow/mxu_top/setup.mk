@@ -27,9 +27,12 @@ export SYNTH_KEEP_HIERARCHY = 1
 export SYNTH_FLATTEN_MODULES = mxu_clock_gate mxu_sync mxu_sram_operand mxu_sram_checksum mxu_sram_log
 export SYNTH_BLACKBOX_LIBERTY = $(MACRO_LIB_FILES_SS)
 
-# floorplan: outline from the flat utilization, tiles and SRAMs by macros.tcl
+# floorplan: outline from the flat utilization, tiles and SRAMs by macros.tcl.
+# The top's own cells are sized for 25% of growth from the scan netlist to the
+# routed top, for the clock tree and for the hold buffers that the SRAM inputs
+# and the scan chains take.
 export FLOORPLAN_UTILIZATION = 0.52
-export FLOORPLAN_REPAIR_ALLOWANCE = 0.12
+export FLOORPLAN_REPAIR_ALLOWANCE = 0.25
 export FLOORPLAN_ASPECT = 1.6
 export FLOORPLAN_MARGIN_UM = 1.08
 export FLOORPLAN_TILE_CELLS = $(TILE_VIEWS)/mxu_tile_cells.txt
@@ -54,11 +57,16 @@ export PDN_HORIZONTAL_OFFSET_UM = 2.4
 export PDN_V6_CUT_PITCH_UM = 0.078
 export PDN_V8_CUT_PITCH_UM = 0.114
 
-# scan
+# scan, with the enable left free in the flow, so that the shift paths get
+# hold repair
+export FLOW_FREE_INPUTS = scan_en
+export FLOW_FREE_CLOCK = core_clk
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_INPUT_PORT = scan_in
 export SCAN_OUTPUT_PORT = scan_out
 export SCAN_MAX_LENGTH = 600
+# scan enable tree: largest group and buffer of each level, from the loads up
+export SCAN_ENABLE_TREE = 24 BUFx4f 12 BUFx6f 12 BUFx12f 8 BUFx12f
 
 # global placement
 export GLOBAL_PLACE_DENSITY = 0.55
@@ -71,3 +79,27 @@ export PLACE_MAX_UTILIZATION = 95
 # Repair places buffers of long nets over the tiles, and legalization moves them
 # out to the channels: half a tile in x and in y, in um
 export PLACE_MAX_DISPLACEMENT = 60 75
+
+# clock tree. The tiles get a tree of their own, fed through repeaters from
+# the register tree, and the tiles and the port registers are then brought
+# to the mean arrival of the top's registers in steps of one small buffer.
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER_UM = 40
+export CTS_SETUP_MARGIN_PS = 10
+export CTS_HOLD_MARGIN_PS = 12
+export CTS_TILE_REPEATER_UM = 100
+export CTS_TILE_REPEATER_PS = 50
+export CTS_PORT_REACH_UM = 40
+export CTS_ALIGN_TOLERANCE_PS = 20
+export CTS_ALIGN_BUFFER = BUFx2
+export CTS_ALIGN_ROUNDS = 8
+
+# global and detailed routing
+export GRT_LAYER_ADJUSTMENTS = M2-M3 0.3 M4-M7 0.2
+export GRT_SETUP_MARGIN_PS = 5
+export GRT_HOLD_MARGIN_PS = 10
+export ROUTE_END_ITERATION = 64
+
+# final layout, with the routed tile; the fakeram views have no layout
+export MACRO_GDS_FILES = $(abspath build/mxu_tile/6_final.gds)
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -5,14 +5,26 @@ POWER_BUMP_PITCH_UM = 50
 POWER_BUMP_PAD_UM = 16
 POWER_POINT_STEP_UM = 4
 
-.PHONY: top-views top-synth top-floorplan top-global-place top-place top-power-sources top-picture
+.PHONY: top-views top-synth top-floorplan top-global-place top-place top-cts top-grt top-route top-final \
+  top-power-sources top-picture
 
-# Write the tile's abstract and timing views from its placed database
-top-views: tile-place
+# The tile stage that each view stage needs
+tile_stage_3_place = tile-place
+tile_stage_4_cts = tile-cts
+tile_stage_6_final = tile-final
+
+# Write the tile's abstract and timing views. The stages up to placement,
+# which CI runs, take them from the placed tile, and the clock tree and
+# everything after it from the routed tile, so that the top's tree is
+# balanced against the tile's final insertion delay.
+top-views:
+	$(MAKE) --no-print-directory $(tile_stage_$(TOP_VIEW_STAGE))
 	$(MAKE) --no-print-directory -f flow/lib/views.mk BLOCK=mxu_tile \
 	  VIEW_STAGE=$(TOP_VIEW_STAGE) VIEWS_DIR=build/mxu_top/views
 
-top-synth top-floorplan top-global-place top-place: top-views
+top-cts top-grt top-route top-final: TOP_VIEW_STAGE = 6_final
+
+top-synth top-floorplan top-global-place top-place top-cts top-grt top-route top-final: top-views
 	$(BLOCK_MAKE) BLOCK=mxu_top $(patsubst top-%,%,$@)
 
 # Regenerate the supply bump points of the sign-off configuration from the floorplan
