@@ -138,9 +138,6 @@ if {[info exists ::env(CHECK_FIGURES_OUT)]} {
 # typical corner, where the sign-off limit of ASAP7 stands
 set slew_limit [expr {[info exists ::env(CHECK_CLOCK_SLEW_PS)] ? $::env(CHECK_CLOCK_SLEW_PS) : 60.0}]
 set problems {}
-if {$unannotated > 0} {
-  lappend problems "$unannotated pins of loaded nets without parasitics"
-}
 if {$corner eq "tt"} {
   if {$worst_slew > $slew_limit} {
     lappend problems [format "clock slew %.1f ps above %.0f ps" $worst_slew $slew_limit]
@@ -153,6 +150,9 @@ if {$corner eq "tt"} {
     }
   }
   set judged [format "setup WNS %.1f ps, hold WNS %.1f ps" [dict get $figures setup_wns] [dict get $figures hold_wns]]
+}
+if {$unannotated > 0} {
+  lappend problems "$unannotated pins of loaded nets without parasitics"
 }
 if {[llength $problems] > 0} {
   puts "$check: $session: FAIL: [join $problems {, }]"
