@@ -97,6 +97,21 @@ minutes and 3 GB. 16 pins on the scan tie nets of the synchronizer
 stages have no parasitics, because the estimate names their internal nodes in
 a way that OpenSTA does not find. They carry a constant and are not counted.
 
+The top was placed again at 14:25, with ``scan_en`` buffered as a tree by the
+flow's scan step, and the timing case ran on that database. There 8,973 pins
+on 584 ``scan_en`` nets had no parasitics, and OpenSTA warned on every internal
+node of those nets:
+
+.. code-block:: text
+
+   Warning 1652: build/checks/views/mxu_top/3_place_ss.spef line 462666, pin scan_enable_0_82:0 not found.
+
+Each buffer of the tree has the name of the net that it drives
+(``scan_enable_0_82``), so the reader takes the net's node ``scan_enable_0_82:0``
+for pin ``0`` of the buffer and drops the net. The scan tie cells of the
+synchronizer stages have the same pair on 8 nets. The flat timing check fails
+on such a net at every stage until the flow gives its cells names of their own.
+
 An earlier flat run paired the current tile with the top placed around the
 previous tile shape (100.872 x 132.840 um). There the SS setup slack was
 +11.0 ps, but the wires at the tile pins did not match the tile, so that run
