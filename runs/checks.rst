@@ -109,8 +109,9 @@ node of those nets:
 Each buffer of the tree has the name of the net that it drives
 (``scan_enable_0_82``), so the reader takes the net's node ``scan_enable_0_82:0``
 for pin ``0`` of the buffer and drops the net. The scan tie cells of the
-synchronizer stages have the same pair on 8 nets. The flat timing check fails
-on such a net at every stage until the flow gives its cells names of their own.
+synchronizer stages have the same pair on 8 nets, which carry a constant and
+are not counted. The flat timing check fails on the ``scan_en`` nets at every
+stage until the flow gives those buffers names of their own.
 
 An earlier flat run paired the current tile with the top placed around the
 previous tile shape (100.872 x 132.840 um). There the SS setup slack was
