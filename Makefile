@@ -29,7 +29,7 @@ signoff:
 	status=0; \
 	signoff run signoff/mxu_tile.toml -j $(SIGNOFF_THREADS) || status=1; \
 	signoff run signoff/mxu_top.toml -j $(SIGNOFF_THREADS) || status=1; \
-	$(MAKE) checks-final || status=1; \
+	$(MAKE) checks-final CHECK_FINAL_SPEF=6_final.spef || status=1; \
 	exit $$status
 
 # model checks

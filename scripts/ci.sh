@@ -106,7 +106,7 @@ step ci/check_gating make check-gating
 step ci/check_slvt make check-slvt CHECK_LEVELS=mxu_tile CHECK_STAGE=3_1_place_gp
 step ci/check_xprop make check-xprop
 step ci/check_scan make check-scan
-step ci/check_cases make checks-cases
+step ci/check_cases make checks-cases-ci
 
 if [ ${#open_steps[@]} -gt 0 ]; then
   echo "open, listed in signoff/pending: ${open_steps[*]}"

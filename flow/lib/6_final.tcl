@@ -3,10 +3,13 @@
 source $::env(FLOW_DIR)/lib/setup.tcl
 open_stage 5_2_route
 
-# Fill the empty sites, then join the new cells to the grid
+# Fill the empty sites in every Vt flavor, since a gap takes the implant of
+# its neighbours, then join the new cells to the grid
 set fillers {}
-foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fillers [cell_name $base]
+foreach vt $::flow_vts {
+  foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${base}_ASAP7_75t_[dict get $::vt_tag $vt]
+  }
 }
 filler_placement $fillers
 global_connect
