@@ -123,6 +123,6 @@ picture: | $(STAMPS)/3_place.$(PLACE_KEY)
 # Draw the routed block for the run records
 .PHONY: route-picture
 route-picture: | $(STAMPS)/6_final.$(FINAL_KEY)
-	PICTURE_DB=$(BLOCK_BUILD)/6_final.odb PICTURE_FILE=runs/$(BLOCK)_route.png PICTURE_WIDTH=900 \
+	PICTURE_DB=$(BLOCK_BUILD)/6_final.odb PICTURE_FILE=runs/$(BLOCK)_route.png PICTURE_WIDTH=560 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/lib/route_picture.tcl \
 	  > $(LOGS)/route_picture.log 2>&1

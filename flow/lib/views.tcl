@@ -71,6 +71,9 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+    continue
+  }
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
 }
 set core [$block getCoreArea]
