@@ -96,10 +96,10 @@ are estimates until the outline is fixed at RTL freeze:
 Quantity                       Value
 ============================== =================================
 top cells, synthesized         4,856 um2, 6,788 um2 with scan and allowance
-tile cells                     7,340 um2 planned, eight times
+tile cells                     7,533 um2 routed, eight times
 SRAMs                          7,262 um2
-core                           472.932 x 295.920 um (139,950 um2, 1.598:1)
-die                            475.092 x 298.080 um (1.08 um margin)
+core                           478.602 x 298.620 um (142,920 um2, 1.603:1)
+die                            480.762 x 300.780 um (1.08 um margin)
 flat utilization               52.0% planned
 ============================== =================================
 
@@ -111,22 +111,24 @@ their signal pins north. Physical column p holds ``u_tile_r<p>_c0`` above
 the tile width rounded up to the 4.8 um pitch of the top's M7 straps, so that
 the straps land on the same points of every tile (Power grid). With the
 104.058 x 126.360 um tile the pitch is 105.6 um, which leaves 1.542 um column
-channels and a 0.354 um gap at the east edge. The row channel leaves room for
+channels and a 6.024 um gap at the east edge. The row channel leaves room for
 the via stacks that take the lower row's M7 wires down to its M5 pins, and for
 their repeaters. All channels stay under the 10 um limit.
 
 The north strip holds the load registers, the feeder copies of all eight
 tiles and the drain collector (``u_load``, ``u_feeder``, ``u_drain``). The
 floorplan stops when the strip is lower than those modules' cells need at
-50% density across the core: 2,810 um2 of cells need 14.9 um, and the strip
-is 28.9 um. The command unit
+50% density across the core: 2,810 um2 of cells need 14.7 um, and the strip
+is 31.6 um. The command unit
 is placed in the north-west, in the west channel and the strip's west end
 next to the command pins. The ring node, its crossing and the fault register
 are placed in the south-west corner below the retry log, next to their pins
 on the south edge. The south strip holds the ring reset synchronizer, and the
-core reset synchronizer sits at its pin on the west edge. No region
-holds any unit in place, because each of them is drawn to its pins and
-macros. The column channels and the gap east of the array have no cell
+core reset synchronizer sits at its pin on the west edge. Only the feeder
+copies are held in place, by a region over the north strip, because the
+placer otherwise put the lower row's copies beside the SRAMs, and their wires
+then ran along the row channel over the first tile column. Every other unit
+is drawn to its pins and macros. The column channels and the gap east of the array have no cell
 rows, because the keep-outs of the tiles beside them cover them. The row
 channel keeps its rows for the repeaters of the lower row's wires, under a
 soft placement blockage: global placement puts no logic there, and repair
@@ -140,8 +142,8 @@ words on their way to the collector, operand copies on their way to the
 feeders). M2, M4 and M6 give 62 horizontal tracks per um, of which about
 half remain after the cells' pins, the supply straps and the router's
 derating. The tile is shaped just under one 105.6 um pitch wide, so that
-the column channels close and the 43.2 um of strips and row channel give
-about 1,300 tracks.
+the column channels close and the 45.9 um of strips and row channel give
+about 1,400 tracks.
 
 Over a tile, M7 is the only vertical layer that the top has, and every wire
 of the lower row crosses the upper tile on it. The global router closes its

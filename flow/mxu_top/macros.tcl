@@ -129,6 +129,25 @@ set blockage [odb::dbBlockage_create $block {*}[lmap value $row_channel {expr {r
 $blockage setSoft
 utl::info FLW 157 [format "Soft blockage over the row channel from %.3f %.3f to %.3f %.3f." {*}$row_channel]
 
+# Hold the feeder copies of all eight tiles in the north strip. With the row
+# channel closed to logic, the placer put the lower row's copies beside the
+# SRAMs, and their wires ran along the row channel over the first column.
+set region [odb::dbRegion_create $block feeder_copies]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($core_x0 * $dbu)}] [expr {round(($array_top + $halo) * $dbu)}] \
+  [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+set copies 0
+foreach inst [$block getInsts] {
+  foreach pattern $::env(FLOORPLAN_FEEDER_COPY_CELLS) {
+    if {[string match $pattern [$inst getName]]} {
+      $region addInst $inst
+      incr copies
+      break
+    }
+  }
+}
+utl::info FLW 149 "Held $copies feeder copy cells in the north strip."
+
 set ::tile_array_x $array_x
 set ::tile_pitch $tile_pitch
 set ::north_strip $north_strip

@@ -38,13 +38,14 @@ foreach inst [$block getInsts] {
 
 # Keep the synchronizer stages off the chains, each scan input on a tie cell
 # of its own beside the flop. Tying it to the data input would fork the chain
-# that drives the synchronizer.
+# that drives the synchronizer. A cell never shares its name with a net,
+# because the parasitics reader then takes the net's nodes for its pins.
 set tie_master [[ord::get_db] findMaster [cell_name TIELOx1]]
 foreach inst $sync_stages {
   set tie [odb::dbInst_create $block $tie_master "[$inst getName]_scan_tie"]
   $tie setLocation {*}[$inst getLocation]
   $tie setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "[$inst getName]_scan_tie"]
+  set net [odb::dbNet_create $block "[$inst getName]_scan_low"]
   [$tie findITerm L] connect $net
   [$inst findITerm SI] connect $net
 }
@@ -184,7 +185,7 @@ foreach {size base} $::env(SCAN_ENABLE_TREE) {
       list {*}$item [expr {abs([lindex $item 1] - $centre_x) + abs([lindex $item 2] - $centre_y)}]
     }]] 0]
     set name scan_enable_${level}_[incr index]
-    set buffer [odb::dbInst_create $block $master $name]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
     $buffer setLocation [lindex $site 1] [lindex $site 2]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block $name]

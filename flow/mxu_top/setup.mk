@@ -47,6 +47,7 @@ export FLOORPLAN_BANK_B_EVEN = *bank*0*u_sram_b*
 export FLOORPLAN_BANK_B_ODD = *bank*1*u_sram_b*
 export FLOORPLAN_NORTH_STRIP_CELLS = u_load/* u_feeder/* u_drain/*
 export FLOORPLAN_NORTH_STRIP_DENSITY = 0.5
+export FLOORPLAN_FEEDER_COPY_CELLS = u_feeder/tile_*
 
 # power grid: pitch for each net of the mesh and of the M7 straps that land
 # on the tiles, on the tracks of M5, M7 and M9
