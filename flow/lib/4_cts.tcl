@@ -14,7 +14,11 @@ clock_tree_synthesis -root_buf [cell_name BUFx12f] -buf_list $buffers \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) -balance_levels -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-detailed_placement
+set displacement {}
+if {[info exists ::env(PLACE_MAX_DISPLACEMENT)]} {
+  set displacement [list -max_displacement $::env(PLACE_MAX_DISPLACEMENT)]
+}
+detailed_placement {*}$displacement
 report_clock_skew > $::reports/4_cts_skew.rpt
 report_clock_latency -include_internal_latency > $::reports/4_cts_latency.rpt
 
@@ -33,10 +37,6 @@ repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS) \
   -max_utilization $::env(PLACE_MAX_UTILIZATION) -max_buffer_percent 40
 
 # Legalize the new cells
-set displacement {}
-if {[info exists ::env(PLACE_MAX_DISPLACEMENT)]} {
-  set displacement [list -max_displacement $::env(PLACE_MAX_DISPLACEMENT)]
-}
 detailed_placement {*}$displacement
 optimize_mirroring
 check_placement -verbose

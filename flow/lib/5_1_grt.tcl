@@ -16,9 +16,13 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
 # Repair slew and timing on the routed wires
+set displacement {}
+if {[info exists ::env(PLACE_MAX_DISPLACEMENT)]} {
+  set displacement [list -max_displacement $::env(PLACE_MAX_DISPLACEMENT)]
+}
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$displacement
 global_route -end_incremental -congestion_report_file $::reports/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 \
@@ -26,7 +30,7 @@ repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 \
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) \
   -max_utilization $::env(PLACE_MAX_UTILIZATION) -max_buffer_percent 40
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$displacement
 global_route -end_incremental -congestion_report_file $::reports/5_1_congestion_timing.rpt
 estimate_parasitics -global_routing
 
