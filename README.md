@@ -7,50 +7,64 @@ against a shadow checker that runs two cycles behind the grid. It is hardened
 on ASAP7 at 1.0 GHz as eight instances of one logic-only tile (`mxu_tile`)
 under a top level (`mxu_top`) with six SRAMs.
 
-![placed tile](runs/mxu_tile_place.png)
+![routed tile](runs/mxu_tile_route.png)
 
-The picture is the placed tile (`make tile-picture`), and runs/mxu_top_place.png shows the placed top. The design is **not
-signed off**: the clock trees, routing, GDS and the whole sign-off runs are
-not built yet, and the figures below are from placement on ideal clocks.
+The picture is the routed tile (`make tile-route-picture`). The design is
+**not signed off**. The tile is routed to GDS and has a whole sign-off run,
+whose open items stand in `signoff/pending`. The top is placed with the
+routed tile's views, and its clock tree, routing and GDS are not finished
+yet (runs/runs.rst).
+
+The RTL is frozen at commit 50989bf (see Freeze below).
 
 ## Targets against measured results
 
-Figures are from the commit named in each row's source. "Open" means not
-measured yet.
+Figures are from the run named in each row. "Open" means not measured yet.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile placed WNS +21.6 ps, TNS 0; top placed WNS +11.0 ps, TNS 0 (ideal clocks) | runs/mxu_tile_place.rst (56578c9), runs/mxu_top_place.rst (bdcd571) |
-| hold at FF, 8 ps | met | open (no clock tree yet) | |
-| throughput, K = 256 streamed | one result every 256 cycles | `result_cycles` 256 (full and partial load) | bench `workload`, commit 2627db3 |
-| tile cells | plan 27,000 (ceiling 54,000) | 51,373 synthesized at ACC_SETS = 2 | runs/mxu_tile_place.rst |
-| tile utilization | 58% | 54.8% placed | runs/mxu_tile_place.rst (listed open) |
-| top utilization (flat) | 52% | 49.7% placed (floorplan check, 3 points tolerance) | runs/mxu_top_place.rst, commit 0e2d559 |
-| SLVT share | at most 28% | 0% tile placed | runs/mxu_tile_place.rst |
-| flops behind clock gates | at least 90% | tile 93.4%, top flat 92.2% (synthesized) | doc/checks.rst |
-| scan chains | at most 600 flops, one domain | tile 8 chains of 590 to 591, top 79 chains of at most 545 | runs/mxu_tile_place.rst, runs/mxu_top_place.rst |
-| static IR drop | 2% per rail (0.5% tile, 1.5% top) | open | |
-| idle and partial power | 15% and 40% of full load | open | |
-| port budgets, layers, DRC, LVS | as the specification | open | |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, extracted: setup +8.0 ps, TNS 0, both modes at SS and FF pass in sign-off; top: open | runs/mxu_tile_route.rst (flow 97b84d4) |
+| hold at FF, 8 ps | met | tile routed, extracted: +6.5 ps; top: open | runs/mxu_tile_route.rst |
+| throughput, K = 256 streamed | one result every 256 cycles | `result_cycles` 256 (full and partial load) | tile sign-off run, bench |
+| tile cells | plan 27,000 (ceiling 54,000) | 51,373 synthesized, 55,260 routed | runs/mxu_tile_route.rst |
+| tile utilization | 58% +/- 3 | 59.5% routed | `make check-utilization CHECK_STAGE=6_final`, runs/checks.rst |
+| top utilization (flat) | 52% | 50.1% placed | runs/checks.rst |
+| SLVT share | at most 28% | tile 0.12% routed | runs/checks.rst |
+| flops behind clock gates | at least 90% | tile 92.86% routed | runs/checks.rst |
+| scan chains | at most 600 flops, one domain | tile 8 chains of 590 to 591, shift simulation passes on the routed netlist; top 79 chains on the placed top | runs/checks.rst |
+| static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes its 0.5% share in sign-off, fed at the top's 506 VDD and 483 VSS landing points; top open | runs/signoff_tile.rst |
+| idle and partial power | 15% and 40% of full load | 1.8% and 26.9% on the placed databases (estimate) | runs/checks.rst |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | runs/coverage.rst |
+| DRC, LVS, routing | as the specification | tile passes drc, lvs and routing in sign-off; top open | runs/signoff_tile.rst |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/), the Murphi model of buffer ownership and
 replay (`make model`), the full-size RTL of both levels, the reference model
-and the self-checking bench with eleven runs, which pass on the RTL, the
-constraints of both levels in both modes, the flow of the tile through
-placement, and the project's own gating, SLVT, four-state reset and scan
-checks.
+and the self-checking bench, coverage, the constraints of both levels in both
+modes, the tile from RTL to GDS with its LEF and Liberty views (one session a
+corner), and the project's own gating, SLVT, utilization, four-state reset,
+scan shift, flat timing and workload power checks with their failing cases.
 
-Open: clock trees, hold, routing, GDS, hand-off views, power and IR drop,
-and the whole `signoff run` at both levels. Global routing of the placed top
-overflows in its strips and row channel with the current tile shape, and
-runs/mxu_top_place.rst gives the tile shape that the next floorplan needs. The mutants check passes with four survivors that still need
-better tests (runs/mutants.rst). The top's flow adds an input delay on the two
-reset inputs in a build-only SDC (runs/mxu_top_place.rst). Each
-known miss stands in `signoff/pending`. The tile is about twice the planned
-size (51,000 cells against 27,000), which makes the top near 494 x 309 um
-instead of the planned 346 x 216 um.
+Open, each with its figure in `signoff/pending`:
+
+- The top's clock tree, routing, GDS and whole sign-off run.
+- Tile sign-off: gatesim fails from one of the three random starts, because a
+  simulation assertion of the drain collector is checked before the first
+  reset reaches the core reset synchronizer; structure finds the tile's
+  unread `step_last` input. Both need an RTL change and a rebuild.
+- Mutant survivors that still need better tests (runs/mutants.rst).
+- Flat timing and the final project checks wait for the routed top.
+- The tile is about twice the planned size (51,000 cells against 27,000).
+
+## Freeze
+
+The RTL is frozen at commit 50989bf. The outline of the tile is
+104.058 x 126.360 um (core 101.898 x 124.200 um at 59.5% routed
+utilization). Later RTL changes need a reason from a report, a review or a
+failing test. The two changes that the tile's sign-off run already asks for
+(the assertion's wait for the first reset, and the unread `step_last`) are
+listed in `signoff/pending`.
 
 ## Tools
 
@@ -63,12 +77,17 @@ it lies. `make model` needs the Debian package `rumur`.
 
     make ci
 
-This runs the locked limits, design and bench checks of both levels, the
-mutants at the top, the tile flow through global placement, the top's
-synthesis, `signoff run --early` on both levels, the floorplan and scan target
-check, and the project's gating, SLVT, reset and scan checks with their
-failing cases. `.ci/run` calls it. It takes about 50 minutes at eight
+This runs the locked limits, design, bench and coverage checks of both
+levels, the mutants at the top, the tile flow through global placement, the
+top's synthesis, `signoff run --early` on both levels, the floorplan and scan
+target check, and the project's gating, SLVT, reset and scan checks with
+their failing cases. `.ci/run` calls it. It takes about 50 minutes at eight
 threads.
+
+`make signoff` rebuilds both levels to GDS (`make tile-final top-final`),
+runs the whole `signoff run` on the tile and then on the top, and runs the
+project's checks on the final layouts (`make checks-final`). It takes
+several hours and runs outside CI.
 
 ## Layout
 
