@@ -325,3 +325,21 @@ protocol is model-checked in Murphi. Sign-off runs the bench on the RTL and on
 the netlists, with coverage and mutants, and checks equivalence, crossings,
 timing in both modes at SS and FF, the layout, the power grid, the IR drop,
 DRC and LVS.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 50989bf. The frozen outline of the tile is a
+104.058 x 126.360 um die around a 101.898 x 124.200 um core, sized from the
+synthesized cells at 58% and routed at 59.5% utilization. The top's outline
+follows from its flat utilization at 1.6:1 and is stated here once the top is
+routed. A later RTL change needs a reason from a report, a review or a
+failing test. The tile's sign-off run has given two such reasons, which the
+next change takes up:
+
+* The tile's ``step_last`` input is read by nothing, so the port, its feeder
+  registers and the top's eight nets are removed.
+* The drain collector's assertion on the tiles' answer cycles is checked only
+  after the first reset, because from a random power-up state the core reset
+  synchronizer can hold ``rst_n`` high for the cycles before the reset reaches
+  it.
