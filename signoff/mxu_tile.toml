@@ -53,3 +53,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps scan flops after synthesis and stitches the chains after global placement"
+
+# Frozen outline
+[[goal]]
+figure = "die_width_um"
+min = 104.05
+max = 104.07
+
+[[goal]]
+figure = "die_height_um"
+min = 126.35
+max = 126.37
