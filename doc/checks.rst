@@ -410,5 +410,29 @@ inversions leave the check's row and column differences with a zero carry
 word, which random operands almost never do, so the syndrome bits of that
 case are seen in the log.
 
-A mutant that changes no output cannot be caught. The survivors, with the
-reason for each, are in the Mutants record.
+The top-level bench sees a tile only through the top, which reads
+``drain_data`` only while the tile answers and reads bits 75:0 of word 9. The
+bench may not reach inside the design, so mutants that break a stated
+behaviour at the tile pins are caught by the tile bench (``tb/mxu_tile_tb.sv``,
+top ``mxu_tile_tb``), which drives the tile pins directly. It compares every
+drain and check word with its own model, requires ``drain_valid`` exactly
+``TILE_DRAIN_LATENCY`` cycles after each request, and requires ``drain_data``
+to hold in every cycle in which ``drain_valid`` is low, because the drain word
+register is clocked only for a request (Tile, Clock gating). It counts for the
+tile's mutant check only once it is listed as an extra bench in
+``signoff/mxu_tile.toml``, and an extra bench does not count at a release.
+You can run it on its own as follows, where ``OUT`` is the output folder of
+a bench run of the sign-off command, whose ``bench/models.sv`` holds the clock
+gate cell's model:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module mxu_tile_tb -o bench --Mdir build/tilebench \
+       OUT/bench/models.sv rtl/mxu_pkg.sv rtl/mxu_residue_pkg.sv rtl/mxu_clock_gate.sv \
+       rtl/mxu_tile*.sv tb/mxu_tile_tb.sv
+   build/tilebench/bench +seed=1 +period_ns=1
+
+A mutant that changes no output cannot be caught. A mutant that only holds a
+clock gate of the tile open breaks a stated gate enable but no output, and a
+check of it would need the gate's clock edges inside the tile. The survivors,
+with the reason for each, are in the Mutants record.

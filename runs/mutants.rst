@@ -81,3 +81,110 @@ only while the rerun sends its steps, and in that time the check pointer stays
 on the failed result, which cannot leave before its rerun has drained, and no
 command starts, so the window entry's set cannot change. The copy is then the
 value that the rerun loaded.
+
+Tile
+----
+
+The tile's mutant check judges the tile's RTL through the top-level bench,
+with the eight tiles of the top standing for the tile:
+
+.. code-block:: sh
+
+   signoff run signoff/mxu_tile.toml --only mutants -j 4 --out build/bench2/mutants_tile
+
+The RTL is that of commit 50989bf and the bench that of commit a8b3cd8. One
+mutant in control logic (105) was set aside by rule and redrawn, and two in
+the whole draw were proved equivalent and redrawn.
+
+======== ============= ============ ========================== ========== ===========================
+Bench    All           Control      Survivors                  Time (s)   Run folder
+======== ============= ============ ========================== ========== ===========================
+a8b3cd8  29 of 30      16 of 20     16, 94, 95, 104, 106       557        ``build/bench2/mutants_tile``
+======== ============= ============ ========================== ========== ===========================
+
+The run passed (bars 85% and 70%). The time is that of the whole command at
+four threads on a machine that other jobs shared.
+
+The five survivors are listed below. None of them changes an output of the
+top, so the top-level bench cannot see them. The drain collector reads
+``drain_data`` only in the cycles in which the tile answers, and the check
+unit reads bits 75:0 of word 9. The bench may not reach inside the design
+(the sign-off command's design check rejects a ``bind`` into ``mxu_tile`` or
+into the clock gate cell), so a check at the tile pins needs a bench whose top
+is the tile.
+
+================ ================================================ ==================================
+Mutant           Change                                           Stated behaviour broken
+================ ================================================ ==================================
+16               bit 113 of word 9 is set (constant of the word   word 9 is zero above bit 75
+                 select inverted)                                 (Tile, Check and drain words)
+94               ``output_enable`` of the drain word register     drain word gate, any request two
+                 stuck at 1                                       edges later (Tile, Clock gating)
+95               ``operand_enable`` stuck at 1                    operand gate, ``step_active_early``
+104              next value of ``operand_enable`` stuck at 1      operand gate, ``step_active_early``
+106              reset condition of ``shadow_term_enable`` stuck  shadow term gate, the shadow sum
+                 active, which holds the enable at 1              enable one edge later
+================ ================================================ ==================================
+
+Tile bench
+~~~~~~~~~~
+
+The tile bench (``tb/mxu_tile_tb.sv``, top ``mxu_tile_tb``) drives the tile
+pins directly. It runs 160 results that alternate between the two sets, with
+1 to 8 steps, random row and column enables (all, none or some), an injected
+bit in one result of four, and random operands on the step inputs between
+steps. While one set's words are requested the next result steps into the
+other set. Every word 0 to 9 of each result and one unused word (10 to 15)
+are requested in a shuffled order, partly in consecutive cycles, with a random
+set and word on the request inputs between requests. The bench compares each
+answer with its own model of the accumulators, residues and syndrome, checks
+that ``drain_valid`` is high exactly ``TILE_DRAIN_LATENCY`` cycles after each
+request, and requires ``drain_data`` to hold in every cycle in which
+``drain_valid`` is low. A run with ``+seed=1`` takes 0.04 s after a 28 s
+build.
+
+It was built against the mutant netlist of the run above
+(``mutants/mutated.v`` with its ``rtl3.sv`` and ``nets.v``) and run with
+``+signoff_mutant=N`` at seeds 1, 2 and 3. It passes with no mutant on and
+catches mutants 16 and 94 at every seed:
+
+.. code-block:: text
+
+   [50.0 ns, cycle 50] ERROR set 0 word 9: drain_data 00020000000000000000000000000000, expected 00000000000000000000000000000000
+   [35.0 ns, cycle 35] ERROR drain_data changed while drain_valid is low: 2e5e0000000000001ed51bb50000f3d3 to 00001bb5000000000000000000000000
+
+The bench reads and drives the tile ports alone, so it needs no name inside
+the tile. It was not run on a netlist. It is not yet an extra bench of the tile's sign-off configuration, which
+needs these lines in ``signoff/mxu_tile.toml``:
+
+.. code-block:: toml
+
+   [[extra_bench]]
+   top = "mxu_tile_tb"
+   files = ["tb/mxu_tile_tb.sv"]
+   plusargs = ["+seed=1", "+seed=2"]
+
+Until then the sign-off command does not run it, and mutants 16 and 94 stay
+survivors of its mutant check. An extra bench also does not count at a
+release.
+
+Open survivors of the tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants 95, 104 and 106 hold a clock gate of the tile open. Each breaks the
+gate enable that Tile, Clock gating states, and nothing else. The operand
+register then loads in every cycle, and the shadow sum, term and reduce stages
+(95, 104) or the term and reduce stages (106) load too. The loads are used only
+where a residue gate is open, and the residue enables are loaded from the
+term stage's valid, set and masks, which these mutants leave unchanged. Every
+residue is therefore written with the same term as in the correct tile, and
+every output of the tile keeps its value. This was read from the RTL, not
+proved. The tile bench passes with each of them on, at seeds 1, 2 and 3.
+
+A check of these gates has to see their clock edges, which are inside the
+tile. A checker bound into the clock gate cell, which compared each edge with
+the enable rebuilt from ``step_active_early`` at the tile pins, was written
+for the top-level bench. The sign-off command's design check rejected it
+(``bench/inside``, a bench that reaches inside the design), so it was taken
+out and never run against the mutants. The three stay open weaknesses of the
+bench.
