@@ -36,6 +36,12 @@ output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Tile bench on the tile's own pins, for mutants that the top cannot see
+[[extra_bench]]
+top = "mxu_tile_tb"
+files = ["tb/mxu_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # SRAMs of the top, which the bench simulates around the tile
 [[macro]]
 name = "fakeram_256x128"

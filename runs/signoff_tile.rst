@@ -1,0 +1,71 @@
+mxu_tile sign-off run
+=====================
+
+The whole sign-off run of the routed tile (runs/mxu_tile_route.rst) was
+made twice with eight threads, on the layout of flow commit 97b84d4 and
+the RTL of commit 50989bf:
+
+.. code-block:: sh
+
+   signoff run signoff/mxu_tile.toml -j 8
+   signoff run signoff/mxu_tile.toml -j 8 --record
+
+The first run ended in SIGNOFF FAIL with 24 checks passed and gatesim,
+structure and record failed. Gatesim and structure were then listed in
+``signoff/pending`` with their causes, and the second run wrote the figures
+to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN mxu_tile (not signed off): 24 passed; open: gatesim, structure;
+   not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Each run took about 36 minutes on a machine shared with the top's flow.
+
+Figures
+-------
+
+================================ ========================================
+Figure                           Value
+================================ ========================================
+setup slack, func                +8.0 ps SS, +123.8 ps TT, +162.7 ps FF
+hold slack, func and shift       +6.5 ps FF, +11.4 ps TT, +19.2 ps SS
+setup slack, shift (10 ns)       +5,247 ps SS
+clock latency and skew           291 ps at SS, 70 ps skew
+clock slew at TT                 34.0 ps (bar 60 ps)
+port skew                        34 ps
+die and core                     104.058 x 126.360 um, 101.898 x 124.200 um
+utilization                      59.5%
+placed cells, logic cells        55,260 and 48,826 (51,373 synthesized)
+wire length, vias                307,102 um, 571,383
+router markers, DRC              0 and 0 (11,509 stock-class markers not judged)
+power over the bench workload    14.03 mW (clock 3.47 mW, leakage 0.04 mW)
+static IR drop                   0.34% (2.4 mV), share 0.5%
+coverage, lines and branches     100% and 100%
+mutants                          29 of 30, and 16 of 20 in control logic
+================================ ========================================
+
+The DRC deck ran on 36 of the die's 143 windows, which the command draws at
+random. LVS traced the GDS's metal and vias to the cells' pins, since ASAP7
+has no LVS deck. The IR run fed the grid at the 506 VDD and 483 VSS points
+where the top's M7 straps land on the tile's M6 straps.
+
+Open items
+----------
+
+Gatesim failed 18 of 18 runs, each from the second random start only and
+2 ns in. The drain collector's assertion that the tiles answer in the
+expected cycles fired while the core reset synchronizer still held the random
+power-up state high, before the reset had reached it. The same runs passed
+from the first and third random starts and from all ones, on the
+synthesized and on the final netlist. The assertion must wait for the first
+reset, which is an RTL change for the next rebuild.
+
+Structure found one unread input, ``step_last``, which the tile does not
+use. Removing it also removes its feeder registers and eight nets at the
+top, so it waits for the next RTL change as well.
+
+The mutants check passed with five survivors (16, 94, 95, 104, 106). A
+bench on the tile's own pins was added afterwards as an extra bench of this
+configuration, and catches 16 and 94 when run by hand (runs/mutants.rst).
+The whole run has not been repeated with it.
