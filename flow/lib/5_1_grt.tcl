@@ -9,9 +9,14 @@ foreach {layers adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 }
 source_hook grt_pre
 
-# Route, and stop on any overflow that is left
+# Route, and stop on any overflow that is left unless the level allows it
+set congestion {}
+if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
+  set congestion -allow_congestion
+}
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $::reports/5_1_congestion.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $::reports/5_1_congestion.rpt -verbose \
+  {*}$congestion
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
@@ -23,7 +28,7 @@ if {[info exists ::env(PLACE_MAX_DISPLACEMENT)]} {
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement {*}$displacement
-global_route -end_incremental -congestion_report_file $::reports/5_1_congestion_design.rpt
+global_route -end_incremental -congestion_report_file $::reports/5_1_congestion_design.rpt {*}$congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 \
   -max_utilization $::env(PLACE_MAX_UTILIZATION)
@@ -31,7 +36,7 @@ repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) \
   -max_utilization $::env(PLACE_MAX_UTILIZATION) -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement {*}$displacement
-global_route -end_incremental -congestion_report_file $::reports/5_1_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $::reports/5_1_congestion_timing.rpt {*}$congestion
 estimate_parasitics -global_routing
 
 source_hook grt_post
