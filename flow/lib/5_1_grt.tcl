@@ -15,7 +15,7 @@ if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
   set congestion -allow_congestion
 }
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $::reports/5_1_congestion.rpt -verbose \
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $::reports/5_1_congestion.rpt -verbose \
   {*}$congestion
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair

@@ -56,6 +56,7 @@ export CTS_HOLD_MARGIN_PS = 12
 
 # global and detailed routing
 export GRT_LAYER_ADJUSTMENTS = M2-M3 0.3 M4-M6 0.2
+export GRT_CONGESTION_ITERATIONS = 50
 export GRT_SETUP_MARGIN_PS = 5
 export GRT_HOLD_MARGIN_PS = 10
 export ROUTE_END_ITERATION = 64
