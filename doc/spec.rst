@@ -125,10 +125,11 @@ next to the command pins. The ring node, its crossing and the fault register
 are placed in the south-west corner below the retry log, next to their pins
 on the south edge. The south strip holds the ring reset synchronizer, and the
 core reset synchronizer sits at its pin on the west edge. Only the feeder
-copies are held in place, by a region over the north strip, because the
-placer otherwise put the lower row's copies beside the SRAMs, and their wires
-then ran along the row channel over the first tile column. Every other unit
-is drawn to its pins and macros. The column channels and the gap east of the array have no cell
+copies and the cells on the tiles' signal pins are held in place, by a
+region over the north strip, because the placer otherwise put the lower
+row's copies, and later the inverters behind them, beside the SRAMs, and
+their wires then ran along the row channel over the first tile column. Every
+other unit is drawn to its pins and macros. The column channels and the gap east of the array have no cell
 rows, because the keep-outs of the tiles beside them cover them. The row
 channel keeps its rows for the repeaters of the lower row's wires, under a
 soft placement blockage: global placement puts no logic there, and repair

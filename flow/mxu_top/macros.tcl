@@ -129,24 +129,41 @@ set blockage [odb::dbBlockage_create $block {*}[lmap value $row_channel {expr {r
 $blockage setSoft
 utl::info FLW 157 [format "Soft blockage over the row channel from %.3f %.3f to %.3f %.3f." {*}$row_channel]
 
-# Hold the feeder copies of all eight tiles in the north strip. With the row
-# channel closed to logic, the placer put the lower row's copies beside the
-# SRAMs, and their wires ran along the row channel over the first column.
-set region [odb::dbRegion_create $block feeder_copies]
+# Hold the feeder copies of all eight tiles, and every cell on a tile's
+# signal pins, in the north strip. With the row channel closed to logic, the
+# placer put the lower row's copies beside the SRAMs, and later the
+# inverters behind the copies, and their wires ran along the row channel
+# over the first tile column.
+set region [odb::dbRegion_create $block tile_pins]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round($core_x0 * $dbu)}] [expr {round(($array_top + $halo) * $dbu)}] \
   [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
-set copies 0
+set held [dict create]
 foreach inst [$block getInsts] {
   foreach pattern $::env(FLOORPLAN_FEEDER_COPY_CELLS) {
     if {[string match $pattern [$inst getName]]} {
-      $region addInst $inst
-      incr copies
-      break
+      dict set held $inst 1
     }
   }
 }
-utl::info FLW 149 "Held $copies feeder copy cells in the north strip."
+foreach tile $tiles {
+  foreach iterm [$tile getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match scan_* $pin] || $pin eq "core_clk"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {![[[$other getInst] getMaster] isBlock]} {
+        dict set held [$other getInst] 1
+      }
+    }
+  }
+}
+foreach inst [dict keys $held] {
+  $region addInst $inst
+}
+utl::info FLW 149 "Held [dict size $held] feeder copies and cells at the tile pins in the north strip."
 
 set ::tile_array_x $array_x
 set ::tile_pitch $tile_pitch
