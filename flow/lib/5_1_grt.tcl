@@ -20,24 +20,27 @@ global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestio
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
-# Repair slew and timing on the routed wires
-set displacement {}
-if {[info exists ::env(PLACE_MAX_DISPLACEMENT)]} {
-  set displacement [list -max_displacement $::env(PLACE_MAX_DISPLACEMENT)]
+# Repair slew and timing on the routed wires, unless a first pass with
+# overflow left skips it, since its detours give no timing worth repairing
+if {![info exists ::env(GRT_SKIP_REPAIR)] || !$::env(GRT_SKIP_REPAIR)} {
+  set displacement {}
+  if {[info exists ::env(PLACE_MAX_DISPLACEMENT)]} {
+    set displacement [list -max_displacement $::env(PLACE_MAX_DISPLACEMENT)]
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement {*}$displacement
+  global_route -end_incremental -congestion_report_file $::reports/5_1_congestion_design.rpt {*}$congestion
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 \
+    -max_utilization $::env(PLACE_MAX_UTILIZATION)
+  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) \
+    -max_utilization $::env(PLACE_MAX_UTILIZATION) -max_buffer_percent 40
+  global_route -start_incremental
+  detailed_placement {*}$displacement
+  global_route -end_incremental -congestion_report_file $::reports/5_1_congestion_timing.rpt {*}$congestion
+  estimate_parasitics -global_routing
 }
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement {*}$displacement
-global_route -end_incremental -congestion_report_file $::reports/5_1_congestion_design.rpt {*}$congestion
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 \
-  -max_utilization $::env(PLACE_MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) \
-  -max_utilization $::env(PLACE_MAX_UTILIZATION) -max_buffer_percent 40
-global_route -start_incremental
-detailed_placement {*}$displacement
-global_route -end_incremental -congestion_report_file $::reports/5_1_congestion_timing.rpt {*}$congestion
-estimate_parasitics -global_routing
 
 source_hook grt_post
 check_placement -verbose

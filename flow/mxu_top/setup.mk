@@ -100,12 +100,13 @@ export GRT_LAYER_ADJUSTMENTS = M2-M3 0.3 M4-M7 0.2
 export GRT_SETUP_MARGIN_PS = 5
 export GRT_HOLD_MARGIN_PS = 10
 
-# The first pass goes on from global routing with the overflow that ten
-# rounds leave, and stops detailed routing after ten iterations, so that it
-# reaches GDS and shows where the markers lie.
-export GRT_CONGESTION_ITERATIONS = 10
+# The first pass goes on from global routing with the overflow that five
+# rounds leave, skips repair on its detours and stops detailed routing after
+# two iterations, so that it reaches GDS and shows where the markers lie.
+export GRT_CONGESTION_ITERATIONS = 5
 export GRT_ALLOW_CONGESTION = 1
-export ROUTE_END_ITERATION = 10
+export GRT_SKIP_REPAIR = 1
+export ROUTE_END_ITERATION = 2
 
 # final layout, with the routed tile; the fakeram views have no layout
 export MACRO_GDS_FILES = $(abspath build/mxu_tile/6_final.gds)
