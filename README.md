@@ -11,9 +11,10 @@ under a top level (`mxu_top`) with six SRAMs.
 
 The picture is the routed tile (`make tile-route-picture`). The design is
 **not signed off**. The tile is routed to GDS and has a whole sign-off run,
-whose open items stand in `signoff/pending`. The top is placed with the
-routed tile's views, and its clock tree, routing and GDS are not finished
-yet (runs/runs.rst).
+whose open items stand in `signoff/pending`. The top is placed and has its
+clock tree with the routed tile's views, and does not route yet: a first
+pass leaves 15,486 global-routing overflows in its strips and row channel
+(runs/mxu_top_first_pass.rst, runs/mxu_top_route.rst).
 
 The RTL is frozen at commit 50989bf (see Freeze below).
 
@@ -23,8 +24,8 @@ Figures are from the run named in each row. "Open" means not measured yet.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, extracted: setup +8.0 ps, TNS 0, both modes at SS and FF pass in sign-off; top: open | runs/mxu_tile_route.rst (flow 97b84d4) |
-| hold at FF, 8 ps | met | tile routed, extracted: +6.5 ps; top: open | runs/mxu_tile_route.rst |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, extracted: setup +8.0 ps, TNS 0, both modes at SS and FF pass in sign-off; top after its tree (estimated wires): -4.5 ps | runs/mxu_tile_route.rst (flow 97b84d4), runs/mxu_top_first_pass.rst |
+| hold at FF, 8 ps | met | tile routed, extracted: +6.5 ps; top after its tree: -23.6 ps | runs/mxu_tile_route.rst, runs/mxu_top_first_pass.rst |
 | throughput, K = 256 streamed | one result every 256 cycles | `result_cycles` 256 (full and partial load) | tile sign-off run, bench |
 | tile cells | plan 27,000 (ceiling 54,000) | 51,373 synthesized, 55,260 routed | runs/mxu_tile_route.rst |
 | tile utilization | 58% +/- 3 | 59.5% routed | `make check-utilization CHECK_STAGE=6_final`, runs/checks.rst |
@@ -48,7 +49,9 @@ scan shift, flat timing and workload power checks with their failing cases.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's clock tree, routing, GDS and whole sign-off run.
+- The top's routing: global routing leaves 15,486 overflows, nearly all
+  horizontal in the strips and the row channel, so its GDS and whole
+  sign-off run are not done (runs/mxu_top_first_pass.rst).
 - Tile sign-off: gatesim fails from one of the three random starts, because a
   simulation assertion of the drain collector is checked before the first
   reset reaches the core reset synchronizer; structure finds the tile's
