@@ -3,10 +3,14 @@
 include = ["signoff/mxu_top.limits.toml", "signoff/mxu_top.coverage.toml", "flow/mxu_top/power_sources.toml"]
 design = "design.json"
 
+# The level's build folder; -D build=FOLDER judges a layout built elsewhere
+[vars]
+build = "build/mxu_top"
+
 [files]
-synth = "build/mxu_top/1_synth.v"
-odb = "build/mxu_top/6_final.odb"
-gds = "build/mxu_top/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
