@@ -172,22 +172,11 @@ in the row channel.                            makes room for the north strip.
 Open items
 ----------
 
-* The top does not route: the horizontal tracks of the strips fall about a
-  third short of the nets that cross the tile columns (Routing). The tile
-  must be reshaped as the specification gives, and the top run again. Even
-  then global routing reports vertical overflow over the upper tiles in
-  gcells of no vertical capacity, whose cause was not found (narrower M7
-  straps changed nothing).
-* ``scan_en`` reaches 7,911 pins unbuffered (GRT-0281), because the
-  functional SDC holds it by case analysis and neither port buffering nor
-  design repair touches it. The shift mode needs it as a buffered tree.
-* ``core_rst_n`` and ``ring_rst_n`` have no input delay in the committed SDC,
-  so ``check_setup`` reports them and the flow's integrity check stops. This
-  run added ``set_input_delay 0`` in a build-only SDC. The early sign-off run
-  on the placed database (``signoff run signoff/mxu_top.toml --early
-  build/mxu_top/3_place.odb``) passes lock, placement (taps), exceptions,
-  constrained and sdc with the committed SDC, noting that the two resets are
-  timed by ``set_max_delay`` alone, so the flow's check is the stricter one.
+* The routing, ``scan_en`` and reset items of this run are followed up in
+  the routing record (mxu_top_route): the tile was reshaped, the vertical
+  overflow was found to be the global router closing M7 over the tiles,
+  ``scan_en`` is a buffered tree, and the resets have a zero input delay in
+  the committed SDC, so the flow runs on it.
 * The tile views are from the placed tile on ideal clocks. The top's slack
   across the tile pins changes once the views come from the tile's clock tree
   and routing.

@@ -6,6 +6,7 @@ POWER_BUMP_PAD_UM = 16
 POWER_POINT_STEP_UM = 4
 
 .PHONY: top-views top-synth top-floorplan top-global-place top-place top-cts top-grt top-route top-final \
+  top-congestion-picture \
   top-power-sources top-picture
 
 # The tile stage that each view stage needs
@@ -39,3 +40,12 @@ top-power-sources: top-floorplan
 top-picture: top-place
 	PICTURE_DB=build/mxu_top/3_place.odb PICTURE_FILE=runs/mxu_top_place.png PICTURE_WIDTH=1200 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/mxu_top/picture.tcl
+
+# Draw the gcells that global routing left congested, for the routing record
+top-congestion-picture:
+	FLOW_DIR=$(abspath flow) PICTURE_DB=build/mxu_top/5_1_grt.odb \
+	  PICTURE_BOXES=build/mxu_top/reports/5_1_congestion_boxes.txt \
+	  openroad -no_init -no_splash -exit flow/mxu_top/congestion_boxes.tcl
+	PICTURE_BOXES=build/mxu_top/reports/5_1_congestion_boxes.txt \
+	  CONGESTION_REPORT=build/mxu_top/reports/5_1_congestion.rpt PICTURE_WIDTH=1200 \
+	  PICTURE_FILE=runs/mxu_top_route.png QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/mxu_top/congestion_picture.py
