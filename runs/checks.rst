@@ -144,10 +144,28 @@ estimates. The shares are the specification's targets and both pass with a
 wide margin. The runs of the three windows took 30 s on the bench, and the
 three OpenSTA sessions about 6 minutes at once.
 
+Routed tile
+-----------
+
+The routed tile (``build/mxu_tile/6_final.odb``, runs/mxu_tile_route.rst)
+was checked with the targets of ``make checks-final`` limited to the tile:
+
+.. code-block:: sh
+
+   make check-gating check-slvt check-utilization CHECK_STAGE=6_final CHECK_LEVELS=mxu_tile
+   make check-scan CHECK_SCAN_STAGE=6_final CHECK_SCAN_LEVELS=mxu_tile
+
+.. code-block:: text
+
+   gating check: PASS: mxu_tile gated-flop share 92.86% (at least 90.0%)
+   slvt check: PASS: SLVT share mxu_tile own 0.12% (at most 28.0%)
+   PASS utilization: 59.5% (measured 59.5%) of a 12656 um2 core, target 58% +/- 3 points, own cells 7533 um2
+   scan check: PASS: 8 chains of mxu_tile (590 591 flops, at most 600) shift a pattern of at least 64 bits out after exactly their length
+
 Not run
 -------
 
-No check has run on ``6_final``. The flow now writes one parasitics file
-(``6_final.spef``), while ``make checks-final`` reads
-``6_final_ss.spef`` and ``6_final_ff.spef``. Set ``CHECK_FINAL_SPEF`` to the
-file name, with ``%c`` for the corner, if the flow keeps one file.
+Flat timing, workload power and the top's share, utilization and scan checks
+have not run on a final layout, because the top has none. ``make signoff``
+passes ``CHECK_FINAL_SPEF=6_final.spef``, the one parasitics file that the
+flow writes for both corners.
