@@ -1,7 +1,7 @@
 Project check runs
 ==================
 
-Neither level has a final layout yet, so the project checks ran on the placed
+The project checks first ran on the placed
 databases that the flow had written in ``build/`` (``3_place``), with the
 checks at commit 3fc0050. The tile database was written at 12:44 and the
 top's at 13:53, after the reshaped tile (104.058 x 126.360 um) was placed and
