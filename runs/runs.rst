@@ -16,6 +16,8 @@ mxu_tile    20256f2  placement       +21.6    0         open   open     open  7,
 mxu_top     50989bf  placement       -16.8    -100.3    open   41,018   open  open       mxu_top_place
 mxu_top     50989bf  placement       +11.0    0         open   open     open  open       mxu_top_place
 mxu_tile    20256f2  GDS             +8.0     0         +6.5   0        0     7,533      mxu_tile_route
+mxu_top     50989bf  clock tree      -4.5     -11.4     -23.6  open     open  open       mxu_top_route
+mxu_top     50989bf  global route    -208.4   -24,898   -139.4 15,486   open  open       mxu_top_first_pass
 mxu_top     50989bf  placement       -375.2   -1,938.6  open   open     open  6,194      mxu_top_route
 mxu_top     50989bf  clock tree      -4.5     -11.4     -23.6  open     open  7,346      mxu_top_route
 mxu_top     50989bf  global route    -328.4   -35,514   -161.2 15,518   open  7,346      mxu_top_route
@@ -40,3 +42,7 @@ the flow times at 1 ns and sign-off does not (-16.7 ps without them on the
 placement before). The clock tree row is after setup and hold repair, with
 propagated clocks. The global route row went on with its overflow for a
 first pass to GDS; the overflow there is the router's total over all layers.
+
+The two top rows after the tree are on the routed tile's views. The second
+is the first pass, whose global route keeps its overflow and whose slack is
+read on the detours of that route before any repair.
