@@ -56,7 +56,13 @@ Open, each with its figure in `signoff/pending`:
   simulation assertion of the drain collector is checked before the first
   reset reaches the core reset synchronizer; structure finds the tile's
   unread `step_last` input. Both need an RTL change and a rebuild.
-- Mutant survivors that still need better tests (runs/mutants.rst).
+- The top's clock tree spreads its registers' latency over 460 ps at SS,
+  and its port registers lie up to 64.5 ps from their clock's mean. The
+  flow times the freed `scan_en` at the core period, so its paths into the
+  tiles read about -330 ps in the flow although sign-off holds `scan_en`
+  constant in both modes (runs/mxu_top_route.rst).
+- Mutant survivors that still need better tests: 22 and 108 at the top, 95,
+  104 and 106 in the tile (runs/mutants.rst).
 - Flat timing and the final project checks wait for the routed top.
 - The tile is about twice the planned size (51,000 cells against 27,000).
 
