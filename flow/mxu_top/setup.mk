@@ -103,10 +103,11 @@ export GRT_HOLD_MARGIN_PS = 10
 # The first pass goes on from global routing with the overflow that five
 # rounds leave, skips repair on its detours and stops detailed routing after
 # its first iteration, so that it reaches GDS and shows where the markers lie.
+# The router counts its last iteration from 0.
 export GRT_CONGESTION_ITERATIONS = 5
 export GRT_ALLOW_CONGESTION = 1
 export GRT_SKIP_REPAIR = 1
-export ROUTE_END_ITERATION = 1
+export ROUTE_END_ITERATION = 0
 
 # final layout, with the routed tile; the fakeram views have no layout
 export MACRO_GDS_FILES = $(abspath build/mxu_tile/6_final.gds)
