@@ -13,7 +13,8 @@ The picture is the routed tile (`make tile-route-picture`). The design is
 **not signed off**. The tile is routed to GDS and has a whole sign-off run,
 whose open items stand in `signoff/pending`. The top is placed and has its
 clock tree with the routed tile's views, and does not route yet: a first
-pass leaves 15,486 global-routing overflows in its strips and row channel
+pass leaves 15,486 global-routing overflows in its strips and row channel,
+and 49,535 markers after the first detailed-routing iteration
 (runs/mxu_top_first_pass.rst, runs/mxu_top_route.rst).
 
 The RTL is frozen at commit 50989bf (see Freeze below).
