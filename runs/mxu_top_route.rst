@@ -88,7 +88,13 @@ included). Moving every cell on a tile pin above its pin after global
 placement, in a scratch run, raised the three-iteration overflow to 106,006,
 because the drain collector's gates then pulled their other inputs along
 the strip. Moving only the drivers of the tile inputs gave 28,247 (M6
-10,841, and 10,000 vertical on M3 to M7 over the upper tiles).
+10,841, and 10,000 vertical on M3 to M7 over the upper tiles). A group on
+the same region, with the 829 copies and the 1,057 drivers of the tile
+inputs, is honoured by global placement (GPL-0032 initializes it as a
+region of its own, and all 829 copies came to the north strip), but the
+rest of the top then spread so far that the placed slack was -26,991 ps,
+and repair stopped at once on the utilization limit (RSZ-0025), so that
+trial did not reach global routing.
 
 Clock tree
 ----------
@@ -166,9 +172,9 @@ Open items
 * The top does not route yet: 15,518 overflows after the tree, horizontal
   over the first tile column. The next step is to keep the lower row's
   feeder copies and the inverters behind them in the north strip with a
-  region that global placement honours (a group on the region, which also
-  keeps other cells out), or to give the row channel more height at the
-  west end of the array.
+  group region that leaves the rest of the placement intact (the first try
+  did not), or to give the row channel more height at the west end of the
+  array.
 * The region in ``flow/mxu_top/macros.tcl`` has no effect on placement and
   should go with that step.
 * The flow frees ``scan_en`` at 1 ns, so its paths into the tiles fail by
