@@ -23,5 +23,6 @@ repair_tie_fanout -separation 2 [lindex [get_lib_pins */[cell_name TIEHIx1]/H] 0
 # Build the power grid, then the pins clear of it
 source $block_dir/pdn.tcl
 source $block_dir/pins.tcl
+source_hook floorplan_post
 
 save_stage 2_floorplan

@@ -6,6 +6,7 @@ open_stage 2_floorplan
 # Place for timing, then chain the scan flops by where they landed. A block
 # with chains in more than one domain stitches them in its own scan.tcl.
 global_placement -timing_driven -density $::env(GLOBAL_PLACE_DENSITY) -pad_left 1 -pad_right 1
+source_hook global_place_post
 set block_scan $::env(FLOW_DIR)/$::env(BLOCK)/scan.tcl
 if {[file exists $block_scan]} {
   source $block_scan

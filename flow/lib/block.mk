@@ -25,11 +25,12 @@ stage_key = $(firstword $(shell { cat $(1); echo '$(call settings,$(2))'; echo '
 SYNTH_KEY := $(call stage_key,$(RTL_FILES) $(SYNTH_BLACKBOX_LIBERTY) flow/lib/asap7.tcl flow/lib/synth.tcl, \
   DESIGN FLOW_VTS SYNTH_%,$(shell yosys -V))
 FLOORPLAN_KEY := $(call stage_key,$(LIB_TCL) flow/lib/2_floorplan.tcl $(SDC_FILE) \
-  $(wildcard $(addprefix flow/$(BLOCK)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl)) \
+  $(wildcard $(addprefix flow/$(BLOCK)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl floorplan_post.tcl)) \
   $(MACRO_LEF_FILES) $(MACRO_LIB_FILES_SS) $(MACRO_LIB_FILES_FF) $(FLOORPLAN_TILE_CELLS), \
-  THREADS FLOW_VTS FLOW_FREE_INPUTS FLOW_FREE_CLOCK OCV_DERATE SDC_FILE %ROUTING_LAYERS FLOORPLAN_% PDN_% SCAN_%, \
+  THREADS FLOW_VTS FLOW_FREE_% OCV_DERATE SDC_FILE %ROUTING_LAYERS FLOORPLAN_% PDN_% SCAN_%, \
   $(SYNTH_KEY) $(shell openroad -version))
-GLOBAL_PLACE_KEY := $(call stage_key,$(LIB_TCL) flow/lib/3_1_global_place.tcl $(wildcard flow/$(BLOCK)/scan.tcl), \
+GLOBAL_PLACE_KEY := $(call stage_key,$(LIB_TCL) flow/lib/3_1_global_place.tcl \
+  $(wildcard $(addprefix flow/$(BLOCK)/,scan.tcl global_place_post.tcl)), \
   GLOBAL_PLACE_%,$(FLOORPLAN_KEY))
 PLACE_KEY := $(call stage_key,$(LIB_TCL) flow/lib/3_2_place.tcl,PLACE_%,$(GLOBAL_PLACE_KEY))
 hooks = $(wildcard $(addprefix flow/$(BLOCK)/,$(addsuffix .tcl,$(1))))

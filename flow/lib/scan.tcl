@@ -139,9 +139,31 @@ proc stitch_scan_chains {in_pattern out_pattern max_length} {
   return $lengths
 }
 
+# Keep the order of entries {x y inst}, but take the flops of each group
+# together, the groups in the order of their first flop. Neighbours on a
+# chain then share a clock branch, and their shift paths need no hold
+# buffers for the skew between branches.
+proc group_runs {entries groups} {
+  if {[dict size $groups] == 0} {
+    return $entries
+  }
+  set rank [dict create]
+  set next 0
+  set keyed {}
+  foreach entry $entries {
+    set group [dict get $groups [lindex $entry 2]]
+    if {![dict exists $rank $group]} {
+      dict set rank $group [incr next]
+    }
+    lappend keyed [list [dict get $rank $group] {*}$entry]
+  }
+  return [lmap entry [lsort -integer -index 0 $keyed] {lrange $entry 1 end}]
+}
+
 # Stitch one clock domain's flops into stripes, one a chain, between the
-# given scan ports, paired by bit from west to east
-proc stitch_stripes {members inputs outputs} {
+# given scan ports, paired by bit from west to east. With groups (a dict of
+# flop to group), each half stripe takes its flops group by group.
+proc stitch_stripes {members inputs outputs {groups {}}} {
   set block [ord::get_db_block]
   set chain_count [llength $inputs]
   set total [llength $members]
@@ -168,8 +190,8 @@ proc stitch_stripes {members inputs outputs} {
     set end [expr {($total * ($chain + 1)) / $chain_count}]
     set stripe [lrange $by_x $start [expr {$end - 1}]]
     set half [expr {[llength $stripe] / 2}]
-    set north [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
-    set south [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
+    set north [group_runs [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]] $groups]
+    set south [group_runs [lsort -integer -decreasing -index 1 [lrange $stripe $half end]] $groups]
     set order [concat $north $south]
     lassign [lindex $pairs $chain] middle in_port out_port
 

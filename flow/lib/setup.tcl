@@ -60,6 +60,13 @@ proc free_flow_inputs {} {
   set_input_delay -clock $clock -max 0 $ports
   set_input_delay -clock $clock -min 0 $ports
   set_false_path -hold -from $ports
+  # A level may give the freed inputs a longer setup budget, in periods of
+  # their clock. Both modes hold them constant, so sign-off times no path
+  # from them, and the budget only keeps repair from buffering those paths
+  # for a period that the enable never has to meet.
+  if {[info exists ::env(FLOW_FREE_INPUT_CYCLES)]} {
+    set_multicycle_path -setup $::env(FLOW_FREE_INPUT_CYCLES) -from $ports
+  }
 }
 
 # Source a block's own step when it has one

@@ -129,41 +129,8 @@ set blockage [odb::dbBlockage_create $block {*}[lmap value $row_channel {expr {r
 $blockage setSoft
 utl::info FLW 157 [format "Soft blockage over the row channel from %.3f %.3f to %.3f %.3f." {*}$row_channel]
 
-# Hold the feeder copies of all eight tiles, and every cell on a tile's
-# signal pins, in the north strip. With the row channel closed to logic, the
-# placer put the lower row's copies beside the SRAMs, and later the
-# inverters behind the copies, and their wires ran along the row channel
-# over the first tile column.
-set region [odb::dbRegion_create $block tile_pins]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($core_x0 * $dbu)}] [expr {round(($array_top + $halo) * $dbu)}] \
-  [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
-set held [dict create]
-foreach inst [$block getInsts] {
-  foreach pattern $::env(FLOORPLAN_FEEDER_COPY_CELLS) {
-    if {[string match $pattern [$inst getName]]} {
-      dict set held $inst 1
-    }
-  }
-}
-foreach tile $tiles {
-  foreach iterm [$tile getITerms] {
-    set net [$iterm getNet]
-    set pin [[$iterm getMTerm] getName]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match scan_* $pin] || $pin eq "core_clk"} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if {![[[$other getInst] getMaster] isBlock]} {
-        dict set held [$other getInst] 1
-      }
-    }
-  }
-}
-foreach inst [dict keys $held] {
-  $region addInst $inst
-}
-utl::info FLW 149 "Held [dict size $held] feeder copies and cells at the tile pins in the north strip."
+# The cells on the tile pins are placed in the north strip after the
+# power grid and the pins (floorplan_post.tcl).
 
 set ::tile_array_x $array_x
 set ::tile_pitch $tile_pitch

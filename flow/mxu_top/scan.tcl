@@ -93,6 +93,15 @@ foreach scan_input [scan_port_bits $block $::env(SCAN_INPUT_PORT)$bit_pattern] \
   }
 }
 
+# Group the flops by the net on their clock pin, the clock gate's output or
+# the clock itself, so that chain neighbours share a branch of the tree
+set clock_groups [dict create]
+dict for {clock members} $domains {
+  foreach inst $members {
+    dict set clock_groups $inst [[[$inst findITerm CLK] getNet] getName]
+  }
+}
+
 # Stitch each domain on its own ports
 foreach {clock first last} [list core_clk 0 end-1 ring_clk end end] {
   if {![dict exists $domains $clock]} {
@@ -105,7 +114,7 @@ foreach {clock first last} [list core_clk 0 end-1 ring_clk end end] {
   if {[llength $members] > $limit} {
     utl::warn FLW 182 "[llength $members] $clock scan flops exceed [llength $domain_inputs] chains of $::env(SCAN_MAX_LENGTH)."
   }
-  set lengths [stitch_stripes $members $domain_inputs $domain_outputs]
+  set lengths [stitch_stripes $members $domain_inputs $domain_outputs $clock_groups]
   utl::info FLW 183 "Stitched [llength $members] $clock scan flops into [llength $domain_inputs] chains of $lengths."
   dict unset domains $clock
 }

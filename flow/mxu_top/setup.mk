@@ -40,14 +40,22 @@ export FLOORPLAN_MACRO_HALO_UM = 1.5
 export FLOORPLAN_SRAM_WEST_CHANNEL_UM = 8
 export FLOORPLAN_SRAM_EAST_CHANNEL_UM = 9
 export FLOORPLAN_SOUTH_STRIP_UM = 6
-export FLOORPLAN_ROW_CHANNEL_UM = 8
+# The row channel carries only the lower row's pin drops from M7 and their
+# repeaters (the cells on the tile pins stand in the north strip), so it
+# keeps five rows between the halos and gives the rest to the north strip,
+# whose horizontal tracks the drain collector and the feeder buses fill
+export FLOORPLAN_ROW_CHANNEL_UM = 4.5
 export FLOORPLAN_BANK_A_EVEN = *bank*0*u_sram_a*
 export FLOORPLAN_BANK_A_ODD = *bank*1*u_sram_a*
 export FLOORPLAN_BANK_B_EVEN = *bank*0*u_sram_b*
 export FLOORPLAN_BANK_B_ODD = *bank*1*u_sram_b*
 export FLOORPLAN_NORTH_STRIP_CELLS = u_load/* u_feeder/* u_drain/*
 export FLOORPLAN_NORTH_STRIP_DENSITY = 0.5
-export FLOORPLAN_FEEDER_COPY_CELLS = u_feeder/tile_*
+# Bands in the north strip for the cells on the tile pins (floorplan_post.tcl):
+# the share of each band's rows that its cells fill, and rows left between
+# the upper row's band and the lower row's
+export FLOORPLAN_PIN_BAND_DENSITY = 0.6
+export FLOORPLAN_PIN_BAND_GAP_ROWS = 4
 
 # power grid: pitch for each net of the mesh and of the M7 straps that land
 # on the tiles, on the tracks of M5, M7 and M9
@@ -62,6 +70,10 @@ export PDN_V8_CUT_PITCH_UM = 0.114
 # hold repair
 export FLOW_FREE_INPUTS = scan_en
 export FLOW_FREE_CLOCK = core_clk
+# Sign-off times no path from scan_en (both modes hold it constant), so the
+# flow gives it ten core periods, the shift mode's clock period, rather than
+# let repair buffer its paths into the tiles for one
+export FLOW_FREE_INPUT_CYCLES = 10
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_INPUT_PORT = scan_in
 export SCAN_OUTPUT_PORT = scan_out
@@ -100,14 +112,15 @@ export GRT_LAYER_ADJUSTMENTS = M2-M3 0.3 M4-M7 0.2
 export GRT_SETUP_MARGIN_PS = 5
 export GRT_HOLD_MARGIN_PS = 10
 
-# The first pass goes on from global routing with the overflow that five
-# rounds leave, skips repair on its detours and stops detailed routing after
-# its first iteration, so that it reaches GDS and shows where the markers lie.
-# The router counts its last iteration from 0.
-export GRT_CONGESTION_ITERATIONS = 5
+# Global routing goes on with whatever overflow thirty rounds leave, so that
+# the stage always writes its database, and repairs on the routed wires.
+# Detailed routing stops after its sixth iteration (the router counts its
+# last iteration from 0), so that the run ends within a working day; the
+# markers left are listed by the sign-off run.
+export GRT_CONGESTION_ITERATIONS = 30
 export GRT_ALLOW_CONGESTION = 1
-export GRT_SKIP_REPAIR = 1
-export ROUTE_END_ITERATION = 0
+export GRT_SKIP_REPAIR = 0
+export ROUTE_END_ITERATION = 5
 
 # final layout, with the routed tile; the fakeram views have no layout
 export MACRO_GDS_FILES = $(abspath build/mxu_tile/6_final.gds)
