@@ -82,27 +82,96 @@ proc free_tree_nets {} {
   return $found
 }
 
-# Hang each SRAM clock pin on the free-running leaf net whose driver is nearest
-set tree [free_tree_nets]
-foreach name $::sram_clock_pins {
-  set iterm [[$block findInst $name] findITerm clk]
-  lassign [iterm_xy $iterm] x y
-  set best ""
-  foreach entry $tree {
-    lassign $entry net driver leaf
-    if {!$leaf} {
+# Clock pins of the registers that drive a macro's inputs, through buffers
+# and inverters
+proc input_registers {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
       continue
     }
-    lassign [iterm_xy $driver] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    set driver [[$iterm getNet] getFirstOutput]
+    set depth 0
+    while {$driver ne "NULL" && [incr depth] < 12} {
+      set master [[[$driver getInst] getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master]} {
+        lappend found [[$driver getInst] findITerm CLK]
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} $master]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
     }
   }
-  $iterm connect $best
-  utl::info FLW 212 [format "Hung %s/clk on %s, %.1f um from its driver." $name [$best getName] \
-    [expr {$best_distance / $dbu}]]
+  return [lsort -unique $found]
+}
+
+# Hang each SRAM clock pin on the free-running net, within reach, whose
+# driver's clock arrives nearest the mean arrival at the registers that
+# drive the SRAM's inputs, or else on the nearest leaf net. On the nearest
+# leaf the SRAMs were clocked up to 130 ps after those registers at FF,
+# because the tree builder pads the free-running registers to the longest
+# gated branch, and their write paths missed hold by as much.
+update_arrivals
+set tree [free_tree_nets]
+set sram_reach [expr {$::env(CTS_SRAM_REACH_UM) * $dbu}]
+foreach name $::sram_clock_pins {
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm clk]
+  lassign [iterm_xy $iterm] x y
+  set arrivals {}
+  foreach register [input_registers $inst] {
+    set times [clock_arrivals [sta_pin $register] ss]
+    if {[dict exists $times core_clk]} {
+      lappend arrivals [dict get $times core_clk]
+    }
+  }
+  set best ""
+  if {[llength $arrivals] > 0} {
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    foreach entry $tree {
+      lassign $entry net driver leaf
+      lassign [iterm_xy $driver] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance > $sram_reach} {
+        continue
+      }
+      set times [clock_arrivals [sta_pin $driver] ss]
+      if {![dict exists $times core_clk]} {
+        continue
+      }
+      set offset [expr {abs([dict get $times core_clk] - $target)}]
+      if {$best eq "" || $offset < $best_offset} {
+        set best $net
+        set best_offset $offset
+        set best_distance $distance
+        set best_arrival [dict get $times core_clk]
+      }
+    }
+  }
+  if {$best eq ""} {
+    foreach entry $tree {
+      lassign $entry net driver leaf
+      if {!$leaf} {
+        continue
+      }
+      lassign [iterm_xy $driver] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    $iterm connect $best
+    utl::info FLW 212 [format "Hung %s/clk on %s, %.1f um from its driver, the nearest leaf." $name [$best getName] \
+      [expr {$best_distance / $dbu}]]
+  } else {
+    $iterm connect $best
+    utl::info FLW 212 [format "Hung %s/clk on %s, %.1f um from its driver, arriving at %.1f ps for %.1f ps at its %d input registers (ss)." \
+      $name [$best getName] [expr {$best_distance / $dbu}] $best_arrival $target [llength $arrivals]]
+  }
 }
 update_arrivals
 

@@ -54,7 +54,7 @@ export FLOORPLAN_NORTH_STRIP_DENSITY = 0.5
 # Bands in the north strip for the cells on the tile pins (floorplan_post.tcl):
 # the share of each band's rows that its cells fill, and rows left between
 # the upper row's band and the lower row's
-export FLOORPLAN_PIN_BAND_DENSITY = 0.6
+export FLOORPLAN_PIN_BAND_DENSITY = 0.3
 export FLOORPLAN_PIN_BAND_GAP_ROWS = 4
 
 # power grid: pitch for each net of the mesh and of the M7 straps that land
@@ -96,10 +96,13 @@ export PLACE_MAX_DISPLACEMENT = 60 75
 # clock tree. The tiles get a tree of their own, fed through repeaters from
 # the register tree, and the tiles and the port registers are then brought
 # to the mean arrival of the top's registers in steps of one small buffer.
+# Each SRAM clock pin hangs on the free-running net within CTS_SRAM_REACH_UM
+# whose arrival is nearest that of the registers driving the SRAM's inputs.
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER_UM = 40
 export CTS_SETUP_MARGIN_PS = 10
 export CTS_HOLD_MARGIN_PS = 12
+export CTS_SRAM_REACH_UM = 80
 export CTS_TILE_REPEATER_UM = 100
 export CTS_TILE_REPEATER_PS = 50
 export CTS_PORT_REACH_UM = 40
@@ -108,19 +111,22 @@ export CTS_ALIGN_BUFFER = BUFx2
 export CTS_ALIGN_ROUNDS = 8
 
 # global and detailed routing
-export GRT_LAYER_ADJUSTMENTS = M2-M3 0.3 M4-M7 0.2
+# Global routing reserves 15% of M2 and M3 and 10% above for detailed
+# routing. With 30% and 20% a three-round probe of the banded top left
+# 44,833 overflows, all in the north strip; with these, 14,179.
+export GRT_LAYER_ADJUSTMENTS = M2-M3 0.15 M4-M7 0.1
 export GRT_SETUP_MARGIN_PS = 5
 export GRT_HOLD_MARGIN_PS = 10
 
-# Global routing goes on with whatever overflow thirty rounds leave, so that
-# the stage always writes its database, and repairs on the routed wires.
-# Detailed routing stops after its sixth iteration (the router counts its
-# last iteration from 0), so that the run ends within a working day; the
-# markers left are listed by the sign-off run.
-export GRT_CONGESTION_ITERATIONS = 30
+# This pass goes on from global routing with the overflow that ten rounds
+# leave and skips repair on its detours, and detailed routing stops after
+# its fourth iteration (the router counts its last iteration from 0), so
+# that the top reaches GDS within a working day; the markers left are
+# listed by the sign-off run.
+export GRT_CONGESTION_ITERATIONS = 10
 export GRT_ALLOW_CONGESTION = 1
-export GRT_SKIP_REPAIR = 0
-export ROUTE_END_ITERATION = 5
+export GRT_SKIP_REPAIR = 1
+export ROUTE_END_ITERATION = 3
 
 # final layout, with the routed tile; the fakeram views have no layout
 export MACRO_GDS_FILES = $(abspath build/mxu_tile/6_final.gds)
