@@ -104,7 +104,7 @@ flat utilization               52.0% planned
 ============================== =================================
 
 From south to north the core holds a 6.21 um strip, the lower tile row
-(tile column c = 1), an 8.10 um row channel, the upper row (c = 0) and the
+(tile column c = 1), a 4.59 um row channel, the upper row (c = 0) and the
 north strip, which takes the rest of the height. The tiles stand in R0 with
 their signal pins north. Physical column p holds ``u_tile_r<p>_c0`` above
 ``u_tile_r<p>_c1``, so column p carries A bytes 4p to 4p+3. The column pitch is
@@ -113,28 +113,33 @@ the straps land on the same points of every tile (Power grid). With the
 104.058 x 126.360 um tile the pitch is 105.6 um, which leaves 1.542 um column
 channels and a 6.024 um gap at the east edge. The row channel leaves room for
 the via stacks that take the lower row's M7 wires down to its M5 pins, and for
-their repeaters. All channels stay under the 10 um limit.
+their repeaters, in five cell rows between the tiles' keep-outs. All channels stay under the 10 um limit.
 
 The north strip holds the load registers, the feeder copies of all eight
 tiles and the drain collector (``u_load``, ``u_feeder``, ``u_drain``). The
 floorplan stops when the strip is lower than those modules' cells need at
 50% density across the core: 2,810 um2 of cells need 14.7 um, and the strip
-is 31.6 um. The command unit
+is 35.1 um. The command unit
 is placed in the north-west, in the west channel and the strip's west end
 next to the command pins. The ring node, its crossing and the fault register
 are placed in the south-west corner below the retry log, next to their pins
 on the south edge. The south strip holds the ring reset synchronizer, and the
-core reset synchronizer sits at its pin on the west edge. Only the feeder
-copies and the cells on the tiles' signal pins are held in place, by a
-region over the north strip, because the placer otherwise put the lower
-row's copies, and later the inverters behind them, beside the SRAMs, and
-their wires then ran along the row channel over the first tile column. Every
-other unit is drawn to its pins and macros. The column channels and the gap east of the array have no cell
+core reset synchronizer sits at its pin on the west edge. Only the cells on the tiles' signal pins are placed by the floorplan: each
+cell on the pins of one tile or of the two tiles of one column, and the
+flop behind each feeder copy's inverter, stands in the north strip in the
+order of its pins, the upper row's in a band at the foot of the strip and
+the lower row's in a band above it, each band filled to 30%. They are held
+through global placement and released for legalization and repair. Left to
+the placer, the lower row's copies stood beside the SRAMs, and their wires
+ran along the row channel over the first tile column. Every other unit is
+drawn to its pins and macros. The column channels and the gap east of the array have no cell
 rows, because the keep-outs of the tiles beside them cover them. The row
 channel keeps its rows for the repeaters of the lower row's wires, under a
 soft placement blockage: global placement puts no logic there, and repair
 may put buffers there. With the check unit and the lower row's feeder
-copies in the row channel, global routing overflowed along it.
+copies in the row channel, global routing overflowed along it. The
+channel's height was 8.1 um then; once the bands took the copies out of it,
+it went down to 4.59 um and the north strip grew by the difference.
 
 Every horizontal wire of the top runs in the strips or the row channel,
 because the tile's abstract blocks M2, M4 and M6 and the top routes only up
@@ -332,9 +337,10 @@ RTL freeze
 
 The RTL is frozen at commit 50989bf. The frozen outline of the tile is a
 104.058 x 126.360 um die around a 101.898 x 124.200 um core, sized from the
-synthesized cells at 58% and routed at 59.5% utilization. The top's outline
-follows from its flat utilization at 1.6:1 and is stated here once the top is
-routed. A later RTL change needs a reason from a report, a review or a
+synthesized cells at 58% and routed at 59.5% utilization. The frozen outline of the top is a
+480.762 x 300.780 um die around a 478.602 x 298.620 um core (1.603:1),
+sized from the flat utilization of 52%, which the placed top measures at
+51.6% with the routed tile's cells. A later RTL change needs a reason from a report, a review or a
 failing test. The tile's sign-off run has given two such reasons, which the
 next change takes up:
 

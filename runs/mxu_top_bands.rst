@@ -49,6 +49,8 @@ v2: row channel 4.6 um, strip 35.1 um        +22.8 ps   15,550   9,674    16,194
 v3: v2, drain pins over three columns,       -10.2 ps   21,042   15,718   27,795   68,809   3
 density 0.4
 v2 with adjustments 0.15 and 0.1                        6,433    3,690    3,001    14,179   3
+v4: v2, bands at 0.3, adjustments 0.15, 0.1  +22.0 ps   5,150    2,931    2,258    11,464   3
+v4 after the tree (flow, ``5_1_grt``)                   850      753      772      2,421    10
 ============================================ ========== ======== ======== ======== ======== =========
 
 Placed WNS is at SS on ideal clocks after repair and legalization. The
@@ -79,6 +81,33 @@ rounds. The demand in the strip exceeds the reserved capacity by a margin
 small against what detailed routing can use, so the top now routes with
 these adjustments.
 
+v4. The bands went from 60% to 30% of their rows (the upper band from 5
+to 10 rows, the lower from 3 to 6), which spread the pins of the collector's
+gates, and the layer reserve went down as above. This is the top that goes
+on to detailed routing. After its clock tree and ten rounds the flow's own
+global routing left 2,421 overflows, in one spot of the north strip over the
+middle of the array (x from 245 to 290 um) and just below it on the upper
+tiles (``mxu_top_bands_grt.png``, drawn like ``mxu_top_route.png``: red for
+horizontal and blue for vertical overflow). The tile rows and the row
+channel are clear.
+
+Timing on the global routes
+---------------------------
+
+This pass skips repair at global routing (``GRT_SKIP_REPAIR``). On the
+wires of the global routes, which ``estimate_parasitics -global_routing``
+reads with the platform's layer resistances, v4 read SS setup -794.9 ps
+(TNS -292,491 ps) and FF hold -269.3 ps (TNS -83,985 ps), against -3.5 ps
+and -107.1 ps on the placement estimate after the tree. The worst setup
+path runs from the lower tile ``u_tile_r0_c1`` to the collector's
+``check_upper[106]``. Its clock reaches the tile through the tile tree's
+column buffer in the north strip and the lower buffer in the row channel,
+a wire over the upper tile that reads 173 ps with a 520 ps slew, and its
+data crosses the upper tile back on a repair buffer that reads 332 ps for
+its wire. These are M7 wires of 130 to 150 um, each the whole height of the
+upper tile, which the placement estimate does not see. Extracted timing of
+the routed top is in the sign-off record.
+
 Scan neighbours by clock branch
 -------------------------------
 
@@ -102,7 +131,13 @@ all                            11,187           5,078
 
 After the tree and its repair, v1 read SS setup -12.4 ps and FF hold
 -91.5 ps (TNS -4,830 ps) with 56,142 cells, v2 -18.3 ps and -132.5 ps
-(TNS -22,982 ps) with 48,873 cells.
+(TNS -22,982 ps) with 48,873 cells, and v4, with the SRAM clock pins below,
+-3.5 ps (TNS -4.2 ps) and -107.1 ps (TNS -196.2 ps) with 51,114 cells. The
+two hold misses left in v4 are the inputs ``cmd_sts_ready`` and
+``cmd_valid``, whose registers are on the free-running tree and arrive
+about 100 ps after the mean that the port budgets count from; the port loop
+brings early port registers to the mean with buffers, but finds no earlier
+leaf within reach for late ones.
 
 SRAM clock pins
 ---------------
@@ -124,6 +159,9 @@ arrival at the SRAM's input registers. Tried on the v2 clock tree database:
    [INFO FLW-0212] Hung gen_bank\[1\].u_sram_b.u_macro/clk on clknet_leaf_4_core_clk_regs, 75.9 um from its driver, arriving at 625.2 ps for 619.8 ps at its 123 input registers (ss).
    [INFO FLW-0212] Hung u_sram_checksum.u_macro/clk on clknet_leaf_3_core_clk_regs, 25.6 um from its driver, arriving at 597.8 ps for 599.1 ps at its 1 input registers (ss).
    [INFO FLW-0212] Hung u_sram_log.u_macro/clk on clknet_leaf_3_core_clk_regs, 75.4 um from its driver, arriving at 597.8 ps for 608.2 ps at its 29 input registers (ss).
+
+In the v4 run itself the six SRAMs came within 30 ps of their registers
+(bank 0 A at 615.0 ps for 584.9 ps, the others within 5 ps).
 
 The scan enable
 ---------------

@@ -21,6 +21,12 @@ mxu_top     50989bf  global route    -208.4   -24,898   -139.4 15,486   open  op
 mxu_top     50989bf  placement       -375.2   -1,938.6  open   open     open  6,194      mxu_top_route
 mxu_top     50989bf  clock tree      -4.5     -11.4     -23.6  open     open  7,346      mxu_top_route
 mxu_top     50989bf  global route    -328.4   -35,514   -161.2 15,518   open  7,346      mxu_top_route
+mxu_top     50989bf  placement       -6.0     -6.2      open   74,622   open  open       mxu_top_bands
+mxu_top     50989bf  placement       +22.8    0         open   44,833   open  open       mxu_top_bands
+mxu_top     50989bf  placement       -10.2    -10.9     open   68,809   open  open       mxu_top_bands
+mxu_top     50989bf  placement       +22.0    0         open   11,464   open  5,990      mxu_top_bands
+mxu_top     50989bf  clock tree      -3.5     -4.2      -107.1 open     open  6,931      mxu_top_bands
+mxu_top     50989bf  global route    -794.9   -292,491  -269.3 2,421    open  6,931      mxu_top_bands
 =========== ======== =============== ======== ========= ====== ======== ===== ========== ===================
 
 The first tile row is the run whose worst paths (the shadow's set selects
@@ -46,3 +52,12 @@ first pass to GDS; the overflow there is the router's total over all layers.
 The two top rows after the tree are on the routed tile's views. The second
 is the first pass, whose global route keeps its overflow and whose slack is
 read on the detours of that route before any repair.
+
+The six rows after them are the top with the cells on the tile pins in
+bands of the north strip (mxu_top_bands.rst): the first bands, the
+narrower row channel, a trial with the drain pins spread and a lower
+placement density (undone), and the run that goes on, bands at 30% with the
+lower routing reserve. The overflow of a placement row is a three-round
+probe of global routing on it. The global route row skips repair and reads
+its slack on the wires of the global routes; the run goes on from it to
+detailed routing.
