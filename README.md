@@ -11,11 +11,13 @@ under a top level (`mxu_top`) with six SRAMs.
 
 The picture is the routed tile (`make tile-route-picture`). The design is
 **not signed off**. The tile is routed to GDS and has a whole sign-off run,
-whose open items stand in `signoff/pending`. The top is placed and has its
-clock tree with the routed tile's views, and does not route yet: a first
-pass leaves 15,486 global-routing overflows in its strips and row channel,
-and 49,535 markers after the first detailed-routing iteration
-(runs/mxu_top_first_pass.rst, runs/mxu_top_route.rst).
+whose open items stand in `signoff/pending`. The top now places the cells on
+the tile pins in bands of the north strip, so that the lower row is reached
+over the upper tiles on M7 as the architecture plans. Its global routing
+after the clock tree leaves 2,421 overflows, in one spot of the north strip
+(it left 15,486 before the bands), and its detailed routing left 52,000
+router markers after the first iteration and 25,142 after the second, most
+on M2 to M4 (runs/mxu_top_bands.rst, runs/runs.rst).
 
 The RTL is frozen at commit 50989bf (see Freeze below).
 
