@@ -139,6 +139,14 @@ about 100 ps after the mean that the port budgets count from; the port loop
 brings early port registers to the mean with buffers, but finds no earlier
 leaf within reach for late ones.
 
+In v4 after the tree and its repair, the registers' clock arrives (late
+arrival at SS) between 576 and 825 ps: the 793 free-running registers at a
+mean of 717 ps (609 to 825 ps), the 33 gated branches at means from 600 ps
+(the feeder's output gate) to 699 ps (drain queue entry 3). The tree
+builder balances the free-running registers against the gated branches as a
+whole and pads them past most of them; the branches themselves differ by
+their size and spread.
+
 SRAM clock pins
 ---------------
 

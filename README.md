@@ -52,18 +52,21 @@ scan shift, flat timing and workload power checks with their failing cases.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's routing: global routing leaves 15,486 overflows, nearly all
-  horizontal in the strips and the row channel, so its GDS and whole
-  sign-off run are not done (runs/mxu_top_first_pass.rst).
+- The top's routing: the banded top's global routing leaves 2,421
+  overflows in the north strip over the middle of the array, and its
+  detailed routing leaves tens of thousands of markers on M2 to M4 after two
+  iterations (runs/mxu_top_bands.rst).
 - Tile sign-off: gatesim fails from one of the three random starts, because a
   simulation assertion of the drain collector is checked before the first
   reset reaches the core reset synchronizer; structure finds the tile's
   unread `step_last` input. Both need an RTL change and a rebuild.
-- The top's clock tree spreads its registers' latency over 460 ps at SS,
-  and its port registers lie up to 64.5 ps from their clock's mean. The
-  flow times the freed `scan_en` at the core period, so its paths into the
-  tiles read about -330 ps in the flow although sign-off holds `scan_en`
-  constant in both modes (runs/mxu_top_route.rst).
+- The top's clock tree: the tree builder pads the free-running registers
+  past the gated branches, so the registers' clock arrives between 576 and
+  825 ps at SS (free-running mean 717 ps, the gated branches' means 600 to
+  699 ps), and two input-port registers on the free-running tree arrive about
+  100 ps after the mean that the port budgets count from (FF hold -107.1 ps
+  after the tree). The flow now gives the freed `scan_en` ten core periods,
+  so its paths no longer drive repair (runs/mxu_top_bands.rst).
 - Mutant survivors that still need better tests: 22 and 108 at the top, 95,
   104 and 106 in the tile (runs/mutants.rst).
 - Flat timing and the final project checks wait for the routed top.
