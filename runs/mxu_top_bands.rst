@@ -108,6 +108,68 @@ its wire. These are M7 wires of 130 to 150 um, each the whole height of the
 upper tile, which the placement estimate does not see. Extracted timing of
 the routed top is in the sign-off record.
 
+Detailed routing and the final layout
+-------------------------------------
+
+From the v4 global route, detailed routing ran four iterations at eight
+threads (``ROUTE_END_ITERATION = 3``), 2 h 28 min of wall time and 22.7 GB
+at its peak:
+
+=========== ========== ===========
+Iteration   Markers    Wall time
+=========== ========== ===========
+0           51,999     42.7 min
+1           25,142     52.1 min
+2           23,721     28.8 min
+3           12,318     24.5 min
+=========== ========== ===========
+
+The last iteration's markers by layer:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      1      0      0      0      1      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    391      0    310      0     45      0     50      0
+   EOL                  0    416      0    292      0    363      0     40      0     27      0      0
+   Metal Spacing        0    334      0    472      0    263      0     39      0     32      0      4
+   Recheck              2     73      0     57      0     12      0      1      0      0      0      0
+   Short                0   1570    121    702     17   1067     18    110      1    315     11     44
+   eolKeepOut           0   1569      0    983      0   2118      0    279      0    138      0     30
+
+The routed wire is 1,160,160 um long with 801,179 vias. Of the 12,318
+markers in the router's report (``5_2_route_drc.rpt``), 11,889 lie in the
+north strip and 11,610 of those between x = 240 and 320 um, the spot where
+global routing left its overflow; 425 lie on the upper tiles just below it,
+and 4 on the SRAM side. That 80 x 35 um piece of the strip holds 6,091
+cells of the placed top, 5,006 of them the drain collector's (its queue
+entries, its capture and output registers and the gates that join the
+eight tiles' words), at 37% of its area. Their buses make far more wire per
+cell than the rest of the top, so the router runs out of M2 to M4 there at
+a cell density that is ordinary elsewhere. The next placement must spread
+the drain collector (padding or a partial blockage over its cells, or a
+wider drain stream under its pins) rather than lower the density of the
+whole top, which v3 showed to cost more wire than it frees.
+
+``6_final`` then filled the rows, extracted the layout (one SPEF, read at
+SS and FF) and streamed the GDS with the routed tile's GDS merged. Its own
+report, on the extracted wires and with the repair of global routing
+skipped:
+
+.. code-block:: text
+
+   [INFO FLW-0105] SS setup WNS -1028.6 ps, TNS -399855.3 ps, FF hold WNS -279.2 ps, TNS -117363.1 ps, Cells 51114
+
+The worst setup path is that of the global route: the lower tile
+``u_tile_r0_c1`` clocked through the tile tree's lower buffer in the row
+channel, 183 ps of wire over the upper tile with a 549 ps slew, then the
+tile's ``drain_valid`` (392 ps from its clock in the tile's view) through
+repair buffers whose wires in the congested strip read 50 to 88 ps each,
+into ``check_upper``. The worst hold paths, -279.2 ps at FF in the flow's
+functional SDC, run from the ``scan_in`` ports into the same lower tile's
+scan inputs. The routed layout is in ``mxu_top_final.png``
+(the M8 and M9 mesh over the whole die hides most of what lies below it).
+
 Scan neighbours by clock branch
 -------------------------------
 

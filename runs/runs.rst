@@ -27,6 +27,7 @@ mxu_top     50989bf  placement       -10.2    -10.9     open   68,809   open  op
 mxu_top     50989bf  placement       +22.0    0         open   11,464   open  5,990      mxu_top_bands
 mxu_top     50989bf  clock tree      -3.5     -4.2      -107.1 open     open  6,931      mxu_top_bands
 mxu_top     50989bf  global route    -794.9   -292,491  -269.3 2,421    open  6,931      mxu_top_bands
+mxu_top     50989bf  GDS             -1,028.6 -399,855  -279.2 2,421    12,318 6,931     mxu_top_bands
 =========== ======== =============== ======== ========= ====== ======== ===== ========== ===================
 
 The first tile row is the run whose worst paths (the shadow's set selects
@@ -60,4 +61,6 @@ placement density (undone), and the run that goes on, bands at 30% with the
 lower routing reserve. The overflow of a placement row is a three-round
 probe of global routing on it. The global route row skips repair and reads
 its slack on the wires of the global routes; the run goes on from it to
-detailed routing.
+detailed routing. The GDS row is that run after four iterations of detailed
+routing, with the flow's extracted slack; its DRC figure is the router's
+marker count, and sign-off's own figures are in signoff_top.rst.

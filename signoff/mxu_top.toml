@@ -98,6 +98,12 @@ scheme = "qualified"
 from = ["u_ring_crossing.answer_code", "u_ring_crossing.answer_data"]
 reason = "answer held by the core side while the acknowledge is high, captured on ring_clk only when the synchronized acknowledge arrives"
 
+# Reserved bits of the status word, driven low by the interface's definition
+[[allow]]
+what = "constant_output"
+names = ["cmd_sts_data[13]", "cmd_sts_data[14]", "cmd_sts_data[15]"]
+reason = "bits 15:13 of the status word are reserved and 0 (Interface, Status word)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
