@@ -10,14 +10,16 @@ under a top level (`mxu_top`) with six SRAMs.
 ![routed tile](runs/mxu_tile_route.png)
 
 The picture is the routed tile (`make tile-route-picture`). The design is
-**not signed off**. The tile is routed to GDS and has a whole sign-off run,
-whose open items stand in `signoff/pending`. The top now places the cells on
-the tile pins in bands of the north strip, so that the lower row is reached
-over the upper tiles on M7 as the architecture plans. Its global routing
-after the clock tree leaves 2,421 overflows, in one spot of the north strip
-(it left 15,486 before the bands), and its detailed routing left 52,000
-router markers after the first iteration and 25,142 after the second, most
-on M2 to M4 (runs/mxu_top_bands.rst, runs/runs.rst).
+**not signed off**. Both levels reach GDS and have a whole sign-off run,
+whose misses stand in `signoff/pending`. The tile is clean but for two
+RTL items (runs/signoff_tile.rst). The top is a first pass, from flow commit
+e55d99a: it places the cells on the tile pins in bands of the north strip,
+so that the lower row is reached over the upper tiles on M7, and its global
+routing leaves 2,421 overflows (15,486 before the bands); four iterations
+of detailed routing leave 12,318 markers, nearly all in one spot of the
+north strip where the drain collector stands, and its whole sign-off run
+fails slack (-1,028.6 ps setup at SS, -260.7 ps hold at FF), slew, clocks,
+IR drop and LVS (runs/mxu_top_bands.rst, runs/signoff_top.rst).
 
 The RTL is frozen at commit 50989bf (see Freeze below).
 
@@ -27,19 +29,19 @@ Figures are from the run named in each row. "Open" means not measured yet.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, extracted: setup +8.0 ps, TNS 0, both modes at SS and FF pass in sign-off; top after its tree (estimated wires): -4.5 ps | runs/mxu_tile_route.rst (flow 97b84d4), runs/mxu_top_first_pass.rst |
-| hold at FF, 8 ps | met | tile routed, extracted: +6.5 ps; top after its tree: -23.6 ps | runs/mxu_tile_route.rst, runs/mxu_top_first_pass.rst |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, extracted: setup +8.0 ps, TNS 0, both modes at SS and FF pass in sign-off; top routed first pass, sign-off: -1,028.6 ps at SS (func), 2,565 endpoints | runs/mxu_tile_route.rst (flow 97b84d4), runs/signoff_top.rst (flow e55d99a) |
+| hold at FF, 8 ps | met | tile routed, extracted: +6.5 ps; top routed first pass, sign-off: -260.7 ps (func), 2,053 endpoints | runs/mxu_tile_route.rst, runs/signoff_top.rst |
 | throughput, K = 256 streamed | one result every 256 cycles | `result_cycles` 256 (full and partial load) | tile sign-off run, bench |
 | tile cells | plan 27,000 (ceiling 54,000) | 51,373 synthesized, 55,260 routed | runs/mxu_tile_route.rst |
 | tile utilization | 58% +/- 3 | 59.5% routed | `make check-utilization CHECK_STAGE=6_final`, runs/checks.rst |
-| top utilization (flat) | 52% | 50.1% placed | runs/checks.rst |
-| SLVT share | at most 28% | tile 0.12% routed | runs/checks.rst |
-| flops behind clock gates | at least 90% | tile 92.86% routed | runs/checks.rst |
+| top utilization (flat) | 52% | 52.2% routed | runs/signoff_top.rst |
+| SLVT share | at most 28% | tile 0.12% routed; top 1.80% own, 0.30% flat, routed | runs/checks.rst, runs/signoff_top.rst |
+| flops behind clock gates | at least 90% | tile 92.86%, top 91.82%, routed | runs/checks.rst, runs/signoff_top.rst |
 | scan chains | at most 600 flops, one domain | tile 8 chains of 590 to 591, shift simulation passes on the routed netlist; top 79 chains on the placed top | runs/checks.rst |
-| static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes its 0.5% share in sign-off, fed at the top's 506 VDD and 483 VSS landing points; top open | runs/signoff_tile.rst |
+| static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes its 0.5% share in sign-off, fed at the top's 506 VDD and 483 VSS landing points; top fails its 1.5%: VDD 2.59%, VSS 3.91% | runs/signoff_tile.rst, runs/signoff_top.rst |
 | idle and partial power | 15% and 40% of full load | 1.8% and 26.9% on the placed databases (estimate) | runs/checks.rst |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | runs/coverage.rst |
-| DRC, LVS, routing | as the specification | tile passes drc, lvs and routing in sign-off; top open | runs/signoff_tile.rst |
+| DRC, LVS, routing | as the specification | tile passes drc, lvs and routing in sign-off; top: 168 LVS shorts, 12,318 router markers | runs/signoff_tile.rst, runs/signoff_top.rst |
 
 ## What is closed and what is open
 
@@ -52,10 +54,14 @@ scan shift, flat timing and workload power checks with their failing cases.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's routing: the banded top's global routing leaves 2,421
-  overflows in the north strip over the middle of the array, and its
-  detailed routing leaves tens of thousands of markers on M2 to M4 after two
-  iterations (runs/mxu_top_bands.rst).
+- The top's first pass: 12,318 router markers and 168 LVS shorts in one
+  80 x 35 um spot of the north strip, where the drain collector's 5,006
+  cells stand at 37% density with far more wire than the rest; the next
+  placement must spread the collector. Slack, slew and port skew fail
+  because this pass skipped repair after global routing and made no ECO,
+  on long M7 wires over the upper tiles; IR drop is 2.59% (VDD) and 3.91%
+  (VSS) at the retry log SRAM against the top's 1.5% share
+  (runs/signoff_top.rst).
 - Tile sign-off: gatesim fails from one of the three random starts, because a
   simulation assertion of the drain collector is checked before the first
   reset reaches the core reset synchronizer; structure finds the tile's
@@ -69,7 +75,8 @@ Open, each with its figure in `signoff/pending`:
   so its paths no longer drive repair (runs/mxu_top_bands.rst).
 - Mutant survivors that still need better tests: 22 and 108 at the top, 95,
   104 and 106 in the tile (runs/mutants.rst).
-- Flat timing and the final project checks wait for the routed top.
+- Flat timing of the routed top fails with sign-off's slack (func SS setup
+  -1,038.8 ps); gating, SLVT and utilization pass on both final layouts.
 - The tile is about twice the planned size (51,000 cells against 27,000).
 
 ## Freeze
