@@ -33,6 +33,14 @@ macros      PASS     19 of 19
 power       PASS     4 of 4
 gatesim     PASS     24 of 24
 ir          FAIL     0 of 2: VDD 2.59%, VSS 3.91% (share 1.5%), at the retry log SRAM
+exceptions  PASS     3 of 3
+constrained PASS     19 of 19
+clocks      FAIL     11 of 16: port skew 321 ps at SS (at most 50), clock slew 528 ps at TT (at most 60)
+sdc         PASS     23 of 23
+lvs         FAIL     6 of 7: 168 shorts, VDD to VSS among them
+routing     FAIL     4 of 39: the router's markers (cut shorts, cut spacing, end of line, spacing)
+rtl         PASS     7 of 7
+mutants     PASS     2 of 2
 =========== ======== ===================================================================
 
 Slack
