@@ -41,7 +41,19 @@ lvs         FAIL     6 of 7: 168 shorts, VDD to VSS among them
 routing     FAIL     4 of 39: the router's markers (cut shorts, cut spacing, end of line, spacing)
 rtl         PASS     7 of 7
 mutants     PASS     2 of 2
+drc         FAIL     3 of 16: M4.S.2 722, M4.AUX.3 222, M4.S.1 194, V4.S.1-2-3 149 and more, in the same spot
+levels      OPEN     the tile's own whole run is OPEN
+goals       PASS     1 of 1
+record      ERROR    runs/signoff.csv has no row for mxu_top (the run was made without --record)
 =========== ======== ===================================================================
+
+The verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mxu_top (not signed off): 20 passed; failed: structure, routing, ir, drc, lvs, slack, clocks, electrical, record; open: levels; not applicable: frozen, antenna, rebuilt, faults
+
+The whole run took 48 minutes at twelve threads, 24 of them in drc.
 
 Slack
 -----
