@@ -53,7 +53,9 @@ The verdict:
 
    SIGNOFF FAIL mxu_top (not signed off): 20 passed; failed: structure, routing, ir, drc, lvs, slack, clocks, electrical, record; open: levels; not applicable: frozen, antenna, rebuilt, faults
 
-The whole run took 48 minutes at twelve threads, 24 of them in drc.
+The whole run took 48 minutes at twelve threads, 24 of them in drc. Every
+check that failed is now listed in ``signoff/pending``; the rows were
+written while the run went on, so this run reads FAIL rather than OPEN.
 
 Slack
 -----
@@ -105,6 +107,21 @@ run:
    timing check: func ff: FAIL: setup WNS -444.0 ps, hold WNS -260.7 ps
    timing check: shift ss: FAIL: hold WNS -142.3 ps
    timing check: shift ff: FAIL: hold WNS -160.9 ps
+
+The workload power check simulated the bench on both final netlists and
+read the power at TT, one OpenSTA session for each window:
+
+.. code-block:: text
+
+   power check: full: standard cells 499.772 mW (sequential 75.384, combinational 376.658, clock 47.806), SRAMs 16.964 mW (639 s)
+   power check: idle 23.32 mW of standard cells, 4.7% of full load (at most 15%)
+   power check: partial 147.60 mW of standard cells, 29.5% of full load (at most 40%)
+   power check: PASS: idle 4.7% and partial 29.5% of full load
+
+Its log counts 45,486 pins with a set activity and 1,662,903 left to
+propagation. The SRAM figures rest on the kit's typical-only models and are
+estimates. The scan shift simulation of the top's final netlist was still
+running when this record was written, so its result is not given here.
 
 The flat timing reads the top's netlist with each tile's netlist and SPEF,
 and now finds parasitics on every loaded net: the scan enable buffers named
