@@ -83,8 +83,9 @@ Open, each with its figure in `signoff/pending`:
 
 The RTL is frozen at commit 50989bf. The outline of the tile is
 104.058 x 126.360 um (core 101.898 x 124.200 um at 59.5% routed
-utilization). Later RTL changes need a reason from a report, a review or a
-failing test. The two changes that the tile's sign-off run already asks for
+utilization). The outline of the top is 480.762 x 300.780 um (core
+478.602 x 298.620 um, 1.603:1, at 52.2% routed flat utilization). Later RTL
+changes need a reason from a report, a review or a failing test. The two changes that the tile's sign-off run already asks for
 (the assertion's wait for the first reset, and the unread `step_last`) are
 listed in `signoff/pending`.
 
