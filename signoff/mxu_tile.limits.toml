@@ -21,3 +21,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze: 104.058 x 126.360 um
+[[goal]]
+figure = "die_area_um2"
+min = 13148.0
+max = 13150.0

@@ -83,3 +83,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_result_cycles"
 max = 256
+
+# Outline fixed at RTL freeze: 480.762 x 300.780 um, 1.60:1
+[[goal]]
+figure = "die_area_um2"
+min = 144602.0
+max = 144606.0
