@@ -27,14 +27,14 @@ cmd_valid      in    1            core_clk   command offered
 cmd_ready      out   1            core_clk   command accepted at this edge
 cmd_data       in    64           core_clk   command word
 cmd_sts_valid  out   1            core_clk   status word offered
-cmd_sts_ready  in    1            core_clk   status sink ready (one cycle ahead)
+cmd_sts_ready  in    1            core_clk   status sink ready (two edges ahead)
 cmd_sts_data   out   16           core_clk   status word
 ld_valid       in    1            core_clk   load beat offered
 ld_ready       out   1            core_clk   load beat accepted at this edge
 ld_data        in    256          core_clk   load beat, one step of A and B
 ld_last        in    1            core_clk   last beat of a fill
 dr_valid       out   1            core_clk   drain beat offered
-dr_ready       in    1            core_clk   drain sink ready (one cycle ahead)
+dr_ready       in    1            core_clk   drain sink ready (two edges ahead)
 dr_data        out   256          core_clk   drain beat, eight INT32
 dr_last        out   1            core_clk   last (32nd) beat of a result
 fault          out   1            core_clk   a result failed its check twice
@@ -60,12 +60,22 @@ high, and you must hold valid and the data until that edge. ``cmd_ready`` and
 ``ld_ready`` come from registers, so each port has a skid entry behind it that
 takes the word offered in the cycle in which ready falls.
 
-The status port and the drain stream are outputs with a ready latency of one
-cycle. The design registers ``cmd_sts_ready`` and ``dr_ready`` and raises
-``cmd_sts_valid`` or ``dr_valid`` at an edge only if the ready input was high
-at the edge before. A word moves at every edge at which valid is high, so a
-sink that holds ready high at one edge must take a word at the next. A sink
-that holds ready high all the time sees the ordinary valid/ready behaviour.
+The status port and the drain stream are outputs with a ready latency of two
+edges. The design registers ``cmd_sts_ready`` and ``dr_ready`` at each edge,
+and a word can move at edge n + 2 only if the ready input was high at edge n.
+A word moves at every edge at which valid is high, so the sink must take it.
+
+================================== =====================================
+Ready input                        Words that can still move
+================================== =====================================
+high at edge n                     one at edge n + 2
+high at edges n - 1 and n, low     two, at edges n + 1 and n + 2
+from edge n + 1 on
+================================== =====================================
+
+A sink that decides to drop ready from the levels it sees at edge n must
+therefore keep space for two more words. A sink that holds ready high all the
+time gets one word at every edge at which valid is high.
 
 Command word
 ------------

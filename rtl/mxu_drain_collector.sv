@@ -232,9 +232,25 @@ module mxu_drain_collector
     captured_index <= stage[LATENCY].index;
   end
 
-  // The tiles answer in exactly the cycles that the pipeline expects.
+  // The tiles answer in exactly the cycles that the pipeline expects. The
+  // check starts after the first reset, since before it the pipeline and the
+  // tiles hold their power-up state. Simulation only: synthesis drops it.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
+  always_ff @(posedge clk) begin
+`ifndef SYNTHESIS
+    if (rst_n && reset_seen) begin
+`else
     if (rst_n) begin
+`endif
       assert ((|tile_drain_valid) == (stage[LATENCY].check || stage[LATENCY].even || stage[LATENCY].beat));
     end
   end

@@ -28,7 +28,6 @@ module mxu_feeder
   output logic [TILE_COUNT-1:0]              tile_active_early,
   output logic [TILE_COUNT-1:0]              tile_valid,
   output logic [TILE_COUNT-1:0]              tile_first,
-  output logic [TILE_COUNT-1:0]              tile_last,
   output logic [TILE_COUNT-1:0][SET_BITS-1:0] tile_set,
   output logic [TILE_COUNT-1:0][3:0]         tile_row_en,
   output logic [TILE_COUNT-1:0][7:0]         tile_col_en,
@@ -214,7 +213,6 @@ module mxu_feeder
 
     always_ff @(posedge control_clk) begin
       tile_first[tile] <= output_first;
-      tile_last[tile] <= output_last;
       tile_set[tile] <= output_set;
       tile_row_en[tile] <= output_row_mask[4*ROW+:4];
       tile_col_en[tile] <= output_col_mask[8*COL+:8];

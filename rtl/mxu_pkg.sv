@@ -27,7 +27,10 @@ package mxu_pkg;
   // scan chains: at most 600 flops each, one clock domain each
   // A tile holds about 4,700 flops with two sets and 6,050 with three.
   parameter int TILE_SCAN_CHAINS = (ACC_SETS > 2) ? 11 : 8;
-  parameter int CORE_SCAN_CHAINS = 14;
+  // The top's own logic holds about 8,900 scan flops once the drain words are
+  // registered above each column (Specification, Scan): 16 chains of about
+  // 560 leave 7% below the limit.
+  parameter int CORE_SCAN_CHAINS = 16;
   parameter int RING_SCAN_CHAINS = 1;
   parameter int SCAN_CHAINS = TILE_COUNT * TILE_SCAN_CHAINS + CORE_SCAN_CHAINS + RING_SCAN_CHAINS;
 

@@ -8,9 +8,6 @@ module mxu_tile
   input  logic                        step_active_early,
   input  logic                        step_valid,
   input  logic                        step_first,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                        step_last,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [SET_BITS-1:0]         step_set,
   input  logic [TILE_ROWS-1:0]        step_row_en,
   input  logic [TILE_COLS-1:0]        step_col_en,

@@ -124,7 +124,6 @@ module mxu_top
   logic [TILE_COUNT-1:0]               tile_active_early;
   logic [TILE_COUNT-1:0]               tile_valid;
   logic [TILE_COUNT-1:0]               tile_first;
-  logic [TILE_COUNT-1:0]               tile_last;
   logic [TILE_COUNT-1:0][SET_BITS-1:0] tile_set;
   logic [TILE_COUNT-1:0][3:0]          tile_row_en;
   logic [TILE_COUNT-1:0][7:0]          tile_col_en;
@@ -416,7 +415,6 @@ module mxu_top
     .tile_active_early    (tile_active_early),
     .tile_valid           (tile_valid),
     .tile_first           (tile_first),
-    .tile_last            (tile_last),
     .tile_set             (tile_set),
     .tile_row_en          (tile_row_en),
     .tile_col_en          (tile_col_en),
@@ -436,7 +434,6 @@ module mxu_top
     .step_active_early (tile_active_early[0]),
     .step_valid        (tile_valid[0]),
     .step_first        (tile_first[0]),
-    .step_last         (tile_last[0]),
     .step_set          (tile_set[0]),
     .step_row_en       (tile_row_en[0]),
     .step_col_en       (tile_col_en[0]),
@@ -461,7 +458,6 @@ module mxu_top
     .step_active_early (tile_active_early[1]),
     .step_valid        (tile_valid[1]),
     .step_first        (tile_first[1]),
-    .step_last         (tile_last[1]),
     .step_set          (tile_set[1]),
     .step_row_en       (tile_row_en[1]),
     .step_col_en       (tile_col_en[1]),
@@ -486,7 +482,6 @@ module mxu_top
     .step_active_early (tile_active_early[2]),
     .step_valid        (tile_valid[2]),
     .step_first        (tile_first[2]),
-    .step_last         (tile_last[2]),
     .step_set          (tile_set[2]),
     .step_row_en       (tile_row_en[2]),
     .step_col_en       (tile_col_en[2]),
@@ -511,7 +506,6 @@ module mxu_top
     .step_active_early (tile_active_early[3]),
     .step_valid        (tile_valid[3]),
     .step_first        (tile_first[3]),
-    .step_last         (tile_last[3]),
     .step_set          (tile_set[3]),
     .step_row_en       (tile_row_en[3]),
     .step_col_en       (tile_col_en[3]),
@@ -536,7 +530,6 @@ module mxu_top
     .step_active_early (tile_active_early[4]),
     .step_valid        (tile_valid[4]),
     .step_first        (tile_first[4]),
-    .step_last         (tile_last[4]),
     .step_set          (tile_set[4]),
     .step_row_en       (tile_row_en[4]),
     .step_col_en       (tile_col_en[4]),
@@ -561,7 +554,6 @@ module mxu_top
     .step_active_early (tile_active_early[5]),
     .step_valid        (tile_valid[5]),
     .step_first        (tile_first[5]),
-    .step_last         (tile_last[5]),
     .step_set          (tile_set[5]),
     .step_row_en       (tile_row_en[5]),
     .step_col_en       (tile_col_en[5]),
@@ -586,7 +578,6 @@ module mxu_top
     .step_active_early (tile_active_early[6]),
     .step_valid        (tile_valid[6]),
     .step_first        (tile_first[6]),
-    .step_last         (tile_last[6]),
     .step_set          (tile_set[6]),
     .step_row_en       (tile_row_en[6]),
     .step_col_en       (tile_col_en[6]),
@@ -611,7 +602,6 @@ module mxu_top
     .step_active_early (tile_active_early[7]),
     .step_valid        (tile_valid[7]),
     .step_first        (tile_first[7]),
-    .step_last         (tile_last[7]),
     .step_set          (tile_set[7]),
     .step_row_en       (tile_row_en[7]),
     .step_col_en       (tile_col_en[7]),

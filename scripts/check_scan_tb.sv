@@ -148,7 +148,6 @@ module check_scan_tile_tb;
     .step_active_early (1'b0),
     .step_valid        (1'b0),
     .step_first        (1'b0),
-    .step_last         (1'b0),
     .step_set          ({SET_BITS{1'b0}}),
     .step_row_en       ({TILE_ROWS{1'b0}}),
     .step_col_en       ({TILE_COLS{1'b0}}),

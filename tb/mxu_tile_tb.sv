@@ -35,7 +35,6 @@ module mxu_tile_tb;
   logic                          step_active_early;
   logic                          step_valid;
   logic                          step_first;
-  logic                          step_last;
   logic [SET_BITS-1:0]           step_set;
   logic [TILE_ROWS-1:0]          step_row_en;
   logic [TILE_COLS-1:0]          step_col_en;
@@ -59,7 +58,6 @@ module mxu_tile_tb;
     .step_active_early (step_active_early),
     .step_valid        (step_valid),
     .step_first        (step_first),
-    .step_last         (step_last),
     .step_set          (step_set),
     .step_row_en       (step_row_en),
     .step_col_en       (step_col_en),
@@ -311,7 +309,6 @@ module mxu_tile_tb;
       step = step_at[cycle + 1];
       step_valid <= 1'b1;
       step_first <= step.first;
-      step_last <= step.last;
       step_set <= step.set;
       step_row_en <= step.rows;
       step_col_en <= step.cols;
@@ -323,7 +320,6 @@ module mxu_tile_tb;
     end else begin
       step_valid <= 1'b0;
       step_first <= 1'b0;
-      step_last <= 1'b0;
       step_set <= '0;
       step_row_en <= '0;
       step_col_en <= '0;
@@ -392,7 +388,6 @@ module mxu_tile_tb;
     step_active_early = 0;
     step_valid = 0;
     step_first = 0;
-    step_last = 0;
     step_set = '0;
     step_row_en = '0;
     step_col_en = '0;

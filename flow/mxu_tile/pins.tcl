@@ -77,7 +77,7 @@ proc place_edge {names y} {
 # Order the north edge as the feeder copies and the drain collector
 set north [concat \
   [bus_bits step_a] [bus_bits step_b] \
-  step_active_early step_valid step_first step_last [bus_bits step_set] \
+  step_active_early step_valid step_first [bus_bits step_set] \
   [bus_bits step_row_en] [bus_bits step_col_en] \
   step_inject [bus_bits inject_position] [bus_bits inject_bit] \
   rst_n core_clk \

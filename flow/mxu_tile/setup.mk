@@ -18,14 +18,12 @@ export SYNTH_ADDER_MAP =
 export SYNTH_KEEP_HIERARCHY = 1
 export SYNTH_FLATTEN_MODULES = mxu_clock_gate mxu_tile_compressor
 
-# floorplan, with the growth from scan netlist to the routed tile allowed for
+# floorplan: the outline frozen at RTL freeze, first sized for 58% utilization
+# with the growth from scan netlist to the routed tile allowed for
+export FLOORPLAN_DIE_UM = 104.058 126.360
 export FLOORPLAN_UTILIZATION = 0.58
 export FLOORPLAN_REPAIR_ALLOWANCE = 0.04
 export FLOORPLAN_MARGIN_UM = 1.08
-export FLOORPLAN_TOP_ASPECT = 1.6
-export FLOORPLAN_TOP_WEST_UM = 62.2
-export FLOORPLAN_TOP_STRIPS_UM = 46.9
-export FLOORPLAN_CHANNEL_UM = 0
 
 # power grid
 export PDN_M5_PITCH_UM = 5.4

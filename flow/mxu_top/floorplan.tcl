@@ -44,19 +44,20 @@ foreach inst [macro_insts] {
 }
 set tile_area [expr {$tile_count * $tile_cell_area}]
 
-# Size the core from the flat utilization and the aspect ratio
+# The outline is frozen (Specification, Floorplan): take it as fixed figures,
+# with the core inside the margin on whole rows and sites
 set flat_area [expr {$top_placed + $tile_area + $sram_area}]
-set core_area [expr {$flat_area / $::env(FLOORPLAN_UTILIZATION)}]
 set row_height 0.27
 set site_width 0.054
-set aspect $::env(FLOORPLAN_ASPECT)
-set rows [expr {2 * round(sqrt($core_area / $aspect) / $row_height / 2.0)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
+lassign $::env(FLOORPLAN_DIE_UM) die_width die_height
 set margin $::env(FLOORPLAN_MARGIN_UM)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set rows [expr {int(round(($die_height - 2 * $margin) / $row_height))}]
+set sites [expr {int(round(($die_width - 2 * $margin) / $site_width))}]
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {$sites * $site_width}]
+if {abs($core_height + 2 * $margin - $die_height) > 1e-6 || abs($core_width + 2 * $margin - $die_width) > 1e-6} {
+  utl::error FLW 142 "The frozen outline $die_width x $die_height um is not whole rows and sites inside the margin."
+}
 utl::info FLW 140 [format "Top cells %.0f um2 (%.0f placed with scan and allowance), %d tiles of %.0f um2, SRAMs %.0f um2." \
   $top_area $top_placed $tile_count $tile_cell_area $sram_area]
 utl::info FLW 141 [format "Core %.3f x %.3f um (%.0f um2, ratio %.3f), die %.3f x %.3f um, flat utilization %.1f%%." \

@@ -27,13 +27,14 @@ export SYNTH_KEEP_HIERARCHY = 1
 export SYNTH_FLATTEN_MODULES = mxu_clock_gate mxu_sync mxu_sram_operand mxu_sram_checksum mxu_sram_log
 export SYNTH_BLACKBOX_LIBERTY = $(MACRO_LIB_FILES_SS)
 
-# floorplan: outline from the flat utilization, tiles and SRAMs by macros.tcl.
+# floorplan: the outline frozen at RTL freeze (first sized from the flat
+# utilization of 52%), tiles and SRAMs by macros.tcl.
 # The top's own cells are sized for 25% of growth from the scan netlist to the
 # routed top, for the clock tree and for the hold buffers that the SRAM inputs
 # and the scan chains take.
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_REPAIR_ALLOWANCE = 0.25
-export FLOORPLAN_ASPECT = 1.6
+export FLOORPLAN_DIE_UM = 480.762 300.780
 export FLOORPLAN_MARGIN_UM = 1.08
 export FLOORPLAN_TILE_CELLS = $(TILE_VIEWS)/mxu_tile_cells.txt
 export FLOORPLAN_MACRO_HALO_UM = 1.5

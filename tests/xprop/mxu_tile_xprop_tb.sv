@@ -23,7 +23,6 @@ module mxu_tile_xprop_tb;
     .step_active_early (1'b0),
     .step_valid        (1'b0),
     .step_first        (1'b0),
-    .step_last         (1'b0),
     .step_set          ({SET_BITS{1'bx}}),
     .step_row_en       ({TILE_ROWS{1'bx}}),
     .step_col_en       ({TILE_COLS{1'bx}}),

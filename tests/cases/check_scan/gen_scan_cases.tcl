@@ -5,7 +5,7 @@ set folder [file dirname [info script]]
 # Tile ports, as the shift testbench connects them
 set ports {
   {input core_clk 1} {input rst_n 1} {input step_active_early 1} {input step_valid 1}
-  {input step_first 1} {input step_last 1} {input step_set 2} {input step_row_en 4}
+  {input step_first 1} {input step_set 2} {input step_row_en 4}
   {input step_col_en 8} {input step_a 32} {input step_b 64} {input step_inject 1}
   {input inject_position 5} {input inject_bit 5} {input drain_req 1} {input drain_set 2}
   {input drain_word 4} {output drain_valid 1} {output drain_data 128} {input scan_en 1}
