@@ -34,6 +34,7 @@
       "rtl/mxu_check_unit.sv",
       "rtl/mxu_command_unit.sv",
       "rtl/mxu_drain_collector.sv",
+      "rtl/mxu_drain_column.sv",
       "rtl/mxu_feeder.sv",
       "rtl/mxu_load_writer.sv",
       "rtl/mxu_reg_file.sv",

@@ -37,18 +37,26 @@ module mxu_drain_collector
   output logic                                dr_last
 );
 
+  // Stage of a request when its words are on the tile pins, and when they
+  // are in the column registers
   localparam int LATENCY = TILE_DRAIN_LATENCY;
+  localparam int COLUMN = LATENCY + 1;
+  localparam int COLUMNS = TILE_COUNT / 2;
 
-  // Eight beats cover the round trip from a request to the credit returned
-  // by the beat leaving, so the drain runs at one beat per cycle.
-  localparam int ENTRIES = 8;
+  // A credit taken by a request decision comes back for the decision nine
+  // cycles later, so nine credits, and nine entries to take their beats,
+  // keep the drain at one beat per cycle.
+  localparam int ENTRIES = 9;
   localparam int CREDITS = ENTRIES;
+  localparam int POINTER_BITS = 4;
+  localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(ENTRIES - 1);
 
   localparam logic [1:0] IDLE = 2'd0;
   localparam logic [1:0] CHECK = 2'd1;
   localparam logic [1:0] DRAIN = 2'd2;
 
   typedef struct packed {
+    logic [TILE_COUNT-1:0] tiles;
     logic                  swap;
     logic                  check;
     logic                  word;
@@ -71,13 +79,18 @@ module mxu_drain_collector
   request_t            request;
   logic [TILE_COUNT-1:0] want;
   logic [TILE_COUNT-1:0][3:0] word;
-  request_t            stage [LATENCY+1];
+  request_t            stage [COLUMN+1];
   logic                captured_check;
   logic                captured_word;
   logic [1:0]          captured_column;
   logic                captured_beat;
   logic                captured_last;
   logic [2:0]          captured_index;
+
+  logic [COLUMNS-1:0][127:0] upper_word;
+  logic [COLUMNS-1:0][127:0] lower_word;
+  logic [127:0]        upper_bus;
+  logic [127:0]        lower_bus;
 
   logic                capture_enable;
   logic                capture_clk;
@@ -93,9 +106,9 @@ module mxu_drain_collector
   logic [255:0]        entry_data [ENTRIES];
   logic [ENTRIES-1:0]  entry_last;
   logic [2:0]          entry_index [ENTRIES];
-  logic [2:0]          write_pointer;
-  logic [2:0]          write_pointer_next;
-  logic [2:0]          read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] write_pointer_next;
+  logic [POINTER_BITS-1:0] read_pointer;
   logic [3:0]          count;
   logic [3:0]          count_next;
   logic                ready_q;
@@ -174,6 +187,7 @@ module mxu_drain_collector
       request.beat = counter != 6'd0;
       request.last = counter == 6'd32;
     end
+    request.tiles = want;
   end
 
   // register the tile requests
@@ -207,35 +221,35 @@ module mxu_drain_collector
     end
   end
 
-  // follow the requests through the tiles
+  // follow the requests through the tiles and the column stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int index = 0; index <= LATENCY; index++) begin
+      for (int index = 0; index <= COLUMN; index++) begin
         stage[index] <= '0;
       end
       captured_check <= 1'b0;
       captured_beat <= 1'b0;
     end else begin
       stage[0] <= issue ? request : '0;
-      for (int index = 1; index <= LATENCY; index++) begin
+      for (int index = 1; index <= COLUMN; index++) begin
         stage[index] <= stage[index-1];
       end
-      captured_check <= stage[LATENCY].check;
-      captured_beat <= stage[LATENCY].beat;
+      captured_check <= stage[COLUMN].check;
+      captured_beat <= stage[COLUMN].beat;
     end
   end
 
   always_ff @(posedge clk) begin
-    captured_word <= stage[LATENCY].word;
-    captured_column <= stage[LATENCY].column;
-    captured_last <= stage[LATENCY].last;
-    captured_index <= stage[LATENCY].index;
+    captured_word <= stage[COLUMN].word;
+    captured_column <= stage[COLUMN].column;
+    captured_last <= stage[COLUMN].last;
+    captured_index <= stage[COLUMN].index;
   end
 
-  // The tiles answer in exactly the cycles that the pipeline expects. The
+  // Every tile answers in exactly the cycle that the pipeline expects. The
   // check starts after the first reset, since before it the pipeline and the
-  // tiles hold their power-up state. Simulation only: synthesis drops it.
-`ifndef SYNTHESIS
+  // tiles hold their power-up state. The flag feeds only the assertion, so
+  // synthesis removes it.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -243,32 +257,43 @@ module mxu_drain_collector
       reset_seen <= 1'b1;
     end
   end
-`endif
 
   always_ff @(posedge clk) begin
-`ifndef SYNTHESIS
     if (rst_n && reset_seen) begin
-`else
-    if (rst_n) begin
-`endif
-      assert ((|tile_drain_valid) == (stage[LATENCY].check || stage[LATENCY].even || stage[LATENCY].beat));
+      assert (tile_drain_valid == stage[LATENCY].tiles);
     end
   end
 
-  // Word capture. At most one upper tile (even number) and one lower tile
-  // answer in a cycle, and the swap bit says which of them sends the even word.
+  // Register the tile words above each physical column, so that no drain
+  // wire runs from a tile to the collector in one cycle.
+  for (genvar column = 0; column < COLUMNS; column++) begin : gen_column
+    mxu_drain_column u_column (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .answer_next (|stage[LATENCY-1].tiles[2*column+:2]),
+      .upper_valid (tile_drain_valid[2*column]),
+      .upper_data  (tile_drain_data[2*column]),
+      .lower_valid (tile_drain_valid[2*column+1]),
+      .lower_data  (tile_drain_data[2*column+1]),
+      .upper_word  (upper_word[column]),
+      .lower_word  (lower_word[column])
+    );
+  end
+
+  // Word capture. At most one upper tile and one lower tile answer in a
+  // cycle, and the swap bit says which of them sends the even word.
   always_comb begin
-    even_bus = '0;
-    odd_bus = '0;
-    for (int tile = 0; tile < TILE_COUNT; tile++) begin
-      if (tile_drain_valid[tile] && ((tile % 2 == 1) == stage[LATENCY].swap)) begin
-        even_bus = even_bus | tile_drain_data[tile];
-      end
-      if (tile_drain_valid[tile] && ((tile % 2 == 1) != stage[LATENCY].swap)) begin
-        odd_bus = odd_bus | tile_drain_data[tile];
-      end
+    upper_bus = '0;
+    lower_bus = '0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      upper_bus = upper_bus | upper_word[column];
+      lower_bus = lower_bus | lower_word[column];
     end
   end
+
+  assign even_bus = stage[COLUMN].swap ? lower_bus : upper_bus;
+  assign odd_bus = stage[COLUMN].swap ? upper_bus : lower_bus;
 
   mxu_clock_gate u_capture_gate (
     .clk         (clk),
@@ -283,7 +308,7 @@ module mxu_drain_collector
   end
 
   // pass the check words on
-  assign check_data_next = stage[LATENCY].check;
+  assign check_data_next = stage[COLUMN].check;
   assign check_data_valid = captured_check;
   assign check_word = captured_word;
   assign check_column = captured_column;
@@ -303,7 +328,12 @@ module mxu_drain_collector
   end
 
   // queue the beats
-  assign write_pointer_next = write_pointer + 3'(captured_beat);
+  always_comb begin
+    write_pointer_next = write_pointer;
+    if (captured_beat) begin
+      write_pointer_next = (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
+    end
+  end
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_entry
     logic         entry_clk;
@@ -353,14 +383,14 @@ module mxu_drain_collector
     end else begin
       write_pointer <= write_pointer_next;
       if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
       end
       count <= count_next;
       credits <= credits - 4'(issue && consume) + 4'(pop);
-      capture_enable <= stage[LATENCY-1].check || stage[LATENCY-1].even || stage[LATENCY-1].beat;
-      hold_enable <= stage[LATENCY].even;
+      capture_enable <= stage[COLUMN-1].check || stage[COLUMN-1].even || stage[COLUMN-1].beat;
+      hold_enable <= stage[COLUMN].even;
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        entry_enable[entry] <= stage[LATENCY].beat && (write_pointer_next == 3'(entry));
+        entry_enable[entry] <= stage[COLUMN].beat && (write_pointer_next == POINTER_BITS'(entry));
       end
       output_enable <= count_next != 4'd0;
     end
