@@ -373,6 +373,6 @@ Throughput
 With ``ACC_SETS`` = 2 and operands streamed for every result, a result with
 K = 256 leaves every 256 cycles, back to back. The bench prints this figure as
 ``FIGURE result_cycles N``, the mean interval between the last beats of
-consecutive K = 256 results. Results with K below about 59 take about 59
+consecutive K = 256 results. Results with K below about 61 take about 61
 cycles each, which the check and the drain set. Latencies and sizes are given
 in Top level.

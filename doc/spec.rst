@@ -27,7 +27,8 @@ buffer manager               panel states, holds, keep, release order, fill
                              target, four operand SRAM wrappers
 step sequencer               early start, bubbles, rerun, restart
 operand feeders              SRAM output stage, masking, per-column copies
-drain collector              word requests against credits, beat FIFO
+drain collector              word requests against credits, a register
+                             stage above each tile column, beat FIFO
 check unit                   syndromes, checksum vectors, retry, log, fault,
                              injection, checksum store and log SRAMs
 register file                core side of the ring registers
@@ -117,7 +118,17 @@ their repeaters, in five cell rows between the tiles' keep-outs. All channels st
 
 The north strip holds the load registers, the feeder copies of all eight
 tiles and the drain collector (``u_load``, ``u_feeder``, ``u_drain``). The
-floorplan stops when the strip is lower than those modules' cells need at
+collector registers the answers of the two tiles of physical column p in a
+column stage of 259 flops, ``u_drain/gen_column[p].u_column``, which stands
+in the strip above that column. In the first routed top the collector stood
+in one place, where its cells, its beat FIFO and the 1,024 drain wires of
+the eight tiles met in an 80 x 35 um spot that routing could not clear, and
+the path from a lower tile's ``drain_valid`` to the collector crossed the
+upper tile and half the array in one cycle. With the column stages a tile's
+word only rises to the strip above its column in one cycle and runs along
+the strip from a register in the next.
+
+The floorplan stops when the strip is lower than those modules' cells need at
 50% density across the core: 2,810 um2 of cells need 14.7 um, and the strip
 is 35.1 um. The command unit
 is placed in the north-west, in the west channel and the strip's west end
@@ -144,9 +155,9 @@ it went down to 4.59 um and the north strip grew by the difference.
 Every horizontal wire of the top runs in the strips or the row channel,
 because the tile's abstract blocks M2, M4 and M6 and the top routes only up
 to M7. About 1,300 nets cross each boundary between two tile columns (drain
-words on their way to the collector, operand copies on their way to the
-feeders). M2, M4 and M6 give 62 horizontal tracks per um, of which about
-half remain after the cells' pins, the supply straps and the router's
+words on their way from the column stages to the collector, operand copies
+on their way to the feeders). M2, M4 and M6 give 62 horizontal tracks per
+um, of which about half remain after the cells' pins, the supply straps and the router's
 derating. The tile is shaped just under one 105.6 um pitch wide, so that
 the column channels close and the 45.9 um of strips and row channel give
 about 1,400 tracks.
@@ -320,6 +331,25 @@ stitched by the project's own scripts, by location, and no chain ends on a
 synchronizer's first stage. Because the ASAP7 scan flop has only an inverted
 output, chains invert between stages.
 
+The chain counts of the top come from its synthesized netlist (``make
+synth``), which holds 9,212 flops:
+
+====================================================================== ======
+Flops of the top                                                       Count
+====================================================================== ======
+all                                                                    9,212
+ring domain (ring node, ring side of the crossing, reset synchronizer) 243
+synchronizer stages of the core domain                                 4
+core scan flops                                                        8,965
+====================================================================== ======
+
+The drain column stages and the collector's ninth beat FIFO entry added 1,342
+flops to the core, which filled 14 chains of 544 and 545 before. Over 14 chains the core would now need 641 flops a chain, and over 15 it
+would need 598, which leaves no room for the flops that repair and later
+changes add. ``CORE_SCAN_CHAINS`` is therefore 16, which gives chains of 560
+and 561 flops, 39 (6.5%) below the limit. The ring domain's 239 scan flops
+fit its one chain.
+
 Verification
 ------------
 
@@ -350,3 +380,8 @@ next change takes up:
   after the first reset, because from a random power-up state the core reset
   synchronizer can hold ``rst_n`` high for the cycles before the reset reaches
   it.
+
+The first routed top gave a third reason, its congestion and setup slack
+over the drain collector (Floorplan). The tile words are now registered in a
+column stage above each physical column, which adds a cycle to the drain and
+the check (Top level, Drain) and raises the core scan chains to 16 (Scan).

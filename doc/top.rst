@@ -30,6 +30,8 @@ operand feeders      ``mxu_feeder``          SRAM output register, masking, feed
                                              control for each tile, ``step_active_early``
 drain collector      ``mxu_drain_collector`` word requests to the tiles, capture, beat assembly,
                                              beat FIFO and credits, drain port
+drain column stages  ``mxu_drain_column``    answer registers of the two tiles of one physical
+                                             column, four instances inside the drain collector
 check unit           ``mxu_check_unit``      check delay, checksum vectors, syndromes, retry,
                                              fault, retry log and checksum store writes
 register file        ``mxu_reg_file``        registers, SRAM reads for the ring, CHK_DATA latch
@@ -142,8 +144,8 @@ Cycle   Action
 L+4     check start
 L+6     first check request on the tile pins
 L+13    last check request on the tile pins
-L+19    summary: the lowest failing tile, the failing-tile count and its syndrome
-L+20    decision on the registered summary
+L+20    summary: the lowest failing tile, the failing-tile count and its syndrome
+L+21    decision on the registered summary
 ======= =========================================================================
 
 On a pass, or on a second failure, the decision cycle drops the hold, writes
@@ -154,7 +156,7 @@ sequencer stops for that cycle, the rerun sends its first step in the next,
 and a computing result restarts from step 0 after the rerun. A second failure
 also writes a log entry and sets ``fault``. The buffer is released at the
 edge after the hold reaches 0 if its fill has closed, which for a result that
-kept the sequencer busy is 25 cycles after its last read.
+kept the sequencer busy is 26 cycles after its last read.
 
 Drain
 -----
@@ -166,6 +168,15 @@ column runs one word behind the upper one. Every request cycle from k = 1 on
 then completes one beat: an even word is held for a cycle and joined to the
 odd word that follows it.
 
+The answers of the two tiles of physical column p are registered in a column
+stage of their own, ``u_drain/gen_column[p].u_column``, which stands in the
+north strip above that column. A tile's word therefore travels only from its
+pins to the strip above it in one cycle, and the column stage sends it along
+the strip to the collector in the next. The column stage zeroes the word of a
+tile that did not answer, and the collector ORs the four column words and
+swaps the upper and lower word where the request cycle asks for it. Check
+words take the same path.
+
 With d the cycle in which a request is decided:
 
 ===== ================ ==================================================================
@@ -175,20 +186,24 @@ d     collector        request decision against the credits, loaded at e(d) into
                        tile request registers
 d+1   tile pins        request on the tile pins
 d+5   tile pins        ``drain_valid`` and ``drain_data``, loaded at e(d+5) into the
-                       capture registers
-d+6   collector        beat written at e(d+6) into the beat FIFO
-d+7   collector        FIFO head loaded at e(d+7) into ``dr_data`` when ``dr_ready`` was
-                       high at e(d+6)
-d+8   drain port       ``dr_valid`` high, the beat moves at e(d+8)
+                       column stage above the tile
+d+6   column stage     column words ORed and ordered, loaded at e(d+6) into the capture
+                       registers
+d+7   collector        beat written at e(d+7) into the beat FIFO
+d+8   collector        FIFO head loaded at e(d+8) into ``dr_data`` when ``dr_ready`` was
+                       high at e(d+7)
+d+9   drain port       ``dr_valid`` high, the beat moves at e(d+9)
 ===== ================ ==================================================================
 
-The beat FIFO has eight entries and the collector eight credits. A request
+The beat FIFO has nine entries and the collector nine credits. A request
 cycle that completes a beat takes a credit, and a beat leaving the FIFO gives
-it back. Eight credits cover the round trip from a request to the returned
-credit, so a sink that keeps ``dr_ready`` high gets one beat per cycle, and a
-sink that drops ``dr_ready`` never loses a beat. The set is freed at the last
-request cycle, and the next result may send its first step into it from the
-next cycle on.
+it back. A credit taken in request cycle d can be taken again in request
+cycle d+9 at the earliest, so nine credits keep a sink that holds
+``dr_ready`` high at one beat per cycle (eight would give eight beats in nine
+cycles, 36 cycles for a result). Every beat that holds a credit has an entry
+of its own, so a sink that drops ``dr_ready`` in any cycle never loses a
+beat. The set is freed at the last request cycle, and the next result may
+send its first step into it from the next cycle on.
 
 Latencies
 ---------
@@ -203,15 +218,15 @@ Event                                       Cycle
 =========================================== =================
 step 0 read                                 3
 last step of a K-step result read           K+2
-first drain beat moves                      K+36
-last drain beat moves, with ``dr_last``     K+67
-status word moves                           K+69
+first drain beat moves                      K+38
+last drain beat moves, with ``dr_last``     K+69
+status word moves                           K+71
 =========================================== =================
 
-From the last step read to the last drain beat is 65 cycles. With
+From the last step read to the last drain beat is 67 cycles. With
 ``ACC_SETS`` = 2 and operands streamed for every result, K = 256 results
-follow each other every 256 cycles. Below K of about 60 the check and the
-drain set the rate, and one result takes 59 cycles.
+follow each other every 256 cycles. Below K of about 61 the check and the
+drain set the rate, and one result takes 61 cycles.
 
 Register file
 -------------
@@ -244,17 +259,22 @@ SRAM output         SRAM output register and its control a step in the memory st
 step control        tile step control copies             a step in the output stage
 feeder (eight)      feeder copy of one tile              a step for which the tile is active
 tile requests       tile request words and sets          the request engine is busy
-drain capture       capture registers                    a word answered in the next cycle
-drain hold          even-word register                   an even word answered in the next cycle
-beat FIFO (eight)   one FIFO entry                       a beat written into that entry in the next cycle
+drain column (four) answer registers of one physical     a tile of that column answers in the next cycle
+                    column
+drain capture       capture registers                    a column stage holds a word in the next cycle
+drain hold          even-word register                   an even word captured in the next cycle
+beat FIFO (nine)    one FIFO entry                       a beat written into that entry in the next cycle
 drain output        ``dr_data``                          the FIFO holds a beat
 checksum vectors    row and column vectors, syndromes    a check word captured in the next cycle
 checksum latch      CHK_DATA latch                       a CHK_DATA0 read of the store
 =================== ==================================== ===================================================
 
-A generic Yosys elaboration of the whole design counts 44,644 flops, of which
-35,808 are in the tiles (32,744 gated) and 8,836 in the top (7,846 gated), so
-90.9% of all flops are behind a gate. The flow's gated-flop check on the
+The netlists of the flow's synthesis (``make synth`` of each level, Yosys with
+the tile and the SRAMs as black boxes at the top) hold 46,988 flops. A flop
+counts as gated when its clock pin is driven by a clock gate. The eight tiles
+hold 37,776 flops (35,080 gated) and the top 9,212 (8,118 gated), so 91.9% of
+all flops are behind a gate. The four column stages add 1,036 flops to the
+top, of which 1,024 are gated. The flow's gated-flop check on the placed
 netlists is the measure that counts.
 
 Reset
@@ -265,5 +285,5 @@ outputs follow it at the third edge after ``core_rst_n`` changes. From then
 on until the reset ends, ``cmd_ready``, ``ld_ready``, ``cmd_sts_valid``,
 ``dr_valid``, ``dr_last`` and ``fault`` are low. The tiles see their reset
 one edge later. Data registers, the SRAM output, the feeder copies, the queue
-and window contents and the beat FIFO have no reset, because a valid flag
-that is reset qualifies each of them.
+and window contents, the drain column stages' words and the beat FIFO have no
+reset, because a valid flag that is reset qualifies each of them.
