@@ -40,7 +40,7 @@ load_ff = 10
 [[extra_bench]]
 top = "mxu_tile_tb"
 files = ["tb/mxu_tile_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3 +withhold_early"]
 
 # SRAMs of the top, which the bench simulates around the tile
 [[macro]]

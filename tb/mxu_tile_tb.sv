@@ -11,6 +11,7 @@ module mxu_tile_tb;
   localparam int ERROR_LIMIT = 20;
 
   typedef struct {
+    logic                        active;
     logic                        first;
     logic                        last;
     logic [SET_BITS-1:0]         set;
@@ -80,6 +81,8 @@ module mxu_tile_tb;
   step_t    step_at[int];
   request_t request_at[int];
   int       last_cycle;
+  bit       withhold_early;
+  int       withheld_count;
 
   // reference state of each set
   int       accumulator[ACC_SETS][TILE_ROWS*TILE_COLS];
@@ -223,6 +226,9 @@ module mxu_tile_tb;
     int next_step;
     int request_free;
     int set_free[ACC_SETS];
+    logic [8*TILE_ROWS-1:0] held_a;
+    logic [8*TILE_COLS-1:0] held_b;
+    bit have_held;
 
     next_step = FIRST_STEP_CYCLE;
     request_free = 0;
@@ -260,6 +266,8 @@ module mxu_tile_tb;
       // steps
       for (int depth_index = 0; depth_index < depth; depth_index++) begin
         step_t step;
+        step_t modeled;
+        step.active = (|rows) && (|cols);
         step.first = depth_index == 0;
         step.last = depth_index == depth - 1;
         step.set = SET_BITS'(set);
@@ -272,8 +280,27 @@ module mxu_tile_tb;
         step.inject = inject && step.first;
         step.inject_position = 5'($urandom);
         step.inject_bit = 5'($urandom);
+
+        // Withhold step_active_early from one active step in four, which the top never does.
+        // The operand gate then stays shut, so the tile multiplies the operands of the last
+        // step that had it, and a gate held open shows in the accumulators.
+        modeled = step;
+        if (withhold_early && step.active && have_held) begin
+          if ($urandom_range(0, 3) == 0) begin
+            step.active = 1'b0;
+            modeled.a = held_a;
+            modeled.b = held_b;
+            withheld_count++;
+          end
+        end
+        if (step.active) begin
+          held_a = step.a;
+          held_b = step.b;
+          have_held = 1'b1;
+        end
+
         step_at[start+depth_index] = step;
-        model_step(step);
+        model_step(modeled);
       end
       last = start + depth - 1;
       next_step = last + 1;
@@ -329,7 +356,7 @@ module mxu_tile_tb;
       inject_position <= '0;
       inject_bit <= '0;
     end
-    step_active_early <= step_at.exists(cycle + 2) && (|step_at[cycle + 2].rows) && (|step_at[cycle + 2].cols);
+    step_active_early <= step_at.exists(cycle + 2) && step_at[cycle + 2].active;
 
     // Drive a random set and word between requests, which the tile must not load.
     if (request_at.exists(cycle + 1)) begin
@@ -377,6 +404,7 @@ module mxu_tile_tb;
 
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    withhold_early = $test$plusargs("withhold_early");
     period_ns = 1.0;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($urandom(seed));
@@ -404,11 +432,14 @@ module mxu_tile_tb;
     check_count = 0;
     words_checked = 0;
     holds_checked = 0;
+    withheld_count = 0;
 
     // build the schedule
     build_schedule();
     $display("tile bench, seed %0d, core_clk %0.3f ns: %0d results, %0d steps, %0d word requests, %0d cycles", seed,
              period_ns, RESULTS, step_at.size(), request_at.size(), last_cycle);
+    if (withhold_early)
+      $display("step_active_early withheld from %0d steps, which must use the held operands", withheld_count);
 
     fork
       forever #(period_ns / 2.0) core_clk = ~core_clk;
