@@ -82,6 +82,28 @@ on the failed result, which cannot leave before its rerun has drained, and no
 command starts, so the window entry's set cannot change. The copy is then the
 value that the rerun loaded.
 
+Both were made by hand as patched copies of the RTL of commit 1242598, outside
+``rtl/``, and run with the bench of the same commit: ``build/mutants/top22``
+with ``idle = queue_empty && order_empty``, and ``build/mutants/top108`` with
+``rerun_slot`` loaded in every cycle. Every run passed on each. A third copy
+of the same RTL (``build/mutants/topcheck``) held two checks of its own, which
+failed a run on a sequencer busy while the order window was empty, or on
+``rerun_set`` other than ``rerun_slot`` in any cycle of a rerun. Neither fired
+in the 12 runs:
+
+================== ============ ============ ===============
+Runs               Busy cycles  Reruns       Rerun cycles
+================== ============ ============ ===============
+all 12             21,954       151          2,318
+``test=inject``    3,773        117          1,693
+``test=resets``    2,099        2            5
+================== ============ ============ ===============
+
+The resets run includes a core reset during a rerun. These checks show only
+that the bench never reached a state in which the mutants differ, not that
+none exists. The bench already has twelve runs, the most that the command
+runs, and it was not changed for these two.
+
 Tile
 ----
 
@@ -92,18 +114,22 @@ with the eight tiles of the top standing for the tile:
 
    signoff run signoff/mxu_tile.toml --only mutants -j 4 --out build/bench2/mutants_tile
 
-The RTL is that of commit 50989bf and the bench that of commit a8b3cd8. One
-mutant in control logic (105) was set aside by rule and redrawn, and two in
-the whole draw were proved equivalent and redrawn.
+In the first run below the RTL is that of commit 50989bf and the bench that
+of commit a8b3cd8. One mutant in control logic (105) was set aside by rule and
+redrawn, and two in the whole draw were proved equivalent and redrawn. The
+later runs add the tile bench described below, and they drew the same
+mutants.
 
-======== ============= ============ ========================== ========== ===========================
-Bench    All           Control      Survivors                  Time (s)   Run folder
-======== ============= ============ ========================== ========== ===========================
-a8b3cd8  29 of 30      16 of 20     16, 94, 95, 104, 106       557        ``build/bench2/mutants_tile``
-======== ============= ============ ========================== ========== ===========================
+======== ======== ========== ========== ==================== ======= ===============================
+RTL      Bench    All        Control    Survivors            Time    Run folder
+======== ======== ========== ========== ==================== ======= ===============================
+50989bf  a8b3cd8  29 of 30   16 of 20   16, 94, 95, 104, 106 557 s   ``build/bench2/mutants_tile``
+50989bf  c2844ad  30 of 30   17 of 20   95, 104, 106         506 s
+1242598  dd46427  30 of 30   19 of 20   106                  472 s   ``build/mutants/tile``
+======== ======== ========== ========== ==================== ======= ===============================
 
-The run passed (bars 85% and 70%). The time is that of the whole command at
-four threads on a machine that other jobs shared.
+Every run passed (bars 85% and 70%). The times are those of the check at
+four, three and two threads, on a machine that other jobs shared.
 
 The five survivors are listed below. None of them changes an output of the
 top, so the top-level bench cannot see them. The drain collector reads
@@ -143,7 +169,7 @@ request, and requires ``drain_data`` to hold in every cycle in which
 ``drain_valid`` is low. A run with ``+seed=1`` takes 0.04 s after a 28 s
 build.
 
-It was built against the mutant netlist of the run above
+It was built against the mutant netlist of the first run above
 (``mutants/mutated.v`` with its ``rtl3.sv`` and ``nets.v``) and run with
 ``+signoff_mutant=N`` at seeds 1, 2 and 3. It passes with no mutant on and
 catches mutants 16 and 94 at every seed:
@@ -163,23 +189,76 @@ logic, with survivors 95, 104 and 106. The command counts the design's own
 bench alone at a release, and by that count the figures are 96.7% and
 80.0%, since an extra bench does not count there.
 
-Open survivors of the tile
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+A third run, ``+seed=3 +withhold_early``, withholds ``step_active_early`` from
+one step in four among those with an enabled row and column, once some step
+has had it. The top never drives such a step. The operand gate enable is
+``step_active_early`` of the cycle before (Tile, Clock gating), so the operand
+register holds while the pins carry new random bytes, and the tile multiplies
+and sums the operands of the last step that had ``step_active_early``. The
+bench's model uses the same held operands for the accumulators and the
+residues. At seed 3 the run withholds it from 146 of 744 steps.
 
-Mutants 95, 104 and 106 hold a clock gate of the tile open. Each breaks the
-gate enable that Tile, Clock gating states, and nothing else. The operand
-register then loads in every cycle, and the shadow sum, term and reduce stages
-(95, 104) or the term and reduce stages (106) load too. The loads are used only
-where a residue gate is open, and the residue enables are loaded from the
-term stage's valid, set and masks, which these mutants leave unchanged. Every
-residue is therefore written with the same term as in the correct tile, and
-every output of the tile keeps its value. This was read from the RTL, not
-proved. The tile bench passes with each of them on, at seeds 1, 2 and 3.
+Held-open clock gates
+~~~~~~~~~~~~~~~~~~~~~
 
-A check of these gates has to see their clock edges, which are inside the
-tile. A checker bound into the clock gate cell, which compared each edge with
-the enable rebuilt from ``step_active_early`` at the tile pins, was written
-for the top-level bench. The sign-off command's design check rejected it
-(``bench/inside``, a bench that reaches inside the design), so it was taken
-out and never run against the mutants. The three stay open weaknesses of the
-bench.
+Mutants 95, 104 and 106 hold a clock gate of the tile open. Mutants 95 and
+104 keep the operand enable at 1, which opens the operand gate and, one to
+three edges later, the shadow sum, term and reduce gates. Mutant 106 keeps the
+shadow term enable in reset, at 1, which opens the term and reduce gates.
+
+Each was made by hand as a patched copy of ``rtl/mxu_tile_step.sv`` in
+``build/mutants/m95``, ``m104`` and ``m106``, built with Verilator together
+with the tile bench, and run at seeds 1 and 2 and with ``+withhold_early`` at
+seeds 3, 4 and 5 (``build/mutants/run_tile.sh``):
+
+============== ============== ===================================
+RTL            Seeds 1 and 2  ``+withhold_early``, seeds 3 to 5
+============== ============== ===================================
+as committed   pass           pass
+mutant 95      pass           fail
+mutant 104     pass           fail
+mutant 106     pass           pass
+============== ============== ===================================
+
+Mutants 95 and 104 fail at the first result with a withheld step, because
+the operand register took the new bytes:
+
+.. code-block:: text
+
+   [35.0 ns, cycle 35] ERROR set 0 word 0: drain_data 000004f500000000fffff19800000000, expected 000003cf00000000ffffea0c00000000
+
+The mutant check with the new run passed:
+
+.. code-block:: sh
+
+   signoff run signoff/mxu_tile.toml --only mutants -j 2 --out build/mutants/tile
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 472 s
+           note: survivor 106 (control): rtl/mxu_tile_step.sv:214: u_drain.rst_n stuck at 0 as the condition of 'if (!rst_n) begin', in the logic of u_step.shadow_term_enable
+
+Its table (``mutants/mutants.csv``) gives ``mxu_tile_tb.seed=3,withhold_early``
+as the run that caught 95 and 104. The release figures by the design's own
+bench alone stay 96.7% and 80.0%. The top-level bench of that run was built
+from the working tree, which then held an uncommitted change of the drain
+collector, and it passed every run with no mutant on.
+
+Mutant 106 stays open, because no input at the tile pins shows it while
+``scan_en`` is low. The term register loads ``term_next``, which depends on
+the shadow sum stage alone (``shadow_a``, ``sum_a`` and ``sum_b``). The term
+enable is the sum enable one edge later, and a reset sets both to 1, so every
+edge that loads the sum stage is followed by one that loads the term stage.
+While the term gate is shut, the sum stage has therefore not changed since the
+term's last load, and ``term_next`` equals ``term``. The extra loads of the
+mutant write the value already held, from the second reset edge on. The
+reduce stage reads only the term, so it loads the same value too. A withheld
+``step_active_early`` shuts the sum and term gates alike and changes nothing
+here. Only ``scan_en`` can load the sum stage without the term stage, and every
+bench holds it at 0.
+
+This was read from the RTL, not proved. The command's own proof did not decide
+106, so it counts as a survivor. A copy of ``rtl/mxu_tile_shadow.sv`` with a
+check of its own (``build/mutants/tilecheck``) compared ``term_next`` with
+``term`` at every edge with the term gate shut. They were equal at 2,104 to
+2,262 such edges in each of the five runs above.
