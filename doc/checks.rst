@@ -35,7 +35,10 @@ must be built again. ``make checks-cases`` runs every failing case, which
 passes only when each check fails with its expected line. ``make checks-cases-ci`` leaves out the cases of the
 scan trace of the top, of flat timing and of power, because they need the
 placed top (``CHECK_CASE_STAGE``, by default ``3_place``). Logs are written
-under ``build/checks/``.
+under ``build/checks/``, or under the folder that ``CHECKS_DIR`` names.
+``CHECK_BUILD`` names the folder that holds ``mxu_tile/`` and ``mxu_top/``
+(``build`` by default), so that you can judge a saved copy of a layout while
+the flow rebuilds ``build/``.
 
 Every check also runs on an earlier stage. ``CHECK_STAGE`` names it for the
 share, utilization, timing and power checks, and ``CHECK_SCAN_STAGE`` with
@@ -43,9 +46,9 @@ share, utilization, timing and power checks, and ``CHECK_SCAN_STAGE`` with
 and power checks read a netlist and placement parasitics that
 ``scripts/check_export.tcl`` writes from the level's database into
 ``build/checks/views/``, and clocks are ideal before ``4_cts``. The timing
-check runs ``CHECK_JOBS`` OpenSTA sessions at a time (3 by default) and the
-power check one session for each of its three windows at once, each on one
-thread. The other checks use at most two threads.
+check runs ``CHECK_JOBS`` OpenSTA sessions at a time (3 by default), and the
+power check runs as many window simulations and OpenSTA sessions at a time,
+each on one thread. The other checks use at most two threads.
 
 .. code-block:: sh
 
@@ -288,14 +291,28 @@ toggle to a window of 1,280 to 2,560 cycles.
 The power of a window is the total less the SRAMs (the ``Macro`` group of
 ``report_power``), because the specification's power figures count standard
 cells only. Idle must stay at or below 15% and partial load at or below 40%
-of full load. The session also prints the power of each tile. The three
-sessions run at once and take about 6 minutes with 3 GB each, and the
-Verilator build, about 8 minutes, is repeated only when a source changes.
+of full load. The session also prints the power of each tile, the SRAMs'
+power as an estimate (the kit's SRAM views are typical only), and the share
+of pins and of flops whose activity it set. The check ends with a table of
+the three windows: the window, the standard cells and their share of full
+load, the SRAMs and both annotated shares. A session takes about 6 to 10
+minutes with 3 GB, and the Verilator build, about 8 minutes, is repeated
+only when a source or the list of sources changes.
+
+The activity must come from the RTL that the netlists were synthesized
+from, or registers that were renamed or removed since are left to
+propagation. ``--sources`` (``CHECK_POWER_SOURCES``) names a folder that
+holds ``design.json``, ``rtl/``, ``model/`` and ``tb/`` of that commit, for
+example one written by ``git archive``, and ``--bench`` names the folder of
+the bench built from it.
 
 .. code-block:: sh
 
    make check-power CHECK_STAGE=6_final
    scripts/check_power.sh --top-netlist build/mxu_top/6_final.v --tile-netlist build/mxu_tile/6_final.v
+   mkdir -p build/old_rtl && git archive e55d99a design.json rtl model tb | tar -x -C build/old_rtl
+   make check-power CHECK_STAGE=6_final CHECK_BUILD=build/saved CHECKS_DIR=build/saved_checks \
+     CHECK_FINAL_SPEF=6_final.spef CHECK_POWER_SOURCES=build/old_rtl CHECK_JOBS=2
 
 Failing cases
 -------------

@@ -14,8 +14,10 @@ corner=tt
 propagated=1
 out=build/checks/power
 jobs=3
+sources_dir=.
+bench_dir=build/checks/power_bench
 swaps=()
-usage="usage: scripts/check_power.sh [--top-netlist FILE] [--tile-netlist FILE] [--top-spef FILE] [--tile-spef FILE] [--corner tt|ss|ff] [--propagated 0|1] [--jobs N] [--out DIR] [--activity WORKLOAD=TABLE]"
+usage="usage: scripts/check_power.sh [--top-netlist FILE] [--tile-netlist FILE] [--top-spef FILE] [--tile-spef FILE] [--corner tt|ss|ff] [--propagated 0|1] [--jobs N] [--out DIR] [--sources DIR] [--bench DIR] [--activity WORKLOAD=TABLE]"
 while [ $# -gt 0 ]; do
   case $1 in
     --top-netlist) top_netlist=$2; shift 2 ;;
@@ -26,6 +28,8 @@ while [ $# -gt 0 ]; do
     --propagated) propagated=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
+    --sources) sources_dir=$2; shift 2 ;;
+    --bench) bench_dir=$2; shift 2 ;;
     --activity) swaps+=("$2"); shift 2 ;;
     *) echo "$usage"; exit 2 ;;
   esac
@@ -40,24 +44,35 @@ fail() {
 for tool in verilator python3 sta; do
   command -v $tool > /dev/null || fail "$tool is not installed"
 done
-for file in "$top_netlist" "$tile_netlist" "$top_spef" "$tile_spef"; do
+for file in "$top_netlist" "$tile_netlist" "$top_spef" "$tile_spef" "$sources_dir/design.json"; do
   [ -f "$file" ] || fail "$file does not exist"
 done
+[ "$jobs" -ge 1 ] 2> /dev/null || fail "--jobs needs a count of at least 1"
 
-# Build the bench with SAIF recording on the RTL, again only when a source
-# is newer. Verilator's own optimizations stay off (-O0), because with
-# tracing they stop on the bench's clock processes (V3Localize).
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") || fail "cannot list the RTL"
-sources="$files rtl/macros/fakeram7_64x256.sv rtl/macros/fakeram7_64x28.sv scripts/check_power_models.sv \
-  model/mxu_ref_pkg.sv tb/mxu_top_tb.sv scripts/check_power_tb.sv"
-bench_dir=build/checks/power_bench
+# Wait while as many runs as --jobs allows are going
+throttle() {
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+}
+
+# Build the bench with SAIF recording on the RTL of --sources, again only
+# when a source is newer or the list of sources has changed. Verilator's own
+# optimizations stay off (-O0), because with tracing they stop on the bench's
+# clock processes (V3Localize).
+files=$(python3 -c "import json, sys; print(' '.join(sys.argv[1] + '/' + name for name in json.load(open(sys.argv[1] + '/design.json'))['files']))" "$sources_dir") \
+  || fail "cannot list the RTL of $sources_dir"
+sources="$files $sources_dir/rtl/macros/fakeram7_64x256.sv $sources_dir/rtl/macros/fakeram7_64x28.sv \
+  scripts/check_power_models.sv $sources_dir/model/mxu_ref_pkg.sv $sources_dir/tb/mxu_top_tb.sv scripts/check_power_tb.sv"
 bench=$bench_dir/check_power_tb
-if [ ! -x "$bench" ] || [ -n "$(find $sources -newer "$bench" 2> /dev/null)" ]; then
-  echo "power check: building the bench on the RTL with Verilator"
+if [ ! -x "$bench" ] || [ "$(cat "$bench_dir/sources.txt" 2> /dev/null)" != "$sources" ] \
+  || [ -n "$(find $sources -newer "$bench" 2> /dev/null)" ]; then
+  echo "power check: building the bench on the RTL of $sources_dir with Verilator"
   rm -rf "$bench_dir"
   verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --trace-saif -O0 \
     --top-module check_power_tb -Mdir "$bench_dir" -o check_power_tb $sources > "$out/build.log" 2>&1 \
     || { grep -i error "$out/build.log" | head -10; fail "Verilator could not build the bench (log $out/build.log)"; }
+  echo "$sources" > "$bench_dir/sources.txt"
 fi
 
 # Run the workload once for its windows: full load, partial load and idle
@@ -80,6 +95,7 @@ done
 # Record each window in a run of its own, and flatten its SAIF
 for window in $windows; do
   IFS=: read -r workload from to <<< "$window"
+  throttle
   (
     "$bench" +test=workload +period_ns=1.0 +activity_from_ns=$from +activity_to_ns=$to \
       +activity_file="$out/$workload.saif" > "$out/${workload}_sim.log" 2>&1
@@ -103,9 +119,10 @@ table() {
 }
 
 # Report each workload's power in an OpenSTA session of its own
-echo "power check: power of each window at the $corner corner, one OpenSTA session each"
+echo "power check: power of each window at the $corner corner, one OpenSTA session each, $jobs at a time"
 for window in $windows; do
   IFS=: read -r workload from to <<< "$window"
+  throttle
   (
     env CHECK_WORKLOAD=$workload CHECK_ACTIVITY="$(table $workload)" CHECK_FROM_NS=$from CHECK_TO_NS=$to \
       CHECK_CORNER=$corner CHECK_PROPAGATED=$propagated CHECK_TOP_NETLIST=$top_netlist CHECK_TILE_NETLIST=$tile_netlist \
@@ -117,10 +134,15 @@ for window in $windows; do
 done
 wait
 
-# Hold idle and partial load to their shares of full load
-power() {
-  awk '$1 == "cells_mw" { printf "%.2f\n", $2 }' "$out/$1.figures" 2> /dev/null
+# Take one figure of a workload's session
+figure_of() {
+  awk -v name="$2" '$1 == name { print $2 }' "$out/$1.figures" 2> /dev/null
 }
+power() {
+  figure_of "$1" cells_mw | awk '{ printf "%.2f\n", $1 }'
+}
+
+# Hold idle and partial load to their shares of full load
 full=$(power full)
 [ -n "$full" ] || fail "no power of full load (log $out/full_power.log)"
 problems=()
@@ -137,6 +159,22 @@ for limit in idle:15 partial:40; do
   fi
 done
 echo "power check: full load $full mW of standard cells"
+
+# Tabulate each window with its SRAMs and its annotated share
+echo "power check: at the $corner corner; SRAMs from the kit's typical-only views are estimates"
+printf "power check: %-8s %-20s %9s %8s %12s %11s %11s\n" workload "window (ns)" "cells mW" "of full" "SRAMs mW est" "pins set" "flops set"
+for window in $windows; do
+  IFS=: read -r workload from to <<< "$window"
+  cells=$(power $workload)
+  sram=$(figure_of $workload macro_mw)
+  pins=$(figure_of $workload pins_set_pct)
+  flops=$(figure_of $workload flops_set_pct)
+  [ -n "$sram" ] && [ -n "$pins" ] && [ -n "$flops" ] \
+    || fail "no SRAM power or annotated share of $workload (log $out/${workload}_power.log)"
+  printf "power check: %-8s %-20s %9.2f %7.1f%% %12.2f %10.1f%% %10.1f%%\n" $workload "$from to $to" $cells \
+    "$(awk -v part="$cells" -v whole="$full" 'BEGIN { print 100 * part / whole }')" $sram $pins $flops
+done
+
 if [ ${#problems[@]} -gt 0 ]; then
   message=${problems[0]}
   [ ${#problems[@]} -gt 1 ] && message="$message and ${problems[1]}"

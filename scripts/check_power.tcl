@@ -169,6 +169,31 @@ report_activity_annotation
 set annotation [sta::redirect_string_end]
 puts "$check: $workload: pins with a set activity: [join [lmap line [split [string trim $annotation] \n] {string trim $line}] {, }]"
 
+# Count the pins whose activity is set against all pins
+set pins_set 0
+set pins_unset -1
+foreach line [split $annotation \n] {
+  if {[regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> source count]} {
+    if {$source eq "unannotated"} {
+      set pins_unset $count
+    } else {
+      incr pins_set $count
+    }
+  }
+}
+if {$pins_unset < 0 || $pins_set == 0} {
+  fail_now "$workload: report_activity_annotation gives no counts of set and unannotated pins"
+}
+set pins_total [expr {$pins_set + $pins_unset}]
+set flops_set [dict get $matched flops]
+set flops_total [dict get $counts flops]
+if {$flops_total == 0} {
+  fail_now "$workload: the netlist has no flops"
+}
+puts [format "%s: %s: activity set on %d of %d pins (%.1f%%) and on %d of %d flops (%.1f%%)" $check $workload \
+  $pins_set $pins_total [expr {100.0 * $pins_set / $pins_total}] \
+  $flops_set $flops_total [expr {100.0 * $flops_set / $flops_total}]]
+
 lassign [design_power] groups report
 puts $report
 set figures [dict create]
@@ -176,6 +201,12 @@ foreach group {Sequential Combinational Clock Macro Total} {
   dict set figures [string tolower $group]_mw [expr {1e3 * [lindex [dict get $groups $group] 3]}]
 }
 dict set figures cells_mw [expr {[dict get $figures total_mw] - [dict get $figures macro_mw]}]
+dict set figures pins_set $pins_set
+dict set figures pins_total $pins_total
+dict set figures pins_set_pct [expr {100.0 * $pins_set / $pins_total}]
+dict set figures flops_set $flops_set
+dict set figures flops_total $flops_total
+dict set figures flops_set_pct [expr {100.0 * $flops_set / $flops_total}]
 foreach tile $tile_names {
   sta::redirect_string_begin
   report_power -instances [get_cells $tile] -digits 6
@@ -186,7 +217,7 @@ foreach tile $tile_names {
   }
   dict set figures ${tile}_mw [expr {1e3 * $total}]
 }
-puts [format "%s: %s: standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f), SRAMs %.3f mW (%s)" \
+puts [format "%s: %s: standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f), SRAMs %.3f mW, an estimate on typical-only views (%s)" \
   $check $workload [dict get $figures cells_mw] [dict get $figures sequential_mw] [dict get $figures combinational_mw] \
   [dict get $figures clock_mw] [dict get $figures macro_mw] [elapsed]]
 puts "$check: $workload: tiles [join [lmap tile $tile_names {format {%s %.3f mW} $tile [dict get $figures ${tile}_mw]}] {, }]"

@@ -9,29 +9,35 @@ CHECK_FINAL_STAGE ?= 6_final
 CHECK_FINAL_SPEF ?= 6_final_%c.spef
 CHECK_CASE_STAGE ?= 3_place
 CHECK_JOBS ?= 3
-CHECKS_DIR := build/checks
+# Levels' flow folders and the checks' output. Point CHECK_BUILD at a saved
+# copy (with mxu_tile/ and mxu_top/ in it) to judge a layout while the flow
+# rebuilds build/.
+CHECK_BUILD ?= build
+CHECKS_DIR ?= build/checks
+# RTL and bench of the power check's activity, by default this checkout
+CHECK_POWER_SOURCES ?= .
 CHECK_RUN := scripts/run_check.sh
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 2
 CHECK_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
-CHECK_TOP_LEFS = build/mxu_top/views/mxu_tile.lef \
+CHECK_TOP_LEFS = $(CHECK_BUILD)/mxu_top/views/mxu_tile.lef \
   $(foreach sram,fakeram_256x128 fakeram7_64x256 fakeram7_64x28,$(CHECK_KIT_LEF)/$(sram).lef)
 
 # The synthesized netlist, or the database of a later stage
-check_design = build/$(1)/$(CHECK_STAGE)$(if $(filter 1_synth,$(CHECK_STAGE)),.v,.odb)
+check_design = $(CHECK_BUILD)/$(1)/$(CHECK_STAGE)$(if $(filter 1_synth,$(CHECK_STAGE)),.v,.odb)
 
 # Netlist and parasitics of a level at a stage: the flow's own files at the
 # final stage, else a netlist and placement estimate written from the database
 CHECK_VIEWS := $(CHECKS_DIR)/views
-check_netlist = $(if $(filter 6_final,$(2)),build/$(1)/6_final.v,$(CHECK_VIEWS)/$(1)/$(2).v)
-check_spef = $(if $(filter 6_final,$(2)),build/$(1)/$(subst %c,$(3),$(CHECK_FINAL_SPEF)),$(CHECK_VIEWS)/$(1)/$(2)_$(3).spef)
+check_netlist = $(if $(filter 6_final,$(2)),$(CHECK_BUILD)/$(1)/6_final.v,$(CHECK_VIEWS)/$(1)/$(2).v)
+check_spef = $(if $(filter 6_final,$(2)),$(CHECK_BUILD)/$(1)/$(subst %c,$(3),$(CHECK_FINAL_SPEF)),$(CHECK_VIEWS)/$(1)/$(2)_$(3).spef)
 check_propagated = $(if $(filter 4_% 5_% 6_%,$(1)),1,0)
 check_views = $(call check_netlist,mxu_tile,$(1)) $(call check_netlist,mxu_top,$(1))
 
-$(CHECK_VIEWS)/mxu_tile/%.v: build/mxu_tile/%.odb
+$(CHECK_VIEWS)/mxu_tile/%.v: $(CHECK_BUILD)/mxu_tile/%.odb
 	mkdir -p $(@D)
 	CHECK_OUT=$(@D) CHECK_STAGE=$* CHECK_DB=$< FLOW_HOME=$(FLOW_HOME) \
 	  $(CHECK_OPENROAD) scripts/check_export.tcl > $(@D)/$*_export.log 2>&1 || { tail -5 $(@D)/$*_export.log; exit 1; }
-$(CHECK_VIEWS)/mxu_top/%.v: build/mxu_top/%.odb
+$(CHECK_VIEWS)/mxu_top/%.v: $(CHECK_BUILD)/mxu_top/%.odb
 	mkdir -p $(@D)
 	CHECK_OUT=$(@D) CHECK_STAGE=$* CHECK_DB=$< FLOW_HOME=$(FLOW_HOME) \
 	  $(CHECK_OPENROAD) scripts/check_export.tcl > $(@D)/$*_export.log 2>&1 || { tail -5 $(@D)/$*_export.log; exit 1; }
@@ -92,11 +98,11 @@ check-slvt-cases:
 # Utilization of the tile, and of the top flat with each tile's cells
 check-utilization:
 	$(if $(filter mxu_tile,$(CHECK_LEVELS)),$(CHECK_RUN) $(CHECKS_DIR)/utilization/mxu_tile_$(CHECK_STAGE).log \
-	  env CHECK_DB=build/mxu_tile/$(CHECK_STAGE).odb CHECK_SETTINGS=flow/mxu_tile/setup.mk CHECK_ONLY=utilization \
+	  env CHECK_DB=$(CHECK_BUILD)/mxu_tile/$(CHECK_STAGE).odb CHECK_SETTINGS=flow/mxu_tile/setup.mk CHECK_ONLY=utilization \
 	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
 	$(if $(filter mxu_top,$(CHECK_LEVELS)),$(CHECK_RUN) $(CHECKS_DIR)/utilization/mxu_top_$(CHECK_STAGE).log \
-	  env CHECK_DB=build/mxu_top/$(CHECK_STAGE).odb CHECK_SETTINGS=flow/mxu_top/setup.mk CHECK_ONLY=utilization \
-	  CHECK_TILE_DB=build/mxu_tile/$(CHECK_STAGE).odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
+	  env CHECK_DB=$(CHECK_BUILD)/mxu_top/$(CHECK_STAGE).odb CHECK_SETTINGS=flow/mxu_top/setup.mk CHECK_ONLY=utilization \
+	  CHECK_TILE_DB=$(CHECK_BUILD)/mxu_tile/$(CHECK_STAGE).odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
 
 check-utilization-cases:
 	$(CHECK_RUN) --expect-fail "FAIL utilization: 30.0%" $(CHECKS_DIR)/cases/sparse_tile.log \
@@ -118,8 +124,8 @@ check-xprop-cases:
 # Scan shift simulation of each level's chains. The flow's final netlist is
 # simulated as it stands; a database of an earlier stage is written out first.
 # The top's chains pass the tile's, so the tile runs first.
-scan_design = build/$(1)/$(CHECK_SCAN_STAGE)$(if $(filter 6_final,$(CHECK_SCAN_STAGE)),.v,.odb)
-scan_tile_netlist = $(if $(filter 6_final,$(CHECK_SCAN_STAGE)),build/mxu_tile/6_final.v,$(CHECKS_DIR)/scan/mxu_tile_$(CHECK_SCAN_STAGE).v)
+scan_design = $(CHECK_BUILD)/$(1)/$(CHECK_SCAN_STAGE)$(if $(filter 6_final,$(CHECK_SCAN_STAGE)),.v,.odb)
+scan_tile_netlist = $(if $(filter 6_final,$(CHECK_SCAN_STAGE)),$(CHECK_BUILD)/mxu_tile/6_final.v,$(CHECKS_DIR)/scan/mxu_tile_$(CHECK_SCAN_STAGE).v)
 
 check-scan:
 	$(if $(filter mxu_tile,$(CHECK_SCAN_LEVELS)),scripts/check_scan.sh --level mxu_tile \
@@ -167,7 +173,8 @@ check-power: $(call check_views,$(CHECK_STAGE))
 	scripts/check_power.sh --top-netlist $(call check_netlist,mxu_top,$(CHECK_STAGE)) \
 	  --tile-netlist $(call check_netlist,mxu_tile,$(CHECK_STAGE)) \
 	  --top-spef $(call check_spef,mxu_top,$(CHECK_STAGE),ss) --tile-spef $(call check_spef,mxu_tile,$(CHECK_STAGE),ss) \
-	  --propagated $(call check_propagated,$(CHECK_STAGE)) --jobs $(CHECK_JOBS) --out $(CHECKS_DIR)/power/$(CHECK_STAGE)
+	  --propagated $(call check_propagated,$(CHECK_STAGE)) --jobs $(CHECK_JOBS) --out $(CHECKS_DIR)/power/$(CHECK_STAGE) \
+	  --sources $(CHECK_POWER_SOURCES) --bench $(CHECKS_DIR)/power_bench
 
 check-power-cases: $(call check_views,$(CHECK_CASE_STAGE))
 	$(CHECK_RUN) --expect-fail "power check: FAIL: idle at" $(CHECKS_DIR)/cases/busy_idle.log \
@@ -176,4 +183,4 @@ check-power-cases: $(call check_views,$(CHECK_CASE_STAGE))
 	  --top-spef $(call check_spef,mxu_top,$(CHECK_CASE_STAGE),ss) \
 	  --tile-spef $(call check_spef,mxu_tile,$(CHECK_CASE_STAGE),ss) \
 	  --propagated $(call check_propagated,$(CHECK_CASE_STAGE)) --jobs $(CHECK_JOBS) --out $(CHECKS_DIR)/cases/busy_idle \
-	  --activity idle=$(CHECKS_DIR)/cases/busy_idle/full.activity
+	  --sources $(CHECK_POWER_SOURCES) --bench $(CHECKS_DIR)/power_bench --activity idle=$(CHECKS_DIR)/cases/busy_idle/full.activity
