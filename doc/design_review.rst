@@ -164,3 +164,29 @@ Second review
        answered or forwarded.
      - ``protocol``: a ring read followed after one idle cycle by a frame for
        the next node
+
+Review of the revision
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The interface stated a ready latency of one cycle on the drain and
+       status ports, while ``dr_ready`` high at edge n and low from n+1 still
+       moves a beat at n+2 (``cmd_sts_*`` alike), so a sink built from the
+       interface loses a word.
+     - serious
+     - The design is kept and the interface states the latency exactly:
+       ready high at edge n allows a word at edge n+2, so a sink that drops
+       ready keeps space for two more words.
+     - ``backpressure`` and ``backpressure`` with ``+seed=2``: both sinks
+       are three-word buffers emptied at random rates that raise ready only
+       when every word still in flight fits, and the bench checks that valid
+       at edge n+2 follows ready at edge n. Both runs pass. The sink check
+       was seen to fail with one word of space less (``+sink_space=1``), as
+       recorded in Bench sink with the stated ready latency.

@@ -12,10 +12,17 @@ module mxu_top_tb;
   localparam int RING_RESET_TAKES_CYCLES = 3;
   localparam int ERROR_LIMIT = 25;
 
+  // Ready high at edge n lets a word move at edge n + 2 on the status and drain ports.
+  localparam int READY_LATENCY = 2;
+
+  // One word more than can still arrive, so that a sink emptied at every edge keeps ready high.
+  localparam int SINK_WORDS = READY_LATENCY + 1;
+
   // run settings
   string test_name;
   bit trace;
   int unsigned seed;
+  int sink_space;
   real core_period_ns;
   real ring_phase_ns;
   longint watchdog_cycles;
@@ -149,8 +156,6 @@ module mxu_top_tb;
   // sinks
   int status_ready_percent;
   int drain_ready_percent;
-  bit status_ready_before;
-  bit drain_ready_before;
   longint last_beat_cycle[$];
   real last_beat_time[$];
   int last_beat_depth[$];
@@ -185,12 +190,97 @@ module mxu_top_tb;
   always @(posedge core_clk)
     core_cycle <= core_cycle + 1;
 
-  // status sink: take every word offered, check ready latency and order
+  // Status and drain sinks hold SINK_WORDS words and empty at a random rate. Ready is
+  // raised only when every word that may still arrive fits, one word for each ready edge
+  // still in flight plus one for the new edge. A space below READY_LATENCY makes the sink
+  // count fewer edges in flight than the interface has.
+  class port_sink;
+    string name;
+    string valid_name;
+    string ready_name;
+    int space;
+    int fill;
+    int most_fill;
+    int empty_percent;
+    bit ready_level[$];
+    longint words;
+    longint late_words;
+    longint limit_words;
+    longint full_edges;
+
+    function new(string name, string valid_name, string ready_name);
+      this.name = name;
+      this.valid_name = valid_name;
+      this.ready_name = ready_name;
+      space = READY_LATENCY;
+      fill = 0;
+      most_fill = 0;
+      empty_percent = 100;
+      words = 0;
+      late_words = 0;
+      limit_words = 0;
+      full_edges = 0;
+      repeat (READY_LATENCY)
+        ready_level.push_back(0);
+    endfunction
+
+    // empty one word at this edge, at the set rate
+    function void empty();
+      if (fill > 0 && (empty_percent >= 100 || $urandom_range(99) < empty_percent))
+        fill--;
+    endfunction
+
+    // take the word that moves at this edge
+    function void take();
+      words++;
+      if (!ready_level[READY_LATENCY - 1])
+        error($sformatf("%s high although %s was low %0d edges before", valid_name, ready_name, READY_LATENCY));
+      if (fill >= SINK_WORDS) begin
+        error($sformatf("%s sink overflow: a word arrived with %0d of %0d words held (sink space %0d)", name, fill,
+                        SINK_WORDS, space));
+        return;
+      end
+      fill++;
+      if (fill > most_fill)
+        most_fill = fill;
+      if (fill == SINK_WORDS)
+        full_edges++;
+      if (!ready_level[0])
+        late_words++;
+      if (!ready_level[0] && fill == SINK_WORDS)
+        limit_words++;
+    endfunction
+
+    // drive ready for this edge from the fill and the ready edges in flight
+    function bit next_ready(int ready_percent);
+      bit wanted;
+      bit ready;
+      int arriving;
+      wanted = $urandom_range(99) < ready_percent;
+      arriving = 1;
+      for (int n = 0; n < space - 1 && n < READY_LATENCY; n++)
+        arriving += ready_level[n];
+      ready = wanted && SINK_WORDS - fill >= arriving;
+      ready_level.push_front(ready);
+      void'(ready_level.pop_back());
+      return ready;
+    endfunction
+
+    function string summary();
+      return $sformatf("%s sink: %0d words, %0d after ready fell, %0d of them into the last free word, full at %0d edges",
+                       name, words, late_words, limit_words, full_edges);
+    endfunction
+  endclass
+
+  port_sink status_buffer;
+  port_sink drain_buffer;
+
+  // status sink: check order and code of every word taken
   function automatic void status_sink();
     mxu_command command;
+    status_buffer.empty();
     if (core_checks_on && cmd_sts_valid === 1'b1) begin
-      if (!status_ready_before)
-        error("cmd_sts_valid high although cmd_sts_ready was low at the edge before");
+      status_buffer.take();
       if (!model.status_seen(cmd_sts_data, command)) begin
         error(model.error_text);
       end else begin
@@ -210,20 +300,19 @@ module mxu_top_tb;
         end
       end
     end
-    status_ready_before = cmd_sts_ready;
-    cmd_sts_ready = $urandom_range(99) < status_ready_percent;
+    cmd_sts_ready = status_buffer.next_ready(status_ready_percent);
   endfunction
 
-  // drain sink: take every beat offered and compare it with the model
+  // drain sink: compare every beat taken with the model
   function automatic void drain_sink();
     mxu_command command;
     beat_t next_beat;
     bit next_known;
+    drain_buffer.empty();
     if (core_checks_on && dr_valid === 1'b1) begin
       last_drain_data = dr_data;
       last_drain_known = core_rst_n;
-      if (!drain_ready_before)
-        error("dr_valid high although dr_ready was low at the edge before");
+      drain_buffer.take();
       command = model.drain_head();
       if (!model.drain_beat(dr_data, dr_last)) begin
         error(model.error_text);
@@ -259,8 +348,7 @@ module mxu_top_tb;
       if (dr_data !== last_drain_data && !(next_known && dr_data === next_beat))
         error($sformatf("dr_data changed between beats to %064x, neither the last beat nor the next", dr_data));
     end
-    drain_ready_before = dr_ready;
-    dr_ready = $urandom_range(99) < drain_ready_percent;
+    dr_ready = drain_buffer.next_ready(drain_ready_percent);
   endfunction
 
   // command source: hold each word until it is taken
@@ -719,6 +807,11 @@ module mxu_top_tb;
       drain_ready_percent = drain_ready;
     endfunction
 
+    function void sink_setting(int status_empty, int drain_empty);
+      status_buffer.empty_percent = status_empty;
+      drain_buffer.empty_percent = drain_empty;
+    endfunction
+
     // compare the registers with the model in a quiet state
     task check_quiet_registers(string what);
       ring_check(REG_STATUS);
@@ -982,7 +1075,28 @@ module mxu_top_tb;
       end
     endtask
 
+    // a burst of statuses: rejected commands between results of one step
+    function void queue_status_burst(int count);
+      for (int n = 0; n < count; n++) begin
+        if (n % 4 == 3)
+          queue_stream(1, 1, random_mask(), random_mask(), 0);
+        else
+          command_queue.push_back(malformed_command($urandom_range(4)));
+      end
+    endfunction
+
     task run_backpressure();
+      int status_empty;
+      int drain_empty;
+
+      // Every phase empties both sinks at a random rate, so ready also falls when a
+      // sink is full and the two words still in flight must fit.
+      status_empty = $urandom_range(70, 20);
+      drain_empty = $urandom_range(70, 20);
+      note($sformatf("backpressure: sinks of %0d words emptied at %0d%% (status) and %0d%% (drain) of edges",
+                     SINK_WORDS, status_empty, drain_empty));
+      sink_setting(status_empty, drain_empty);
+
       note("backpressure: random gaps on commands and loads, random ready on status and drain");
       traffic_setting(30, 30, 50, 50);
       queue_random_jobs(10, 48, 1);
@@ -1012,7 +1126,21 @@ module mxu_top_tb;
       for (int n = 0; n < 5; n++)
         queue_stream(1, $urandom_range(64, 1), random_mask(), random_mask(), $urandom_range(2));
       wait_quiet(20000, "random ready");
+
+      // hold ready by the fill alone
+      note("backpressure: both sinks keep ready high whenever the words in flight fit, status words in bursts");
       traffic_setting(0, 0, 100, 100);
+      sink_setting($urandom_range(35, 15), drain_empty);
+      queue_stream(3, $urandom_range(16, 1), 16'hFFFF, 16'hFFFF, 0);
+      queue_status_burst(32);
+      queue_stream(2, $urandom_range(16, 1), random_mask(), random_mask(), 1);
+      wait_quiet(20000, "sinks at their fill");
+
+      note($sformatf("backpressure: %s", status_buffer.summary()));
+      note($sformatf("backpressure: %s", drain_buffer.summary()));
+      expect_true(status_buffer.limit_words > 0, "no status word arrived after ready fell into the last free word");
+      expect_true(drain_buffer.limit_words > 0, "no drain beat arrived after ready fell into the last free word");
+      sink_setting(100, 100);
       check_quiet_registers("backpressure");
     endtask
 
@@ -2296,6 +2424,8 @@ module mxu_top_tb;
       note($sformatf("run %s: %0d commands, %0d load beats, %0d drain beats, %0d statuses (%0d retried, %0d fault, %0d rejected), %0d checks, %0d errors",
                      test_name, commands_accepted, load_beats_accepted, beats_seen, statuses_seen, retried_statuses,
                      fault_statuses, rejected_statuses, check_count, error_count));
+      note(status_buffer.summary());
+      note(drain_buffer.summary());
       if (error_count == 0 && check_count > 0)
         $display("BENCH PASS");
       else
@@ -2310,6 +2440,8 @@ module mxu_top_tb;
   bench_runs runs;
 
   initial begin
+    status_buffer = new("status", "cmd_sts_valid", "cmd_sts_ready");
+    drain_buffer = new("drain", "dr_valid", "dr_ready");
     core_clk = 0;
     ring_clk = 0;
     core_rst_n = 0;
@@ -2336,8 +2468,6 @@ module mxu_top_tb;
     load_taken = 0;
     load_beats_accepted = 0;
     commands_accepted = 0;
-    status_ready_before = 0;
-    drain_ready_before = 0;
     beats_seen = 0;
     last_drain_known = 0;
     statuses_seen = 0;
@@ -2372,6 +2502,14 @@ module mxu_top_tb;
     trace = $test$plusargs("trace");
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    sink_space = READY_LATENCY;
+    void'($value$plusargs("sink_space=%d", sink_space));
+    status_buffer.space = sink_space;
+    drain_buffer.space = sink_space;
+    if ($value$plusargs("status_sink_space=%d", sink_space))
+      status_buffer.space = sink_space;
+    if ($value$plusargs("drain_sink_space=%d", sink_space))
+      drain_buffer.space = sink_space;
     core_period_ns = 1.0;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($urandom(seed));
@@ -2380,6 +2518,9 @@ module mxu_top_tb;
     model.trace = trace;
     note($sformatf("run %s, seed %0d, core_clk %0.3f ns, ring_clk %0.1f ns at phase %0.2f ns", test_name, seed,
                    core_period_ns, RING_PERIOD_NS, ring_phase_ns));
+    if (status_buffer.space != READY_LATENCY || drain_buffer.space != READY_LATENCY)
+      note($sformatf("sink space %0d (status) and %0d (drain), the interface needs %0d", status_buffer.space,
+                     drain_buffer.space, READY_LATENCY));
 
     // start both clocks
     fork
