@@ -10,7 +10,8 @@ times, and ``mxu_top``, which holds the tiles, six SRAMs and the control.
 
 The ports, registers and visible behaviour are in Interface. The tile is in
 Tile, the buffer protocol in Protocol, the register ring in Ring, the
-constraints in Constraints. This page gives the structure, the floorplan, the
+constraints in Constraints, and what the SoC needs to place and connect the
+macro in Integration notes. This page gives the structure, the floorplan, the
 clocks, the power grid and scan, with the sizes and margins they come from.
 
 Structure

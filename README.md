@@ -39,7 +39,9 @@ Figures are from the run named in each row. "Open" means not measured yet.
 | flops behind clock gates | at least 90% | tile 92.86%, top 91.82%, routed | runs/checks.rst, runs/signoff_top.rst |
 | scan chains | at most 600 flops, one domain | tile 8 chains of 590 to 591, shift simulation passes on the routed netlist; top 79 chains on the placed top | runs/checks.rst |
 | static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes its 0.5% share in sign-off, fed at the top's 506 VDD and 483 VSS landing points; top fails its 1.5%: VDD 2.59%, VSS 3.91% | runs/signoff_tile.rst, runs/signoff_top.rst |
-| idle and partial power | 15% and 40% of full load | 4.7% and 29.5% on the final netlists (SRAMs estimated) | runs/signoff_top.rst |
+| full load power | standard cells, from bench activity | 499.77 mW standard cells, SRAMs 16.96 mW (estimate); TT, window 1,165 to 3,725 ns, activity set on 2.7% of pins (94.7% of flops) | Integration notes, Power (first-pass routed top, flow e55d99a) |
+| idle power | at most 15% of full load | 23.32 mW standard cells, 4.7%; SRAMs 16.91 mW (estimate); TT, window 5,854 to 7,854 ns, 2.7% of pins set | Integration notes, Power (flow e55d99a) |
+| partial load power | at most 40% of full load | 147.60 mW standard cells, 29.5%; SRAMs 16.96 mW (estimate); TT, window 4,567 to 5,847 ns, 2.7% of pins set | Integration notes, Power (flow e55d99a) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | runs/coverage.rst |
 | DRC, LVS, routing | as the specification | tile passes drc, lvs and routing in sign-off; top: 168 LVS shorts, 12,318 router markers | runs/signoff_tile.rst, runs/signoff_top.rst |
 
