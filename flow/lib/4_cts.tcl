@@ -9,7 +9,12 @@ source_hook cts_pre
 # Build the tree of strong buffers, with its wires estimated on M5
 repair_clock_inverters
 set buffers [list [cell_name BUFx4f] [cell_name BUFx6f] [cell_name BUFx12f]]
-clock_tree_synthesis -root_buf [cell_name BUFx12f] -buf_list $buffers \
+# A block that places its own trunk names the nets below it in ::clock_nets
+set nets {}
+if {[info exists ::clock_nets]} {
+  set nets [list -clk_nets [join $::clock_nets " "]]
+}
+clock_tree_synthesis -root_buf [cell_name BUFx12f] -buf_list $buffers {*}$nets \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) -balance_levels -repair_clock_nets
 set_propagated_clock [all_clocks]
@@ -27,6 +32,11 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 source_hook cts_post
+if {[file exists $::env(FLOW_DIR)/$::env(BLOCK)/cts_post.tcl]} {
+  # Read the budgets again from the arrivals that the block's own step left
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 report_stage 4_cts_before_repair
 

@@ -30,11 +30,11 @@ FLOORPLAN_KEY := $(call stage_key,$(LIB_TCL) flow/lib/2_floorplan.tcl $(SDC_FILE
   THREADS FLOW_VTS FLOW_FREE_% OCV_DERATE SDC_FILE %ROUTING_LAYERS FLOORPLAN_% PDN_% SCAN_%, \
   $(SYNTH_KEY) $(shell openroad -version))
 GLOBAL_PLACE_KEY := $(call stage_key,$(LIB_TCL) flow/lib/3_1_global_place.tcl \
-  $(wildcard $(addprefix flow/$(BLOCK)/,scan.tcl global_place_post.tcl)), \
+  $(wildcard $(addprefix flow/$(BLOCK)/,scan.tcl global_place_post.tcl clock.tcl)), \
   GLOBAL_PLACE_%,$(FLOORPLAN_KEY))
 PLACE_KEY := $(call stage_key,$(LIB_TCL) flow/lib/3_2_place.tcl,PLACE_%,$(GLOBAL_PLACE_KEY))
 hooks = $(wildcard $(addprefix flow/$(BLOCK)/,$(addsuffix .tcl,$(1))))
-CTS_KEY := $(call stage_key,$(LIB_TCL) flow/lib/4_cts.tcl $(call hooks,cts_pre cts_post),CTS_%,$(PLACE_KEY))
+CTS_KEY := $(call stage_key,$(LIB_TCL) flow/lib/4_cts.tcl $(call hooks,cts_pre cts_post clock),CTS_%,$(PLACE_KEY))
 GRT_KEY := $(call stage_key,$(LIB_TCL) flow/lib/5_1_grt.tcl $(call hooks,grt_pre grt_post),GRT_%,$(CTS_KEY))
 ROUTE_KEY := $(call stage_key,$(LIB_TCL) flow/lib/5_2_route.tcl $(call hooks,route_pre route_post),ROUTE_%,$(GRT_KEY))
 FINAL_KEY := $(call stage_key,$(LIB_TCL) flow/lib/6_final.tcl flow/lib/gds.mk $(MACRO_GDS_FILES),FINAL_%,$(ROUTE_KEY))

@@ -162,8 +162,10 @@ proc group_runs {entries groups} {
 
 # Stitch one clock domain's flops into stripes, one a chain, between the
 # given scan ports, paired by bit from west to east. With groups (a dict of
-# flop to group), each half stripe takes its flops group by group.
-proc stitch_stripes {members inputs outputs {groups {}}} {
+# flop to group), each half stripe takes its flops group by group. With ends
+# (a dict of flops), each chain starts and ends on such a flop of its stripe
+# where the stripe holds two.
+proc stitch_stripes {members inputs outputs {groups {}} {ends {}}} {
   set block [ord::get_db_block]
   set chain_count [llength $inputs]
   set total [llength $members]
@@ -193,6 +195,18 @@ proc stitch_stripes {members inputs outputs {groups {}}} {
     set north [group_runs [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]] $groups]
     set south [group_runs [lsort -integer -decreasing -index 1 [lrange $stripe $half end]] $groups]
     set order [concat $north $south]
+    if {[dict size $ends] > 0} {
+      set eligible [lsearch -all -exact [lmap entry $order {dict exists $ends [lindex $entry 2]}] 1]
+      if {[llength $eligible] >= 2} {
+        set first [lindex $order [lindex $eligible 0]]
+        set last [lindex $order [lindex $eligible end]]
+        set order [lreplace $order [lindex $eligible end] [lindex $eligible end]]
+        set order [lreplace $order [lindex $eligible 0] [lindex $eligible 0]]
+        set order [list $first {*}$order $last]
+      } else {
+        utl::warn FLW 186 "Scan chain $chain has [llength $eligible] flops allowed at its ends."
+      }
+    }
     lassign [lindex $pairs $chain] middle in_port out_port
 
     # Link scan input, flops and scan output

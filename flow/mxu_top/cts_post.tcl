@@ -1,7 +1,21 @@
 # mxu_top clock tree finish
 
+source $::env(FLOW_DIR)/mxu_top/clock.tcl
+
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# Find the trunk's objects again
+set ::tile_clock_pins [lmap inst [macro_insts mxu_tile] {$inst getName}]
+set ::sram_clock_pins [lmap inst [macro_insts fakeram*] {$inst getName}]
+# Each group's root with the copies that the tree builder cloned from it
+set ::clock_group_roots [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(clone_\d+_)?(clock_group_[a-z0-9_]+)$} [$inst getName] -> clone group]} {
+    dict lappend ::clock_group_roots $group $inst
+  }
+}
+set ::port_clock_pins [port_registers]
 set tolerance $::env(CTS_ALIGN_TOLERANCE_PS)
 set delay_count 0
 
@@ -31,22 +45,8 @@ proc update_arrivals {} {
   sta::worst_slack -max
 }
 
-# The net driving the input of a pin's clock buffer, or nothing at a gate or the root
-proc parent_net {iterm} {
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    return ""
-  }
-  return [[[$driver getInst] findITerm A] getNet]
-}
-
 proc sta_pin {iterm} {
   return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-
-proc iterm_xy {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  return [list $x $y]
 }
 
 # Nets of the free-running tree, reached from core_clk through buffers
@@ -108,13 +108,283 @@ proc input_registers {inst} {
   return [lsort -unique $found]
 }
 
+# Read each tile's insertion delay at a corner from its Liberty view, as the
+# mean of its shortest and longest clock tree paths
+proc tile_insertion {corner} {
+  foreach file $::env(MACRO_LIB_FILES_[string toupper $corner]) {
+    if {[file tail $file] ne "mxu_tile_$corner.lib"} {
+      continue
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set paths {}
+    foreach type {min max} {
+      set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.e]+)"\)} $type]
+      if {![regexp $pattern $text -> value]} {
+        utl::error FLW 213 "$file gives no ${type}_clock_tree_path for the tile clock pin."
+      }
+      lappend paths $value
+    }
+    return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+  }
+  utl::error FLW 214 "No mxu_tile view for the $corner corner among the macro views."
+}
+
+# Offset of each tile's registers from the top's mean arrival at a corner
+proc tile_offsets {corner} {
+  set mean [mean_clock_arrival core_clk $corner]
+  set insertion [tile_insertion $corner]
+  set offsets {}
+  foreach inst [macro_insts mxu_tile] {
+    set pin [sta::find_pin [$inst getName]/core_clk]
+    set arrival [dict get [clock_arrivals $pin $corner] core_clk]
+    lappend offsets [$inst getName] [expr {$arrival + $insertion - $mean}]
+  }
+  return $offsets
+}
+
+# Put clock pins of one net behind a new delay buffer placed at their centre,
+# as strong as the net's driver when there are several
+proc delay_pins {iterms} {
+  global dbu delay_count
+  set xs 0.0
+  set ys 0.0
+  foreach iterm $iterms {
+    lassign [iterm_xy $iterm] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  set count [llength $iterms]
+  set input [[lindex $iterms 0] getNet]
+  set base $::env(CTS_ALIGN_BUFFER)
+  set driver [$input getFirstOutput]
+  if {$count > 1 && $driver ne "NULL"
+      && [regexp {^(BUF\w+)_ASAP7} [[[$driver getInst] getMaster] getName] -> driver_base]} {
+    set base $driver_base
+  }
+  set net [add_clock_buffer clock_delay_[incr delay_count] $base \
+    [expr {$xs / $count / $dbu}] [expr {$ys / $count / $dbu}] $input]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+}
+
+# Put clock pins behind a chain of delay buffers placed at their centre
+proc delay_chain {iterms count} {
+  for {set index 0} {$index < $count} {incr index} {
+    delay_pins $iterms
+    set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+    set iterms [list [$buffer findITerm A]]
+  }
+}
+
+# Clock pins of the registers below a net, through buffers, with the clock
+# gates met on the way
+proc tree_sinks {net} {
+  set registers {}
+  set gates {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend gates [$iterm getInst]
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        lappend registers $iterm
+      }
+    }
+  }
+  return [list $registers $gates]
+}
+
+# Mean arrival at a corner over at most 64 of the given clock pins
+proc mean_arrival {iterms corner} {
+  set step [expr {max(1, [llength $iterms] / 64)}]
+  set values {}
+  for {set index 0} {$index < [llength $iterms]} {incr index $step} {
+    set times [clock_arrivals [sta_pin [lindex $iterms $index]] $corner]
+    if {[dict size $times] > 0} {
+      lappend values [lindex [dict values $times] 0]
+    }
+  }
+  if {[llength $values] == 0} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Units of the balance: the registers that each group root clocks directly
+# and those behind each of its clock gates
+proc balance_units {} {
+  set block [ord::get_db_block]
+  set units {}
+  dict for {name roots} $::clock_group_roots {
+    set registers {}
+    set gates {}
+    foreach root $roots {
+      lassign [tree_sinks [[$root findITerm Y] getNet]] root_registers root_gates
+      lappend registers {*}$root_registers
+      lappend gates {*}$root_gates
+    }
+    if {[llength $registers] > 0} {
+      lappend units [list $name free $registers [mean_arrival $registers ss]]
+    }
+    foreach gate $gates {
+      set registers [lindex [tree_sinks [[$gate findITerm GCLK] getNet]] 0]
+      if {[llength $registers] > 0} {
+        lappend units [list $name $gate $registers [mean_arrival $registers ss]]
+      }
+    }
+  }
+  return $units
+}
+
+# Bring every register group to the latest at the slow corner, and no
+# earlier than the tiles need: first each group root as a whole by the
+# distance of its latest unit, then each early gate or free part on its own.
+# Delay is added in chains of the alignment buffer, about CTS_ALIGN_STEP_PS a
+# step, for half of the distance left in each round, because a step's delay
+# follows the load it drives.
+set step_ps $::env(CTS_ALIGN_STEP_PS)
+set insertion [tile_insertion ss]
+update_arrivals
+set units [balance_units]
+foreach unit [lsort -real -decreasing -index 3 $units] {
+  lassign $unit group part registers mean
+  utl::info FLW 223 [format "Unit %s %s: %d registers at %.1f ps (ss)." $group \
+    [expr {$part eq "free" ? "free" : [$part getName]}] [llength $registers] $mean]
+}
+set target [tcl::mathfunc::max {*}[lmap unit $units {lindex $unit 3}]]
+
+# Learn each place's delay a step from the round before
+set steps [dict create]
+set last [dict create]
+proc step_count {key mean distance} {
+  global steps prior last step_ps
+  if {[dict exists $prior $key]} {
+    lassign [dict get $prior $key] previous count
+    if {$mean - $previous > 2.0} {
+      dict set steps $key [expr {($mean - $previous) / $count}]
+    }
+  }
+  set step [expr {[dict exists $steps $key] ? [dict get $steps $key] : 2.0 * $step_ps}]
+  set count [expr {max(1, int(floor(0.9 * $distance / $step)))}]
+  dict set last $key [list $mean $count]
+  return $count
+}
+
+for {set round 0} {$round < $::env(CTS_ALIGN_ROUNDS)} {incr round} {
+  set prior $last
+  set last [dict create]
+  set units [balance_units]
+  set latest [tcl::mathfunc::max {*}[lmap unit $units {lindex $unit 3}]]
+  set tiles_latest [tcl::mathfunc::max {*}[lmap name $::tile_clock_pins {
+    dict get [clock_arrivals [sta::find_pin $name/core_clk] ss] core_clk}]]
+  set target [expr {max($target, $tiles_latest + $insertion)}]
+  set group_latest [dict create]
+  foreach unit $units {
+    lassign $unit group part registers mean
+    if {![dict exists $group_latest $group] || $mean > [dict get $group_latest $group]} {
+      dict set group_latest $group $mean
+    }
+  }
+  set moved 0
+  dict for {group mean} $group_latest {
+    if {$target - $mean > $tolerance} {
+      set count [step_count $group $mean [expr {$target - $mean}]]
+      delay_chain [lmap root [dict get $::clock_group_roots $group] {$root findITerm A}] $count
+      incr moved
+    }
+  }
+  if {$moved == 0} {
+    foreach unit $units {
+      lassign $unit group part registers mean
+      if {$target - $mean <= $tolerance} {
+        continue
+      }
+      set count [step_count "$group $part" $mean [expr {$target - $mean}]]
+      if {$part ne "free"} {
+        delay_chain [list [$part findITerm CLK]] $count
+        incr moved
+        continue
+      }
+      # Delay the branches of the group's roots that reach no clock gate
+      set branches {}
+      foreach iterm [concat {*}[lmap root [dict get $::clock_group_roots $group] {
+        [[$root findITerm Y] getNet] getITerms}]] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]
+            || ([string match BUF* $master]
+                && [llength [lindex [tree_sinks [[[$iterm getInst] findITerm Y] getNet]] 1]] == 0)} {
+          lappend branches $iterm
+        }
+      }
+      if {[llength $branches] > 0} {
+        delay_chain $branches $count
+        incr moved
+      }
+    }
+  }
+  utl::info FLW 221 [format "Balance round %d: target %.1f ps, registers up to %.1f ps, tiles need %.1f ps, %d moves." \
+    $round $target $latest [expr {$tiles_latest + $insertion}] $moved]
+  if {$moved == 0} {
+    break
+  }
+  update_arrivals
+}
+foreach corner {ss ff} {
+  set means [lmap unit [balance_units] {
+    set mean [mean_arrival [lindex $unit 2] $corner]
+    if {$mean eq ""} continue
+    set mean
+  }]
+  utl::info FLW 222 [format "Register groups at %s: means %.1f to %.1f ps over %d units." $corner \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [llength $means]]
+}
+
+# Line each tile up with the top's registers at the slow corner: the
+# balance above leaves no tile late, so delay each early one at its pin
+for {set round 0} {$round < $::env(CTS_ALIGN_ROUNDS)} {incr round} {
+  set moved 0
+  foreach {name offset} [tile_offsets ss] {
+    if {$offset < -$tolerance} {
+      set iterm [[$block findInst $name] findITerm core_clk]
+      delay_chain [list $iterm] [expr {max(1, int(round(-$offset / $step_ps)))}]
+      incr moved
+    }
+  }
+  if {$moved == 0} {
+    break
+  }
+  update_arrivals
+}
+foreach corner {ss ff} {
+  set line {}
+  foreach {name offset} [tile_offsets $corner] {
+    lappend line [format "%s %+.1f" $name $offset]
+  }
+  utl::info FLW 215 "Tile registers against the top's mean at $corner (ps): [join $line {, }]."
+}
+
 # Hang each SRAM clock pin on the free-running net, within reach, whose
 # driver's clock arrives nearest the mean arrival at the registers that
 # drive the SRAM's inputs, or else on the nearest leaf net. On the nearest
 # leaf the SRAMs were clocked up to 130 ps after those registers at FF,
 # because the tree builder pads the free-running registers to the longest
 # gated branch, and their write paths missed hold by as much.
-update_arrivals
 set tree [free_tree_nets]
 set sram_reach [expr {$::env(CTS_SRAM_REACH_UM) * $dbu}]
 foreach name $::sram_clock_pins {
@@ -171,256 +441,16 @@ foreach name $::sram_clock_pins {
     $iterm connect $best
     utl::info FLW 212 [format "Hung %s/clk on %s, %.1f um from its driver, arriving at %.1f ps for %.1f ps at its %d input registers (ss)." \
       $name [$best getName] [expr {$best_distance / $dbu}] $best_arrival $target [llength $arrivals]]
+
+    # Delay a pin that no net within reach brings late enough
+    if {$best_arrival < $target - $tolerance} {
+      delay_chain [list $iterm] [expr {max(1, int(floor(($target - $best_arrival) / (2.0 * $step_ps))))}]
+    }
   }
 }
 update_arrivals
 
-# Read each tile's insertion delay at a corner from its Liberty view, as the
-# mean of its shortest and longest clock tree paths
-proc tile_insertion {corner} {
-  foreach file $::env(MACRO_LIB_FILES_[string toupper $corner]) {
-    if {[file tail $file] ne "mxu_tile_$corner.lib"} {
-      continue
-    }
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    set paths {}
-    foreach type {min max} {
-      set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.e]+)"\)} $type]
-      if {![regexp $pattern $text -> value]} {
-        utl::error FLW 213 "$file gives no ${type}_clock_tree_path for the tile clock pin."
-      }
-      lappend paths $value
-    }
-    return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
-  }
-  utl::error FLW 214 "No mxu_tile view for the $corner corner among the macro views."
-}
-
-# Offset of each tile's registers from the top's mean arrival at a corner
-proc tile_offsets {corner} {
-  set mean [mean_clock_arrival core_clk $corner]
-  set insertion [tile_insertion $corner]
-  set offsets {}
-  foreach inst [macro_insts mxu_tile] {
-    set pin [sta::find_pin [$inst getName]/core_clk]
-    set arrival [dict get [clock_arrivals $pin $corner] core_clk]
-    lappend offsets [$inst getName] [expr {$arrival + $insertion - $mean}]
-  }
-  return $offsets
-}
-
-# Add a clock buffer at a place in um, driven by a net, and return its output
-# net, which is named apart from the buffer for the parasitics reader
-proc add_clock_buffer {name base x y input} {
-  global block dbu
-  set master [[ord::get_db] findMaster [cell_name $base]]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  if {$input ne "NULL"} {
-    [$inst findITerm A] connect $input
-  }
-  set output [odb::dbNet_create $block ${name}_out]
-  $output setSigType CLOCK
-  [$inst findITerm Y] connect $output
-  return $output
-}
-
-# Put clock pins of one net behind a new delay buffer placed at their centre,
-# as strong as the net's driver when there are several
-proc delay_pins {iterms} {
-  global dbu delay_count
-  set xs 0.0
-  set ys 0.0
-  foreach iterm $iterms {
-    lassign [iterm_xy $iterm] x y
-    set xs [expr {$xs + $x}]
-    set ys [expr {$ys + $y}]
-  }
-  set count [llength $iterms]
-  set input [[lindex $iterms 0] getNet]
-  set base $::env(CTS_ALIGN_BUFFER)
-  set driver [$input getFirstOutput]
-  if {$count > 1 && $driver ne "NULL"
-      && [regexp {^(BUF\w+)_ASAP7} [[[$driver getInst] getMaster] getName] -> driver_base]} {
-    set base $driver_base
-  }
-  set net [add_clock_buffer clock_delay_[incr delay_count] $base \
-    [expr {$xs / $count / $dbu}] [expr {$ys / $count / $dbu}] $input]
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-}
-
-# Give the tiles a tree of their own: a root between the middle columns in
-# the north strip, a branch buffer for each pair of columns and one for each
-# column, which drives a buffer beside the upper tile's pin and one in the
-# row channel beside the lower tile's pin.
-set columns [dict create]
-foreach name $::tile_clock_pins {
-  set iterm [[$block findInst $name] findITerm core_clk]
-  lassign [iterm_xy $iterm] x y
-  dict lappend columns [expr {round($x)}] [list $y $iterm]
-}
-set column_xs [lsort -integer [dict keys $columns]]
-if {[llength $column_xs] != 4} {
-  utl::error FLW 219 "Expected the tile clock pins in four columns, found [llength $column_xs]."
-}
-set column_xs [lmap x $column_xs {expr {$x / $dbu}}]
-set strip_y [expr {[lindex [lsort -real -index 0 [lindex [dict values $columns] 0]] end 0] / $dbu + 2.0}]
-set channel_y [expr {[lindex [lsort -real -index 0 [lindex [dict values $columns] 0]] 0 0] / $dbu + 2.0}]
-set root_x [expr {([lindex $column_xs 1] + [lindex $column_xs 2]) / 2.0}]
-set root [add_clock_buffer tile_clock_root BUFx16f $root_x $strip_y NULL]
-foreach pair {0 1} {
-  set left [lindex $column_xs [expr {2 * $pair}]]
-  set right [lindex $column_xs [expr {2 * $pair + 1}]]
-  set branch [add_clock_buffer tile_clock_branch_$pair BUFx16f [expr {($left + $right) / 2.0}] $strip_y $root]
-  foreach column [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-    set x [lindex $column_xs $column]
-    set column_net [add_clock_buffer tile_clock_column_$column BUFx16f $x $strip_y $branch]
-    set pins [lsort -real -index 0 [dict get $columns [expr {round($x * $dbu)}]]]
-    set upper [add_clock_buffer tile_clock_upper_$column BUFx4f $x $strip_y $column_net]
-    set lower [add_clock_buffer tile_clock_lower_$column BUFx4f $x $channel_y $column_net]
-    [lindex $pins end 1] connect $upper
-    [lindex $pins 0 1] connect $lower
-  }
-}
-
-# Hang the tile root on a net and return the latest arrival at the tile pins
-proc hang_tile_root {net} {
-  global block
-  [[$block findInst tile_clock_root] findITerm A] connect $net
-  update_arrivals
-  set latest 0.0
-  foreach name $::tile_clock_pins {
-    set latest [expr {max($latest, [dict get [clock_arrivals [sta::find_pin $name/core_clk] ss] core_clk])}]
-  }
-  return $latest
-}
-
-# Learn the tile tree's own latency on the nearest free-running net
-set root_input [[$block findInst tile_clock_root] findITerm A]
-lassign [iterm_xy $root_input] root_x root_y
-set sources {}
-foreach entry $tree {
-  lassign $entry net driver leaf
-  lassign [iterm_xy $driver] x y
-  set arrival [dict get [clock_arrivals [sta_pin $driver] ss] core_clk]
-  lappend sources [list $net $x $y $arrival [expr {abs($x - $root_x) + abs($y - $root_y)}]]
-}
-set nearest [lindex [lsort -real -index 4 $sources] 0]
-set tile_latency [expr {[hang_tile_root [lindex $nearest 0]] - [lindex $nearest 3]}]
-
-# Feed the root from the latest free-running net that can still bring the
-# tile pins to the top's mean less the tile's insertion delay, through
-# repeaters a step apart, counting each step's delay
-set target [expr {[mean_clock_arrival core_clk ss] - [tile_insertion ss]}]
-set step [expr {$::env(CTS_TILE_REPEATER_UM) * $dbu}]
-set best ""
-foreach source [lsort -real -decreasing -index 3 $sources] {
-  lassign $source net x y arrival distance
-  set repeaters [expr {int(floor($distance / $step))}]
-  if {$arrival + $tile_latency + $repeaters * $::env(CTS_TILE_REPEATER_PS) <= $target} {
-    set best $source
-    break
-  }
-}
-if {$best eq ""} {
-  set best [lindex [lsort -real -index 3 $sources] 0]
-}
-lassign $best net x y arrival distance
-set feed $net
-set repeaters [expr {int(floor($distance / $step))}]
-for {set index 1} {$index <= $repeaters} {incr index} {
-  set fraction [expr {double($index) / ($repeaters + 1)}]
-  set feed [add_clock_buffer tile_clock_feed_$index BUFx12f \
-    [expr {($x + ($root_x - $x) * $fraction) / $dbu}] [expr {($y + ($root_y - $y) * $fraction) / $dbu}] $feed]
-}
-set pin_arrival [hang_tile_root $feed]
-
-# Delay the root until the latest tile is no longer early
-set rounds 0
-while {$pin_arrival < $target - $tolerance && [incr rounds] <= $::env(CTS_ALIGN_ROUNDS)} {
-  delay_pins [list $root_input]
-  set pin_arrival [hang_tile_root [$root_input getNet]]
-}
-utl::info FLW 217 [format "Fed the tile tree (%.1f ps) from %s (%.1f ps) through %d repeaters, tile pins at %.1f ps for %.1f ps at ss." \
-  $tile_latency [$net getName] $arrival $repeaters $pin_arrival $target]
-
-# Line each tile up with the top's registers at the slow corner: delay a
-# tile that is early by a buffer at its pin, and move a late one up the tree
-for {set round 0} {$round < $::env(CTS_ALIGN_ROUNDS)} {incr round} {
-  set moved 0
-  foreach {name offset} [tile_offsets ss] {
-    set iterm [[$block findInst $name] findITerm core_clk]
-    if {$offset < -$tolerance} {
-      delay_pins [list $iterm]
-      incr moved
-    } elseif {$offset > $tolerance} {
-      set parent [parent_net $iterm]
-      if {$parent ne "" && [string match tile_clock_column_* [$parent getName]]
-          && [string match tile_clock_upper_* [[[[$iterm getNet] getFirstOutput] getInst] getName]]} {
-        $iterm connect $parent
-        incr moved
-      }
-    }
-  }
-  if {$moved == 0} {
-    break
-  }
-  update_arrivals
-}
-foreach corner {ss ff} {
-  set line {}
-  foreach {name offset} [tile_offsets $corner] {
-    lappend line [format "%s %+.1f" $name $offset]
-  }
-  utl::info FLW 215 "Tile registers against the top's mean at $corner (ps): [join $line {, }]."
-}
-
-# Registers on port paths, traced through the port buffers. The clocks, the
-# reset inputs and the scan enable reach no port register.
-proc port_registers {} {
-  set block [ord::get_db_block]
-  set skip {core_clk ring_clk core_rst_n ring_rst_n scan_en}
-  set found {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getName] in $skip || [$bterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$bterm getIoType] eq "INPUT"} {
-      set nets [list $net]
-      while {[llength $nets] > 0} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            continue
-          }
-          set master [[[$iterm getInst] getMaster] getName]
-          if {[regexp {^(BUF|INV)} $master]} {
-            lappend nets [[[$iterm getInst] findITerm Y] getNet]
-          } elseif {[regexp {^(SDF|DFF)} $master]} {
-            lappend found [[$iterm getInst] findITerm CLK]
-          }
-        }
-      }
-    } else {
-      set driver [$net getFirstOutput]
-      while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
-        set driver [[[$driver getInst] findITerm A] getNet]
-        set driver [expr {$driver eq "NULL" ? "NULL" : [$driver getFirstOutput]}]
-      }
-      if {$driver ne "NULL" && [regexp {^(SDF|DFF)} [[[$driver getInst] getMaster] getName]]} {
-        lappend found [[$driver getInst] findITerm CLK]
-      }
-    }
-  }
-  return [lmap iterm [lsort -unique $found] {sta_pin $iterm}]
-}
-set port_pins [port_registers]
+set port_pins [lmap iterm $::port_clock_pins {sta_pin $iterm}]
 
 # Offsets of the port registers from the mean of their own clock
 proc port_offsets {pins corner} {

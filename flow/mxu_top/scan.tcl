@@ -102,6 +102,15 @@ dict for {clock members} $domains {
   }
 }
 
+# End the chains on port registers. Sign-off counts the flops next to the
+# scan ports as port registers in func, so they hang on the port registers'
+# subtree of the clock, which the clock trunk builds.
+source $::env(FLOW_DIR)/mxu_top/clock.tcl
+set chain_ends [dict create]
+foreach iterm [port_registers {scan_*}] {
+  dict set chain_ends [$iterm getInst] 1
+}
+
 # Stitch each domain on its own ports
 foreach {clock first last} [list core_clk 0 end-1 ring_clk end end] {
   if {![dict exists $domains $clock]} {
@@ -114,7 +123,7 @@ foreach {clock first last} [list core_clk 0 end-1 ring_clk end end] {
   if {[llength $members] > $limit} {
     utl::warn FLW 182 "[llength $members] $clock scan flops exceed [llength $domain_inputs] chains of $::env(SCAN_MAX_LENGTH)."
   }
-  set lengths [stitch_stripes $members $domain_inputs $domain_outputs $clock_groups]
+  set lengths [stitch_stripes $members $domain_inputs $domain_outputs $clock_groups $chain_ends]
   utl::info FLW 183 "Stitched [llength $members] $clock scan flops into [llength $domain_inputs] chains of $lengths."
   dict unset domains $clock
 }

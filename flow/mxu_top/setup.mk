@@ -94,22 +94,23 @@ export PLACE_MAX_UTILIZATION = 95
 # out to the channels: half a tile in x and in y, in um
 export PLACE_MAX_DISPLACEMENT = 60 75
 
-# clock tree. The tiles get a tree of their own, fed through repeaters from
-# the register tree, and the tiles and the port registers are then brought
-# to the mean arrival of the top's registers in steps of one small buffer.
-# Each SRAM clock pin hangs on the free-running net within CTS_SRAM_REACH_UM
-# whose arrival is nearest that of the registers driving the SRAM's inputs.
+# clock tree. cts_pre.tcl places a trunk from the clock port: H-trees along
+# the north strip and the row channel to the tile pins, and a root for each
+# register group, below which the tree builder works. cts_post.tcl brings the
+# groups and their clock gates to one arrival with chains of the alignment
+# buffer (about CTS_ALIGN_STEP_PS each at SS), the tiles to that arrival less
+# their insertion delay, and hangs each SRAM clock pin on the net within
+# CTS_SRAM_REACH_UM whose arrival is nearest that of its input registers.
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER_UM = 40
 export CTS_SETUP_MARGIN_PS = 10
 export CTS_HOLD_MARGIN_PS = 12
 export CTS_SRAM_REACH_UM = 80
-export CTS_TILE_REPEATER_UM = 100
-export CTS_TILE_REPEATER_PS = 50
 export CTS_PORT_REACH_UM = 40
 export CTS_ALIGN_TOLERANCE_PS = 20
 export CTS_ALIGN_BUFFER = BUFx2
-export CTS_ALIGN_ROUNDS = 8
+export CTS_ALIGN_STEP_PS = 40
+export CTS_ALIGN_ROUNDS = 10
 
 # global and detailed routing
 # Global routing reserves 15% of M2 and M3 and 10% above for detailed
