@@ -176,6 +176,25 @@ Review of the revision
      - Severity
      - Fix
      - Covered by
+   * - The column stages add 1,024 flops to the 14 core chains of 544 and
+       545 flops, which then hold about 618 flops each, over the limit of
+       600. Synthesis counted 1,342 added flops, 641 a chain.
+     - serious
+     - The core chain count is derived from the flop count with margin: 16
+       chains of 560 and 561 (Wadebridge-MXU specification, Scan). The scan
+       ports widen with ``SCAN_CHAINS`` to 81 bits.
+     - the scan shift check (Project checks) on the next routed top (open,
+       the revised netlist has not been stitched yet)
+   * - The lower tiles' clock crosses the upper tiles on a wire whose driver
+       is already a BUFx16f, with a slew of 520 to 549 ps. A straight 132 um
+       M7 span gives about 45 ps, so a stronger driver does not cure it.
+     - serious
+     - The routed net went round the array on M4 and M5 (7.2 kohm), because
+       M7 over the upper tiles is full of the lower tiles' signals. The top's
+       clock trunk, placed by script, reaches the lower tiles' clock pins by
+       an H-tree along the row channel.
+     - sign-off's clock slew and the flat timing's clock slew figure on the
+       next routed top (open)
    * - The interface stated a ready latency of one cycle on the drain and
        status ports, while ``dr_ready`` high at edge n and low from n+1 still
        moves a beat at n+2 (``cmd_sts_*`` alike), so a sink built from the
@@ -190,3 +209,140 @@ Review of the revision
        at edge n+2 follows ready at edge n. Both runs pass. The sink check
        was seen to fail with one word of space less (``+sink_space=1``), as
        recorded in Bench sink with the stated ready latency.
+   * - The column stage makes the credit loop nine cycles. Eight credits give
+       eight beats in nine cycles, 36 cycles for a result, and nine credits
+       over eight FIFO entries can overwrite a beat.
+     - minor
+     - Nine credits and nine beat FIFO entries, with the check and drain
+       tables a cycle later (Top level, Drain).
+     - ``workload`` (``FIGURE result_cycles 256``), and ``backpressure`` and
+       ``backpressure`` with ``+seed=2``, in which random ``dr_ready`` meets a
+       sink with exactly the stated space and no beat is lost
+   * - Sign-off counts the first and last flop of each core chain as port
+       registers in ``func``. Stitched by location, they sit on any branch of
+       the tree and widen the port registers' clock skew.
+     - minor
+     - The chains end on flops of the port registers' own subtree, which the
+       top's scan stitching and clock trunk provide.
+     - sign-off's port skew check (clocks) on the next routed top (open)
+   * - The requirements ask for a valid/ready drain stream. A sink that takes
+       a word only at an edge at which its ready is high, and holds ready at
+       edges n-1 and n but not at n+1, loses the beats that move at n+1 and
+       n+2. The status port behaves the same way.
+     - serious
+     - None in the design. Every input is read by a register with no logic
+       between the pin and the register, so ready cannot stop a word already
+       on its way. The two-edge ready latency is kept and stated exactly
+       (Interface, Handshakes), and Integration notes, Port budgets states
+       it. It remains a deviation from the wording of the requirements that
+       the chip team must accept.
+     - ``backpressure`` and ``backpressure`` with ``+seed=2`` for the stated
+       behaviour. Acceptance of the deviation is open.
+   * - The track budget pooled the north strip, the row channel and the south
+       strip (45.9 um, about 1,400 tracks), although wires between the north
+       strip's cells can use only the strip's 35.1 um, about 1,090 tracks.
+       The collector still ORs all four column words.
+     - serious
+     - The budget counts the north strip alone and names what crosses each
+       tile column boundary (Wadebridge-MXU specification, Floorplan).
+       Whether the strip carries it is a layout matter judged at global
+       routing. If it does not, the next step is to OR the column words
+       along the strip, so that one 256-bit bus crosses each boundary.
+     - global routing of the revised top, with its overflow over the north
+       strip and around ``u_drain`` (open, running)
+   * - The placement table put the upper tiles at y = 141.750, the origin
+       for the former 8.1 um row channel, which leaves a north strip of
+       31.59 um instead of 35.1 um.
+     - minor
+     - The table gives the revised top's floorplan: upper tiles at 138.240
+       over a 4.590 um row channel, and SRAMs 3.504 um lower than before.
+     - the floorplan of the revised top, which places every tile and SRAM at
+       the table's origins
+   * - The top's own flops are 88.1% gated (8,118 of 9,212), under 90%, and
+       the specification did not say at which level the target is measured.
+     - minor
+     - The target is measured flat over the top and its eight tiles, and the
+       top's own figure is given beside it (Top level, Clock gating).
+     - the gated-flop share check (Project checks), which judges the top
+       flat: 91.93% on the synthesized netlists of the revised RTL, 88.12%
+       for the top's own flops
+   * - The scan ports widen after RTL freeze, but ``SCAN_CHAINS``,
+       ``TILE_SCAN_CHAINS`` and the bit of each chain were not given, so
+       neither a scan testbench nor the SoC can connect the chains.
+     - minor
+     - Interface, Ports gives ``SCAN_CHAINS`` = 8 x 8 + 16 + 1 = 81 and the
+       bits of the tile, core and ring chains.
+     - the scan shift check (Project checks) on the next routed top, which
+       traces every chain from its port (open)
+   * - The status word "leaves" when ``cmd_sts_ready`` was high at the edge
+       before, and the last beat is reported "one edge after it left". Read
+       as moving at the port, both give a one-edge latency and a status one
+       cycle late.
+     - minor
+     - Top level, Command path names the edges: the status is loaded into
+       ``cmd_sts_data`` at the edge after ready was high and moves at the
+       next, and a result is marked drained at the edge at which its last
+       beat moves.
+     - ``backpressure`` and ``backpressure`` with ``+seed=2``, which check
+       every status word against ready two edges before
+   * - The column stage's word registers are clocked only when a tile of the
+       column answers. A word zeroed before the register would stay in a
+       column that does not answer, and the OR in the collector would
+       corrupt the next beat.
+     - note
+     - The stage zeroes each word at its output with the tile's answer flag,
+       registered on an ungated clock, as the RTL does (Top level, Drain).
+     - every bench run, since each drains random data and compares every
+       beat with the model. On a scratch copy of the column stage that zeroes
+       before the register, all twelve runs fail on drain beats.
+   * - The request formula names a lower request for word -1 at k = 0 and an
+       upper request of tile 8 at k = 32.
+     - note
+     - Neither request is issued, as Top level, Drain now says and the
+       drain collector does.
+     - open: a stray request changes no beat, so no bench run shows one. An
+       assertion that each tile is asked for words 0 to 7 once per drain
+       would cover it.
+   * - The rate below K of about 61 was given as "about 61" cycles, and the
+       text allowed 60 or 61.
+     - note
+     - Top level, Latencies gives the measured rate: one result every 61
+       cycles for K = 1, 16, 60 and 61, and every 62 cycles for K = 62.
+     - a simulation of the RTL of commit 700c10d kept out of the repository.
+       No bench run checks the figure, which no requirement uses (open).
+   * - The added flops were given as 1,342, while the parts named (four
+       column stages of 259 and one FIFO entry of 257) make 1,293, and the
+       1,036 column stage flops read as if they came on top of the 9,212.
+     - note
+     - Wadebridge-MXU specification, Scan splits the 1,342 into the column
+       stages, the ninth FIFO entry, the request pipeline and the FIFO
+       pointers, and Top level, Clock gating says that the 9,212 include the
+       column stages.
+     - the gated-flop share check, which counts 9,212 top flops on the
+       synthesized netlist of the revised RTL. The split was counted by
+       register name against the first-pass netlist.
+   * - ``TILE_CHECK_DELAY`` had no value, and Top level used it for the check
+       start (L+4) while Tile uses it for the first request on the pins
+       (L+6).
+     - note
+     - Tile gives ``TILE_CHECK_DELAY`` = 6 and ``TILE_DRAIN_LATENCY`` = 4 as
+       in ``mxu_pkg``, both at the tile pins. Top level starts the check two
+       cycles before its first request reaches the pins.
+     - the tile bench (``mxu_tile_tb``, ``+seed=1``, ``+seed=2`` and
+       ``+seed=3 +withhold_early``), which asks for the check words from
+       L + ``TILE_CHECK_DELAY`` on. All three pass on the RTL of commit
+       700c10d.
+   * - Top level, Latencies called its figures measured without the RTL they
+       were measured on. Protocol directed test 4 is timed from the check,
+       which now decides a cycle later, so a bench with a fixed offset would
+       miss the case of a pass in the cycle that writes beat 2.
+     - note
+     - The figures were measured again on the RTL of commit 700c10d for
+       K = 1, 16 and 256 and agree with the tables, which Top level,
+       Latencies now says. The bench sweeps beat 2 of test 4 over 28
+       timings, so the later decision needs no change there.
+     - ``protocol`` test 4: on the revised RTL the pass drops the hold from
+       12 cycles after the write of beat 2 to 15 cycles before it, a cycle
+       earlier at each timing and in the same cycle at one of them, as a
+       monitor kept out of the repository showed. No bench run asserts the latency
+       figures (open).

@@ -47,9 +47,21 @@ scan_in        in    SCAN_CHAINS             scan chain inputs
 scan_out       out   SCAN_CHAINS             scan chain outputs
 ============== ===== ============ ========== =====================================
 
-``SCAN_CHAINS`` is set in ``mxu_pkg``. Every input is read by a register and
-every output is driven by a register, with no logic between the pin and the
-register.
+Every input is read by a register and every output is driven by a register,
+with no logic between the pin and the register.
+
+The scan ports carry every chain of the macro. ``SCAN_CHAINS`` is set in
+``mxu_pkg`` as 8 x ``TILE_SCAN_CHAINS`` + ``CORE_SCAN_CHAINS`` +
+``RING_SCAN_CHAINS`` = 8 x 8 + 16 + 1 = 81, and the bits of ``scan_in`` and
+``scan_out`` belong to the chains as follows.
+
+============ ==================================== ============
+Bits         Chains                               Clock
+============ ==================================== ============
+8t to 8t+7   tile t = 2r + c, on its own ports    core_clk
+64 to 79     core chains of the top               core_clk
+80           ring chain                           ring_clk
+============ ==================================== ============
 
 Handshakes
 ----------
@@ -64,6 +76,10 @@ The status port and the drain stream are outputs with a ready latency of two
 edges. The design registers ``cmd_sts_ready`` and ``dr_ready`` at each edge,
 and a word can move at edge n + 2 only if the ready input was high at edge n.
 A word moves at every edge at which valid is high, so the sink must take it.
+Because ready goes to a register first, like every input, it cannot stop a
+word that is already on its way. A sink built for the usual valid/ready rule,
+which takes a word only at an edge at which its ready is high, therefore
+loses the words of the two edges after it lowers ready.
 
 ================================== =====================================
 Ready input                        Words that can still move
@@ -373,6 +389,5 @@ Throughput
 With ``ACC_SETS`` = 2 and operands streamed for every result, a result with
 K = 256 leaves every 256 cycles, back to back. The bench prints this figure as
 ``FIGURE result_cycles N``, the mean interval between the last beats of
-consecutive K = 256 results. Results with K below about 61 take about 61
-cycles each, which the check and the drain set. Latencies and sizes are given
-in Top level.
+consecutive K = 256 results. For small K the check and the drain set the
+rate. Latencies, this rate and the sizes are given in Top level.

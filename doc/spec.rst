@@ -97,12 +97,12 @@ are estimates until the outline is fixed at RTL freeze:
 ============================== =================================
 Quantity                       Value
 ============================== =================================
-top cells, synthesized         4,856 um2, 6,788 um2 with scan and allowance
+top cells, synthesized         5,295 um2, 7,458 um2 with scan and allowance
 tile cells                     7,533 um2 routed, eight times
 SRAMs                          7,262 um2
 core                           478.602 x 298.620 um (142,920 um2, 1.603:1)
 die                            480.762 x 300.780 um (1.08 um margin)
-flat utilization               52.0% planned
+flat utilization               52.5% planned
 ============================== =================================
 
 From south to north the core holds a 6.21 um strip, the lower tile row
@@ -130,7 +130,7 @@ word only rises to the strip above its column in one cycle and runs along
 the strip from a register in the next.
 
 The floorplan stops when the strip is lower than those modules' cells need at
-50% density across the core: 2,810 um2 of cells need 14.7 um, and the strip
+50% density across the core: 3,278 um2 of cells need 17.1 um, and the strip
 is 35.1 um. The command unit
 is placed in the north-west, in the west channel and the strip's west end
 next to the command pins. The ring node, its crossing and the fault register
@@ -155,13 +155,27 @@ it went down to 4.59 um and the north strip grew by the difference.
 
 Every horizontal wire of the top runs in the strips or the row channel,
 because the tile's abstract blocks M2, M4 and M6 and the top routes only up
-to M7. About 1,300 nets cross each boundary between two tile columns (drain
-words on their way from the column stages to the collector, operand copies
-on their way to the feeders). M2, M4 and M6 give 62 horizontal tracks per
-um, of which about half remain after the cells' pins, the supply straps and the router's
-derating. The tile is shaped just under one 105.6 um pitch wide, so that
-the column channels close and the 45.9 um of strips and row channel give
-about 1,400 tracks.
+to M7. M2, M4 and M6 give 62 horizontal tracks per um, of which about half
+remain after the cells' pins, the supply straps and the router's derating.
+The tile is shaped just under one 105.6 um pitch wide, so that the column
+channels close. The wires between cells of the north strip can in practice
+use only the strip, because the row channel takes the lower row's wires down
+to their pins and the south strip lies beyond both tile rows. The 35.1 um
+strip therefore gives them about 1,090 tracks at each boundary between two
+tile columns.
+
+In the first placed top, whose collector took the words of all eight tiles
+in one place, 1,275 to 1,316 nets crossed each boundary. With the column
+stages a boundary carries the operand bits of the tile columns beyond it on
+their way to the feeder copies (224, 192 and 160 from west to east),
+the 256-bit word of each column stage on the far side of the collector's
+capture registers, and those wires from the capture registers to the beat
+FIFO, the check unit and the ``dr_*`` pins that cross it. How many wires
+cross the busiest boundary depends on where the placer puts the capture
+registers and the OR of the column words, so global routing of the top
+decides whether the strip carries them. If it does not, the next step is to
+OR the column words along the strip, so that one 256-bit bus crosses each
+boundary.
 
 Over a tile, M7 is the only vertical layer that the top has, and every wire
 of the lower row crosses the upper tile on it. The global router closes its
@@ -183,19 +197,19 @@ column has its pins on a channel of its own. The checksum store and the
 retry log hang below the B banks in MY, their pin edges in line with the B
 banks' and facing the check unit. No SRAM is rotated, and every SRAM origin
 is a multiple of 0.048 um in y, so that the M4 pins lie on M4 tracks. Tile
-origins are multiples of 0.96 um, the common step of the M5, M7 and M9
+origins are multiples of 0.96 um in x, the common step of the M5, M7 and M9
 tracks.
 
 ============== ==================== ====== =========================
 Role           Instance             Orient Lower left (um)
 ============== ==================== ====== =========================
-A even         gen_bank[0].u_sram_a R0     9.504, 184.080
-A odd          gen_bank[1].u_sram_a R0     9.504, 100.080
-B even         gen_bank[0].u_sram_b MY     26.224, 184.080
-B odd          gen_bank[1].u_sram_b MY     26.224, 100.080
-checksum store u_sram_checksum      MY     9.694, 50.256
-retry log      u_sram_log           MY     28.314, 41.232
-tiles c = 0    u_tile_r<p>_c0       R0     52.800 + 105.6 p, 141.750
+A even         gen_bank[0].u_sram_a R0     9.504, 180.576
+A odd          gen_bank[1].u_sram_a R0     9.504, 96.576
+B even         gen_bank[0].u_sram_b MY     26.224, 180.576
+B odd          gen_bank[1].u_sram_b MY     26.224, 96.576
+checksum store u_sram_checksum      MY     9.694, 46.752
+retry log      u_sram_log           MY     28.314, 37.728
+tiles c = 0    u_tile_r<p>_c0       R0     52.800 + 105.6 p, 138.240
 tiles c = 1    u_tile_r<p>_c1       R0     52.800 + 105.6 p, 7.290
 ============== ==================== ====== =========================
 
@@ -327,9 +341,11 @@ Scan
 Every flop except the synchronizer stages is on a scan chain. A chain holds
 one clock domain and at most 600 flops. Each tile has ``TILE_SCAN_CHAINS``
 chains on its own ports, and the top has ``CORE_SCAN_CHAINS`` chains of core
-flops and ``RING_SCAN_CHAINS`` of ring flops. Flops are swapped and chains
-stitched by the project's own scripts, by location, and no chain ends on a
-synchronizer's first stage. Because the ASAP7 scan flop has only an inverted
+flops and ``RING_SCAN_CHAINS`` of ring flops. The tile's 4,722 flops with two
+accumulator sets fill 8 chains of 590 and 591, so ``TILE_SCAN_CHAINS`` is 8
+(11 with three sets), and the macro has 81 chains (Interface, Ports). Flops
+are swapped and chains stitched by the project's own scripts, by location,
+and no chain ends on a synchronizer's first stage. Because the ASAP7 scan flop has only an inverted
 output, chains invert between stages.
 
 The chain counts of the top come from its synthesized netlist (``make
@@ -344,8 +360,19 @@ synchronizer stages of the core domain                                 4
 core scan flops                                                        8,965
 ====================================================================== ======
 
-The drain column stages and the collector's ninth beat FIFO entry added 1,342
-flops to the core, which filled 14 chains of 544 and 545 before. Over 14 chains the core would now need 641 flops a chain, and over 15 it
+The drain column stages added 1,342 flops to the core, which filled 14
+chains of 544 and 545 before:
+
+====================================================================== ======
+Added flops                                                            Count
+====================================================================== ======
+four column stages (256 word bits and 3 control flops each)            1,036
+ninth beat FIFO entry (256 data bits, ``dr_last``, index, gate enable) 261
+request pipeline (one more stage, and the answering tiles)             43
+beat FIFO pointers (one more bit each)                                 2
+====================================================================== ======
+
+Over 14 chains the core would now need 641 flops a chain, and over 15 it
 would need 598, which leaves no room for the flops that repair and later
 changes add. ``CORE_SCAN_CHAINS`` is therefore 16, which gives chains of 560
 and 561 flops, 39 (6.5%) below the limit. The ring domain's 239 scan flops

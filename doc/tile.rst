@@ -104,7 +104,8 @@ Check and drain words
 ---------------------
 
 A request on the tile pins in cycle n is answered with ``drain_valid`` high in
-cycle n + ``TILE_DRAIN_LATENCY``. Requests may come in consecutive cycles.
+cycle n + ``TILE_DRAIN_LATENCY``, which is 4. Requests may come in consecutive
+cycles.
 
 Every request of word 8 or 9 computes, for the requested set, the row sums
 S_i = sum over j of res(acc[i][j]) and the column sums T_j = sum over i of
@@ -144,8 +145,9 @@ column, and a column likewise. A disabled row or column contributes zero on
 both sides and never sets a bit. The residues in words 8 and 9 are canonical,
 and a disabled row or column reads as zero.
 
-The top may request check words of a set no earlier than ``TILE_CHECK_DELAY``
-cycles after that set's last step was on the tile pins. It never sends a step
+The top may put a request for check words of a set on the tile pins no
+earlier than ``TILE_CHECK_DELAY`` cycles after that set's last step was there,
+and ``TILE_CHECK_DELAY`` is 6. It never sends a step
 into a set whose words it still requests, and the first step of the next
 result in a set may be on the pins in the cycle after the last word request of
 that set.

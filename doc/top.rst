@@ -114,24 +114,26 @@ this edge.
 
 The window keeps the command order. The sequencer marks an entry started or
 rejected, the check unit writes the result code, and the drain collector
-marks it drained with the last beat. The oldest entry leaves on the status
-port when it is finished and ``cmd_sts_ready`` was high at the edge before.
-The drain collector reports the last beat one edge after it left, so the
-status of a result leaves at the earliest two cycles after its last drain
-beat. No result starts its check while four entries that the check pointer
-has passed wait for the port. A finished entry that the check pointer has
-not reached, such as a rejection behind the result in check, is not counted,
-because it cannot leave before that result drains.
+marks it drained at the edge at which its last beat moves on the drain port,
+one edge after the beat left the beat FIFO. The oldest entry, once finished,
+is loaded into ``cmd_sts_data`` at the edge after one with ``cmd_sts_ready``
+high, and it moves at the next edge. The status of a result therefore moves
+at the earliest two edges after its last drain beat. No result starts its
+check while four entries that the check pointer has passed wait for the
+port. A finished entry that the check pointer has not reached, such as a
+rejection behind the result in check, is not counted, because it cannot
+leave before that result drains.
 
 Check
 -----
 
 Only the oldest outstanding result is checked, and only after the older one
-has drained. The check starts TILE_CHECK_DELAY cycles after the last step of
-its set was on the tile pins and asks the two tiles of one physical column
-at a time for word 8 and then word 9, in eight consecutive cycles. The
-answers are captured and added modulo 2^16-1 into the row and column
-checksum vectors. Row checksum 4r+i is the sum of R_i of tiles (r, 0) and
+has drained. The check starts two cycles before its first request reaches
+the tile pins, and that request comes ``TILE_CHECK_DELAY`` cycles after the
+last step of its set was on the pins (Tile, Check and drain words). The check
+asks the two tiles of one physical column at a time for word 8 and then word
+9, in eight consecutive cycles. The answers are captured and added modulo
+2^16-1 into the row and column checksum vectors. Row checksum 4r+i is the sum of R_i of tiles (r, 0) and
 (r, 1), and column checksum 8c+j the sum of C_j of the four tiles of column
 c. The vectors are canonical and hold the shadow's residues, which equal the
 accumulator sums of a result that passes.
@@ -164,7 +166,8 @@ Drain
 The collector asks for the data words of a result in drain order. In request
 cycle k (0 to 32) it asks tile 2(k/8) for word k mod 8 and tile
 2((k-1)/8)+1 for word (k-1) mod 8, so that the lower tile of a physical
-column runs one word behind the upper one. Every request cycle from k = 1 on
+column runs one word behind the upper one. The lower tile is not asked at
+k = 0, nor the upper tile at k = 32. Every request cycle from k = 1 on
 then completes one beat: an even word is held for a cycle and joined to the
 odd word that follows it.
 
@@ -172,10 +175,13 @@ The answers of the two tiles of physical column p are registered in a column
 stage of their own, ``u_drain/gen_column[p].u_column``, which stands in the
 north strip above that column. A tile's word therefore travels only from its
 pins to the strip above it in one cycle, and the column stage sends it along
-the strip to the collector in the next. The column stage zeroes the word of a
-tile that did not answer, and the collector ORs the four column words and
-swaps the upper and lower word where the request cycle asks for it. Check
-words take the same path.
+the strip to the collector in the next. The stage's word registers are
+clocked only in a cycle in which a tile of the column answers, so they can
+still hold an older word. Each word is therefore zeroed at the stage output
+unless the tile's ``drain_valid``, registered at the same edge on an ungated
+clock, is high. The collector ORs the four column words and swaps the upper
+and lower word where the request cycle asks for it. Check words take the same
+path.
 
 With d the cycle in which a request is decided:
 
@@ -208,10 +214,11 @@ send its first step into it from the next cycle on.
 Latencies
 ---------
 
-These figures were measured in a smoke simulation of the RTL with every tile,
-``dr_ready`` and ``cmd_sts_ready`` held high and the load stream never
-stalled. They are counted in cycles from the edge that takes the first beat of
-the panel, with the command already waiting.
+These figures were measured in a simulation of the RTL of commit 700c10d
+with K = 1, 16 and 256, full masks, ``dr_ready`` and ``cmd_sts_ready`` held
+high and the load stream never stalled. They are counted in cycles from the
+edge that takes the first beat of the panel, with the command already
+waiting.
 
 =========================================== =================
 Event                                       Cycle
@@ -225,8 +232,11 @@ status word moves                           K+71
 
 From the last step read to the last drain beat is 67 cycles. With
 ``ACC_SETS`` = 2 and operands streamed for every result, K = 256 results
-follow each other every 256 cycles. Below K of about 61 the check and the
-drain set the rate, and one result takes 61 cycles.
+follow each other every 256 cycles. For small K the check and the drain set
+the rate, because the next check starts two cycles after the last beat of
+the older result. Back-to-back commands on one kept panel then leave a
+result every 61 cycles for K = 1, 16, 60 and 61, and every 62 cycles for
+K = 62, where the steps set the rate again.
 
 Register file
 -------------
@@ -269,13 +279,17 @@ checksum vectors    row and column vectors, syndromes    a check word captured i
 checksum latch      CHK_DATA latch                       a CHK_DATA0 read of the store
 =================== ==================================== ===================================================
 
-The netlists of the flow's synthesis (``make synth`` of each level, Yosys with
-the tile and the SRAMs as black boxes at the top) hold 46,988 flops. A flop
-counts as gated when its clock pin is driven by a clock gate. The eight tiles
-hold 37,776 flops (35,080 gated) and the top 9,212 (8,118 gated), so 91.9% of
-all flops are behind a gate. The four column stages add 1,036 flops to the
-top, of which 1,024 are gated. The flow's gated-flop check on the placed
-netlists is the measure that counts.
+The target of at least 90% gated flops is measured flat, over the top's own
+flops and those of its eight tiles, as the project's gated-flop check
+(Project checks) measures it. A flop counts as gated when its clock pin is
+driven by a clock gate. The netlists of the flow's synthesis (``make synth``
+of each level, Yosys with the tile and the SRAMs as black boxes at the top)
+hold 46,988 flops. The eight tiles hold 37,776 flops (35,080 gated) and the
+top 9,212 (8,118 gated), so 91.93% of all flops are behind a gate. The top's
+own flops alone reach 88.12%, because its control registers and the ring
+domain run ungated. Of the top's 9,212 flops, the four column stages hold
+1,036, of which 1,024 are gated. The check is repeated on the placed and
+routed netlists.
 
 Reset
 -----
