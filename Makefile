@@ -40,3 +40,6 @@ include flow/mxu_top/top.mk
 
 # project checks
 include scripts/checks.mk
+
+# hand-off views
+include flow/handoff.mk
