@@ -24,7 +24,7 @@ and the output folder with ``HANDOFF_DIR``:
 
 .. code-block:: sh
 
-   make handoff HANDOFF_TOP_DIR=build/lead/old_final/mxu_top HANDOFF_TILE_DIR=build/lead/old_final/mxu_tile
+   make handoff HANDOFF_TOP_DIR=build/saved/mxu_top HANDOFF_TILE_DIR=build/saved/mxu_tile
 
 A view is built again when one of its inputs changes, and also when the
 input folders change to files that are older than the view. Every run uses

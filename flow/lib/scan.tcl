@@ -163,8 +163,8 @@ proc group_runs {entries groups} {
 # Stitch one clock domain's flops into stripes, one a chain, between the
 # given scan ports, paired by bit from west to east. With groups (a dict of
 # flop to group), each half stripe takes its flops group by group. With ends
-# (a dict of flops), each chain starts and ends on such a flop of its stripe
-# where the stripe holds two.
+# (a dict of flops), each chain starts and ends on such a flop, which a
+# stripe without two of its own takes from its nearest neighbours.
 proc stitch_stripes {members inputs outputs {groups {}} {ends {}}} {
   set block [ord::get_db_block]
   set chain_count [llength $inputs]
@@ -186,11 +186,44 @@ proc stitch_stripes {members inputs outputs {groups {}} {ends {}}} {
     lappend by_x [list {*}[$inst getLocation] $inst]
   }
   set by_x [lsort -integer -index 0 $by_x]
-  set lengths {}
+  set stripes {}
   set start 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set end [expr {($total * ($chain + 1)) / $chain_count}]
-    set stripe [lrange $by_x $start [expr {$end - 1}]]
+    lappend stripes [lrange $by_x $start [expr {$end - 1}]]
+    set start $end
+  }
+
+  # Give a stripe with fewer than two end flops those of its nearest
+  # neighbours, in exchange for its own flops nearest to them
+  if {[dict size $ends] > 0} {
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+      for {set step 1} {$step < $chain_count} {incr step} {
+        foreach other [list [expr {$chain - $step}] [expr {$chain + $step}]] {
+          if {$other < 0 || $other >= $chain_count} {
+            continue
+          }
+          while {[stripe_ends [lindex $stripes $chain] $ends] < 2 && [stripe_ends [lindex $stripes $other] $ends] > 2} {
+            set mine [lsort -integer -index 0 [lindex $stripes $chain]]
+            set theirs [lsort -integer -index 0 [lindex $stripes $other]]
+            if {$other > $chain} {
+              set mine [lreverse $mine]
+            } else {
+              set theirs [lreverse $theirs]
+            }
+            set given [lsearch -exact [lmap entry $theirs {dict exists $ends [lindex $entry 2]}] 1]
+            set taken [lsearch -exact [lmap entry $mine {dict exists $ends [lindex $entry 2]}] 0]
+            lset stripes $chain [lreplace $mine $taken $taken [lindex $theirs $given]]
+            lset stripes $other [lreplace $theirs $given $given [lindex $mine $taken]]
+          }
+        }
+      }
+    }
+  }
+
+  set lengths {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set stripe [lindex $stripes $chain]
     set half [expr {[llength $stripe] / 2}]
     set north [group_runs [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]] $groups]
     set south [group_runs [lsort -integer -decreasing -index 1 [lrange $stripe $half end]] $groups]
@@ -223,9 +256,13 @@ proc stitch_stripes {members inputs outputs {groups {}} {ends {}}} {
     release_port $out_port
     $out_port connect $net
     lappend lengths [llength $order]
-    set start $end
   }
   return $lengths
+}
+
+# Number of end flops in a stripe
+proc stripe_ends {stripe ends} {
+  return [llength [lsearch -all -exact [lmap entry $stripe {dict exists $ends [lindex $entry 2]}] 1]]
 }
 
 # Area that the swap to scan flops will add, in um2
