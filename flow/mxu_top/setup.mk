@@ -120,14 +120,12 @@ export GRT_LAYER_ADJUSTMENTS = M2-M3 0.15 M4-M7 0.1
 export GRT_SETUP_MARGIN_PS = 5
 export GRT_HOLD_MARGIN_PS = 10
 
-# This pass goes on from global routing with the overflow that ten rounds
-# leave and skips repair on its detours, and detailed routing stops after
-# its fourth iteration (the router counts its last iteration from 0), so
-# that the top reaches GDS within a working day; the markers left are
-# listed by the sign-off run.
+# Global routing repairs slew and timing on its routes. It goes on with the
+# overflow that ten rounds leave, so that a probe reports where it stands;
+# detailed routing starts only from a global route without overflow.
 export GRT_CONGESTION_ITERATIONS = 10
 export GRT_ALLOW_CONGESTION = 1
-export GRT_SKIP_REPAIR = 1
+export GRT_SKIP_REPAIR = 0
 export ROUTE_END_ITERATION = 3
 
 # final layout, with the routed tile; the fakeram views have no layout
