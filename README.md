@@ -106,8 +106,14 @@ This runs the locked limits, design, bench and coverage checks of both
 levels, the mutants at the top, the tile flow through global placement, the
 top's synthesis, `signoff run --early` on both levels, the floorplan and scan
 target check, and the project's gating, SLVT, reset and scan checks with
-their failing cases. `.ci/run` calls it. It takes about 50 minutes at eight
-threads.
+their failing cases. `.ci/run` calls it. The steps run side by side on
+`CI_THREADS` cores (by default all of the machine's). Each step starts when
+the steps whose output it reads have finished, and the log ends with every
+step's start and wall time and the whole run's. At commit c5a96de with
+`CI_THREADS=6`, while other flow runs shared the machine's 15 cores (load
+average 11 to 18), it took 26 minutes. Under the same load and threads,
+commit 1242598 took 44 minutes with its steps one after another and 24
+minutes side by side.
 
 `make signoff` rebuilds both levels to GDS (`make tile-final top-final`),
 runs the whole `signoff run` on the tile and then on the top, and runs the
