@@ -223,6 +223,14 @@ proc mean_arrival {iterms corner} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+# Sum of the mean arrivals at the slow and the fast corner. A step of delay
+# buffers scales by about 0.6 from SS to FF and the trunk's wires by about
+# 0.75, so balancing the sum leaves equal and opposite errors at the two
+# corners, where balancing SS alone left 111 ps between groups at FF.
+proc balance_arrival {iterms} {
+  return [expr {[mean_arrival $iterms ss] + [mean_arrival $iterms ff]}]
+}
+
 # Units of the balance: the registers that each group root clocks directly
 # and those behind each of its clock gates
 proc balance_units {} {
@@ -237,31 +245,31 @@ proc balance_units {} {
       lappend gates {*}$root_gates
     }
     if {[llength $registers] > 0} {
-      lappend units [list $name free $registers [mean_arrival $registers ss]]
+      lappend units [list $name free $registers [balance_arrival $registers]]
     }
     foreach gate $gates {
       set registers [lindex [tree_sinks [[$gate findITerm GCLK] getNet]] 0]
       if {[llength $registers] > 0} {
-        lappend units [list $name $gate $registers [mean_arrival $registers ss]]
+        lappend units [list $name $gate $registers [balance_arrival $registers]]
       }
     }
   }
   return $units
 }
 
-# Bring every register group to the latest at the slow corner, and no
-# earlier than the tiles need: first each group root as a whole by the
+# Bring every register group to the latest, by the sum of its arrivals at
+# the two corners, and no earlier than the tiles need: first each group root as a whole by the
 # distance of its latest unit, then each early gate or free part on its own.
 # Delay is added in chains of the alignment buffer, about CTS_ALIGN_STEP_PS a
 # step, for half of the distance left in each round, because a step's delay
 # follows the load it drives.
 set step_ps $::env(CTS_ALIGN_STEP_PS)
-set insertion [tile_insertion ss]
+set insertion [expr {[tile_insertion ss] + [tile_insertion ff]}]
 update_arrivals
 set units [balance_units]
 foreach unit [lsort -real -decreasing -index 3 $units] {
   lassign $unit group part registers mean
-  utl::info FLW 223 [format "Unit %s %s: %d registers at %.1f ps (ss)." $group \
+  utl::info FLW 223 [format "Unit %s %s: %d registers at %.1f ps (ss plus ff)." $group \
     [expr {$part eq "free" ? "free" : [$part getName]}] [llength $registers] $mean]
 }
 set target [tcl::mathfunc::max {*}[lmap unit $units {lindex $unit 3}]]
@@ -289,7 +297,8 @@ for {set round 0} {$round < $::env(CTS_ALIGN_ROUNDS)} {incr round} {
   set units [balance_units]
   set latest [tcl::mathfunc::max {*}[lmap unit $units {lindex $unit 3}]]
   set tiles_latest [tcl::mathfunc::max {*}[lmap name $::tile_clock_pins {
-    dict get [clock_arrivals [sta::find_pin $name/core_clk] ss] core_clk}]]
+    expr {[dict get [clock_arrivals [sta::find_pin $name/core_clk] ss] core_clk]
+          + [dict get [clock_arrivals [sta::find_pin $name/core_clk] ff] core_clk]}}]]
   set target [expr {max($target, $tiles_latest + $insertion)}]
   set group_latest [dict create]
   foreach unit $units {
@@ -300,7 +309,7 @@ for {set round 0} {$round < $::env(CTS_ALIGN_ROUNDS)} {incr round} {
   }
   set moved 0
   dict for {group mean} $group_latest {
-    if {$target - $mean > $tolerance} {
+    if {$target - $mean > 2 * $tolerance} {
       set count [step_count $group $mean [expr {$target - $mean}]]
       delay_chain [lmap root [dict get $::clock_group_roots $group] {$root findITerm A}] $count
       incr moved
@@ -309,7 +318,7 @@ for {set round 0} {$round < $::env(CTS_ALIGN_ROUNDS)} {incr round} {
   if {$moved == 0} {
     foreach unit $units {
       lassign $unit group part registers mean
-      if {$target - $mean <= $tolerance} {
+      if {$target - $mean <= 2 * $tolerance} {
         continue
       }
       set count [step_count "$group $part" $mean [expr {$target - $mean}]]
@@ -338,7 +347,7 @@ for {set round 0} {$round < $::env(CTS_ALIGN_ROUNDS)} {incr round} {
       }
     }
   }
-  utl::info FLW 221 [format "Balance round %d: target %.1f ps, registers up to %.1f ps, tiles need %.1f ps, %d moves." \
+  utl::info FLW 221 [format "Balance round %d (ss plus ff): target %.1f ps, registers up to %.1f ps, tiles need %.1f ps, %d moves." \
     $round $target $latest [expr {$tiles_latest + $insertion}] $moved]
   if {$moved == 0} {
     break
