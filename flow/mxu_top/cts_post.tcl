@@ -163,6 +163,12 @@ proc delay_pins {iterms} {
       && [regexp {^(BUF\w+)_ASAP7} [[[$driver getInst] getMaster] getName] -> driver_base]} {
     set base $driver_base
   }
+
+  # A tile or SRAM clock pin takes a stronger buffer, which keeps its slew
+  # within the clock limit (84 ps on a tile pin behind the small one)
+  if {[[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
+    set base $::env(CTS_MACRO_BUFFER)
+  }
   set net [add_clock_buffer clock_delay_[incr delay_count] $base \
     [expr {$xs / $count / $dbu}] [expr {$ys / $count / $dbu}] $input]
   foreach iterm $iterms {
