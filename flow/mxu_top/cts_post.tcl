@@ -415,7 +415,7 @@ foreach name $::sram_clock_pins {
   }
   set best ""
   if {[llength $arrivals] > 0} {
-    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $::env(CTS_MACRO_BUFFER_PS)}]
     foreach entry $tree {
       lassign $entry net driver leaf
       lassign [iterm_xy $driver] driver_x driver_y
@@ -460,8 +460,13 @@ foreach name $::sram_clock_pins {
     # Delay a pin that no net within reach brings late enough
     if {$best_arrival < $target - $tolerance} {
       delay_chain [list $iterm] [expr {max(1, int(floor(($target - $best_arrival) / (2.0 * $step_ps))))}]
+      continue
     }
   }
+
+  # Drive the pin from a buffer of its own beside it, because a leaf wire
+  # of 70 um gave an SRAM clock pin 175 ps of slew at SS
+  delay_pins [list $iterm]
 }
 update_arrivals
 

@@ -101,8 +101,8 @@ export PLACE_MAX_DISPLACEMENT = 60 75
 # buffer (about CTS_ALIGN_STEP_PS each at SS), the tiles to that arrival less
 # their insertion delay, and hangs each SRAM clock pin on the net within
 # CTS_SRAM_REACH_UM whose arrival is nearest that of its input registers.
-export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER_UM = 40
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER_UM = 20
 export CTS_SETUP_MARGIN_PS = 10
 export CTS_HOLD_MARGIN_PS = 12
 export CTS_SRAM_REACH_UM = 80
@@ -110,6 +110,7 @@ export CTS_PORT_REACH_UM = 40
 export CTS_ALIGN_TOLERANCE_PS = 20
 export CTS_ALIGN_BUFFER = BUFx2
 export CTS_MACRO_BUFFER = BUFx6f
+export CTS_MACRO_BUFFER_PS = 25
 export CTS_ALIGN_STEP_PS = 40
 export CTS_ALIGN_ROUNDS = 10
 
