@@ -396,10 +396,10 @@ foreach corner {ss ff} {
 
 # Hang each SRAM clock pin on the free-running net, within reach, whose
 # driver's clock arrives nearest the mean arrival at the registers that
-# drive the SRAM's inputs, or else on the nearest leaf net. On the nearest
-# leaf the SRAMs were clocked up to 130 ps after those registers at FF,
-# because the tree builder pads the free-running registers to the longest
-# gated branch, and their write paths missed hold by as much.
+# drive the SRAM's inputs, by the sum of the two corners' arrivals, or
+# else on the nearest leaf net. By the slow corner alone, one SRAM hung on
+# the port registers' subtree, whose long wires scale little to FF, and its
+# write data missed hold by 125 ps at FF.
 set tree [free_tree_nets]
 set sram_reach [expr {$::env(CTS_SRAM_REACH_UM) * $dbu}]
 foreach name $::sram_clock_pins {
@@ -408,14 +408,15 @@ foreach name $::sram_clock_pins {
   lassign [iterm_xy $iterm] x y
   set arrivals {}
   foreach register [input_registers $inst] {
-    set times [clock_arrivals [sta_pin $register] ss]
-    if {[dict exists $times core_clk]} {
-      lappend arrivals [dict get $times core_clk]
+    set slow [clock_arrivals [sta_pin $register] ss]
+    set fast [clock_arrivals [sta_pin $register] ff]
+    if {[dict exists $slow core_clk] && [dict exists $fast core_clk]} {
+      lappend arrivals [expr {[dict get $slow core_clk] + [dict get $fast core_clk]}]
     }
   }
   set best ""
   if {[llength $arrivals] > 0} {
-    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $::env(CTS_MACRO_BUFFER_PS)}]
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - 2 * $::env(CTS_MACRO_BUFFER_PS)}]
     foreach entry $tree {
       lassign $entry net driver leaf
       lassign [iterm_xy $driver] driver_x driver_y
@@ -423,16 +424,18 @@ foreach name $::sram_clock_pins {
       if {$distance > $sram_reach} {
         continue
       }
-      set times [clock_arrivals [sta_pin $driver] ss]
-      if {![dict exists $times core_clk]} {
+      set slow [clock_arrivals [sta_pin $driver] ss]
+      set fast [clock_arrivals [sta_pin $driver] ff]
+      if {![dict exists $slow core_clk] || ![dict exists $fast core_clk]} {
         continue
       }
-      set offset [expr {abs([dict get $times core_clk] - $target)}]
+      set arrival [expr {[dict get $slow core_clk] + [dict get $fast core_clk]}]
+      set offset [expr {abs($arrival - $target)}]
       if {$best eq "" || $offset < $best_offset} {
         set best $net
         set best_offset $offset
         set best_distance $distance
-        set best_arrival [dict get $times core_clk]
+        set best_arrival $arrival
       }
     }
   }
@@ -454,11 +457,11 @@ foreach name $::sram_clock_pins {
       [expr {$best_distance / $dbu}]]
   } else {
     $iterm connect $best
-    utl::info FLW 212 [format "Hung %s/clk on %s, %.1f um from its driver, arriving at %.1f ps for %.1f ps at its %d input registers (ss)." \
+    utl::info FLW 212 [format "Hung %s/clk on %s, %.1f um from its driver, arriving at %.1f ps for %.1f ps at its %d input registers (ss plus ff)." \
       $name [$best getName] [expr {$best_distance / $dbu}] $best_arrival $target [llength $arrivals]]
 
     # Delay a pin that no net within reach brings late enough
-    if {$best_arrival < $target - $tolerance} {
+    if {$best_arrival < $target - 2 * $tolerance} {
       delay_chain [list $iterm] [expr {max(1, int(floor(($target - $best_arrival) / (2.0 * $step_ps))))}]
       continue
     }
