@@ -297,17 +297,26 @@ M2    horizontal 0.018       0.54       on the cell rails
 M5    vertical   0.12        4.8        under each M7 strap of the net
 M6    horizontal 0.288       9.6        2.4 um above the core's south edge
 M7    vertical   0.544       4.8        2.544 um east of every tile origin
-M8    horizontal 1.6         9.6        2.4 um above the core's south edge
-M9    vertical   1.6         9.6        2.544 um east of every tile origin
+M8    horizontal 1.4         4.8        2.4 um above the core's south edge
+M9    vertical   1.4         4.8        2.544 um east of every tile origin
 ===== ========== =========== ========== ===============================================
 
 The vias join M1 to M2, M2 to M5, M5 to M6 and each layer to the next one
 up. The V6 arrays are spaced at a cut pitch of 0.078 um and the V8 arrays at
 0.114 um, wider than the grid generator's default, because the default breaks
-the deck's V6 cut spacing and the GDS wire check on V8. Over the SRAMs the M5
-straps cross the macros' M4 supply pins and are joined to them, so every
-SRAM gets a V4 array on each of its M4 pin stripes under each M5 strap of
-the net.
+the deck's V6 cut spacing and the GDS wire check on V8. M8 and M9 are 1.4 um
+wide because the deck wants 1 um between straps wider than 1 um and allows
+M9 at most 2 um.
+
+Each SRAM has straps of its own in place of the M5 and M6 straps of the top
+over it. M5 straps 0.216 um wide cross the macro's M4 supply pins every
+1.2 um for each net, with a V4 bar pair at each crossing, and M6 straps
+0.544 um wide cross them every 2.4 um for each net and join the M7 straps
+above. The retry log (14.63 x 6.00 um) has only eight M4 pin stripes of each
+net for its 3 mW. With the top's straps alone, three M5 straps of each net
+crossed it and M6 ran only below and above it, so its current ran several
+micrometres along the 0.12 um M5 straps. The straps of its own bring the
+pins within 0.6 um of an M5 strap and 1.2 um of an M6 strap.
 
 Over each tile the M7 straps cross the tile's M6 straps and are joined to
 them, and nothing else of the top reaches the tile. The tile column pitch is

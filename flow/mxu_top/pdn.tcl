@@ -54,7 +54,9 @@ set horizontal_offset $::env(PDN_HORIZONTAL_OFFSET_UM)
 
 # Run the rails on M1 and M2, the cell straps on M5 and M6 and the mesh on
 # M7, M8 and M9, with the top's supply pins on M9. Stripe offsets count
-# from the core's lower left corner to the strap's centre line.
+# from the core's lower left corner to the strap's centre line. M8 and M9
+# repeat at the M7 pitch, 1.4 um wide, because the deck wants 1 um between
+# wide straps and M9 may be at most 2 um wide.
 define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -64,10 +66,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing [expr {$half - 0.288}] 
   -offset $horizontal_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2.0 - 0.544}] -pitch $m7_pitch \
   -offset $m7_offset
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$half - 1.6}] -pitch $pitch \
+add_pdn_stripe -grid top -layer M8 -width 1.4 -spacing [expr {$m7_pitch / 2.0 - 1.4}] -pitch $m7_pitch \
   -offset $horizontal_offset
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$half - 1.6}] -pitch $pitch \
-  -offset $vertical_offset
+add_pdn_stripe -grid top -layer M9 -width 1.4 -spacing [expr {$m7_pitch / 2.0 - 1.4}] -pitch $m7_pitch \
+  -offset $m7_offset
 
 # Space the V6 and V8 arrays wider than pdngen's default, which breaks the
 # deck's cut spacing on V6 and the GDS wire check on V8.
@@ -78,10 +80,22 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $::env(PDN_V6_CUT_PITCH_UM)
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $::env(PDN_V8_CUT_PITCH_UM)
 
-# Join the SRAMs' M4 supply pins to the M5 straps that cross them
+# Strap each SRAM over its whole area with its own M5 and M6, joined down
+# to its M4 supply pins and up to the M7 straps. The solver feeds a macro at
+# the middle of each pin, and the retry log has only eight pins of each net
+# for its 3 mW, so an M5 strap must stand near the middle of every pin and
+# M6 must cross every few pins.
+set sram_m5_pitch 1.2
+set sram_m6_pitch 2.4
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_64x256 fakeram7_64x28} \
   -orient {R0 MY} -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing [expr {$sram_m5_pitch / 2.0 - 0.216}] \
+  -pitch $sram_m5_pitch -offset 0.3 -snap_to_grid
+add_pdn_stripe -grid sram -layer M6 -width 0.544 -spacing [expr {$sram_m6_pitch / 2.0 - 0.544}] \
+  -pitch $sram_m6_pitch -offset 0.6 -snap_to_grid
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $::env(PDN_V6_CUT_PITCH_UM)
 
 # Join every tile's M6 supply pins to the M7 straps that cross it
 define_pdn_grid -name tile -macro -cells mxu_tile -orient R0 -voltage_domains CORE

@@ -7,7 +7,7 @@ POWER_POINT_STEP_UM = 4
 
 .PHONY: top-views top-synth top-floorplan top-global-place top-place top-cts top-grt top-route top-final \
   top-congestion-picture \
-  top-power-sources top-picture
+  top-power-sources top-ir-probe top-picture
 
 # The tile stage that each view stage needs
 tile_stage_3_place = tile-place
@@ -35,6 +35,23 @@ top-power-sources: top-floorplan
 	  POWER_BUMP_PITCH_UM=$(POWER_BUMP_PITCH_UM) POWER_BUMP_PAD_UM=$(POWER_BUMP_PAD_UM) \
 	  POWER_POINT_STEP_UM=$(POWER_POINT_STEP_UM) \
 	  openroad -no_init -no_splash -exit flow/mxu_top/power_sources.tcl
+
+# Estimate the static drop of the grid in pdn.tcl on a routed top, at the
+# last sign-off run's workload power, before a new routed top exists. Each
+# tile adds its own sign-off run's 14.03 mW and each SRAM 3 mW. With
+# IR_PROBE_GRID empty the database's own grid is solved.
+IR_PROBE_DB ?= build/mxu_top/6_final.odb
+IR_PROBE_POWER ?= build/signoff/mxu_top/power/instances.tsv
+IR_PROBE_GRID ?= flow/mxu_top/pdn.tcl
+IR_PROBE_SOURCES ?= flow/mxu_top/power_sources.toml
+IR_PROBE_OUT ?= build/ir_probe/mxu_top
+top-ir-probe:
+	mkdir -p $(IR_PROBE_OUT)
+	env $(shell sed -n 's/^export \(PDN_[A-Z0-9_]*\) = /\1=/p' flow/mxu_top/setup.mk) FLOW_DIR=$(abspath flow) \
+	  PROBE_DB=$(IR_PROBE_DB) PROBE_POWER=$(IR_PROBE_POWER) PROBE_GRID=$(IR_PROBE_GRID) \
+	  PROBE_SOURCES=$(IR_PROBE_SOURCES) PROBE_OUT=$(IR_PROBE_OUT) PROBE_SUPPLY_V=0.7 PROBE_M8_M9_OHMS=0.401 \
+	  PROBE_MACRO_MW="mxu_tile 14.03 fakeram_256x128 3 fakeram7_64x256 3 fakeram7_64x28 3" \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/mxu_top/ir_probe.tcl
 
 # Draw the placed top for the run record
 top-picture: top-place
