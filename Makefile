@@ -5,13 +5,13 @@ export THREADS
 
 BLOCK_MAKE = $(MAKE) --no-print-directory -f flow/lib/block.mk
 
-.PHONY: all tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-grt tile-route tile-final \
+.PHONY: all tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-grt tile-route tile-final tile-eco \
   tile-picture tile-route-picture ci-flow ci signoff
 
-all: tile-final
+all: tile-eco
 
 # tile stages
-tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-grt tile-route tile-final tile-picture tile-route-picture:
+tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-grt tile-route tile-final tile-eco tile-picture tile-route-picture:
 	$(BLOCK_MAKE) BLOCK=mxu_tile $(patsubst tile-%,%,$@)
 
 # Run the tile through global placement
@@ -25,7 +25,7 @@ ci:
 # checks. Every step runs, and the target fails when any of them failed.
 SIGNOFF_THREADS ?= 8
 signoff:
-	$(MAKE) tile-final top-final THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) tile-eco top-final THREADS=$(SIGNOFF_THREADS)
 	status=0; \
 	signoff run signoff/mxu_tile.toml -j $(SIGNOFF_THREADS) || status=1; \
 	signoff run signoff/mxu_top.toml -j $(SIGNOFF_THREADS) || status=1; \

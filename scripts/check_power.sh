@@ -7,9 +7,9 @@ export TMPDIR=/tmp
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 top_netlist=build/mxu_top/6_final.v
-tile_netlist=build/mxu_tile/6_final.v
+tile_netlist=build/mxu_tile/7_eco.v
 top_spef=build/mxu_top/6_final_ss.spef
-tile_spef=build/mxu_tile/6_final_ss.spef
+tile_spef=build/mxu_tile/7_eco_ss.spef
 corner=tt
 propagated=1
 out=build/checks/power

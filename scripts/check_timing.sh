@@ -6,9 +6,9 @@ cd "$(dirname "$0")/.."
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 top_netlist=build/mxu_top/6_final.v
-tile_netlist=build/mxu_tile/6_final.v
+tile_netlist=build/mxu_tile/7_eco.v
 top_spef=build/mxu_top/6_final_%c.spef
-tile_spef=build/mxu_tile/6_final_%c.spef
+tile_spef=build/mxu_tile/7_eco_%c.spef
 typical_spef_corner=ss
 propagated=1
 out=build/checks/timing

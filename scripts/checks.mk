@@ -28,8 +28,9 @@ check_design = $(CHECK_BUILD)/$(1)/$(CHECK_STAGE)$(if $(filter 1_synth,$(CHECK_S
 # Netlist and parasitics of a level at a stage: the flow's own files at the
 # final stage, else a netlist and placement estimate written from the database
 CHECK_VIEWS := $(CHECKS_DIR)/views
-check_netlist = $(if $(filter 6_final,$(2)),$(CHECK_BUILD)/$(1)/6_final.v,$(CHECK_VIEWS)/$(1)/$(2).v)
-check_spef = $(if $(filter 6_final,$(2)),$(CHECK_BUILD)/$(1)/$(subst %c,$(3),$(CHECK_FINAL_SPEF)),$(CHECK_VIEWS)/$(1)/$(2)_$(3).spef)
+final_stage = $(if $(filter mxu_tile,$(1)),7_eco,6_final)
+check_netlist = $(if $(filter 6_final,$(2)),$(CHECK_BUILD)/$(1)/$(call final_stage,$(1)).v,$(CHECK_VIEWS)/$(1)/$(2).v)
+check_spef = $(if $(filter 6_final,$(2)),$(CHECK_BUILD)/$(1)/$(subst 6_final,$(call final_stage,$(1)),$(subst %c,$(3),$(CHECK_FINAL_SPEF))),$(CHECK_VIEWS)/$(1)/$(2)_$(3).spef)
 check_propagated = $(if $(filter 4_% 5_% 6_%,$(1)),1,0)
 check_views = $(call check_netlist,mxu_tile,$(1)) $(call check_netlist,mxu_top,$(1))
 
@@ -124,8 +125,8 @@ check-xprop-cases:
 # Scan shift simulation of each level's chains. The flow's final netlist is
 # simulated as it stands; a database of an earlier stage is written out first.
 # The top's chains pass the tile's, so the tile runs first.
-scan_design = $(CHECK_BUILD)/$(1)/$(CHECK_SCAN_STAGE)$(if $(filter 6_final,$(CHECK_SCAN_STAGE)),.v,.odb)
-scan_tile_netlist = $(if $(filter 6_final,$(CHECK_SCAN_STAGE)),$(CHECK_BUILD)/mxu_tile/6_final.v,$(CHECKS_DIR)/scan/mxu_tile_$(CHECK_SCAN_STAGE).v)
+scan_design = $(if $(filter 6_final,$(CHECK_SCAN_STAGE)),$(CHECK_BUILD)/$(1)/$(call final_stage,$(1)).v,$(CHECK_BUILD)/$(1)/$(CHECK_SCAN_STAGE).odb)
+scan_tile_netlist = $(if $(filter 6_final,$(CHECK_SCAN_STAGE)),$(CHECK_BUILD)/mxu_tile/7_eco.v,$(CHECKS_DIR)/scan/mxu_tile_$(CHECK_SCAN_STAGE).v)
 
 check-scan:
 	$(if $(filter mxu_tile,$(CHECK_SCAN_LEVELS)),scripts/check_scan.sh --level mxu_tile \

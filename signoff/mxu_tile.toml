@@ -5,8 +5,8 @@ design = "designs/mxu_tile.json"
 
 [files]
 synth = "build/mxu_tile/1_synth.v"
-odb = "build/mxu_tile/6_final.odb"
-gds = "build/mxu_tile/6_final.gds"
+odb = "build/mxu_tile/7_eco.odb"
+gds = "build/mxu_tile/7_eco.gds"
 
 [[mode]]
 name = "func"

@@ -68,7 +68,7 @@ model = ["rtl/macros/fakeram7_64x28.sv"]
 [[macro]]
 name = "mxu_tile"
 lef = "build/mxu_top/views/mxu_tile.lef"
-gds = "build/mxu_tile/6_final.gds"
+gds = "build/mxu_tile/7_eco.gds"
 lib = { slow = "build/mxu_top/views/mxu_tile_ss.lib", typical = "build/mxu_top/views/mxu_tile_tt.lib", fast = "build/mxu_top/views/mxu_tile_ff.lib" }
 
 # Reset inputs

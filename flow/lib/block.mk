@@ -38,6 +38,7 @@ CTS_KEY := $(call stage_key,$(LIB_TCL) flow/lib/4_cts.tcl $(call hooks,cts_pre c
 GRT_KEY := $(call stage_key,$(LIB_TCL) flow/lib/5_1_grt.tcl $(call hooks,grt_pre grt_post),GRT_%,$(CTS_KEY))
 ROUTE_KEY := $(call stage_key,$(LIB_TCL) flow/lib/5_2_route.tcl $(call hooks,route_pre route_post),ROUTE_%,$(GRT_KEY))
 FINAL_KEY := $(call stage_key,$(LIB_TCL) flow/lib/6_final.tcl flow/lib/gds.mk $(MACRO_GDS_FILES),FINAL_%,$(ROUTE_KEY))
+ECO_KEY := $(call stage_key,$(LIB_TCL) flow/lib/7_eco.tcl flow/lib/gds.mk,ECO_%,$(FINAL_KEY))
 
 # Forget a stage whose database is gone
 forget = $(if $(wildcard $(BLOCK_BUILD)/$(1).odb $(BLOCK_BUILD)/$(1).v),,$(shell rm -f $(STAMPS)/$(1).*))
@@ -49,8 +50,9 @@ $(call forget,4_cts)
 $(call forget,5_1_grt)
 $(call forget,5_2_route)
 $(call forget,6_final)
+$(call forget,7_eco)
 
-.PHONY: synth floorplan global-place place cts grt route final
+.PHONY: synth floorplan global-place place cts grt route final eco
 synth: $(STAMPS)/1_synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/2_floorplan.$(FLOORPLAN_KEY)
 global-place: $(STAMPS)/3_1_place_gp.$(GLOBAL_PLACE_KEY)
@@ -59,6 +61,7 @@ cts: $(STAMPS)/4_cts.$(CTS_KEY)
 grt: $(STAMPS)/5_1_grt.$(GRT_KEY)
 route: $(STAMPS)/5_2_route.$(ROUTE_KEY)
 final: $(STAMPS)/6_final.$(FINAL_KEY)
+eco: $(STAMPS)/7_eco.$(ECO_KEY)
 
 $(STAMPS)/1_synth.$(SYNTH_KEY):
 	rm -f $(STAMPS)/1_synth.*
@@ -111,6 +114,13 @@ $(STAMPS)/5_2_route.$(ROUTE_KEY): | $(STAMPS)/5_1_grt.$(GRT_KEY)
 $(STAMPS)/6_final.$(FINAL_KEY): | $(STAMPS)/5_2_route.$(ROUTE_KEY)
 	$(call run_stage,6_final,Filling and extracting)
 	$(MAKE) --no-print-directory -f flow/lib/gds.mk
+	touch $@
+
+# Fix the last setup misses on the routed block by Vt swaps, which keep its
+# wires, and write the layout again
+$(STAMPS)/7_eco.$(ECO_KEY): | $(STAMPS)/6_final.$(FINAL_KEY)
+	$(call run_stage,7_eco,Fixing by ECO)
+	$(MAKE) --no-print-directory -f flow/lib/gds.mk GDS_STAGE=7_eco
 	touch $@
 
 # Draw the placed block for the run records

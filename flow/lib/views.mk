@@ -17,7 +17,7 @@ export FLOORPLAN_UTILIZATION
 export VIEW_DB := $(abspath build/$(BLOCK)/$(VIEW_STAGE).odb)
 export VIEWS_DIR := $(abspath $(VIEWS_DIR))
 export VIEW_PROPAGATED_CLOCK := $(if $(filter 1_% 2_% 3_%,$(VIEW_STAGE)),0,1)
-export VIEW_SPEF := $(if $(filter 6_%,$(VIEW_STAGE)),$(abspath build/$(BLOCK)/$(VIEW_STAGE).spef))
+export VIEW_SPEF := $(if $(filter 6_% 7_%,$(VIEW_STAGE)),$(abspath build/$(BLOCK)/$(VIEW_STAGE).spef))
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 STAMPS := $(VIEWS_DIR)/stamps

@@ -78,7 +78,7 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set planned_area [expr {[$core dx] * [$core dy] / ($dbu * $dbu) * $::env(FLOORPLAN_UTILIZATION)}]
-if {![regexp {^[56]_} $::env(VIEW_STAGE)]} {
+if {![regexp {^[567]_} $::env(VIEW_STAGE)]} {
   set cell_area [expr {max($cell_area, $planned_area)}]
 }
 set channel [open $views_dir/${design}_cells.txt w]

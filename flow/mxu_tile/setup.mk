@@ -58,3 +58,8 @@ export GRT_CONGESTION_ITERATIONS = 50
 export GRT_SETUP_MARGIN_PS = 5
 export GRT_HOLD_MARGIN_PS = 10
 export ROUTE_END_ITERATION = 64
+
+# routed ECO: Vt swaps on the setup paths under the margin at SS
+export ECO_SETUP_MARGIN_PS = 5
+export ECO_ROUNDS = 10
+export ECO_PATHS = 50

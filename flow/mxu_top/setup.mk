@@ -131,5 +131,5 @@ export GRT_SKIP_REPAIR = 0
 export ROUTE_END_ITERATION = 3
 
 # final layout, with the routed tile; the fakeram views have no layout
-export MACRO_GDS_FILES = $(abspath build/mxu_tile/6_final.gds)
+export MACRO_GDS_FILES = $(abspath build/mxu_tile/7_eco.gds)
 export GDS_ALLOW_EMPTY = fakeram.*

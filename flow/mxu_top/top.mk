@@ -12,7 +12,7 @@ POWER_POINT_STEP_UM = 4
 # The tile stage that each view stage needs
 tile_stage_3_place = tile-place
 tile_stage_4_cts = tile-cts
-tile_stage_6_final = tile-final
+tile_stage_7_eco = tile-eco
 
 # Write the tile's abstract and timing views. The stages up to placement,
 # which CI runs, take them from the placed tile, and the clock tree and
@@ -23,7 +23,7 @@ top-views:
 	$(MAKE) --no-print-directory -f flow/lib/views.mk BLOCK=mxu_tile \
 	  VIEW_STAGE=$(TOP_VIEW_STAGE) VIEWS_DIR=build/mxu_top/views
 
-top-cts top-grt top-route top-final: TOP_VIEW_STAGE = 6_final
+top-cts top-grt top-route top-final: TOP_VIEW_STAGE = 7_eco
 
 top-synth top-floorplan top-global-place top-place top-cts top-grt top-route top-final: top-views
 	$(BLOCK_MAKE) BLOCK=mxu_top $(patsubst top-%,%,$@)
