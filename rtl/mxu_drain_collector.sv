@@ -247,13 +247,21 @@ module mxu_drain_collector
   end
 
   // Every tile answers in exactly the cycle that the pipeline expects. The
-  // check starts after the first reset, since before it the pipeline and the
-  // tiles hold their power-up state. The flag feeds only the assertion, so
-  // synthesis removes it.
-  logic reset_seen = 1'b0;
+  // check starts once the reset has been low for four edges, long enough to
+  // clear the tiles behind their reset register. A shorter low pulse comes
+  // only from the synchronizer's power-up state, and checking after one
+  // failed in every gate-level run from a random start. The count feeds only
+  // the assertion, so synthesis removes it.
+  logic [2:0] reset_edges = 3'd0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_edges <= 3'd0;
+    end else if (reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd4) begin
       reset_seen <= 1'b1;
     end
   end
