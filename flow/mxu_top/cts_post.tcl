@@ -280,7 +280,10 @@ foreach unit [lsort -real -decreasing -index 3 $units] {
 }
 set target [tcl::mathfunc::max {*}[lmap unit $units {lindex $unit 3}]]
 
-# Learn each place's delay a step from the round before
+# Learn each place's delay a step from the round before: a first step of one
+# buffer, then nine tenths of the distance left. A first guess of 40 ps a
+# buffer overshot one group by 140 ps (SS plus FF), because a step's delay
+# follows its wire and load.
 set steps [dict create]
 set last [dict create]
 proc step_count {key mean distance} {
@@ -291,8 +294,11 @@ proc step_count {key mean distance} {
       dict set steps $key [expr {($mean - $previous) / $count}]
     }
   }
-  set step [expr {[dict exists $steps $key] ? [dict get $steps $key] : 2.0 * $step_ps}]
-  set count [expr {max(1, int(floor(0.9 * $distance / $step)))}]
+  if {[dict exists $steps $key]} {
+    set count [expr {max(1, int(floor(0.9 * $distance / [dict get $steps $key])))}]
+  } else {
+    set count 1
+  }
   dict set last $key [list $mean $count]
   return $count
 }
@@ -305,7 +311,7 @@ for {set round 0} {$round < $::env(CTS_ALIGN_ROUNDS)} {incr round} {
   set tiles_latest [tcl::mathfunc::max {*}[lmap name $::tile_clock_pins {
     expr {[dict get [clock_arrivals [sta::find_pin $name/core_clk] ss] core_clk]
           + [dict get [clock_arrivals [sta::find_pin $name/core_clk] ff] core_clk]}}]]
-  set target [expr {max($target, $tiles_latest + $insertion)}]
+  set target [expr {max($target, $tiles_latest + $insertion, $latest - 2 * $tolerance)}]
   set group_latest [dict create]
   foreach unit $units {
     lassign $unit group part registers mean
