@@ -1,6 +1,53 @@
 mxu_tile sign-off run
 =====================
 
+The tile was rebuilt from the RTL of commit 1242598, without its unread
+``step_last`` input, with the drain answer assertion of the top's collector
+starting once the reset has been low for four edges (commit 7749d8d), and
+fixed by the routed ECO stage (Tile routed ECO). The whole
+sign-off run of its ``7_eco`` layout, at six threads beside the top's flow,
+took 32 minutes:
+
+.. code-block:: sh
+
+   signoff run signoff/mxu_tile.toml -j 6 --record
+
+.. code-block:: text
+
+   SIGNOFF PASS mxu_tile: 27 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults, record
+
+The figures are in ``runs/signoff.csv``.
+
+==================================== ========================================
+Figure                               Value
+==================================== ========================================
+setup slack, func at SS              +17.6 ps (after the ECO; -7.6 ps before)
+hold slack                           +6.0 ps
+die and core                         104.058 x 126.360 um, 101.898 x 124.200 um
+cell area                            7,551.1 um2
+synthesized cells                    51,373
+wire length                          311,460 um
+power over the bench workload        13.96 mW
+timed endpoints                      19,416
+gate-level runs                      18 of 18 pass, from every random start
+mutants                              all 96.7%, control 80.0% by the tile's own
+                                     bench; survivor 106 (Mutant runs)
+DRC                                  36 of the die's 143 windows, drawn at
+                                     random by the command
+==================================== ========================================
+
+The first run of this layout, before the ECO, failed slack (-7.6 ps at SS,
+5 endpoints in the drain word's set select into the result check) and
+gatesim (every run from the second random start, 2 ns in): the collector's
+assertion had started after a single low edge of the reset, which the
+synchronizer's power-up state gives. It also failed structure only because
+``signoff/pending`` still listed the unread input that the rebuild removed.
+That run was stopped and its figures were not kept.
+
+Earlier run
+-----------
+
 The whole sign-off run of the routed tile (runs/mxu_tile_route.rst) was
 made twice with eight threads, on the layout of flow commit 97b84d4 and
 the RTL of commit 50989bf:
