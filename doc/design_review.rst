@@ -248,8 +248,10 @@ Review of the revision
        Whether the strip carries it is a layout matter judged at global
        routing. If it does not, the next step is to OR the column words
        along the strip, so that one 256-bit bus crosses each boundary.
-     - global routing of the revised top, with its overflow over the north
-       strip and around ``u_drain`` (open, running)
+     - global routing of the revised top: 88 overflows after ten rounds
+       (2,421 in the first pass), none of them in a spot over ``u_drain``
+       (Top with the drain column stages). Detailed routing of the revised
+       top is open.
    * - The placement table put the upper tiles at y = 141.750, the origin
        for the former 8.1 um row channel, which leaves a north strip of
        31.59 um instead of 35.1 um.

@@ -28,6 +28,14 @@ mxu_top     50989bf  placement       +22.0    0         open   11,464   open  5,
 mxu_top     50989bf  clock tree      -3.5     -4.2      -107.1 open     open  6,931      mxu_top_bands
 mxu_top     50989bf  global route    -794.9   -292,491  -269.3 2,421    open  6,931      mxu_top_bands
 mxu_top     50989bf  GDS             -1,028.6 -399,855  -279.2 2,421    12,318 6,931     mxu_top_bands
+mxu_tile    1242598  GDS             -7.6     -14.1     +6.0   0        0     7,551      signoff_tile
+mxu_tile    1242598  routed ECO      +17.6    0         +6.0   0        0     7,551      mxu_tile_eco
+mxu_top     700c10d  placement       +8.8     0         open   open     open  open       mxu_top_revision
+mxu_top     700c10d  clock tree      -60.2    -5,868.4  -78.0  open     open  open       mxu_top_revision
+mxu_top     700c10d  global route    -378.5   -149,839  -262.0 88       open  open       mxu_top_revision
+mxu_top     700c10d  placement       -150.5   -5,835.5  open   open     open  open       mxu_top_revision
+mxu_top     700c10d  clock tree      -26.1    -444.1    -0.8   open     open  open       mxu_top_revision
+mxu_top     700c10d  global route    -378.6   -96,470   -220.1 157      open  open       mxu_top_revision
 =========== ======== =============== ======== ========= ====== ======== ===== ========== ===================
 
 The first tile row is the run whose worst paths (the shadow's set selects
@@ -64,3 +72,15 @@ its slack on the wires of the global routes; the run goes on from it to
 detailed routing. The GDS row is that run after four iterations of detailed
 routing, with the flow's extracted slack; its DRC figure is the router's
 marker count, and sign-off's own figures are in signoff_top.rst.
+
+The two tile rows after them are the tile rebuilt without ``step_last``,
+whose routed setup at SS missed by 7.6 ps, and the same layout after the
+routed ECO stage; its sign-off run passes (signoff_tile.rst). Their area is
+sign-off's cell area of the routed tile.
+
+The last six rows are the revised top with the drain column stages, the
+clock trunk and the SRAM straps on the routed tile's views: three of the
+flow's own run (run A) and three of probe B, which fences the check unit
+into the north strip. Their global route rows are before repair, which was
+stopped unfinished in both (mxu_top_revision.rst).
+

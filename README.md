@@ -10,86 +10,83 @@ under a top level (`mxu_top`) with six SRAMs.
 ![routed tile](runs/mxu_tile_route.png)
 
 The picture is the routed tile (`make tile-route-picture`). The design is
-**not signed off**. Both levels reach GDS and have a whole sign-off run,
-whose misses stand in `signoff/pending`. The tile is clean but for two
-RTL items (runs/signoff_tile.rst). The top is a first pass, from flow commit
-e55d99a: it places the cells on the tile pins in bands of the north strip,
-so that the lower row is reached over the upper tiles on M7, and its global
-routing leaves 2,421 overflows (15,486 before the bands); four iterations
-of detailed routing leave 12,318 markers, nearly all in one spot of the
-north strip where the drain collector stands, and its whole sign-off run
-fails slack (-1,028.6 ps setup at SS, -260.7 ps hold at FF), slew, clocks,
-IR drop and LVS (runs/mxu_top_bands.rst, runs/signoff_top.rst).
-
-The RTL is frozen at commit 50989bf (see Freeze below).
+**not signed off**. The tile signs off: its whole `signoff run --record`
+gives SIGNOFF PASS on the layout rebuilt from the current RTL and fixed by
+the routed ECO stage (runs/signoff_tile.rst, commit 5d9983c). The top does
+not: its routed first pass (flow e55d99a) fails sign-off, and its revision
+(the drain column stages, a clock trunk placed by script, SRAM straps)
+reaches global routing with 88 overflows, against 2,421 in the first pass,
+and -378.5 ps setup at SS before repair (runs/mxu_top_revision.rst). Every
+miss of the top stands in `signoff/pending`.
 
 ## Targets against measured results
 
 Figures are from the run named in each row. "Open" means not measured yet.
+The rows that name runs/checks.rst are from the first routed tile (flow
+97b84d4); the project's final checks have not run again on the rebuilt tile.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, extracted: setup +8.0 ps, TNS 0, both modes at SS and FF pass in sign-off; top routed first pass, sign-off: -1,028.6 ps at SS (func), 2,565 endpoints | runs/mxu_tile_route.rst (flow 97b84d4), runs/signoff_top.rst (flow e55d99a) |
-| hold at FF, 8 ps | met | tile routed, extracted: +6.5 ps; top routed first pass, sign-off: -260.7 ps (func), 2,053 endpoints | runs/mxu_tile_route.rst, runs/signoff_top.rst |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, after the ECO, sign-off: setup +17.6 ps at SS, both modes and corners pass; top routed first pass, sign-off: -1,028.6 ps at SS (func); revised top at global routing, before repair: -378.5 ps | runs/signoff_tile.rst (commit 5d9983c), runs/signoff_top.rst (flow e55d99a), runs/mxu_top_revision.rst (commit 2375042) |
+| hold at FF, 8 ps | met | tile, sign-off: +6.0 ps; top routed first pass, sign-off: -260.7 ps (func); revised top after the clock tree: -78.0 ps (run A), -0.8 ps (probe B) | runs/signoff_tile.rst, runs/signoff_top.rst, runs/mxu_top_revision.rst |
 | throughput, K = 256 streamed | one result every 256 cycles | `result_cycles` 256 (full and partial load) | tile sign-off run, bench |
-| tile cells | plan 27,000 (ceiling 54,000) | 51,373 synthesized, 55,260 routed | runs/mxu_tile_route.rst |
+| tile cells | plan 27,000 (ceiling 54,000) | 51,373 synthesized, 55,269 routed | runs/signoff_tile.rst |
 | tile utilization | 58% +/- 3 | 59.5% routed | `make check-utilization CHECK_STAGE=6_final`, runs/checks.rst |
 | top utilization (flat) | 52% | 52.2% routed | runs/signoff_top.rst |
 | SLVT share | at most 28% | tile 0.12% routed; top 1.80% own, 0.30% flat, routed | runs/checks.rst, runs/signoff_top.rst |
 | flops behind clock gates | at least 90% | tile 92.86%, top 91.82%, routed | runs/checks.rst, runs/signoff_top.rst |
-| scan chains | at most 600 flops, one domain | tile 8 chains of 590 to 591, shift simulation passes on the routed netlist; top 79 chains on the placed top | runs/checks.rst |
-| static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes its 0.5% share in sign-off, fed at the top's 506 VDD and 483 VSS landing points; top fails its 1.5%: VDD 2.59%, VSS 3.91% | runs/signoff_tile.rst, runs/signoff_top.rst |
+| scan chains | at most 600 flops, one domain | tile 8 chains of 590 to 591, shift simulation passes on the routed netlist of the first tile; top 16 core chains of 560 and 561 and one ring chain of 239 on the revised placed top (`SCAN_CHAINS` = 81); the top's shift simulation has not run on them | runs/checks.rst, runs/mxu_top_revision.rst |
+| static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes its 0.5% share in sign-off; top first pass fails its 1.5% (VDD 2.59%, VSS 3.91% at the retry log SRAM); with the SRAM straps and the denser mesh the project's own probe reads at most 1.26% on the first pass's layout, not yet judged by sign-off | runs/signoff_tile.rst, runs/signoff_top.rst, runs/mxu_top_ir.rst |
 | full load power | standard cells, from bench activity | 499.77 mW standard cells, SRAMs 16.96 mW (estimate); TT, window 1,165 to 3,725 ns, activity set on 2.7% of pins (94.7% of flops) | Integration notes, Power (first-pass routed top, flow e55d99a) |
 | idle power | at most 15% of full load | 23.32 mW standard cells, 4.7%; SRAMs 16.91 mW (estimate); TT, window 5,854 to 7,854 ns, 2.7% of pins set | Integration notes, Power (flow e55d99a) |
 | partial load power | at most 40% of full load | 147.60 mW standard cells, 29.5%; SRAMs 16.96 mW (estimate); TT, window 4,567 to 5,847 ns, 2.7% of pins set | Integration notes, Power (flow e55d99a) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | runs/coverage.rst |
-| DRC, LVS, routing | as the specification | tile passes drc, lvs and routing in sign-off; top: 168 LVS shorts, 12,318 router markers | runs/signoff_tile.rst, runs/signoff_top.rst |
+| DRC, LVS, routing | as the specification | tile passes drc, lvs and routing in sign-off (0 router markers); top first pass: 168 LVS shorts, 12,318 router markers; the revised top has not been routed in detail | runs/signoff_tile.rst, runs/signoff_top.rst |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the Murphi model of buffer ownership and
-replay (`make model`), the full-size RTL of both levels, the reference model
-and the self-checking bench, coverage, the constraints of both levels in both
-modes, the tile from RTL to GDS with its LEF and Liberty views (one session a
-corner), and the project's own gating, SLVT, utilization, four-state reset,
+Closed: the specification (doc/) and its review with the revision's rows
+(doc/design_review.rst), the Murphi model of buffer ownership and replay
+(`make model`), the full-size RTL of both levels, the reference model and
+the self-checking bench with sinks of the stated ready latency, coverage, the
+constraints of both levels in both modes, the tile from RTL to GDS with its
+routed ECO stage and SIGNOFF PASS, the hand-off targets (`make handoff`,
+`make handoff-check`, shown on the first pass's layout), the integration
+notes, and the project's own gating, SLVT, utilization, four-state reset,
 scan shift, flat timing and workload power checks with their failing cases.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's first pass: 12,318 router markers and 168 LVS shorts in one
-  80 x 35 um spot of the north strip, where the drain collector's 5,006
-  cells stand at 37% density with far more wire than the rest; the next
-  placement must spread the collector. Slack, slew and port skew fail
-  because this pass skipped repair after global routing and made no ECO,
-  on long M7 wires over the upper tiles; IR drop is 2.59% (VDD) and 3.91%
-  (VSS) at the retry log SRAM against the top's 1.5% share
-  (runs/signoff_top.rst).
-- Tile sign-off: gatesim fails from one of the three random starts, because a
-  simulation assertion of the drain collector is checked before the first
-  reset reaches the core reset synchronizer; structure finds the tile's
-  unread `step_last` input. Both need an RTL change and a rebuild.
-- The top's clock tree: the tree builder pads the free-running registers
-  past the gated branches, so the registers' clock arrives between 576 and
-  825 ps at SS (free-running mean 717 ps, the gated branches' means 600 to
-  699 ps), and two input-port registers on the free-running tree arrive about
-  100 ps after the mean that the port budgets count from (FF hold -107.1 ps
-  after the tree). The flow now gives the freed `scan_en` ten core periods,
-  so its paths no longer drive repair (runs/mxu_top_bands.rst).
-- Mutant survivors that still need better tests: 22 and 108 at the top, 95,
-  104 and 106 in the tile (runs/mutants.rst).
-- Flat timing of the routed top fails with sign-off's slack (func SS setup
-  -1,038.8 ps); gating, SLVT and utilization pass on both final layouts.
-- The tile is about twice the planned size (51,000 cells against 27,000).
+- The top. Its routed first pass fails slack, slew, clocks, IR drop, LVS and
+  DRC (runs/signoff_top.rst). The revision that answers it reaches global
+  routing: 88 overflows, -378.5 ps setup at SS and -262.0 ps hold at FF
+  before repair, and repair at global routing did not finish a first pass
+  in 25 minutes (runs/mxu_top_revision.rst). Detailed routing waits for a
+  global route without overflow and with setup within about 20 ps.
+- The top's clock: the trunk brings the register groups within 26 ps at SS
+  and 21 ps at FF and the port registers within 17.4 ps of the mean in probe
+  B, but no routed, extracted top with the trunk exists, so clock slew at TT,
+  port skew and hold stay open (runs/mxu_top_clock.rst).
+- The top's IR drop with the SRAM straps is measured only by the project's
+  probe (runs/mxu_top_ir.rst).
+- The drain and status ports have a ready latency of two edges, stated
+  exactly in the interface; the requirements call them valid/ready streams,
+  so the chip team must accept the deviation (doc/design_review.rst).
+- Mutant survivors with their reasons: 106 in the tile, 22 and 108 at the
+  top (runs/mutants.rst).
+- Release 1.0 waits for the top.
 
 ## Freeze
 
-The RTL is frozen at commit 50989bf. The outline of the tile is
-104.058 x 126.360 um (core 101.898 x 124.200 um at 59.5% routed
-utilization). The outline of the top is 480.762 x 300.780 um (core
-478.602 x 298.620 um, 1.603:1, at 52.2% routed flat utilization). Later RTL
-changes need a reason from a report, a review or a failing test. The two changes that the tile's sign-off run already asks for
-(the assertion's wait for the first reset, and the unread `step_last`) are
-listed in `signoff/pending`.
+The RTL was frozen at commit 50989bf. The outline of the tile is
+104.058 x 126.360 um (core 101.898 x 124.200 um) and the outline of the top
+480.762 x 300.780 um (core 478.602 x 298.620 um, 1.603:1); both floorplans
+take them as fixed figures, and the locked limits hold them as goals. The
+RTL has changed since the freeze for these reasons only: the tile's unread
+`step_last` input and the drain collector's assertion (the tile's first
+sign-off run), the drain column stages with nine credits and nine FIFO
+entries and 16 core scan chains (the first routed top's congestion and
+worst path, reviewed in doc/design_review.rst).
 
 ## Tools
 
@@ -115,7 +112,7 @@ average 11 to 18), it took 26 minutes. Under the same load and threads,
 commit 1242598 took 44 minutes with its steps one after another and 24
 minutes side by side.
 
-`make signoff` rebuilds both levels to GDS (`make tile-final top-final`),
+`make signoff` rebuilds both levels to GDS (`make tile-eco top-final`),
 runs the whole `signoff run` on the tile and then on the top, and runs the
 project's checks on the final layouts (`make checks-final`). It takes
 several hours and runs outside CI.
