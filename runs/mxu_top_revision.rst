@@ -49,6 +49,14 @@ words now cross each tile column boundary as registered 256-bit column
 words rather than as 1,024 tile wires. The track budget of the north strip
 that the review asked about therefore holds at this placement.
 
+The congestion report of run A names 61 gcells. 38 lie over the SRAM block
+of the west side (x 34 to 42 um, y 157 to 260 um), on the check unit's nets
+and the checksum store's data, where the new SRAM straps take most of M5
+and M6; 22 lie at the west edge of the first tile column (x 54 to 56 um,
+y 200 to 260 um) on the feeder's ``tile_b`` nets, the place of the first
+pass's M6 bends; one lies over the third column. None lies in the north
+strip.
+
 Clock
 -----
 
