@@ -68,3 +68,47 @@ script, did not overshoot and came within 26 ps at SS and 21 ps at FF. The
 script now takes a first step of one buffer at each place and then nine
 tenths of the distance by the step that it learnt, and lets the target
 follow a group that overshoots (Top clock trunk).
+
+Worst path at global routing
+----------------------------
+
+A second global route of run A's clock tree database, with the flow's
+settings and the reports that the flow run had not reached, gives the same
+-378.5 ps. The 300 worst setup endpoints at SS are the check unit's row and
+column vectors (150), the command queue (28), the status FIFO (52) and the
+buffer manager (28). The worst path runs from the drain capture register
+``u_drain/check_upper[79]`` in the north strip to
+``u_check/column_vector[6]`` in the west block:
+
+.. code-block:: text
+
+     41.7 1025.2 v u_check/wire14702/Y (BUFx16f_ASAP7_75t_R)
+    158.8 1184.0 v u_check/wire14701/Y (BUFx16f_ASAP7_75t_SL)
+    162.1 1346.1 v u_check/place11962/Y (BUFx12f_ASAP7_75t_SL)
+    126.6 1472.7 ^ u_check/_10205_/Y (XOR2x2_ASAP7_75t_R)
+    ...
+   1910.6   data arrival time   (launch clock 801.9 ps at the capture register)
+   1532.1   data required time  (capture clock 573.3 ps at the vector register)
+   -378.5   slack (VIOLATED)
+
+Two causes stand out. The wire from the strip to the check unit takes about
+360 ps over three buffers on the global routes, and the launch clock
+arrives 229 ps after the capture clock. The clock tree was balanced on the
+placement's wire estimate (M5's resistance for every clock wire); on the
+global routes the trunk's long wires to the north strip are slower than the
+short ones to the west block, so the strip's groups arrive late. Probe B,
+which fenced the check unit into the strip, read the same -378.6 ps, so the
+placement of the check unit alone does not close it.
+
+Next
+----
+
+* Balance the clock again after global routing, on the global routes' own
+  parasitics, in a hook of the global routing stage before repair.
+* Shorten the check words' way to the check unit: place the check unit's
+  vector logic beside the capture registers, or register the check words
+  at the check unit, which is an RTL change with a latency cost.
+* Repair at global routing did not finish a first pass in 25 minutes with
+  763 to 1,128 violating endpoints; it has to start from a much smaller
+  miss.
+
