@@ -100,8 +100,30 @@ short ones to the west block, so the strip's groups arrive late. Probe B,
 which fenced the check unit into the strip, read the same -378.6 ps, so the
 placement of the check unit alone does not close it.
 
+The clock arrivals of run A's tree, measured on the same database with
+the placement's wire estimate and then on the global routes, show how far
+the balance moved (mean of up to 32 registers under each gate or group root,
+SS):
+
+=============================================== ========== ============ =======
+Gate or group root                              placement  global route  shift
+=============================================== ========== ============ =======
+north strip groups (four)                       575 to 594 680 to 706   +95 to +123
+west group                                      563.7      763.2        +199.5
+check unit vectors                              546.2      722.5        +176.3
+drain capture and hold                          585        750 to 771   +165 to +186
+port gates (drain output, load input, command)  640 to 710 920 to 1,015 +280 to +305
+=============================================== ========== ============ =======
+
+The balance held the gates within about 100 ps on the placement's estimate,
+and the global routes spread them over 335 ps. The port gates, whose single
+subtree spans the north and west edges, move the most.
+
 Next
 ----
+
+* Split the port registers' subtree by edge, so that no clock wire of the
+  tree spans the die.
 
 * Balance the clock again after global routing, on the global routes' own
   parasitics, in a hook of the global routing stage before repair.
