@@ -30,7 +30,8 @@ workload power     idle at most 15% and partial load at  ``check-power``       `
 (``6_final``). It reads ``build/<level>/6_final.odb``, the flow's final
 netlist ``6_final.v`` and its parasitics ``6_final_ss.spef`` and
 ``6_final_ff.spef`` (``CHECK_FINAL_SPEF`` names them, with ``%c`` for the
-corner). It takes about 40 minutes, and 8 more when the power check's bench
+corner). For the tile, whose last stage is the routed ECO, the same files
+of ``7_eco`` stand in for them. It takes about 40 minutes, and 8 more when the power check's bench
 must be built again. ``make checks-cases`` runs every failing case, which
 passes only when each check fails with its expected line. ``make checks-cases-ci`` leaves out the cases of the
 scan trace of the top, of flat timing and of power, because they need the
@@ -309,7 +310,7 @@ the bench built from it.
 .. code-block:: sh
 
    make check-power CHECK_STAGE=6_final
-   scripts/check_power.sh --top-netlist build/mxu_top/6_final.v --tile-netlist build/mxu_tile/6_final.v
+   scripts/check_power.sh --top-netlist build/mxu_top/6_final.v --tile-netlist build/mxu_tile/7_eco.v
    mkdir -p build/old_rtl && git archive e55d99a design.json rtl model tb | tar -x -C build/old_rtl
    make check-power CHECK_STAGE=6_final CHECK_BUILD=build/saved CHECKS_DIR=build/saved_checks \
      CHECK_FINAL_SPEF=6_final.spef CHECK_POWER_SOURCES=build/old_rtl CHECK_JOBS=2

@@ -17,7 +17,7 @@ Building the views
 
 ``make handoff`` reads the routed top (``6_final.odb``, ``.v``, ``.spef`` and
 ``.gds`` in ``build/mxu_top``) with the tile's Liberty views that it was routed
-with (``build/mxu_top/views``), and the routed tile (``6_final.v``, ``.spef``
+with (``build/mxu_top/views``), and the routed tile after its ECO (``7_eco.v``, ``.spef``
 and ``.gds`` in ``build/mxu_tile``). To build from another
 routed run, name its folders with ``HANDOFF_TOP_DIR`` and ``HANDOFF_TILE_DIR``,
 and the output folder with ``HANDOFF_DIR``:

@@ -23,7 +23,7 @@ CHECK_TOP_LEFS = $(CHECK_BUILD)/mxu_top/views/mxu_tile.lef \
   $(foreach sram,fakeram_256x128 fakeram7_64x256 fakeram7_64x28,$(CHECK_KIT_LEF)/$(sram).lef)
 
 # The synthesized netlist, or the database of a later stage
-check_design = $(CHECK_BUILD)/$(1)/$(CHECK_STAGE)$(if $(filter 1_synth,$(CHECK_STAGE)),.v,.odb)
+check_design = $(if $(filter 6_final,$(CHECK_STAGE)),$(CHECK_BUILD)/$(1)/$(call final_stage,$(1)).odb,$(CHECK_BUILD)/$(1)/$(CHECK_STAGE)$(if $(filter 1_synth,$(CHECK_STAGE)),.v,.odb))
 
 # Netlist and parasitics of a level at a stage: the flow's own files at the
 # final stage, else a netlist and placement estimate written from the database
