@@ -408,15 +408,15 @@ synthesized cells at 58% and routed at 59.5% utilization. The frozen outline of 
 480.762 x 300.780 um die around a 478.602 x 298.620 um core (1.603:1),
 sized from the flat utilization of 52%, which the placed top measures at
 51.6% with the routed tile's cells. A later RTL change needs a reason from a report, a review or a
-failing test. The tile's sign-off run has given two such reasons, which the
-next change takes up:
+failing test. The tile's first sign-off run gave two such reasons, which
+commits 1242598 and 7749d8d took up:
 
-* The tile's ``step_last`` input is read by nothing, so the port, its feeder
-  registers and the top's eight nets are removed.
-* The drain collector's assertion on the tiles' answer cycles is checked only
-  after the first reset, because from a random power-up state the core reset
-  synchronizer can hold ``rst_n`` high for the cycles before the reset reaches
-  it.
+* The tile's ``step_last`` input was read by nothing, so the port, its feeder
+  registers and the top's eight nets were removed.
+* The drain collector's assertion on the tiles' answer cycles starts only once
+  the reset has been low for four edges, because from a random power-up
+  state the core reset synchronizer can give a shorter low pulse before the
+  reset reaches it.
 
 The first routed top gave a third reason, its congestion and setup slack
 over the drain collector (Floorplan). The tile words are now registered in a

@@ -27,7 +27,6 @@ step_active_early  in    1                the next cycle carries a step for whic
                                           at least one enabled row and one enabled column
 step_valid         in    1                a step is on the step inputs
 step_first         in    1                first step of a result (or of its rerun)
-step_last          in    1                last step of a result
 step_set           in    SET_BITS         accumulator set of the step
 step_row_en        in    4                enabled rows of the result, constant over the result
 step_col_en        in    8                enabled columns of the result, constant over the result
@@ -50,7 +49,7 @@ The step inputs other than ``step_active_early`` change together and belong to
 one step. ``step_active_early`` belongs to the step one cycle later. The top
 drives ``step_row_en`` and ``step_col_en`` with every step of a result, and the
 tile captures them into the step's set at ``step_first``. Bytes of disabled
-rows and columns arrive as zero. The tile itself does not use ``step_last``.
+rows and columns arrive as zero.
 
 Step pipeline
 -------------
