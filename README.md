@@ -106,7 +106,11 @@ target check, and the project's gating, SLVT, reset and scan checks with
 their failing cases. `.ci/run` calls it. The steps run side by side on
 `CI_THREADS` cores (by default all of the machine's). Each step starts when
 the steps whose output it reads have finished, and the log ends with every
-step's start and wall time and the whole run's. At commit c5a96de with
+step's start and wall time and the whole run's. At commit 60e45ea, on a
+clean clone with an empty home and the default of all 15 cores, it took
+18.5 minutes (1,112 s), with a flow run of eight threads beside it for its
+last ten minutes; the tile flow, the top's synthesis and `--early` on the
+top (19 minutes) are its longest chain. At commit c5a96de with
 `CI_THREADS=6`, while other flow runs shared the machine's 15 cores (load
 average 11 to 18), it took 26 minutes. Under the same load and threads,
 commit 1242598 took 44 minutes with its steps one after another and 24
