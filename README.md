@@ -110,7 +110,7 @@ step's start and wall time and the whole run's. At commit 60e45ea, on a
 clean clone with an empty home and the default of all 15 cores, it took
 18.5 minutes (1,112 s), with a flow run of eight threads beside it for its
 last ten minutes; the tile flow, the top's synthesis and `--early` on the
-top (19 minutes) are its longest chain. At commit c5a96de with
+top (701, 358 and 53 s) are its longest chain. At commit c5a96de with
 `CI_THREADS=6`, while other flow runs shared the machine's 15 cores (load
 average 11 to 18), it took 26 minutes. Under the same load and threads,
 commit 1242598 took 44 minutes with its steps one after another and 24
