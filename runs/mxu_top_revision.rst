@@ -125,6 +125,17 @@ Next
 * Split the port registers' subtree by edge, so that no clock wire of the
   tree spans the die.
 
+Probe C tried the gates' side of that on run A's placement: each clock
+gate whose registers spread over three or more tile columns got a copy for
+each column (30 copies), with the balance of commit 5d9983c. It was worse
+and is not in the flow: after the tree and its repair, SS setup -23.7 ps and
+FF hold -118.5 ps, groups 656 to 707 ps at SS and 412 to 479 ps at FF, port
+registers up to 82.9 ps from the mean at FF; at global routing, before
+repair, SS setup -501.3 ps, with 83 congested gcells in the router's report
+(59 in run A's). Its worst path is the drain capture into the check unit's
+row vectors again, launched behind a chain of ten delay buffers at the
+strip's group root that the balance had added on the placement's estimate.
+
 * Balance the clock again after global routing, on the global routes' own
   parasitics, in a hook of the global routing stage before repair.
 * Shorten the check words' way to the check unit: place the check unit's
