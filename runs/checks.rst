@@ -169,3 +169,29 @@ Flat timing, workload power and the top's share, utilization and scan checks
 have not run on a final layout, because the top has none. ``make signoff``
 passes ``CHECK_FINAL_SPEF=6_final.spef``, the one parasitics file that the
 flow writes for both corners.
+
+Rebuilt tile after its ECO
+--------------------------
+
+The tile's own checks ran again on the rebuilt tile's final layout, the
+routed ECO stage's ``7_eco`` files, which the final checks now read for the
+tile:
+
+.. code-block:: sh
+
+   make check-gating check-slvt check-utilization CHECK_STAGE=6_final CHECK_LEVELS=mxu_tile
+   make check-scan CHECK_SCAN_STAGE=6_final CHECK_SCAN_LEVELS=mxu_tile
+
+============================== ========= ======== ===================================================
+Check                          Level     Verdict  Figure
+============================== ========= ======== ===================================================
+gated-flop share               mxu_tile  PASS     92.86%
+SLVT share                     mxu_tile  PASS     0.71% own
+utilization                    mxu_tile  PASS     60.1% of a 12,656 um2 core (58% +/- 3 points),
+                                                  own cells 7,605 um2
+scan shift                     mxu_tile  PASS     8 chains of 590 and 591 flops, a pattern of at
+                                                  least 64 bits shifted out after exactly their length
+============================== ========= ======== ===================================================
+
+The top's checks wait for a routed top of the revised RTL; flat timing and
+workload power need it as well.

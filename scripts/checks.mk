@@ -99,11 +99,11 @@ check-slvt-cases:
 # Utilization of the tile, and of the top flat with each tile's cells
 check-utilization:
 	$(if $(filter mxu_tile,$(CHECK_LEVELS)),$(CHECK_RUN) $(CHECKS_DIR)/utilization/mxu_tile_$(CHECK_STAGE).log \
-	  env CHECK_DB=$(CHECK_BUILD)/mxu_tile/$(CHECK_STAGE).odb CHECK_SETTINGS=flow/mxu_tile/setup.mk CHECK_ONLY=utilization \
+	  env CHECK_DB=$(call check_design,mxu_tile) CHECK_SETTINGS=flow/mxu_tile/setup.mk CHECK_ONLY=utilization \
 	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
 	$(if $(filter mxu_top,$(CHECK_LEVELS)),$(CHECK_RUN) $(CHECKS_DIR)/utilization/mxu_top_$(CHECK_STAGE).log \
 	  env CHECK_DB=$(CHECK_BUILD)/mxu_top/$(CHECK_STAGE).odb CHECK_SETTINGS=flow/mxu_top/setup.mk CHECK_ONLY=utilization \
-	  CHECK_TILE_DB=$(CHECK_BUILD)/mxu_tile/$(CHECK_STAGE).odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
+	  CHECK_TILE_DB=$(call check_design,mxu_tile) $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
 
 check-utilization-cases:
 	$(CHECK_RUN) --expect-fail "FAIL utilization: 30.0%" $(CHECKS_DIR)/cases/sparse_tile.log \

@@ -22,8 +22,9 @@ miss of the top stands in `signoff/pending`.
 ## Targets against measured results
 
 Figures are from the run named in each row. "Open" means not measured yet.
-The rows that name runs/checks.rst are from the first routed tile (flow
-97b84d4); the project's final checks have not run again on the rebuilt tile.
+The tile's rows that name runs/checks.rst are from the rebuilt tile after
+its ECO (commit 5d9983c); the top's own checks have not run on a routed top
+of the revised RTL.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -31,11 +32,11 @@ The rows that name runs/checks.rst are from the first routed tile (flow
 | hold at FF, 8 ps | met | tile, sign-off: +6.0 ps; top routed first pass, sign-off: -260.7 ps (func); revised top after the clock tree: -78.0 ps (run A), -0.8 ps (probe B) | runs/signoff_tile.rst, runs/signoff_top.rst, runs/mxu_top_revision.rst |
 | throughput, K = 256 streamed | one result every 256 cycles | `result_cycles` 256 (full and partial load) | tile sign-off run, bench |
 | tile cells | plan 27,000 (ceiling 54,000) | 51,373 synthesized, 55,269 routed | runs/signoff_tile.rst |
-| tile utilization | 58% +/- 3 | 59.5% routed | `make check-utilization CHECK_STAGE=6_final`, runs/checks.rst |
+| tile utilization | 58% +/- 3 | 60.1% routed (after the ECO) | `make check-utilization CHECK_STAGE=6_final`, runs/checks.rst |
 | top utilization (flat) | 52% | 52.2% routed | runs/signoff_top.rst |
-| SLVT share | at most 28% | tile 0.12% routed; top 1.80% own, 0.30% flat, routed | runs/checks.rst, runs/signoff_top.rst |
-| flops behind clock gates | at least 90% | tile 92.86%, top 91.82%, routed | runs/checks.rst, runs/signoff_top.rst |
-| scan chains | at most 600 flops, one domain | tile 8 chains of 590 to 591, shift simulation passes on the routed netlist of the first tile; top 16 core chains of 560 and 561 and one ring chain of 239 on the revised placed top (`SCAN_CHAINS` = 81); the top's shift simulation has not run on them | runs/checks.rst, runs/mxu_top_revision.rst |
+| SLVT share | at most 28% | tile 0.71% routed, after the ECO; top first pass 1.80% own, 0.30% flat, routed | runs/checks.rst, runs/signoff_top.rst |
+| flops behind clock gates | at least 90% | tile 92.86% routed, after the ECO; top first pass 91.82% flat, routed; revised top 91.93% flat on the synthesized netlists | runs/checks.rst, runs/signoff_top.rst, doc/design_review.rst |
+| scan chains | at most 600 flops, one domain | tile 8 chains of 590 to 591, shift simulation passes on the rebuilt tile's final netlist; top 16 core chains of 560 and 561 and one ring chain of 239 on the revised placed top (`SCAN_CHAINS` = 81); the top's shift simulation has not run on them | runs/checks.rst, runs/mxu_top_revision.rst |
 | static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes its 0.5% share in sign-off; top first pass fails its 1.5% (VDD 2.59%, VSS 3.91% at the retry log SRAM); with the SRAM straps and the denser mesh the project's own probe reads at most 1.26% on the first pass's layout, not yet judged by sign-off | runs/signoff_tile.rst, runs/signoff_top.rst, runs/mxu_top_ir.rst |
 | full load power | standard cells, from bench activity | 499.77 mW standard cells, SRAMs 16.96 mW (estimate); TT, window 1,165 to 3,725 ns, activity set on 2.7% of pins (94.7% of flops) | Integration notes, Power (first-pass routed top, flow e55d99a) |
 | idle power | at most 15% of full load | 23.32 mW standard cells, 4.7%; SRAMs 16.91 mW (estimate); TT, window 5,854 to 7,854 ns, 2.7% of pins set | Integration notes, Power (flow e55d99a) |
