@@ -14,6 +14,11 @@ set congestion {}
 if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
   set congestion -allow_congestion
 }
+# Resistance-aware layer assignment moves the timing-critical nets to the
+# upper layers, whose resistance is a third to a half of M2's and M3's.
+if {[info exists ::env(GRT_RESISTANCE_AWARE)] && $::env(GRT_RESISTANCE_AWARE)} {
+  lappend congestion -resistance_aware
+}
 pin_access
 global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $::reports/5_1_congestion.rpt -verbose \
   {*}$congestion

@@ -126,6 +126,12 @@ export CTS_ALIGN_ROUNDS = 10
 # 44,833 overflows, all in the north strip; with these, 14,179.
 export GRT_LAYER_ADJUSTMENTS = M2-M3 0.15 M4-M7 0.1
 export GRT_SETUP_MARGIN_PS = 5
+# Layer assignment by resistance: the critical nets go to the upper layers.
+# On run D's clock tree with four balance rounds it took the SS setup WNS
+# before repair from -388.0 to -329.1 ps and FF hold from -129.4 to -38.4 ps,
+# with 12 overflows for 15 and the port registers within 36.8 ps (SS) and
+# 29.3 ps (FF) of their clock's mean.
+export GRT_RESISTANCE_AWARE = 1
 export GRT_HOLD_MARGIN_PS = 10
 # Rounds of the clock balance on the global routes (grt_routed.tcl), each
 # with an incremental global route of the new buffers. Four left the groups
