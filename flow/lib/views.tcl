@@ -60,7 +60,29 @@ utl::info FLW 130 "Wrote $lib_file without its $supplies supply pins."
 # Write the abstract from the slow session, with every used layer blocked whole
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-  utl::info FLW 131 "Wrote $views_dir/$design.lef."
+  # The writer blocks each layer over its shapes' extent, which ends 1 um
+  # inside the outline at the block's core edge. The level above routed its
+  # M6 jogs in that margin onto the ends of the block's M6 supply straps
+  # (M6.AUX.3, "M6 may not bend", at both outer edges of the tile array), so
+  # every blocked layer is blocked over the whole outline.
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set outline [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] \
+    [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+  set channel [open $views_dir/$design.lef]
+  set text [read $channel]
+  close $channel
+  if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text range]} {
+    utl::error FLW 133 "The abstract $views_dir/$design.lef has no OBS section."
+  }
+  lassign $range first last
+  set obs [string range $text $first $last]
+  set rects [regsub -all {RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;} $obs $outline obs]
+  set text [string replace $text $first $last $obs]
+  set channel [open $views_dir/$design.lef w]
+  puts -nonewline $channel $text
+  close $channel
+  utl::info FLW 131 "Wrote $views_dir/$design.lef with its $rects obstructions over the whole outline."
 }
 
 # Write the block's cell area for the utilization of the level above. Until
