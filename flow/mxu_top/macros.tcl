@@ -60,30 +60,39 @@ if {$north_strip < $north_needed} {
 }
 
 # Stand the SRAM block against the north strip on the west side. The
-# operand banks form two columns back to back: the A banks in R0 face their
-# pins west to the west channel, the B banks in MY face theirs east to the
-# logic before the tiles. The checksum store and the log hang below in MY,
-# their pin edges in line with the B banks'. M4 pins stay on M4 tracks.
+# checksum store and the retry log stand at the north end in MY, their pins
+# facing east at the north strip's west end, beside the drain's check words
+# that the check unit sums into the store's write data. Below the store the
+# check unit had spread its vectors and adders over both SRAM channels, 120
+# to 200 um from the check words, and its long nets there read up to 366 ps
+# of wire at global routing. The operand banks form two columns back to back
+# under the log: the A banks in R0 face their pins west to the west channel,
+# the B banks in MY face theirs east to the logic before the tiles, with
+# their pin edges in line with the store's. M4 pins stay on M4 tracks.
 lassign [master_size [lindex [macro_insts fakeram_256x128] 0]] bank_width bank_height
 set a_x [snap_up [expr {$core_x0 + $::env(FLOORPLAN_SRAM_WEST_CHANNEL_UM)}] 0.432]
 set b_x [expr {$a_x + $bank_width}]
 set pin_edge [expr {$b_x + $bank_width}]
-set even_y [snap_down [expr {$array_top - $bank_height}] 0.048]
-set odd_y [expr {$even_y - $bank_height}]
-place_fixed [find_sram fakeram_256x128 $::env(FLOORPLAN_BANK_A_EVEN)] $a_x $even_y R0
-place_fixed [find_sram fakeram_256x128 $::env(FLOORPLAN_BANK_A_ODD)] $a_x $odd_y R0
-place_fixed [find_sram fakeram_256x128 $::env(FLOORPLAN_BANK_B_EVEN)] $b_x $even_y MY
-place_fixed [find_sram fakeram_256x128 $::env(FLOORPLAN_BANK_B_ODD)] $b_x $odd_y MY
 
 set store [find_sram fakeram7_64x256 *]
 lassign [master_size $store] store_width store_height
-set store_y [snap_down [expr {$odd_y - 2 * $halo - $store_height}] 0.048]
+set store_y [snap_down [expr {$array_top - $store_height}] 0.048]
 place_fixed $store [expr {$pin_edge - $store_width}] $store_y MY
 
 set log [find_sram fakeram7_64x28 *]
 lassign [master_size $log] log_width log_height
 set log_y [snap_down [expr {$store_y - 2 * $halo - $log_height}] 0.048]
 place_fixed $log [expr {$pin_edge - $log_width}] $log_y MY
+
+set even_y [snap_down [expr {$log_y - 2 * $halo - $bank_height}] 0.048]
+set odd_y [expr {$even_y - $bank_height}]
+if {$odd_y < $core_y0} {
+  utl::error FLW 246 "The SRAM column does not fit between the core's south edge and the north strip."
+}
+place_fixed [find_sram fakeram_256x128 $::env(FLOORPLAN_BANK_A_EVEN)] $a_x $even_y R0
+place_fixed [find_sram fakeram_256x128 $::env(FLOORPLAN_BANK_A_ODD)] $a_x $odd_y R0
+place_fixed [find_sram fakeram_256x128 $::env(FLOORPLAN_BANK_B_EVEN)] $b_x $even_y MY
+place_fixed [find_sram fakeram_256x128 $::env(FLOORPLAN_BANK_B_ODD)] $b_x $odd_y MY
 
 # Place the tiles in two rows of four, all in R0 with their pins north.
 # Column p holds tile row r = p, the upper row tile column c = 0. Origins
