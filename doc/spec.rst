@@ -137,8 +137,8 @@ The floorplan stops when the strip is lower than those modules' cells need at
 is 35.1 um. The command unit
 is placed in the north-west, in the west channel and the strip's west end
 next to the command pins. The ring node, its crossing and the fault register
-are placed in the south-west corner below the retry log, next to their pins
-on the south edge. The south strip holds the ring reset synchronizer, and the
+are placed in the south-west corner below the operand banks, next to their
+pins on the south edge. The south strip holds the ring reset synchronizer, and the
 core reset synchronizer sits at its pin on the west edge. Only the cells on the tiles' signal pins are placed by the floorplan: each
 cell on the pins of one tile or of the two tiles of one column, and the
 flop behind each feeder copy's inverter, stands in the north strip in the
@@ -197,8 +197,11 @@ the west channel that holds their output stage and the hold buffers of their
 inputs. The B banks stand in MY and face theirs east, into the channel in
 front of the tiles. No channel is then needed between the columns, and each
 column has its pins on a channel of its own. The checksum store and the
-retry log hang below the B banks in MY, their pin edges in line with the B
-banks' and facing the check unit. No SRAM is rotated, and every SRAM origin
+retry log stand at the north end of the column, above the banks, in MY,
+their pin edges in line with the B banks' and facing the north strip's west
+end, where the check unit sums the drain's check words into the store's
+write data. With the store at the south end, the check unit's vectors and
+adders spread over both SRAM channels, 120 to 200 um from the check words. No SRAM is rotated, and every SRAM origin
 is a multiple of 0.048 um in y, so that the M4 pins lie on M4 tracks. Tile
 origins are multiples of 0.96 um in x, the common step of the M5, M7 and M9
 tracks.
@@ -206,12 +209,12 @@ tracks.
 ============== ==================== ====== =========================
 Role           Instance             Orient Lower left (um)
 ============== ==================== ====== =========================
-A even         gen_bank[0].u_sram_a R0     9.504, 180.576
-A odd          gen_bank[1].u_sram_a R0     9.504, 96.576
-B even         gen_bank[0].u_sram_b MY     26.224, 180.576
-B odd          gen_bank[1].u_sram_b MY     26.224, 96.576
-checksum store u_sram_checksum      MY     9.694, 46.752
-retry log      u_sram_log           MY     28.314, 37.728
+checksum store u_sram_checksum      MY     9.694, 217.776
+retry log      u_sram_log           MY     28.314, 208.752
+A even         gen_bank[0].u_sram_a R0     9.504, 121.728
+A odd          gen_bank[1].u_sram_a R0     9.504, 37.728
+B even         gen_bank[0].u_sram_b MY     26.224, 121.728
+B odd          gen_bank[1].u_sram_b MY     26.224, 37.728
 tiles c = 0    u_tile_r<p>_c0       R0     52.800 + 105.6 p, 138.240
 tiles c = 1    u_tile_r<p>_c1       R0     52.800 + 105.6 p, 7.290
 ============== ==================== ====== =========================

@@ -302,3 +302,25 @@ Next
   registers still need their own rounds on the routes.
 * Repair at global routing has not finished a pass at this size; it has to
   start within a few tens of ps.
+
+The first pass's M6 bends
+-------------------------
+
+Sign-off's drc of the first pass (flow e55d99a) reported eight M6.AUX.3
+markers ("M6 may not bend"). Read on that pass's GDS and DEF, they are the
+corners of top-level M6 segments that overlap the end of a tile's M6 supply
+strap: at x 53.88 um, the core edge of the first tile column, a 32 nm wide
+segment of ``tile_drain_data[154]`` runs from x 52.476 to 54.416 um at y
+253.2 um across the end of a tile strap that starts at 53.88 um; at x
+472.58 um, the core edge of the last column, a segment of
+``tile_drain_data[1000]`` from x 472.528 to 473.360 um at y 182.928 um
+overlaps the end of a strap that stops at 472.578 um. Each pair of markers,
+32 nm apart, is the two corners where the thin segment meets the strap's
+end; the overlap is a short to the supply as well. The nets run north on
+M7, which the tile's abstract leaves open, and jog on M6 in the 1 um margin
+between the tile's outline and its core, which the abstract left open too:
+``write_abstract_lef -bloat_occupied_layers`` blocks each layer over its
+shapes' extent, x 0.997 to 103.043 um of the tile's 104.058 um. The flow now
+rewrites every obstruction of the abstract to the whole outline
+(``flow/lib/views.tcl``), so that the top places no shape on M1 to M6 over a
+tile. M7 stays open over the tiles, which have no M7 shapes.
