@@ -44,6 +44,21 @@ if {![info exists ::env(GRT_SKIP_REPAIR)] || !$::env(GRT_SKIP_REPAIR)} {
   }
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns $tns_percent \
     -max_utilization $::env(PLACE_MAX_UTILIZATION)
+  # A level may repair hold on the routed estimate read back from a SPEF, so
+  # that each hold buffer's nets are estimated by placement instead of being
+  # routed again one edit at a time. On the revised top, hold repair on the
+  # routes themselves reported no progress in 30 minutes.
+  if {[info exists ::env(GRT_HOLD_ON_SPEF)] && $::env(GRT_HOLD_ON_SPEF)} {
+    # The estimate writes one file a corner, named with the corner
+    set spef $::block_build/5_1_grt_hold
+    estimate_parasitics -global_routing -spef_file $spef.spef
+    estimate_parasitics -placement
+    foreach corner {ss ff} {
+      read_spef -corner $corner ${spef}_$corner.spef
+    }
+    utl::info FLW 247 [format "Hold repair on the routed estimate read from %s_ss.spef and %s_ff.spef: SS setup WNS %.1f ps, FF hold WNS %.1f ps." \
+      $spef $spef [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min]]
+  }
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) \
     -max_utilization $::env(PLACE_MAX_UTILIZATION) -max_buffer_percent 40
   global_route -start_incremental

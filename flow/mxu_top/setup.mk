@@ -133,6 +133,8 @@ export GRT_SETUP_MARGIN_PS = 5
 # 29.3 ps (FF) of their clock's mean.
 export GRT_RESISTANCE_AWARE = 1
 export GRT_HOLD_MARGIN_PS = 10
+# Hold repair reads the routed estimate back from a SPEF (5_1_grt.tcl)
+export GRT_HOLD_ON_SPEF = 1
 # Rounds of the clock balance on the global routes (grt_routed.tcl), each
 # with an incremental global route of the new buffers. Four left the groups
 # 104 ps apart at SS; eight ended after seven with 69 ps.
