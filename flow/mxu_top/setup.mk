@@ -150,6 +150,9 @@ export GRT_CONGESTION_ITERATIONS = 10
 export GRT_ALLOW_CONGESTION = 1
 export GRT_SKIP_REPAIR = 0
 export ROUTE_END_ITERATION = 64
+# Detailed routing takes 14 of the machine's 15 cores (the first pass's
+# detailed routing took 2 h 28 min)
+export ROUTE_THREADS = 14
 
 # routed ECO: Vt swaps on the setup paths under the margin at SS
 export ECO_SETUP_MARGIN_PS = 5
