@@ -244,3 +244,29 @@ scan chains, longest        79, 545 flops           81, 561 flops
 
 This is a placed database with ideal clocks, so it says nothing about the
 routed top. The scan shift simulation did not run on it.
+
+Top scan shift on the revised RTL
+---------------------------------
+
+The shift simulation ran on the clock tree database of run D of the revised
+top (runs/mxu_top_revision.rst, RTL of commit c8b6fec), with the routed
+tile's clock tree database for the tile's chains, from a folder that holds
+only those two databases:
+
+.. code-block:: sh
+
+   make check-scan CHECK_BUILD=<folder> CHECK_SCAN_STAGE=4_cts \
+     CHECK_SCAN_LEVELS="mxu_tile mxu_top" CHECKS_DIR=<folder>/checks
+
+.. code-block:: text
+
+   scan check: 9464 of the 9472 scan flops of mxu_top are on the 81 chains
+   scan check: traced 81 chains of 239 to 591 flops (at most 600)
+   scan check: PASS: all 81 chains shift their pattern out after exactly their length
+   scan check: PASS: 81 chains of mxu_top (239 576 577 590 591 flops, at most 600) shift a pattern of at least 64 bits out after exactly their length
+
+The eight flops off the chains are the synchronizer stages. The run took
+22 min 34 s of wall time on one core in Icarus, about 20 minutes of it for
+the top with its eight tile netlists, so it fits inside ``make signoff``.
+It is not the final netlist: the routed top's netlist adds only buffers and
+resized cells, and the check runs on it in ``make checks-final``.
