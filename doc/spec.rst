@@ -116,7 +116,7 @@ their signal pins north. Physical column p holds ``u_tile_r<p>_c0`` above
 the tile width rounded up to the 4.8 um pitch of the top's M7 straps, so that
 the straps land on the same points of every tile (Power grid). With the
 104.058 x 126.360 um tile the pitch is 105.6 um, which leaves 1.542 um column
-channels and a 6.024 um gap at the east edge. The row channel leaves room for
+channels and a 1.224 um gap at the east edge. The row channel leaves room for
 the via stacks that take the lower row's M7 wires down to its M5 pins, and for
 their repeaters, in five cell rows between the tiles' keep-outs. All channels stay under the 10 um limit.
 
@@ -189,7 +189,7 @@ sees M8 as a layer of no capacity, so that M7 stays open over the tiles, and
 no wire can use M8.
 
 The SRAM block stands on the west side against the north strip, with an 8 um
-channel to the core's west edge and 9 um or more to the first tile column.
+channel to the core's west edge and 14.7 um to the first tile column.
 Every fakeram signal pin is on the macro's left edge on M4, so the
 orientation decides which way the pins face. The four operand banks form two
 columns back to back. The A banks stand in R0 and face their pins west, into
@@ -215,8 +215,8 @@ A even         gen_bank[0].u_sram_a R0     9.504, 121.728
 A odd          gen_bank[1].u_sram_a R0     9.504, 37.728
 B even         gen_bank[0].u_sram_b MY     26.224, 121.728
 B odd          gen_bank[1].u_sram_b MY     26.224, 37.728
-tiles c = 0    u_tile_r<p>_c0       R0     52.800 + 105.6 p, 138.240
-tiles c = 1    u_tile_r<p>_c1       R0     52.800 + 105.6 p, 7.290
+tiles c = 0    u_tile_r<p>_c0       R0     57.600 + 105.6 p, 138.240
+tiles c = 1    u_tile_r<p>_c1       R0     57.600 + 105.6 p, 7.290
 ============== ==================== ====== =========================
 
 Every macro has a 1.5 um keep-out: the cell rows are cut 1.5 um clear of

@@ -61,28 +61,45 @@ utl::info FLW 130 "Wrote $lib_file without its $supplies supply pins."
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
   # The writer blocks each layer over its shapes' extent, which ends 1 um
-  # inside the outline at the block's core edge. The level above routed its
-  # M6 jogs in that margin onto the ends of the block's M6 supply straps
-  # (M6.AUX.3, "M6 may not bend", at both outer edges of the tile array), so
-  # every blocked layer is blocked over the whole outline.
+  # inside the outline, at the block's core edge. The level above routes in
+  # that margin to reach M7 over the block, and its M6 jogs there had
+  # overlapped the ends of the block's M6 supply straps (M6.AUX.3, "M6 may
+  # not bend", at both outer edges of the tile array). Each strap's row is
+  # therefore blocked on M6 across the margin at both ends, with a spacing of
+  # 0.08 um above and below, and the margin between the straps stays open.
   set die [[ord::get_db_block] getDieArea]
   set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  set outline [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] \
-    [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+  set die_x0 [expr {[$die xMin] / $dbu}]
+  set die_x1 [expr {[$die xMax] / $dbu}]
   set channel [open $views_dir/$design.lef]
   set text [read $channel]
   close $channel
-  if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text range]} {
-    utl::error FLW 133 "The abstract $views_dir/$design.lef has no OBS section."
+  set ends {}
+  foreach supply {VDD VSS} {
+    if {![regexp "\n  PIN $supply\n(.*?)\n  END $supply\n" $text -> body]} {
+      utl::error FLW 133 "The abstract $views_dir/$design.lef has no supply pin $supply."
+    }
+    set layer ""
+    foreach line [split $body \n] {
+      if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+        continue
+      }
+      if {$layer eq "M6" && [regexp {RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x0 y0 x1 y1]} {
+        lappend ends [format "     RECT  %.3f %.3f %.3f %.3f ;" $die_x0 [expr {$y0 - 0.08}] $x0 [expr {$y1 + 0.08}]]
+        lappend ends [format "     RECT  %.3f %.3f %.3f %.3f ;" $x1 [expr {$y0 - 0.08}] $die_x1 [expr {$y1 + 0.08}]]
+      }
+    }
   }
-  lassign $range first last
-  set obs [string range $text $first $last]
-  set rects [regsub -all {RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;} $obs $outline obs]
-  set text [string replace $text $first $last $obs]
+  if {![llength $ends]} {
+    utl::error FLW 133 "The abstract $views_dir/$design.lef has no M6 supply straps."
+  }
+  if {![regsub {\n    LAYER M6 ;\n} $text "\n    LAYER M6 ;\n[join $ends \n]\n" text]} {
+    utl::error FLW 133 "The abstract $views_dir/$design.lef blocks no M6."
+  }
   set channel [open $views_dir/$design.lef w]
   puts -nonewline $channel $text
   close $channel
-  utl::info FLW 131 "Wrote $views_dir/$design.lef with its $rects obstructions over the whole outline."
+  utl::info FLW 131 "Wrote $views_dir/$design.lef, with [llength $ends] M6 blocks at the strap ends in its margin."
 }
 
 # Write the block's cell area for the utilization of the level above. Until
