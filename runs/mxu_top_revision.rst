@@ -324,3 +324,61 @@ shapes' extent, x 0.997 to 103.043 um of the tile's 104.058 um. The flow now
 rewrites every obstruction of the abstract to the whole outline
 (``flow/lib/views.tcl``), so that the top places no shape on M1 to M6 over a
 tile. M7 stays open over the tiles, which have no M7 shapes.
+
+Routing by resistance, the store at the north end
+-------------------------------------------------
+
+Run D's worst nets at global routing were long and routed low. The wire
+from ``u_check/place12421`` (x 42.6, y 274.9 um) to its eight adder loads
+at x 46 to 49 um and y 158 to 167 um read 349 ps with a slew of 1,048 ps at
+its far end, and its global route guides lay mostly on M2 and M3, whose
+resistance per um is two to four times that of M4 to M7 (platform
+figures). The check unit's cells spread over both SRAM channels (x 1 to
+9.5 um and 43 to 53 um, y 60 to 260 um) and the north strip, because the
+checksum store stood at the south end of the SRAM column with its 256 write
+data pins facing a 9.9 um channel.
+
+Two probes on run D's clock tree database (``5_1_grt.tcl`` at seven
+threads, four balance rounds) measured resistance-aware layer assignment
+(``global_route -resistance_aware``):
+
+================================ ============== ==============================
+Figure                           run D          probe, resistance-aware
+================================ ============== ==============================
+global route overflow            15             12
+SS setup WNS before repair (ps)  -388.0         -329.1
+SS setup TNS before repair (ps)  -67,694.6      -20,117.6
+FF hold WNS before repair (ps)   -129.4         -38.4
+port registers from mean (ps)    63.9 / 33.6    36.8 / 29.3
+after repair_design (ps)         -305.6         -123.4
+after repair_timing -setup (ps)  no pass        +6.1 (97 of 489 endpoints,
+                                 in 30 min      360 resizes, 319 of them Vt)
+repair_timing -hold              not reached    no progress line in 30 min
+                                                from -58.2 ps (956 endpoints)
+================================ ============== ==============================
+
+With the routed estimate, each hold buffer's nets are routed again before
+the next move, and the hold pass did not end. The global routing stage now
+repairs hold on the routed estimate read back from a SPEF
+(``GRT_HOLD_ON_SPEF``), so that the hold buffers' nets are estimated by
+placement. On the tile the read-back gave 5.1 ps FF hold for 5.7 ps on the
+routes, and -4.5 ps SS setup for -14.0 ps.
+
+The worst path of the probe was the vectors into the store:
+``u_check/column_vector[5]`` at x 47.2, y 251.4 um drives its canonical
+gates at y 131 to 133 um, 66.4 fF and 366 ps of wire, a slew of 1,092 ps.
+Run E put the checksum store and the log at the north end of the SRAM
+column (Floorplan), with the tile's abstract blocked over its whole
+outline. Its placement held the check unit together in the north strip
+(x 80 to 320 um, y 260 to 300 um) and placed at +36.1 ps. A probe on its
+clock tree database (three balance rounds, no repair) read -120.7 ps at SS
+before repair (TNS -3,940.0 ps), -18.8 ps FF hold, register groups 635.0 to
+687.6 ps at SS, port registers within 27.9 ps (SS) and 37.2 ps (FF), with
+the worst paths from the status FIFO into the drain's mode (-120.7 ps), the
+vectors into the store (-104.2 ps) and the check unit's decision into the
+load unit (-85.2 ps). It left 170 overflows, 118 of them at x 40 to 60 um
+and y 240 to 260 um: 65 in the channel beside the store's pins and 59 over
+the first tile's west edge, where the whole-outline block had closed the
+margin through which the top reaches M7 over the tile. Run F reopens the
+margin, blocking M6 only at the strap ends, and widens the channel to
+14.7 um with 4.8 um of the east gap.
