@@ -48,7 +48,8 @@ if {![info exists ::env(GRT_SKIP_REPAIR)] || !$::env(GRT_SKIP_REPAIR)} {
   # that each hold buffer's nets are estimated by placement instead of being
   # routed again one edit at a time. On the revised top, hold repair on the
   # routes themselves reported no progress in 30 minutes.
-  if {[info exists ::env(GRT_HOLD_ON_SPEF)] && $::env(GRT_HOLD_ON_SPEF)} {
+  set hold_on_spef [expr {[info exists ::env(GRT_HOLD_ON_SPEF)] && $::env(GRT_HOLD_ON_SPEF)}]
+  if {$hold_on_spef} {
     # The estimate writes one file a corner, named with the corner
     set spef $::block_build/5_1_grt_hold
     estimate_parasitics -global_routing -spef_file $spef.spef
@@ -61,9 +62,18 @@ if {![info exists ::env(GRT_SKIP_REPAIR)] || !$::env(GRT_SKIP_REPAIR)} {
   }
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) \
     -max_utilization $::env(PLACE_MAX_UTILIZATION) -max_buffer_percent 40
-  global_route -start_incremental
-  legalize {*}$displacement
-  global_route -end_incremental -congestion_report_file $::reports/5_1_congestion_timing.rpt {*}$congestion
+  if {$hold_on_spef} {
+    # Once the estimate has gone to placement, the incremental router stopped
+    # legalization with signal 11 (GlobalRouter::addDirtyNet on the top), so
+    # the repairs are legalized alone and the design is routed again whole.
+    legalize {*}$displacement
+    global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+      -congestion_report_file $::reports/5_1_congestion_timing.rpt {*}$congestion
+  } else {
+    global_route -start_incremental
+    legalize {*}$displacement
+    global_route -end_incremental -congestion_report_file $::reports/5_1_congestion_timing.rpt {*}$congestion
+  }
   estimate_parasitics -global_routing
 }
 

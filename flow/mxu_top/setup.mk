@@ -141,9 +141,11 @@ export GRT_HOLD_MARGIN_PS = 10
 # Hold repair reads the routed estimate back from a SPEF (5_1_grt.tcl)
 export GRT_HOLD_ON_SPEF = 1
 # Rounds of the clock balance on the global routes (grt_routed.tcl), each
-# with an incremental global route of the new buffers. Four left the groups
-# 104 ps apart at SS; eight ended after seven with 69 ps.
-export GRT_CLOCK_ROUNDS = 8
+# with an incremental global route of the new buffers. Four left run D's
+# groups 104 ps apart at SS; eight ended after seven with 69 ps. With the
+# store at the north end, three gave 635.0 to 687.6 ps (run E's probe) and
+# eight 644.8 to 699.8 ps (run F), so four serve.
+export GRT_CLOCK_ROUNDS = 4
 # Repair at global routing works on the worst fifth of the violating
 # endpoints' TNS, since a pass over all of them had not ended in 25 minutes
 export GRT_REPAIR_TNS_PERCENT = 20
