@@ -382,3 +382,74 @@ the first tile's west edge, where the whole-outline block had closed the
 margin through which the top reaches M7 over the tile. Run F reopens the
 margin, blocking M6 only at the strap ends, and widens the channel to
 14.7 um with 4.8 um of the east gap.
+
+Run F
+-----
+
+Run F is ``make top-grt TOP_VIEW_STAGE=7_eco THREADS=8`` from the
+floorplan at commit c3f7fee (the RTL of run D): the store and the log at the
+north end of the SRAM column, the east channel at 14.7 um, the tile's
+abstract with M6 blocked only at its strap ends in the margin,
+resistance-aware global routing, hold repair on the read-back estimate and
+four balance rounds on the routes. Its first attempt at global routing
+(eight rounds, the hold buffers routed incrementally) stopped with signal 11
+in legalization after the hold repair (``GlobalRouter::addDirtyNet``, called
+from the detailed placer's orientation update), with the same figures up to
+there; the stage now legalizes the repairs and routes the whole design
+again.
+
+=============================== ============== ==============
+Figure                          run D          run F
+=============================== ============== ==============
+placed, SS setup WNS (ps)       +8.6           +23.2
+tree, SS setup WNS (ps)         +11.0          +6.8
+tree, FF hold WNS (ps)          -6.5           +2.1
+register groups after tree, SS  589 to 650     575.5 to 619.3
+register groups after tree, FF  376 to 408     354.7 to 389.2
+port registers from mean (ps)   19.8 / 22.0    29.8 / 24.7
+global route overflow           15             14
+groups on the routes, SS (ps)   754 to 858     644.8 to 699.8
+groups on the routes, FF (ps)   456 to 563     395.7 to 441.5
+port registers on the routes    63.9 / 33.6    30.6 / 31.8
+SS WNS before repair (ps)       -388.0         -107.5
+SS TNS before repair (ps)       -67,694.6      -3,131.4
+FF hold before repair (ps)      -129.4         -25.6
+after repair_timing -setup      no pass        +6.3 (31 resizes,
+                                               6 buffers)
+hold repair                     not reached    2,052 buffers, +10.0 ps on
+                                               the read-back estimate
+after the whole route again     open           SS -82.4 ps (TNS -502.6),
+                                               FF hold -27.6 ps (TNS -855.1),
+                                               17 congested gcells
+=============================== ============== ==============
+
+The port figures are the largest distance of a port register from its
+clock's mean at SS / FF, under the 50 ps port skew limit at both stages.
+Before repair the worst paths were ``u_check/store_select`` into the store's
+write data (-107.5 ps) and, for hold, scan shift paths into the check word
+registers and the tiles' drain words into the column stages (-25.6 ps).
+
+Setup and hold closed on the first route's estimate, and the second, whole
+route took them back to -82.4 ps and -27.6 ps. Its worst path is the drain's
+mode register through the check unit's decision back into the drain:
+
+.. code-block:: text
+
+   u_drain/mode[0]$_SDFFE_PN0P_  u_drain/mode[1]$_SDFFE_PN0P_            -82.35
+   u_drain/mode[0]$_SDFFE_PN0P_  u_drain/mode[0]$_SDFFE_PN0P_            -57.34
+   u_check/store_select$_SDFF_PN0_  u_sram_checksum.u_macro               -48.34
+   u_command/head_depth[3]$_DFFE_PP_  u_command/cmd_ready$_SDFF_PN0_      -37.92
+   u_tile_r2_c1  u_drain/gen_column[2].u_column/lower_register[13]$_DFF_P_  -27.57 (hold, FF)
+
+On the first path two nets read 58 and 106 ps of wire with slews of 186
+and 326 ps (``u_drain/place9658``, 30.7 fF, and ``u_drain/place7846``,
+34.2 fF), so the new route moved some nets of the repaired paths back onto
+slow layers or detours. 15 of the 17 congested gcells lie over the first
+upper tile's north-west corner (x 58 to 63 um, y 217 to 255 um), one over
+the third column and one at the second tile's top edge
+(runs/mxu_top_route.png, drawn by ``make top-congestion-picture`` from this
+run's last route).
+
+Detailed routing was not started: the rule is no overflow and SS setup
+within about 20 ps, and the session had no time left for the two hours
+that detailed routing of the top takes.

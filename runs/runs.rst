@@ -45,6 +45,13 @@ mxu_top     7749d8d  global route    -356.8   -64,430   -72.8  91       open  op
 mxu_top     c8b6fec  placement       +8.6     0         open   open     open  open       mxu_top_revision
 mxu_top     c8b6fec  clock tree      +11.0    0         -6.5   open     open  open       mxu_top_revision
 mxu_top     c8b6fec  global route    -388.0   -70,532   -129.4 15       open  open       mxu_top_revision
+mxu_top     c8b6fec  placement       +36.1    0         open   open     open  open       mxu_top_revision
+mxu_top     c8b6fec  clock tree      -0.5     -0.5      +6.8   open     open  open       mxu_top_revision
+mxu_top     c8b6fec  global route    -120.7   -3,940    -18.8  170      open  open       mxu_top_revision
+mxu_top     c8b6fec  placement       +23.2    0         open   open     open  open       mxu_top_revision
+mxu_top     c8b6fec  clock tree      +6.8     0         +2.1   open     open  open       mxu_top_revision
+mxu_top     c8b6fec  global route    -107.5   -3,131    -25.6  14       open  open       mxu_top_revision
+mxu_top     c8b6fec  global route    -82.4    -502.6    -27.6  17       open  open       mxu_top_revision
 =========== ======== =============== ======== ========= ====== ======== ===== ========== ===================
 
 The first tile row is the run whose worst paths (the shadow's set selects
@@ -98,3 +105,12 @@ clock balanced again on the global routes: run B with the check unit fenced
 into the north strip (stopped after global routing, before the balance on
 the routes), run C without the fence, and run D with the check word stage.
 Their global route rows are before repair (mxu_top_revision.rst).
+
+The seven rows after them are runs E and F with the checksum store at the
+north end of the SRAM column and resistance-aware global routing: run E's
+placement and tree and a three-round probe of global routing on its tree
+(the tile's abstract then blocked over its whole outline), and run F with
+the wider east channel and the abstract's margin open between the strap
+ends. Run F's first global route row is before repair, its second after
+repair and the whole route that follows the hold repair
+(mxu_top_revision.rst).

@@ -16,10 +16,12 @@ the routed ECO stage (runs/signoff_tile.rst, commit 5d9983c). The top does
 not: its routed first pass (flow e55d99a) fails sign-off, and its revision
 (the drain column stages, a clock trunk placed by script with port groups by
 edge and a second balance on the global routes, SRAM straps, the check word
-stage of the check unit) reaches global routing at commit d00449e with 15
-overflows, against 2,421 in the first pass, and -388.0 ps setup at SS before
-repair, on the check unit's vector datapath (runs/mxu_top_revision.rst, run
-D). Every miss of the top stands in `signoff/pending`.
+stage of the check unit, the checksum store at the north end of the SRAM
+column and resistance-aware global routing) reaches the end of global
+routing at flow commit c3f7fee with 17 congested gcells, -82.4 ps setup at
+SS and -27.6 ps hold at FF after repair (runs/mxu_top_revision.rst, run F),
+against 2,421 overflows and -794.9 ps in the first pass. It has not been
+routed in detail. Every miss of the top stands in `signoff/pending`.
 
 ## Targets against measured results
 
@@ -30,15 +32,15 @@ of the revised RTL.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, after the ECO, sign-off: setup +17.6 ps at SS, both modes and corners pass; top routed first pass, sign-off: -1,028.6 ps at SS (func); revised top after the clock tree: +11.0 ps, at global routing before repair: -388.0 ps | runs/signoff_tile.rst (commit 5d9983c), runs/signoff_top.rst (flow e55d99a), runs/mxu_top_revision.rst (run D, commit d00449e) |
-| hold at FF, 8 ps | met | tile, sign-off: +6.0 ps; top routed first pass, sign-off: -260.7 ps (func); revised top after the clock tree: -6.5 ps, at global routing before repair: -129.4 ps (run D) | runs/signoff_tile.rst, runs/signoff_top.rst, runs/mxu_top_revision.rst |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, after the ECO, sign-off: setup +17.6 ps at SS, both modes and corners pass; top routed first pass, sign-off: -1,028.6 ps at SS (func); revised top after the clock tree: +6.8 ps, at the end of global routing after repair: -82.4 ps | runs/signoff_tile.rst (commit 5d9983c), runs/signoff_top.rst (flow e55d99a), runs/mxu_top_revision.rst (run F, flow c3f7fee) |
+| hold at FF, 8 ps | met | tile, sign-off: +6.0 ps; top routed first pass, sign-off: -260.7 ps (func); revised top after the clock tree: +2.1 ps, at the end of global routing after repair: -27.6 ps (run F) | runs/signoff_tile.rst, runs/signoff_top.rst, runs/mxu_top_revision.rst |
 | throughput, K = 256 streamed | one result every 256 cycles | `result_cycles` 256 (full and partial load) | tile sign-off run, bench |
 | tile cells | plan 27,000 (ceiling 54,000) | 51,373 synthesized, 55,269 routed | runs/signoff_tile.rst |
 | tile utilization | 58% +/- 3 | 60.1% routed (after the ECO) | `make check-utilization CHECK_STAGE=6_final`, runs/checks.rst |
 | top utilization (flat) | 52% | 52.2% routed | runs/signoff_top.rst |
 | SLVT share | at most 28% | tile 0.71% routed, after the ECO; top first pass 1.80% own, 0.30% flat, routed | runs/checks.rst, runs/signoff_top.rst |
 | flops behind clock gates | at least 90% | tile 92.86% routed, after the ECO; top first pass 91.82% flat, routed; revised top 91.93% flat on the synthesized netlists | runs/checks.rst, runs/signoff_top.rst, doc/design_review.rst |
-| scan chains | at most 600 flops, one domain | tile 8 chains of 590 to 591, shift simulation passes on the rebuilt tile's final netlist; top 16 core chains of 576 and 577 (specification figure with the check word stage) and one ring chain of 239 (`SCAN_CHAINS` = 81); the top's shift simulation has not run on them | runs/checks.rst, runs/mxu_top_revision.rst |
+| scan chains | at most 600 flops, one domain | tile 8 chains of 590 to 591, shift simulation passes on the rebuilt tile's final netlist; top 16 core chains of 576 and 577 and one ring chain of 239 (`SCAN_CHAINS` = 81); the top's shift simulation passes on the revised top's clock tree netlist (run D, 22.5 min), not yet on a final netlist | runs/checks.rst, runs/mxu_top_revision.rst |
 | static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes its 0.5% share in sign-off; top first pass fails its 1.5% (VDD 2.59%, VSS 3.91% at the retry log SRAM); with the SRAM straps and the denser mesh the project's own probe reads at most 1.26% on the first pass's layout, not yet judged by sign-off | runs/signoff_tile.rst, runs/signoff_top.rst, runs/mxu_top_ir.rst |
 | full load power | standard cells, from bench activity | 499.77 mW standard cells, SRAMs 16.96 mW (estimate); TT, window 1,165 to 3,725 ns, activity set on 2.7% of pins (94.7% of flops) | Integration notes, Power (first-pass routed top, flow e55d99a) |
 | idle power | at most 15% of full load | 23.32 mW standard cells, 4.7%; SRAMs 16.91 mW (estimate); TT, window 5,854 to 7,854 ns, 2.7% of pins set | Integration notes, Power (flow e55d99a) |
@@ -63,17 +65,19 @@ the top's two mutant survivors (`make mutant-proofs`).
 Open, each with its figure in `signoff/pending`:
 
 - The top. Its routed first pass fails slack, slew, clocks, IR drop, LVS and
-  DRC (runs/signoff_top.rst). The revision that answers it reaches global
-  routing: 15 overflows, -388.0 ps setup at SS and -129.4 ps hold at FF
-  before repair (run D, runs/mxu_top_revision.rst). The check unit's vector
-  datapath is spread from the drain to the operand SRAMs, and repair at
-  global routing did not finish a pass in 30 minutes. Detailed routing waits
-  for a global route without overflow and with setup within about 20 ps.
-- The top's clock: the trunk brings the register groups within 61 ps at SS
-  and the port registers within 19.8 ps of the mean after the tree, and the
-  balance on the global routes leaves the groups 754 to 858 ps at SS in its
-  four rounds (run D). No routed, extracted top with the trunk exists, so
-  clock slew at TT, port skew and hold stay open (runs/mxu_top_clock.rst).
+  DRC (runs/signoff_top.rst). The revision that answers it reaches the end
+  of global routing (run F, runs/mxu_top_revision.rst): 17 congested
+  gcells over the first upper tile's north-west corner, -82.4 ps setup at
+  SS and -27.6 ps hold at FF after repair. Setup and hold had closed on the
+  first route's estimate (+6.3 ps, and +10.0 ps with 2,052 hold buffers);
+  the whole route that follows the hold repair took them back. Detailed
+  routing waits for a global route without overflow and with setup within
+  about 20 ps.
+- The top's clock: after the routed balance the register groups lie 644.8
+  to 699.8 ps at SS and the port registers within 30.6 ps (SS) and 31.8 ps
+  (FF) of their clock's mean on the global routes (run F). No routed,
+  extracted top with the trunk exists, so clock slew at TT, port skew and
+  hold stay open (runs/mxu_top_clock.rst).
 - The top's IR drop with the SRAM straps is measured only by the project's
   probe (runs/mxu_top_ir.rst).
 - The drain and status ports have a ready latency of two edges, stated
@@ -127,7 +131,8 @@ commit 1242598 took 44 minutes with its steps one after another and 24
 minutes side by side. At commit d8c8065, on a clean clone with an empty
 home and `CI_THREADS=5` beside a flow run of ten threads, it passed its 15
 steps in 27 minutes (1,638 s), and at commit 7316c72 on all 15 cores of an
-otherwise idle machine in 19 minutes (1,147 s).
+otherwise idle machine in 19 minutes (1,147 s), and at commit 49e97f3 with `CI_THREADS=8` beside
+global routing of the top in 23 minutes (1,392 s).
 
 `make signoff` rebuilds both levels to GDS with their routed ECO stages (`make tile-eco top-eco`),
 runs the whole `signoff run` on the tile and then on the top, and runs the
