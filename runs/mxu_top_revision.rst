@@ -453,3 +453,18 @@ run's last route).
 Detailed routing was not started: the rule is no overflow and SS setup
 within about 20 ps, and the session had no time left for the two hours
 that detailed routing of the top takes.
+
+A probe routed run F's final database again in a session of its own, with
+the flow's settings (eight threads): -196.7 ps at SS and -19.7 ps FF hold
+before repair, against -82.4 ps and -27.6 ps at the end of run F, so the
+global route of one placement differs from session to session by more than
+100 ps on these paths. Setup repair on the routes took it to +5.1 ps in a
+few minutes (67 resizes). Hold repair on the read-back estimate added 778
+buffers and read +10.0 ps there, but -29.5 ps on the routed estimate that
+followed, and the incremental route of the buffers stopped with signal 11
+in legalization as in run F: the router does not know the nets that the
+repair made while the estimate came from the SPEF. The read-back hold repair
+is therefore off at the top (``GRT_HOLD_ON_SPEF`` = 0). Run G instead raises
+the tree stage's hold margin from 12 to 45 ps, to cover the 28 to 38 ps
+that the global routes took from hold in run F, so that the hold repair on
+the routes, which routes each edit again, has few endpoints left.
