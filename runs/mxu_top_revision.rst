@@ -468,3 +468,27 @@ is therefore off at the top (``GRT_HOLD_ON_SPEF`` = 0). Run G instead raises
 the tree stage's hold margin from 12 to 45 ps, to cover the 28 to 38 ps
 that the global routes took from hold in run F, so that the hold repair on
 the routes, which routes each edit again, has few endpoints left.
+
+Run G (``make top-grt TOP_VIEW_STAGE=7_eco THREADS=8`` at commit 7122697,
+run F's placement) did not serve. With a hold margin of 45 ps the tree
+stage found 16,158 endpoints under the margin, inserted 16,981 hold buffers
+(61,764 cells for run F's 47,410) and stopped short of the margin
+(RSZ-0064), with SS setup +8.2 ps and FF hold -50.7 ps on the feeder's
+inject bits (``u_feeder/output_inject_bit[1]`` to
+``u_feeder/tile_inject_bit[1]``), which the 12 ps margin had closed. It was
+stopped at the start of global routing, and the flow keeps run F's
+settings (tree hold margin 12 ps, read-back hold repair on).
+
+Next
+----
+
+* Keep the routes of the first global route through repair: either teach
+  the router the nets that the read-back hold repair makes (an incremental
+  route that starts before the repair, or a hold repair on the routes with
+  far fewer endpoints), or repair setup once more after the whole route
+  again, which took a re-routed copy of run F from -196.7 to +5.1 ps in a
+  few minutes.
+* The 17 congested gcells over the first upper tile's north-west corner
+  (x 58 to 63 um, y 217 to 255 um): read which nets cross there.
+* Then detailed routing at 14 threads, the top's ECO, and its whole
+  sign-off with ``--record``.

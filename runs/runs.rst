@@ -52,6 +52,7 @@ mxu_top     c8b6fec  placement       +23.2    0         open   open     open  op
 mxu_top     c8b6fec  clock tree      +6.8     0         +2.1   open     open  open       mxu_top_revision
 mxu_top     c8b6fec  global route    -107.5   -3,131    -25.6  14       open  open       mxu_top_revision
 mxu_top     c8b6fec  global route    -82.4    -502.6    -27.6  17       open  open       mxu_top_revision
+mxu_top     c8b6fec  clock tree      +8.2     0         -50.7  open     open  open       mxu_top_revision
 =========== ======== =============== ======== ========= ====== ======== ===== ========== ===================
 
 The first tile row is the run whose worst paths (the shadow's set selects
@@ -106,11 +107,12 @@ into the north strip (stopped after global routing, before the balance on
 the routes), run C without the fence, and run D with the check word stage.
 Their global route rows are before repair (mxu_top_revision.rst).
 
-The seven rows after them are runs E and F with the checksum store at the
+The eight rows after them are runs E, F and G with the checksum store at the
 north end of the SRAM column and resistance-aware global routing: run E's
 placement and tree and a three-round probe of global routing on its tree
 (the tile's abstract then blocked over its whole outline), and run F with
 the wider east channel and the abstract's margin open between the strap
 ends. Run F's first global route row is before repair, its second after
-repair and the whole route that follows the hold repair
+repair and the whole route that follows the hold repair. The last row is
+run G's tree with a hold margin of 45 ps, stopped there
 (mxu_top_revision.rst).

@@ -115,11 +115,12 @@ export PLACE_MAX_DISPLACEMENT = 60 75
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER_UM = 20
 export CTS_SETUP_MARGIN_PS = 10
-# The hold margin of the tree stage covers what the global routes take from
-# hold: run F went from +2.1 ps after the tree (margin 12 ps) to -25.6 ps
-# on the first global route, so that hold repair on the routes, which
-# reroutes each edit, has little left to do.
-export CTS_HOLD_MARGIN_PS = 45
+# The tree stage repairs hold to 12 ps. Run G tried 45 ps, to cover the 28
+# to 38 ps that the global routes took from hold in run F: 16,158 endpoints
+# took 16,981 buffers (14,354 more cells) and the repair stopped short of the
+# margin (RSZ-0064) with -50.7 ps left on the feeder's inject bits, which
+# 12 ps had closed.
+export CTS_HOLD_MARGIN_PS = 12
 export CTS_SRAM_REACH_UM = 80
 export CTS_PORT_REACH_UM = 40
 export CTS_ALIGN_TOLERANCE_PS = 20
@@ -142,13 +143,14 @@ export GRT_SETUP_MARGIN_PS = 5
 # 29.3 ps (FF) of their clock's mean.
 export GRT_RESISTANCE_AWARE = 1
 export GRT_HOLD_MARGIN_PS = 10
-# Hold repair on the routed estimate read back from a SPEF (5_1_grt.tcl)
-# is off: run F's 2,052 hold buffers left +10.0 ps on the read-back, but the
-# router does not know their nets, so the incremental route stopped with
-# signal 11 in legalization, and the whole route again took the top from
-# +6.3 to -82.4 ps setup and -27.6 ps hold. A probe that routed run F's
+# Hold repair on the routed estimate read back from a SPEF (5_1_grt.tcl).
+# On the routes themselves it made no progress in 30 minutes. Read back,
+# run F's 2,052 hold buffers left +10.0 ps, but the router does not know
+# their nets, so the incremental route stopped with signal 11 in
+# legalization, and the whole route again that replaces it took the top
+# from +6.3 to -82.4 ps setup and -27.6 ps hold. A probe that routed run F's
 # final database again read -196.7 ps before its repair.
-export GRT_HOLD_ON_SPEF = 0
+export GRT_HOLD_ON_SPEF = 1
 # Rounds of the clock balance on the global routes (grt_routed.tcl), each
 # with an incremental global route of the new buffers. Four left run D's
 # groups 104 ps apart at SS; eight ended after seven with 69 ps. With the
