@@ -132,7 +132,9 @@ minutes side by side. At commit d8c8065, on a clean clone with an empty
 home and `CI_THREADS=5` beside a flow run of ten threads, it passed its 15
 steps in 27 minutes (1,638 s), and at commit 7316c72 on all 15 cores of an
 otherwise idle machine in 19 minutes (1,147 s), and at commit 49e97f3 with `CI_THREADS=8` beside
-global routing of the top in 23 minutes (1,392 s).
+global routing of the top in 23 minutes (1,392 s); at commit 925568e on all 15
+cores of an otherwise idle machine it passed its 15 steps in 17 minutes
+(1,038 s).
 
 `make signoff` rebuilds both levels to GDS with their routed ECO stages (`make tile-eco top-eco`),
 runs the whole `signoff run` on the tile and then on the top, and runs the
