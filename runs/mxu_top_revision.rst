@@ -479,6 +479,51 @@ inject bits (``u_feeder/output_inject_bit[1]`` to
 stopped at the start of global routing, and the flow keeps run F's
 settings (tree hold margin 12 ps, read-back hold repair on).
 
+Run H, and the halved M7 over the tiles
+---------------------------------------
+
+Run H is ``make top-grt TOP_VIEW_STAGE=7_eco THREADS=8`` at run F's
+placement and clock tree (tree +6.8 ps SS, +2.1 ps FF hold, as in run F),
+with thirty congestion rounds in place of ten and the incremental router
+begun ahead of the read-back hold repair. Its first route took 31 min and
+left 27 overflows for run F's 14, so it was stopped there and the flow keeps
+ten rounds. The overflows had moved from the upper tile's north-west corner
+to the mouth of the row channel at the SRAM channel (x 58 to 64 um, y 132 to
+145 um): ``tile_a``, ``tile_b`` and ``tile_drain_data`` nets of the first
+lower tile, one track over in each gcell, and three buffer nets stepping
+into the tiles' edges.
+
+The nets read on run F's global routes show why. ``tile_a[51]`` runs from
+the feeder's inverter at x 65.8 um in the north strip to its lower tile pin
+at x 66.1 um, a straight drop over the upper tile, yet its route went west
+to the SRAM channel at x 56.4 um, down the channel and the tile's margin on
+M7, M5 and M3 to the row channel, and back east on M4; ``tile_b[104]``
+(x 86.7 um) and ``net9592`` (x 101.2 um) went the same way. The router's
+gcell grid, read from the database, gives M7 over the tiles 6 of 9 tracks
+used in gcells without a supply strap, against 1 of 9 in the row channel
+beside them, with about one wire a gcell routed there. The global router
+halves the capacity of a layer whose via is wide over every gcell where a
+macro obstructs the layer below (``GlobalRouter::adjustTransitionLayers``),
+to leave room for the via; the tile's abstract blocks M6 whole, so M7 over
+every tile lost half its tracks, although no via can land on M6 there. The
+lower tiles' 262 north-edge pins a tile then looked cheaper round the tiles
+than over them, and the channels filled.
+
+The tile's views now also write a copy of the abstract without its M6
+obstructions and list those apart; the top's flow reads the copy, and its
+floorplan makes the listed rectangles routing obstructions of the top over
+each tile before the grid is built, so that the grid, the placer and both
+routers keep M6 closed over the tiles as before while the global router
+keeps M7's capacity there. The hand-off abstract keeps its M6 obstruction.
+The grid keeps less room from a design's obstruction than from a macro's
+(its M6 strap ends beside the whole-layer block stood 0.104 um off the
+macro's obstruction and 0.029 um off the design's), so the whole-layer
+block grows by 0.104 um at its west and east sides; the grid's M6 strap
+ends at the tiles' east edges then stand at 160.819 um for 160.747 um (at
+each column), five VSS M6 straps west of the first column end at 57.528 um
+for 57.496 um with a one-cut via to the M7 strap there, and the rest of the
+grid is unchanged (the floorplans' special wires compared shape by shape).
+
 Next
 ----
 

@@ -53,6 +53,12 @@ if {![info exists ::env(GRT_SKIP_REPAIR)] || !$::env(GRT_SKIP_REPAIR)} {
     # The estimate writes one file a corner, named with the corner
     set spef $::block_build/5_1_grt_hold
     estimate_parasitics -global_routing -spef_file $spef.spef
+    # The incremental router follows the hold repair's edits from here, so
+    # that it knows each new buffer's nets and routes only the nets that
+    # changed. Begun after the repair, it stopped legalization with signal 11
+    # (GlobalRouter::addDirtyNet on a net it had not seen), and the whole
+    # route that replaced it took run F's top from +6.3 to -82.4 ps setup.
+    global_route -start_incremental
     estimate_parasitics -placement
     foreach corner {ss ff} {
       read_spef -corner $corner ${spef}_$corner.spef
@@ -62,19 +68,24 @@ if {![info exists ::env(GRT_SKIP_REPAIR)] || !$::env(GRT_SKIP_REPAIR)} {
   }
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) \
     -max_utilization $::env(PLACE_MAX_UTILIZATION) -max_buffer_percent 40
-  if {$hold_on_spef} {
-    # Once the estimate has gone to placement, the incremental router stopped
-    # legalization with signal 11 (GlobalRouter::addDirtyNet on the top), so
-    # the repairs are legalized alone and the design is routed again whole.
-    legalize {*}$displacement
-    global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
-      -congestion_report_file $::reports/5_1_congestion_timing.rpt {*}$congestion
-  } else {
+  if {!$hold_on_spef} {
+    global_route -start_incremental
+  }
+  legalize {*}$displacement
+  global_route -end_incremental -congestion_report_file $::reports/5_1_congestion_timing.rpt {*}$congestion
+  estimate_parasitics -global_routing
+  # Setup once more on the routes, since the hold buffers' nets and the
+  # legalization moves were routed only now. Buffer removal stays off, so
+  # that the hold buffers stay.
+  if {[info exists ::env(GRT_SETUP_AFTER_HOLD)] && $::env(GRT_SETUP_AFTER_HOLD)} {
+    report_stage 5_1_grt_after_hold
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns $tns_percent \
+      -max_utilization $::env(PLACE_MAX_UTILIZATION) -skip_buffer_removal
     global_route -start_incremental
     legalize {*}$displacement
-    global_route -end_incremental -congestion_report_file $::reports/5_1_congestion_timing.rpt {*}$congestion
+    global_route -end_incremental -congestion_report_file $::reports/5_1_congestion_final.rpt {*}$congestion
+    estimate_parasitics -global_routing
   }
-  estimate_parasitics -global_routing
 }
 
 source_hook grt_post

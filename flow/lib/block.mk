@@ -26,7 +26,7 @@ SYNTH_KEY := $(call stage_key,$(RTL_FILES) $(SYNTH_BLACKBOX_LIBERTY) flow/lib/as
   DESIGN FLOW_VTS SYNTH_%,$(shell yosys -V))
 FLOORPLAN_KEY := $(call stage_key,$(LIB_TCL) flow/lib/2_floorplan.tcl $(SDC_FILE) \
   $(wildcard $(addprefix flow/$(BLOCK)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl floorplan_post.tcl)) \
-  $(MACRO_LEF_FILES) $(MACRO_LIB_FILES_SS) $(MACRO_LIB_FILES_FF) $(FLOORPLAN_TILE_CELLS), \
+  $(MACRO_LEF_FILES) $(MACRO_LIB_FILES_SS) $(MACRO_LIB_FILES_FF) $(FLOORPLAN_TILE_CELLS) $(FLOORPLAN_TILE_M6_OBS), \
   THREADS FLOW_VTS FLOW_FREE_% OCV_DERATE SDC_FILE %ROUTING_LAYERS FLOORPLAN_% PDN_% SCAN_%, \
   $(SYNTH_KEY) $(shell openroad -version))
 GLOBAL_PLACE_KEY := $(call stage_key,$(LIB_TCL) flow/lib/3_1_global_place.tcl \

@@ -100,6 +100,49 @@ if {$corner eq "ss"} {
   puts -nonewline $channel $text
   close $channel
   utl::info FLW 131 "Wrote $views_dir/$design.lef, with [llength $ends] M6 blocks at the strap ends in its margin."
+
+  # A copy for the level above's own flow, with the M6 blocks listed apart,
+  # in um from the block's origin, so that the level above can make them
+  # routing obstructions of its own. The global router halves the capacity
+  # of a layer with a wide via (M7 on this kit) over each gcell where a
+  # macro, not the design, obstructs the layer below, and over the block no
+  # via can land on M6, so the halving would only take M7's tracks.
+  set route_lines {}
+  set m6_rects {}
+  set in_obs 0
+  set in_m6 0
+  foreach line [split $text \n] {
+    if {[regexp {^  OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^  END\s*$} $line]} {
+      set in_obs 0
+      set in_m6 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      set in_m6 [expr {$layer eq "M6"}]
+      if {$in_m6} {
+        continue
+      }
+    }
+    if {$in_m6} {
+      if {![regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;\s*$} $line -> x0 y0 x1 y1]} {
+        utl::error FLW 134 "Line of the M6 obstruction in $views_dir/$design.lef not read: $line"
+      }
+      lappend m6_rects "$x0 $y0 $x1 $y1"
+      continue
+    }
+    lappend route_lines $line
+  }
+  if {![llength $m6_rects]} {
+    utl::error FLW 134 "The abstract $views_dir/$design.lef has no M6 obstruction to list."
+  }
+  set channel [open $views_dir/${design}_route.lef w]
+  puts -nonewline $channel [join $route_lines \n]
+  close $channel
+  set channel [open $views_dir/${design}_m6_obs.txt w]
+  puts $channel "# M6 obstructions of $design in um from its origin (written by flow/lib/views.tcl)"
+  puts $channel [join $m6_rects \n]
+  close $channel
+  utl::info FLW 135 "Wrote $views_dir/${design}_route.lef without its [llength $m6_rects] M6 obstructions, listed in $views_dir/${design}_m6_obs.txt."
 }
 
 # Write the block's cell area for the utilization of the level above. Until

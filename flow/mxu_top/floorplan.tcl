@@ -72,6 +72,60 @@ source $::platform_dir/openRoad/make_tracks.tcl
 
 # Place the tiles and SRAMs, then cut the rows around them and add taps
 source $::env(FLOW_DIR)/mxu_top/macros.tcl
+
+# The tile's M6 obstructions, which its views list apart from the abstract
+# that the flow reads, become routing obstructions of the top over each
+# tile, ahead of the grid, so that the grid, the placer and both routers see
+# M6 closed over the tiles as the full abstract has it. The global router
+# then keeps M7's whole capacity over the tiles (a macro's obstruction on M6
+# halves it there, GlobalRouter::adjustTransitionLayers).
+set m6 [[ord::get_db_tech] findLayer M6]
+set obs_rects {}
+set channel [open $::env(FLOORPLAN_TILE_M6_OBS)]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  if {[llength $line] != 4 || ![string is double -strict [lindex $line 0]]} {
+    utl::error FLW 252 "Line of $::env(FLOORPLAN_TILE_M6_OBS) not read: $line"
+  }
+  lappend obs_rects [lmap value $line {expr {round($value * $dbu)}}]
+}
+close $channel
+if {![llength $obs_rects]} {
+  utl::error FLW 252 "$::env(FLOORPLAN_TILE_M6_OBS) lists no obstruction."
+}
+# The grid keeps less room from a design's obstruction than from a macro's:
+# beside the whole-layer block its M6 strap ends stood 0.104 um off with the
+# macro's obstruction and 0.029 um off with the design's. The whole-layer
+# block therefore grows by 0.104 um at its west and east sides, so that the
+# grid and the routers keep at least their old distance from the tile's M6.
+set bloat [expr {round(0.104 * $dbu)}]
+set tile_width [[[ord::get_db] findMaster mxu_tile] getWidth]
+set obs_rects [lmap rect $obs_rects {
+  lassign $rect x0 y0 x1 y1
+  if {$x0 > 0 && $x1 < $tile_width} {
+    list [expr {$x0 - $bloat}] $y0 [expr {$x1 + $bloat}] $y1
+  } else {
+    set rect
+  }
+}]
+set obs_count 0
+foreach inst [macro_insts] {
+  if {[[$inst getMaster] getName] ne "mxu_tile"} {
+    continue
+  }
+  if {[$inst getOrient] ne "R0"} {
+    utl::error FLW 252 "Tile [$inst getName] stands at [$inst getOrient]; its M6 obstructions are placed for R0 only."
+  }
+  lassign [$inst getLocation] x y
+  foreach rect $obs_rects {
+    lassign $rect x0 y0 x1 y1
+    odb::dbObstruction_create $block $m6 [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    incr obs_count
+  }
+}
+utl::info FLW 253 "Made $obs_count M6 routing obstructions over the tiles ([llength $obs_rects] a tile)."
 set halo $::env(FLOORPLAN_MACRO_HALO_UM)
 tapcell -distance 25 -tapcell_master [cell_name TAPCELL] -endcap_master [cell_name TAPCELL] \
   -halo_width_x $halo -halo_width_y $halo

@@ -13,7 +13,11 @@ export CLOCK_ROUTING_LAYERS = M4-M7
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
 SRAMS = fakeram_256x128 fakeram7_64x256 fakeram7_64x28
 TILE_VIEWS = $(abspath build/mxu_top/views)
-export MACRO_LEF_FILES = $(TILE_VIEWS)/mxu_tile.lef $(foreach sram,$(SRAMS),$(KIT_DIR)/lef/$(sram).lef)
+# The flow reads the tile's abstract without its M6 obstructions, which the
+# floorplan makes routing obstructions of the top over each tile (the global
+# router halves M7 over a macro's M6 obstruction)
+export MACRO_LEF_FILES = $(TILE_VIEWS)/mxu_tile_route.lef $(foreach sram,$(SRAMS),$(KIT_DIR)/lef/$(sram).lef)
+export FLOORPLAN_TILE_M6_OBS = $(TILE_VIEWS)/mxu_tile_m6_obs.txt
 export MACRO_LIB_FILES_SS = $(TILE_VIEWS)/mxu_tile_ss.lib $(foreach sram,$(SRAMS),$(KIT_DIR)/lib/NLDM/$(sram).lib)
 export MACRO_LIB_FILES_FF = $(TILE_VIEWS)/mxu_tile_ff.lib $(foreach sram,$(SRAMS),$(KIT_DIR)/lib/NLDM/$(sram).lib)
 
@@ -145,12 +149,15 @@ export GRT_RESISTANCE_AWARE = 1
 export GRT_HOLD_MARGIN_PS = 10
 # Hold repair on the routed estimate read back from a SPEF (5_1_grt.tcl).
 # On the routes themselves it made no progress in 30 minutes. Read back,
-# run F's 2,052 hold buffers left +10.0 ps, but the router does not know
-# their nets, so the incremental route stopped with signal 11 in
-# legalization, and the whole route again that replaces it took the top
-# from +6.3 to -82.4 ps setup and -27.6 ps hold. A probe that routed run F's
-# final database again read -196.7 ps before its repair.
+# run F's 2,052 hold buffers left +10.0 ps. The incremental router now
+# follows the repair from its start, so that only the changed nets are
+# routed again: begun after it, the router did not know the buffers' nets
+# and stopped legalization with signal 11, and the whole route that
+# replaced it took run F from +6.3 to -82.4 ps setup and -27.6 ps hold (a
+# second whole route of run F's final database read -196.7 ps before its
+# repair). Setup is repaired once more after the hold buffers are routed.
 export GRT_HOLD_ON_SPEF = 1
+export GRT_SETUP_AFTER_HOLD = 1
 # Rounds of the clock balance on the global routes (grt_routed.tcl), each
 # with an incremental global route of the new buffers. Four left run D's
 # groups 104 ps apart at SS; eight ended after seven with 69 ps. With the
@@ -164,6 +171,8 @@ export GRT_REPAIR_TNS_PERCENT = 20
 # Global routing repairs slew and timing on its routes. It goes on with the
 # overflow that ten rounds leave, so that a probe reports where it stands;
 # detailed routing starts only from a global route without overflow.
+# Thirty rounds in place of ten left 27 overflows for 14 on run F's
+# placement (run H), so ten stay.
 export GRT_CONGESTION_ITERATIONS = 10
 export GRT_ALLOW_CONGESTION = 1
 export GRT_SKIP_REPAIR = 0

@@ -65,7 +65,7 @@ top-picture: top-place
 # Draw the gcells that global routing left congested, for the routing record:
 # those of the last route of the stage, after repair when it ran
 TOP_CONGESTION_REPORT = $(lastword $(wildcard build/mxu_top/reports/5_1_congestion.rpt \
-  build/mxu_top/reports/5_1_congestion_timing.rpt))
+  build/mxu_top/reports/5_1_congestion_timing.rpt build/mxu_top/reports/5_1_congestion_final.rpt))
 top-congestion-picture:
 	FLOW_DIR=$(abspath flow) PICTURE_DB=build/mxu_top/5_1_grt.odb \
 	  PICTURE_BOXES=build/mxu_top/reports/5_1_congestion_boxes.txt \
