@@ -186,10 +186,18 @@ top routing layer over any macro that obstructs the layer below it, which
 with M7 as the top layer closed M7 over all eight tiles and left the lower
 row's wires on the blocked M3 and M5. The top's global routing therefore
 sees M8 as a layer of no capacity, so that M7 stays open over the tiles, and
-no wire can use M8.
+no wire can use M8. The router also halves a layer with a wide via (M7 here)
+over every gcell where a macro obstructs the layer below, to leave room for
+the via, which took M7 over the tiles to about two free tracks a gcell
+although no via can land on the tiles' M6. The top's flow therefore reads
+the tile's abstract without its M6 obstructions and makes them routing
+obstructions of the top over each tile before the grid is built, so that M6
+stays closed over the tiles for the grid and both routers while M7 keeps its
+capacity; the hand-off abstract keeps its M6 obstruction.
 
-The SRAM block stands on the west side against the north strip, with an 8 um
-channel to the core's west edge and 14.7 um to the first tile column.
+The SRAM block stands on the west side against the north strip, with a
+7.128 um channel to the core's west edge and 15.952 um to the first tile
+column, which carries the B banks', the store's and the log's nets north.
 Every fakeram signal pin is on the macro's left edge on M4, so the
 orientation decides which way the pins face. The four operand banks form two
 columns back to back. The A banks stand in R0 and face their pins west, into
@@ -209,12 +217,12 @@ tracks.
 ============== ==================== ====== =========================
 Role           Instance             Orient Lower left (um)
 ============== ==================== ====== =========================
-checksum store u_sram_checksum      MY     9.694, 217.776
-retry log      u_sram_log           MY     28.314, 208.752
-A even         gen_bank[0].u_sram_a R0     9.504, 121.728
-A odd          gen_bank[1].u_sram_a R0     9.504, 37.728
-B even         gen_bank[0].u_sram_b MY     26.224, 121.728
-B odd          gen_bank[1].u_sram_b MY     26.224, 37.728
+checksum store u_sram_checksum      MY     8.398, 217.776
+retry log      u_sram_log           MY     27.018, 208.752
+A even         gen_bank[0].u_sram_a R0     8.208, 121.728
+A odd          gen_bank[1].u_sram_a R0     8.208, 37.728
+B even         gen_bank[0].u_sram_b MY     24.928, 121.728
+B odd          gen_bank[1].u_sram_b MY     24.928, 37.728
 tiles c = 0    u_tile_r<p>_c0       R0     57.600 + 105.6 p, 138.240
 tiles c = 1    u_tile_r<p>_c1       R0     57.600 + 105.6 p, 7.290
 ============== ==================== ====== =========================

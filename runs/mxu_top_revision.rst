@@ -524,6 +524,56 @@ each column), five VSS M6 straps west of the first column end at 57.528 um
 for 57.496 um with a one-cut via to the M7 strap there, and the rest of the
 grid is unchanged (the floorplans' special wires compared shape by shape).
 
+Run I
+-----
+
+Run I is ``make top-grt TOP_VIEW_STAGE=7_eco THREADS=8`` at commit c4140e0:
+the tiles' M6 closed by the top's own obstructions, the read-back hold
+repair routed incrementally and setup repaired once more after it, from the
+floorplan on. Placement and the tree came out as in run F (+23.2 ps placed;
++6.8 ps SS and +2.1 ps FF hold after the tree, 47,410 cells).
+
+=============================== ============== ==============
+Figure                          run F          run I
+=============================== ============== ==============
+M7 resources (global router)    1,639,713      2,975,209
+first route overflow            14             8
+first route runtime             8 min 45 s     4 min 44 s
+first route usage (all layers)  1,787,304      1,572,496
+groups on the routes, SS (ps)   644.8 to 699.8 643.7 to 699.6
+groups on the routes, FF (ps)   395.7 to 441.5 386.6 to 439.9
+port registers on the routes    30.6 / 31.8    40.4 / 27.8
+SS WNS before repair (ps)       -107.5         -69.5
+SS TNS before repair (ps)       -3,131.4       -1,840.0
+FF hold before repair (ps)      -25.6          -19.3
+after repair_timing -setup      +6.3           +15.6 on the read-back
+                                               (14 resizes)
+hold repair on the read-back    2,052 buffers  589 buffers
+routing of the hold buffers     crashed;       incremental: SS -3.4 ps,
+                                whole route    FF hold -5.6 ps
+                                again          
+setup repair once more          none           SS +6.5 ps (TNS 0),
+                                               FF hold -5.6 ps (TNS -5.6)
+end of the stage                -82.4 / -27.6  +6.5 / -5.6,
+                                17 gcells      12 gcells, 49,185 cells
+=============================== ============== ==============
+
+The port figures are the largest distance of a port register from its
+clock's mean at SS / FF on the routes; the SS figure is under the 50 ps
+port skew limit, and the flow has not yet judged it on extracted wires.
+The worst setup path at the end is ``u_buffers/written[7]`` to
+``u_load/ld_ready`` (+6.46 ps); the only hold miss is
+``u_feeder/output_b[15]`` to ``u_feeder/tile_b[15]`` (-5.62 ps at FF),
+then the lower tile's drain words into the first drain column stage
+(+0.29 ps). All 12 overflows are single tracks at the first upper tile's
+west edge (x 58.14 to 59.28 um, y 180 to 252 um), on horizontal gcell edges
+with no capacity: the gcell astride the west edge of the tile's M2 to M5
+obstruction (x 58.597 um) is partly blocked, so it offers no horizontal
+track, and nets from the feeder's cells in the SRAM channel (for example
+``u_feeder/net9994`` from x 54.2 um to the north strip) step through it to
+M7 over the tile. The next run moves the gcell grid's origin to
+x 0.457 um, which puts a gcell edge on that obstruction edge.
+
 Next
 ----
 

@@ -53,6 +53,9 @@ mxu_top     c8b6fec  clock tree      +6.8     0         +2.1   open     open  op
 mxu_top     c8b6fec  global route    -107.5   -3,131    -25.6  14       open  open       mxu_top_revision
 mxu_top     c8b6fec  global route    -82.4    -502.6    -27.6  17       open  open       mxu_top_revision
 mxu_top     c8b6fec  clock tree      +8.2     0         -50.7  open     open  open       mxu_top_revision
+mxu_top     c8b6fec  global route    open     open      open   27       open  open       mxu_top_revision
+mxu_top     c8b6fec  global route    -69.5    -1,840.0  -19.3  8        open  open       mxu_top_revision
+mxu_top     c8b6fec  global route    +6.5     0         -5.6   12       open  open       mxu_top_revision
 =========== ======== =============== ======== ========= ====== ======== ===== ========== ===================
 
 The first tile row is the run whose worst paths (the shadow's set selects
@@ -116,3 +119,9 @@ ends. Run F's first global route row is before repair, its second after
 repair and the whole route that follows the hold repair. The last row is
 run G's tree with a hold margin of 45 ps, stopped there
 (mxu_top_revision.rst).
+
+The three last rows are run H's first global route with thirty congestion
+rounds, stopped there, and run I with the tiles' M6 closed by the top's own
+obstructions (M7 keeps its capacity over the tiles), before and after its
+repair; run I's hold buffers are routed incrementally and its setup is
+repaired once more after them (mxu_top_revision.rst).

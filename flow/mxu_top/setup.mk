@@ -42,13 +42,19 @@ export FLOORPLAN_DIE_UM = 480.762 300.780
 export FLOORPLAN_MARGIN_UM = 1.08
 export FLOORPLAN_TILE_CELLS = $(TILE_VIEWS)/mxu_tile_cells.txt
 export FLOORPLAN_MACRO_HALO_UM = 1.5
-export FLOORPLAN_SRAM_WEST_CHANNEL_UM = 8
 # The channel between the SRAM block and the first tile column carries the
 # B banks' and the checksum store's nets north to the strip. At 9.9 um its
 # north end, beside the store's pins, left 65 of the global route's 132
 # congested gcells in the channel and 59 more over the tile's edge; 14.7 um
-# takes 4.8 um of the 6.0 um that the east gap had.
-export FLOORPLAN_SRAM_EAST_CHANNEL_UM = 13.8
+# took 4.8 um of the 6.0 um that the east gap had. At 14.7 um, with M7 open
+# over the tiles, run I's only 12 overflows were nets from the channel's
+# cells stepping onto M7 over the first upper tile beside the full channel
+# (y 180 to 252 um), so the SRAM block moves 1.296 um west (three steps of
+# its 0.432 um grid) and the channel is 15.952 um to the tiles, which stay
+# where they were. The west channel keeps 7.128 um: on run F's routes its
+# vertical layers were about two thirds used, against full in the east.
+export FLOORPLAN_SRAM_WEST_CHANNEL_UM = 6.7
+export FLOORPLAN_SRAM_EAST_CHANNEL_UM = 15.1
 export FLOORPLAN_SOUTH_STRIP_UM = 6
 # The row channel carries only the lower row's pin drops from M7 and their
 # repeaters (the cells on the tile pins stand in the north strip), so it
