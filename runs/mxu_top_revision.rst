@@ -574,16 +574,82 @@ track, and nets from the feeder's cells in the SRAM channel (for example
 M7 over the tile. The next run moves the gcell grid's origin to
 x 0.457 um, which puts a gcell edge on that obstruction edge.
 
+Run K, the wider east channel
+-----------------------------
+
+Run K is ``make top-grt TOP_VIEW_STAGE=7_eco THREADS=8`` at commit dcb472e:
+run I's flow with the SRAM block 1.296 um further west, the east channel
+15.952 um to the tiles and the west channel 7.128 um, from the floorplan
+on. (Run J, run I's stage with the gcell grid's origin at x 0.457 um, gave
+the same first route to the track, so the origin did not move the gcells;
+it was stopped and the setting dropped.)
+
+=============================== ============== ==============
+Figure                          run I          run K
+=============================== ============== ==============
+placed, SS setup WNS (ps)       +23.2          -7.5 (TNS -7.5)
+tree, SS setup / FF hold (ps)   +6.8 / +2.1    +9.4 / +6.7
+first route overflow            8              3
+groups on the routes, SS (ps)   643.7 to 699.6 624.4 to 675.4
+groups on the routes, FF (ps)   386.6 to 439.9 376.2 to 420.7
+port registers on the routes    40.4 / 27.8    36.8 / 30.6
+SS WNS before repair (ps)       -69.5          -105.5
+FF hold before repair (ps)      -19.3          -27.2
+after repair_timing -setup      +15.6 on the   +9.3 on the read-back
+                                read-back      (49 resizes)
+hold repair on the read-back    589 buffers    92 buffers (1,401
+                                               endpoints, to +10.0 ps)
+after the incremental route     -3.4 / -5.6    -7.4 / +0.2
+end of the stage                +6.5 / -5.6,   +5.7 / +0.2,
+                                12 gcells      4 gcells, 48,139 cells
+=============================== ============== ==============
+
+Setup and hold both close at the end of global routing: the worst setup
+path is ``u_command/head_depth[4]`` to ``u_load/ld_ready`` (+5.66 ps) and
+the worst hold path the third lower tile's drain words into its column
+stage (+0.17 ps at FF). The four overflows are single tracks on the same
+zero-capacity edge at x 58.14 um (y 186 to 249 um), on long-wire repeater
+nets of the feeder from the SRAM channel to registers at x 113 to 127 um in
+the north strip (``u_feeder/net13020`` from a BUFx16f at x 55.07 um): the
+route steps from the tile's margin onto M7 over the tile, where no layer
+below M7 is open, instead of going north in the margin and the channel.
+The router's gcell grid at the end reads the margin's columns with room
+(at y 200 um: M3 24 of 32, M5 16 of 23, M7 10 of 18 tracks used) while the
+channel's M5 and M7 are full at y 180 to 270 um (M7 247 of 250 at y 200 um,
+M5 332 of 333 at y 250 um) and its M3 is about half used. The rule for
+detailed routing (no overflow) is not met yet, so detailed routing was not
+started.
+
+Hold after detailed routing: two probes on the tile
+---------------------------------------------------
+
+The routed ECO stage swaps Vt flavors and adds no cell. Two ways to mend
+hold on a routed layout were probed on the tile's final layout (the tile
+signs off; the probes wrote only to a scratch folder), and neither is in
+the flow:
+
+* Hold buffers on the extracted layout, the incremental global router begun
+  ahead of the repair, the placed cells locked, the wires of every net on a
+  new buffer taken off, then ``detailed_route``: 59 buffers for a 12 ps
+  margin and 118 nets to route, but the detailed router routed the whole
+  tile again: after more than 45 minutes on four threads it was in its
+  third iteration, with 467 and 431 markers after the first two, and was
+  stopped there. On the top that would be a second full detailed route.
+* Swaps to a slower Vt flavor on the hold paths under a 12 ps margin,
+  keeping the cells on near-critical setup paths: 3 cells swapped, then no
+  cell left to slow, hold unchanged at +6.0 ps, since the hold paths' cells
+  are already RVT.
+
+Hold is therefore repaired before detailed routing, at the global routing
+stage, with the margin that the global routing stage sets.
+
 Next
 ----
 
-* Keep the routes of the first global route through repair: either teach
-  the router the nets that the read-back hold repair makes (an incremental
-  route that starts before the repair, or a hold repair on the routes with
-  far fewer endpoints), or repair setup once more after the whole route
-  again, which took a re-routed copy of run F from -196.7 to +5.1 ps in a
-  few minutes.
-* The 17 congested gcells over the first upper tile's north-west corner
-  (x 58 to 63 um, y 217 to 255 um): read which nets cross there.
-* Then detailed routing at 14 threads, the top's ECO, and its whole
-  sign-off with ``--record``.
+* The four overflows of run K: the router takes a one-track overflow on a
+  zero-capacity edge over the layers below M7 rather than the channel, whose
+  M5 and M7 are full; read why the channel's half-used M3 does not take
+  those nets (whether the resistance-aware layer assignment keeps such long
+  nets off M3 is not yet read), and give them a legal way north.
+* Then detailed routing at 14 threads (about two hours), the top's ECO, and
+  its whole sign-off with ``--record``.

@@ -56,6 +56,10 @@ mxu_top     c8b6fec  clock tree      +8.2     0         -50.7  open     open  op
 mxu_top     c8b6fec  global route    open     open      open   27       open  open       mxu_top_revision
 mxu_top     c8b6fec  global route    -69.5    -1,840.0  -19.3  8        open  open       mxu_top_revision
 mxu_top     c8b6fec  global route    +6.5     0         -5.6   12       open  open       mxu_top_revision
+mxu_top     c8b6fec  placement       -7.5     -7.5      open   open     open  open       mxu_top_revision
+mxu_top     c8b6fec  clock tree      +9.4     0         +6.7   open     open  open       mxu_top_revision
+mxu_top     c8b6fec  global route    -105.5   -1,462.4  -27.2  3        open  open       mxu_top_revision
+mxu_top     c8b6fec  global route    +5.7     0         +0.2   4        open  open       mxu_top_revision
 =========== ======== =============== ======== ========= ====== ======== ===== ========== ===================
 
 The first tile row is the run whose worst paths (the shadow's set selects
@@ -125,3 +129,7 @@ rounds, stopped there, and run I with the tiles' M6 closed by the top's own
 obstructions (M7 keeps its capacity over the tiles), before and after its
 repair; run I's hold buffers are routed incrementally and its setup is
 repaired once more after them (mxu_top_revision.rst).
+
+The four rows after them are run K, with the SRAM block 1.296 um further
+west and the east channel 15.952 um to the tiles: placement, tree, and
+global routing before and after its repair (mxu_top_revision.rst).

@@ -62,10 +62,10 @@ top-picture: top-place
 	PICTURE_DB=build/mxu_top/3_place.odb PICTURE_FILE=runs/mxu_top_place.png PICTURE_WIDTH=1200 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/mxu_top/picture.tcl
 
-# Draw the gcells that global routing left congested, for the routing record:
-# those of the last route of the stage, after repair when it ran
-TOP_CONGESTION_REPORT = $(lastword $(wildcard build/mxu_top/reports/5_1_congestion.rpt \
-  build/mxu_top/reports/5_1_congestion_timing.rpt build/mxu_top/reports/5_1_congestion_final.rpt))
+# Draw the gcells that global routing left congested, for the routing record.
+# The router writes the report of every route of the stage, the incremental
+# ones after repair too, into the file that its first route named.
+TOP_CONGESTION_REPORT = build/mxu_top/reports/5_1_congestion.rpt
 top-congestion-picture:
 	FLOW_DIR=$(abspath flow) PICTURE_DB=build/mxu_top/5_1_grt.odb \
 	  PICTURE_BOXES=build/mxu_top/reports/5_1_congestion_boxes.txt \
