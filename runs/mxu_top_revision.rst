@@ -620,6 +620,48 @@ M5 332 of 333 at y 250 um) and its M3 is about half used. The rule for
 detailed routing (no overflow) is not met yet, so detailed routing was not
 started.
 
+Run L, no overflow
+------------------
+
+Run L is the global routing stage of the flow at commit 554d8cd on run K's
+clock tree, with M7's capacity over the west edge of the first upper tile
+kept from the global router (x 58.597 to 61.6 um, y 138.24 to 264.6 um,
+adjustment 0.99): no wire from the SRAM channel can reach those columns
+below M7, and run K's four overflows were nets stepping onto them. It ran
+as a probe in a scratch folder with the region written out, eight threads;
+the flow's hook now derives the same region from the tile's placement and
+its abstract's M5 obstruction edge (checked on run K's database), and the
+probe's database stands in the build as the flow's global routing stage.
+
+=============================== ============== ==============
+Figure                          run K          run L
+=============================== ============== ==============
+first route overflow            3              0
+first route runtime             6 min 0 s      9 min 16 s
+first route usage (all layers)  1,561,943      1,503,984
+groups on the routes, SS (ps)   624.4 to 675.4 621.5 to 673.5
+groups on the routes, FF (ps)   376.2 to 420.7 375.9 to 423.2
+port registers on the routes    36.8 / 30.6    27.0 / 27.4
+SS WNS before repair (ps)       -105.5         -27.8
+SS TNS before repair (ps)       -1,462.4       -344.8
+FF hold before repair (ps)      -27.2          -24.9
+after repair_timing -setup      +9.3 on the    +18.3 on the read-back
+                                read-back      (13 resizes)
+hold repair on the read-back    92 buffers     1,312 buffers (2,837
+                                               endpoints)
+end of the stage                +5.7 / +0.2,   +5.9 / +1.4,
+                                4 gcells       no overflow, 47,810 cells
+=============================== ============== ==============
+
+No route of the stage left an overflow: the first route's report reads 0 on
+every layer, and neither incremental route after repair reported
+congestion. The worst setup path at the end is
+``u_sequencer/abandon_buffer`` to ``u_buffers/written[16]`` (+5.88 ps), the
+worst hold path the third lower tile's drain words into its column stage
+(+1.38 ps at FF). The rule for detailed routing is met; detailed routing
+(about two hours at 14 threads) was not started, since it could not end
+inside this session's time.
+
 Hold after detailed routing: two probes on the tile
 ---------------------------------------------------
 
@@ -646,10 +688,10 @@ stage, with the margin that the global routing stage sets.
 Next
 ----
 
-* The four overflows of run K: the router takes a one-track overflow on a
-  zero-capacity edge over the layers below M7 rather than the channel, whose
-  M5 and M7 are full; read why the channel's half-used M3 does not take
-  those nets (whether the resistance-aware layer assignment keeps such long
-  nets off M3 is not yet read), and give them a legal way north.
-* Then detailed routing at 14 threads (about two hours), the top's ECO, and
-  its whole sign-off with ``--record``.
+* Detailed routing of run L (``make top-route TOP_VIEW_STAGE=7_eco
+  THREADS=8``, 14 threads, about two hours), which must end with 0 markers,
+  then the top's ECO, its whole sign-off with ``--record``, the final
+  checks and the shift simulation on the final netlist.
+* Why run K's router took a one-track overflow on an edge with no capacity
+  rather than the channel's half-used M3 is not read; run L takes the
+  shortcut away instead.

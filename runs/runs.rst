@@ -60,6 +60,8 @@ mxu_top     c8b6fec  placement       -7.5     -7.5      open   open     open  op
 mxu_top     c8b6fec  clock tree      +9.4     0         +6.7   open     open  open       mxu_top_revision
 mxu_top     c8b6fec  global route    -105.5   -1,462.4  -27.2  3        open  open       mxu_top_revision
 mxu_top     c8b6fec  global route    +5.7     0         +0.2   4        open  open       mxu_top_revision
+mxu_top     c8b6fec  global route    -27.8    -344.8    -24.9  0        open  open       mxu_top_revision
+mxu_top     c8b6fec  global route    +5.9     0         +1.4   0        open  open       mxu_top_revision
 =========== ======== =============== ======== ========= ====== ======== ===== ========== ===================
 
 The first tile row is the run whose worst paths (the shadow's set selects
@@ -133,3 +135,7 @@ repaired once more after them (mxu_top_revision.rst).
 The four rows after them are run K, with the SRAM block 1.296 um further
 west and the east channel 15.952 um to the tiles: placement, tree, and
 global routing before and after its repair (mxu_top_revision.rst).
+
+The two last rows are run L, run K's tree with M7 over the first upper
+tile's west edge kept from the global router, before and after repair; no
+route of its stage left an overflow (mxu_top_revision.rst).

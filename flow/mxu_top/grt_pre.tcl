@@ -20,3 +20,30 @@ if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
   }
   utl::info FLW 160 "Took the non-default rule off $cleared clock nets."
 }
+
+# Take M7's capacity over the west edge of the first upper tile from the
+# global router, from the tile's obstruction edge on M2 to M5 to 4 um inside
+# its outline. No wire from the SRAM channel can reach those columns below
+# M7, which the tile closes, yet in run K the router stepped four long feeder
+# nets from the channel's full M5 and M7 onto them over gcell edges with no
+# capacity, rather than north in the channel. Wires from the north strip and
+# the row channel reach M7 a gcell further east. Detailed routing may still
+# use these tracks.
+set tile [[ord::get_db_block] findInst u_tile_r0_c0]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set obs_x ""
+foreach box [[$tile getMaster] getObstructions] {
+  if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M5" && [$box xMin] > 0} {
+    if {$obs_x eq "" || [$box xMin] < $obs_x} {
+      set obs_x [$box xMin]
+    }
+  }
+}
+if {$obs_x eq ""} {
+  utl::error FLW 254 "The tile's abstract has no M5 obstruction inside its outline."
+}
+set tile_box [$tile getBBox]
+set region [list [expr {([$tile_box xMin] + $obs_x) / double($dbu)}] [expr {[$tile_box yMin] / double($dbu)}] \
+  [expr {[$tile_box xMin] / double($dbu) + 4.0}] [expr {[$tile_box yMax] / double($dbu)}]]
+set_global_routing_region_adjustment $region -layer M7 -adjustment 0.99
+utl::info FLW 255 "M7 over [lmap value $region {format %.3f $value}] um kept from the global router."

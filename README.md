@@ -19,18 +19,17 @@ edge and a second balance on the global routes, SRAM straps, the check word
 stage of the check unit, the checksum store at the north end of the SRAM
 column, resistance-aware global routing, the tiles' M6 closed by the top's
 own routing obstructions so that M7 keeps its capacity over the tiles, and a
-wider SRAM channel) reaches the end of global routing at flow commit dcb472e
-with +5.7 ps setup at SS and +0.2 ps hold at FF after repair and 4
-single-track overflows (runs/mxu_top_revision.rst, run K), against 2,421
-overflows and -794.9 ps in the first pass. It has not been routed in
-detail, since detailed routing starts only from a global route without
-overflow. Every miss of the top stands in `signoff/pending`.
+wider SRAM channel) reaches the end of global routing without overflow, at
++5.9 ps setup at SS and +1.4 ps hold at FF after repair
+(runs/mxu_top_revision.rst, run L, flow of the commit that records it),
+against 2,421 overflows and -794.9 ps in the first pass. It has not been
+routed in detail yet. Every miss of the top stands in `signoff/pending`.
 
 ![global routing of the top](runs/mxu_top_route.png)
 
-The picture is run K's global route (`make top-congestion-picture`): tiles
-grey, SRAMs blue, and its four congested gcells red at the first upper
-tile's west edge.
+The picture is run K's global route (`make top-congestion-picture`), the
+last with congested gcells: tiles grey, SRAMs blue, and its four congested
+gcells red at the first upper tile's west edge, which run L removes.
 
 ## Targets against measured results
 
@@ -41,8 +40,8 @@ of the revised RTL.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, after the ECO, sign-off: setup +17.6 ps at SS, both modes and corners pass; top routed first pass, sign-off: -1,028.6 ps at SS (func); revised top after the clock tree: +6.8 ps, at the end of global routing after repair: +5.7 ps | runs/signoff_tile.rst (commit 5d9983c), runs/signoff_top.rst (flow e55d99a), runs/mxu_top_revision.rst (run K, flow dcb472e) |
-| hold at FF, 8 ps | met | tile, sign-off: +6.0 ps; top routed first pass, sign-off: -260.7 ps (func); revised top after the clock tree: +2.1 ps, at the end of global routing after repair: +0.2 ps (run K) | runs/signoff_tile.rst, runs/signoff_top.rst, runs/mxu_top_revision.rst |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, after the ECO, sign-off: setup +17.6 ps at SS, both modes and corners pass; top routed first pass, sign-off: -1,028.6 ps at SS (func); revised top after the clock tree: +6.8 ps, at the end of global routing after repair: +5.9 ps | runs/signoff_tile.rst (commit 5d9983c), runs/signoff_top.rst (flow e55d99a), runs/mxu_top_revision.rst (run L) |
+| hold at FF, 8 ps | met | tile, sign-off: +6.0 ps; top routed first pass, sign-off: -260.7 ps (func); revised top after the clock tree: +2.1 ps, at the end of global routing after repair: +1.4 ps (run L) | runs/signoff_tile.rst, runs/signoff_top.rst, runs/mxu_top_revision.rst |
 | throughput, K = 256 streamed | one result every 256 cycles | `result_cycles` 256 (full and partial load) | tile sign-off run, bench |
 | tile cells | plan 27,000 (ceiling 54,000) | 51,373 synthesized, 55,269 routed | runs/signoff_tile.rst |
 | tile utilization | 58% +/- 3 | 60.1% routed (after the ECO) | `make check-utilization CHECK_STAGE=6_final`, runs/checks.rst |
@@ -75,13 +74,13 @@ Open, each with its figure in `signoff/pending`:
 
 - The top. Its routed first pass fails slack, slew, clocks, IR drop, LVS and
   DRC (runs/signoff_top.rst). The revision that answers it reaches the end
-  of global routing (run K, runs/mxu_top_revision.rst): +5.7 ps setup at SS
-  and +0.2 ps hold at FF after repair, with 4 single-track overflows where
-  long feeder nets step from the SRAM channel onto M7 over the first upper
-  tile. Detailed routing waits for a global route without overflow.
-- The top's clock: after the routed balance the register groups lie 624.4
-  to 675.4 ps at SS and the port registers within 36.8 ps (SS) and 30.6 ps
-  (FF) of their clock's mean on the global routes (run K). No routed,
+  of global routing without overflow (run L, runs/mxu_top_revision.rst):
+  +5.9 ps setup at SS and +1.4 ps hold at FF after repair. Detailed routing
+  (about two hours), the routed ECO and the whole sign-off of the top are
+  next.
+- The top's clock: after the routed balance the register groups lie 621.5
+  to 673.5 ps at SS and the port registers within 27.0 ps (SS) and 27.4 ps
+  (FF) of their clock's mean on the global routes (run L). No routed,
   extracted top with the trunk exists, so clock slew at TT, port skew and
   hold stay open (runs/mxu_top_clock.rst).
 - The top's IR drop with the SRAM straps is measured only by the project's
@@ -141,7 +140,9 @@ otherwise idle machine in 19 minutes (1,147 s), and at commit 49e97f3 with `CI_T
 global routing of the top in 23 minutes (1,392 s); at commit 925568e on all 15
 cores of an otherwise idle machine it passed its 15 steps in 17 minutes
 (1,038 s); at commit c4140e0 on a clean clone with `CI_THREADS=6` beside
-global routing of the top it passed its 15 steps in 29 minutes (1,714 s).
+global routing of the top it passed its 15 steps in 29 minutes (1,714 s),
+and at commit 554d8cd on all 15 cores beside global routing of the top in
+26 minutes (1,569 s).
 
 `make signoff` rebuilds both levels to GDS with their routed ECO stages (`make tile-eco top-eco`),
 runs the whole `signoff run` on the tile and then on the top, and runs the
