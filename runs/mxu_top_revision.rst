@@ -658,9 +658,12 @@ every layer, and neither incremental route after repair reported
 congestion. The worst setup path at the end is
 ``u_sequencer/abandon_buffer`` to ``u_buffers/written[16]`` (+5.88 ps), the
 worst hold path the third lower tile's drain words into its column stage
-(+1.38 ps at FF). The rule for detailed routing is met; detailed routing
-(about two hours at 14 threads) was not started, since it could not end
-inside this session's time.
+(+1.38 ps at FF). The rule for detailed routing is met. Detailed routing
+(``make top-route``, 14 threads) was started on it 65 minutes before the end
+of this session's time and stopped unfinished: pin access and track
+assignment took under four minutes, and the first of its 64 iterations was
+90% done after 32 minutes with 22,460 markers, which the later iterations
+have to clear. No routed figure is taken from it.
 
 Hold after detailed routing: two probes on the tile
 ---------------------------------------------------
@@ -689,7 +692,8 @@ Next
 ----
 
 * Detailed routing of run L (``make top-route TOP_VIEW_STAGE=7_eco
-  THREADS=8``, 14 threads, about two hours), which must end with 0 markers,
+  THREADS=8``, 14 threads; its first iteration alone takes about 35
+  minutes), which must end with 0 markers,
   then the top's ECO, its whole sign-off with ``--record``, the final
   checks and the shift simulation on the final netlist.
 * Why run K's router took a one-track overflow on an edge with no capacity
