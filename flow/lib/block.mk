@@ -107,8 +107,16 @@ $(STAMPS)/5_1_grt.$(GRT_KEY): | $(STAMPS)/4_cts.$(CTS_KEY)
 	$(call run_stage,5_1_grt,Routing globally)
 	touch $@
 
+# Detailed routing, in two passes where the level sets ROUTE_FIRST_END_ITERATION
+# (see flow/lib/5_2_route.tcl)
 $(STAMPS)/5_2_route.$(ROUTE_KEY): | $(STAMPS)/5_1_grt.$(GRT_KEY)
-	$(call run_stage,5_2_route,Routing in detail)
+	rm -f $(STAMPS)/5_2_route.*
+	@echo "Routing in detail $(BLOCK)"
+	ROUTE_PASS=first $(OPENROAD) flow/lib/5_2_route.tcl > $(LOGS)/5_2_route.log 2>&1 || { tail -20 $(LOGS)/5_2_route.log; exit 1; }
+	grep FLW- $(LOGS)/5_2_route.log
+	$(if $(ROUTE_FIRST_END_ITERATION),ROUTE_PASS=late $(OPENROAD) flow/lib/5_2_route.tcl > $(LOGS)/5_2_route_late.log 2>&1 \
+	  || { tail -20 $(LOGS)/5_2_route_late.log; exit 1; })
+	$(if $(ROUTE_FIRST_END_ITERATION),grep FLW- $(LOGS)/5_2_route_late.log)
 	touch $@
 
 $(STAMPS)/6_final.$(FINAL_KEY): | $(STAMPS)/5_2_route.$(ROUTE_KEY)
