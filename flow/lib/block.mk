@@ -37,6 +37,10 @@ hooks = $(wildcard $(addprefix flow/$(BLOCK)/,$(addsuffix .tcl,$(1))))
 CTS_KEY := $(call stage_key,$(LIB_TCL) flow/lib/4_cts.tcl $(call hooks,cts_pre cts_post clock),CTS_%,$(PLACE_KEY))
 GRT_KEY := $(call stage_key,$(LIB_TCL) flow/lib/5_1_grt.tcl $(call hooks,grt_pre grt_routed grt_post),GRT_%,$(CTS_KEY))
 ROUTE_KEY := $(call stage_key,$(LIB_TCL) flow/lib/5_2_route.tcl $(call hooks,route_pre route_post),ROUTE_%,$(GRT_KEY))
+# The first of two detailed routing passes keeps its own key, so that a
+# stopped second pass starts again from the saved first pass
+ROUTE_FIRST_KEY := $(call stage_key,$(LIB_TCL) flow/lib/5_2_route.tcl $(call hooks,route_pre), \
+  ROUTE_THREADS ROUTE_FIRST_END_ITERATION,$(GRT_KEY))
 FINAL_KEY := $(call stage_key,$(LIB_TCL) flow/lib/6_final.tcl flow/lib/gds.mk $(MACRO_GDS_FILES),FINAL_%,$(ROUTE_KEY))
 ECO_KEY := $(call stage_key,$(LIB_TCL) flow/lib/7_eco.tcl flow/lib/gds.mk,ECO_%,$(FINAL_KEY))
 
@@ -48,6 +52,7 @@ $(call forget,3_1_place_gp)
 $(call forget,3_place)
 $(call forget,4_cts)
 $(call forget,5_1_grt)
+$(call forget,5_2_route_first)
 $(call forget,5_2_route)
 $(call forget,6_final)
 $(call forget,7_eco)
@@ -108,16 +113,29 @@ $(STAMPS)/5_1_grt.$(GRT_KEY): | $(STAMPS)/4_cts.$(CTS_KEY)
 	touch $@
 
 # Detailed routing, in two passes where the level sets ROUTE_FIRST_END_ITERATION
-# (see flow/lib/5_2_route.tcl)
+# (see flow/lib/5_2_route.tcl), each with its own stamp
+ifneq ($(ROUTE_FIRST_END_ITERATION),)
+$(STAMPS)/5_2_route_first.$(ROUTE_FIRST_KEY): | $(STAMPS)/5_1_grt.$(GRT_KEY)
+	rm -f $(STAMPS)/5_2_route_first.* $(STAMPS)/5_2_route.*
+	@echo "Routing in detail $(BLOCK), first pass"
+	ROUTE_PASS=first $(OPENROAD) flow/lib/5_2_route.tcl > $(LOGS)/5_2_route.log 2>&1 || { tail -20 $(LOGS)/5_2_route.log; exit 1; }
+	grep FLW- $(LOGS)/5_2_route.log
+	touch $@
+
+$(STAMPS)/5_2_route.$(ROUTE_KEY): | $(STAMPS)/5_2_route_first.$(ROUTE_FIRST_KEY)
+	rm -f $(STAMPS)/5_2_route.*
+	@echo "Routing in detail $(BLOCK), late pass"
+	ROUTE_PASS=late $(OPENROAD) flow/lib/5_2_route.tcl > $(LOGS)/5_2_route_late.log 2>&1 || { tail -20 $(LOGS)/5_2_route_late.log; exit 1; }
+	grep FLW- $(LOGS)/5_2_route_late.log
+	touch $@
+else
 $(STAMPS)/5_2_route.$(ROUTE_KEY): | $(STAMPS)/5_1_grt.$(GRT_KEY)
 	rm -f $(STAMPS)/5_2_route.*
 	@echo "Routing in detail $(BLOCK)"
 	ROUTE_PASS=first $(OPENROAD) flow/lib/5_2_route.tcl > $(LOGS)/5_2_route.log 2>&1 || { tail -20 $(LOGS)/5_2_route.log; exit 1; }
 	grep FLW- $(LOGS)/5_2_route.log
-	$(if $(ROUTE_FIRST_END_ITERATION),ROUTE_PASS=late $(OPENROAD) flow/lib/5_2_route.tcl > $(LOGS)/5_2_route_late.log 2>&1 \
-	  || { tail -20 $(LOGS)/5_2_route_late.log; exit 1; })
-	$(if $(ROUTE_FIRST_END_ITERATION),grep FLW- $(LOGS)/5_2_route_late.log)
 	touch $@
+endif
 
 $(STAMPS)/6_final.$(FINAL_KEY): | $(STAMPS)/5_2_route.$(ROUTE_KEY)
 	$(call run_stage,6_final,Filling and extracting)
