@@ -658,12 +658,72 @@ every layer, and neither incremental route after repair reported
 congestion. The worst setup path at the end is
 ``u_sequencer/abandon_buffer`` to ``u_buffers/written[16]`` (+5.88 ps), the
 worst hold path the third lower tile's drain words into its column stage
-(+1.38 ps at FF). The rule for detailed routing is met. Detailed routing
-(``make top-route``, 14 threads) was started on it 65 minutes before the end
-of this session's time and stopped unfinished: pin access and track
-assignment took under four minutes, and the first of its 64 iterations was
-90% done after 32 minutes with 22,460 markers, which the later iterations
-have to clear. No routed figure is taken from it.
+(+1.38 ps at FF). The rule for detailed routing is met.
+
+Run L, detailed routing
+-----------------------
+
+Detailed routing of run L ran twice on the flow's global routing stage
+(run L's database):
+
+* Single pass, ``make top-route TOP_VIEW_STAGE=7_eco THREADS=8`` at commit
+  d040578, 14 threads, seed 42: markers after each iteration below. In
+  its ninth iteration, the first of the router's stubborn-tiles
+  iterations, the router's memory rose from 23.7 GB to 45.5 GB within 20%
+  of the iteration, and the kernel stopped it (out of memory, 49 GB
+  resident, on a 47 GB machine); its sixth iteration, the first of the
+  guides-tiles iterations, had peaked at 33.6 GB. Nothing was saved.
+* Two passes (commits 2becdc1 and 89373e9): the first five iterations on
+  14 threads, saved as ``5_2_route_first.odb``, and the rest on 6 threads
+  from that database in a second process, each iteration writing a
+  snapshot database and its marker report. The first pass gave the same
+  marker counts as the single pass, to the marker, in 1 h 51 min of
+  routing (1 h 57 min with pin access and track assignment).
+
+=========== =============== ================ ============== ===========
+Iteration   Kind            Markers after    Time (single   Peak memory
+                                             pass)
+=========== =============== ================ ============== ===========
+0           optimization    29,107           34 min 45 s    25.7 GB
+1           optimization    7,745            41 min 11 s    27.0 GB
+2           optimization    6,104            19 min 5 s
+3           optimization    456              10 min 6 s
+4           optimization    94               3 min 57 s
+5           guides tiles    60               11 min 10 s    33.6 GB
+6           guides tiles    59               3 min 29 s
+7           guides tiles    52               3 min 31 s
+8           stubborn tiles  stopped at 20%                  45.5 GB
+=========== =============== ================ ============== ===========
+
+The peak memory is the router's own figure where it printed one; blank
+cells had no new peak.
+
+Of the 94 markers that the first pass leaves (its marker report), 76 lie
+in two spots:
+
+* 34 along the west edge of the first upper tile (``u_tile_r0_c0``, whose
+  outline starts at x 57.6 um and its abstract's M5 obstruction at 58.597
+  um), at x 58.4 to 58.8 um and y 245.2 to 265.0 um, up to the tile's
+  north-west corner: shorts and spacing on M2 to M4 between the feeder's
+  nets and others that reach the free margin of the tile's outline from
+  the SRAM channel;
+* 42 in the north strip over the third upper tile (``u_tile_r2_c0``), at x
+  277.0 to 296.0 um and y 269.3 to 274.7 um, 5 to 10 um above the tile's
+  north edge: shorts, end-of-line keep-out and cut spacing on M2 to M4.
+
+The other 18 are single markers: 11 on M7 at the south edges of the tiles
+(y 138.1 and 7.2 um), 4 on M4 to M6 at the first upper tile's west edge
+(y 186.0 um), 2 on M4 at the south corners of bank 0's two operand SRAMs and
+one on M3 in the north strip (x 249.8 um).
+
+The second pass runs its first three iterations in the router's
+incremental mode: a net that already has wires is kept, but each
+iteration still builds a routing window over the whole die. On 6 threads,
+beside a clean-clone CI run, its first iteration was 60% done after 30
+minutes with 77 markers found again, so the second pass as set takes
+about two hours and a half. It was stopped unfinished at the end of this
+session's time; ``make top-route`` starts it again from the saved first
+pass, whose stamp is kept. No routed figure is claimed.
 
 Hold after detailed routing: two probes on the tile
 ---------------------------------------------------
@@ -691,11 +751,16 @@ stage, with the margin that the global routing stage sets.
 Next
 ----
 
-* Detailed routing of run L (``make top-route TOP_VIEW_STAGE=7_eco
-  THREADS=8``, 14 threads; its first iteration alone takes about 35
-  minutes), which must end with 0 markers,
-  then the top's ECO, its whole sign-off with ``--record``, the final
-  checks and the shift simulation on the final netlist.
+* The second pass of detailed routing (``make top-route TOP_VIEW_STAGE=7_eco
+  THREADS=8``, from the saved first pass, about two hours and a half on 6
+  threads), which must end with 0 markers, then the top's ECO, its whole
+  sign-off with ``--record``, the final checks and the shift simulation on
+  the final netlist.
+* The two marker spots above: the first upper tile's west margin and the
+  north strip over the third upper tile. Cleared at placement (keeping
+  cells and wires off the free margin of the tile outline, and reading the
+  cells under the second spot), a single pass would end before the
+  stubborn-tiles iterations and need no second pass.
 * Why run K's router took a one-track overflow on an edge with no capacity
   rather than the channel's half-used M3 is not read; run L takes the
   shortcut away instead.

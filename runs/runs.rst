@@ -62,6 +62,7 @@ mxu_top     c8b6fec  global route    -105.5   -1,462.4  -27.2  3        open  op
 mxu_top     c8b6fec  global route    +5.7     0         +0.2   4        open  open       mxu_top_revision
 mxu_top     c8b6fec  global route    -27.8    -344.8    -24.9  0        open  open       mxu_top_revision
 mxu_top     c8b6fec  global route    +5.9     0         +1.4   0        open  open       mxu_top_revision
+mxu_top     c8b6fec  detailed route  open     open      open   0        94    open       mxu_top_revision
 =========== ======== =============== ======== ========= ====== ======== ===== ========== ===================
 
 The first tile row is the run whose worst paths (the shadow's set selects
@@ -139,3 +140,8 @@ global routing before and after its repair (mxu_top_revision.rst).
 The two last rows are run L, run K's tree with M7 over the first upper
 tile's west edge kept from the global router, before and after repair; no
 route of its stage left an overflow (mxu_top_revision.rst).
+
+The last row is run L's detailed routing, the first of its two passes
+(five iterations on 14 threads); its DRC figure is the router's marker
+count after them. The second pass, and with it any routed slack, is not
+measured yet (mxu_top_revision.rst).

@@ -22,8 +22,11 @@ own routing obstructions so that M7 keeps its capacity over the tiles, and a
 wider SRAM channel) reaches the end of global routing without overflow, at
 +5.9 ps setup at SS and +1.4 ps hold at FF after repair
 (runs/mxu_top_revision.rst, run L, flow of the commit that records it),
-against 2,421 overflows and -794.9 ps in the first pass. It has not been
-routed in detail yet. Every miss of the top stands in `signoff/pending`.
+against 2,421 overflows and -794.9 ps in the first pass. Its detailed
+routing is unfinished: the first of two passes leaves 94 router markers
+after five iterations, most of them in two spots, and the second pass has
+not run to its end (runs/mxu_top_revision.rst, run L, detailed routing).
+Every miss of the top stands in `signoff/pending`.
 
 ![global routing of the top](runs/mxu_top_route.png)
 
@@ -54,7 +57,7 @@ of the revised RTL.
 | idle power | at most 15% of full load | 23.32 mW standard cells, 4.7%; SRAMs 16.91 mW (estimate); TT, window 5,854 to 7,854 ns, 2.7% of pins set | Integration notes, Power (flow e55d99a) |
 | partial load power | at most 40% of full load | 147.60 mW standard cells, 29.5%; SRAMs 16.96 mW (estimate); TT, window 4,567 to 5,847 ns, 2.7% of pins set | Integration notes, Power (flow e55d99a) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | runs/coverage.rst |
-| DRC, LVS, routing | as the specification | tile passes drc, lvs and routing in sign-off (0 router markers); top first pass: 168 LVS shorts, 12,318 router markers; the revised top has not been routed in detail | runs/signoff_tile.rst, runs/signoff_top.rst |
+| DRC, LVS, routing | as the specification | tile passes drc, lvs and routing in sign-off (0 router markers); top first pass: 168 LVS shorts, 12,318 router markers; revised top: 94 router markers after the first pass of its detailed routing (run L), second pass unfinished | runs/signoff_tile.rst, runs/signoff_top.rst |
 
 ## What is closed and what is open
 
@@ -75,9 +78,12 @@ Open, each with its figure in `signoff/pending`:
 - The top. Its routed first pass fails slack, slew, clocks, IR drop, LVS and
   DRC (runs/signoff_top.rst). The revision that answers it reaches the end
   of global routing without overflow (run L, runs/mxu_top_revision.rst):
-  +5.9 ps setup at SS and +1.4 ps hold at FF after repair. Detailed routing
-  (about two hours), the routed ECO and the whole sign-off of the top are
-  next.
+  +5.9 ps setup at SS and +1.4 ps hold at FF after repair. Detailed
+  routing runs in two passes: the first (five iterations on 14 threads,
+  1 h 57 min) leaves 94 markers, and the second (on 6 threads, since a
+  single pass at 14 threads was stopped by the kernel at 45.5 GB in its
+  ninth iteration) has not run to its end. Then the routed ECO and the
+  whole sign-off of the top.
 - The top's clock: after the routed balance the register groups lie 621.5
   to 673.5 ps at SS and the port registers within 27.0 ps (SS) and 27.4 ps
   (FF) of their clock's mean on the global routes (run L). No routed,
