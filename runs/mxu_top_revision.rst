@@ -757,9 +757,16 @@ Next
   sign-off with ``--record``, the final checks and the shift simulation on
   the final netlist.
 * The two marker spots above: the first upper tile's west margin and the
-  north strip over the third upper tile. Cleared at placement (keeping
-  cells and wires off the free margin of the tile outline, and reading the
-  cells under the second spot), a single pass would end before the
+  north strip over the third upper tile. Read on run L's global routing
+  database (cell centres, fill and taps left out): the second spot (x 275
+  to 298 um, y 266 to 277 um) holds 1,026 cells with 150.9 um2 of cell
+  area in 253 um2 (504 of the drain unit, 266 of the feeder), among them
+  the root and four second-level buffers of the feeder's clock tree and
+  six of the north group's tree buffers, whose wires are double-spaced.
+  The strip of the channel beside the first spot (x 55 to 60 um, y 240 to
+  266 um) holds only 69 cells (11.6 um2 in 130 um2), so that spot comes
+  from the wires that reach into the tile's free margin, not from the
+  cells. Cleared at placement, a single pass would end before the
   stubborn-tiles iterations and need no second pass.
 * Why run K's router took a one-track overflow on an edge with no capacity
   rather than the channel's half-used M3 is not read; run L takes the
