@@ -719,9 +719,9 @@ one on M3 in the north strip (x 249.8 um).
 The second pass runs its first three iterations in the router's
 incremental mode: a net that already has wires is kept, but each
 iteration still builds a routing window over the whole die. On 6 threads,
-beside a clean-clone CI run, its first iteration was 60% done after 30
-minutes with 77 markers found again, so the second pass as set takes
-about two hours and a half. It was stopped unfinished at the end of this
+beside two clean-clone CI runs of 8 threads, its first iteration took
+1 h 10 min and found the 94 markers again (peak 24.4 GB), so the second
+pass as set takes three hours or more; with the machine to itself, less. It was stopped unfinished at the end of this
 session's time; ``make top-route`` starts it again from the saved first
 pass, whose stamp is kept. No routed figure is claimed.
 
@@ -752,7 +752,7 @@ Next
 ----
 
 * The second pass of detailed routing (``make top-route TOP_VIEW_STAGE=7_eco
-  THREADS=8``, from the saved first pass, about two hours and a half on 6
+  THREADS=8``, from the saved first pass, up to three hours on 6
   threads), which must end with 0 markers, then the top's ECO, its whole
   sign-off with ``--record``, the final checks and the shift simulation on
   the final netlist.
