@@ -48,3 +48,29 @@ SLVT cells           293 (0.5%)     391 (0.7%)
 The sign-off configuration of the tile, the top's views and GDS merge, the
 hand-off views and the project's final checks read the ECO's files from
 here on. Sign-off's own result on them is in Tile sign-off run.
+
+Data path cells only, and hold rounds
+-------------------------------------
+
+The path that the ECO reads for each endpoint runs back from the endpoint
+through the data path and on through the launch clock's tree, so the first
+version also took clock buffers as candidates: in the round above, the 12
+swaps given back for hold were such cells. The stage now takes only the
+combinational standard cells between the endpoint and the launch point
+(a flop's, latch's, clock gate's or macro's output, or an input port). On
+the tile's 6_final database it makes the same 115 swaps with none given
+back, and its netlist is the same, line for line, as the ECO netlist above
+(scratch run of ``flow/lib/7_eco.tcl`` at this commit, compared with
+``diff``), so the tile's sign-off result stands.
+
+After the setup rounds, up to ``ECO_HOLD_ROUNDS`` hold rounds swap the data
+path cells of each hold path under zero at SS or FF to a slower Vt flavor,
+give back those on setup paths that fall under the setup floor, and undo a
+round that makes the worst hold slack worse or does not lower the total of
+the hold misses. On the tile's layout no hold path is under zero and the
+rounds do nothing. To see them act, a scratch run raised the hold
+uncertainty from 8 to 20 ps on the same database: hold -6.0 ps at FF, TNS
+-70.9 ps; one round slowed 3 cells, TNS -68.1 ps, and the next found no
+cell left to slow, because the worst paths are scan paths from a flop
+through one RVT hold buffer. Hold misses on such paths need buffers, which
+a routed ECO by swaps cannot add.

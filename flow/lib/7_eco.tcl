@@ -7,6 +7,30 @@ foreach corner {ss ff} {
 }
 report_stage 7_eco_before
 
+# The combinational standard cells of a path's data path. The path's pins
+# run from its endpoint back through the data path to the launch point (a
+# flop's, latch's or clock gate's output, a macro's output or an input
+# port) and on through the launch clock's tree, whose buffers must keep
+# their flavor, so the walk stops at the launch point.
+proc data_cells {end} {
+  set cells {}
+  foreach pin [[$end path] pins] {
+    set inst [$pin instance]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set ref [get_property $inst ref_name]
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $ref] || ![regexp {_ASAP7_75t_} $ref]} {
+      if {[get_property $pin direction] eq "output"} {
+        break
+      }
+      continue
+    }
+    lappend cells [get_full_name $inst]
+  }
+  return $cells
+}
+
 # Faster flavor of a cell with the same footprint, or nothing
 proc faster_master {master} {
   set order {R L SL}
@@ -29,7 +53,8 @@ foreach vt $::flow_vts {
 # Swap the cells on each setup path under the margin at the slow corner to
 # a faster Vt flavor. A swap keeps the footprint and the pins, so the routed
 # wires stay as they are and only the GDS is written again. Flops keep their
-# flavor, because a faster clock-to-output broke the scan shift hold. Hold is
+# flavor, because a faster clock-to-output broke the scan shift hold, and
+# so do the clock trees, since only data path cells are taken. Hold is
 # checked at both corners after each round: a swap on a hold path under zero
 # is given back, and a round that still breaks hold is undone.
 set margin $::env(ECO_SETUP_MARGIN_PS)
@@ -43,12 +68,7 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   }
   set changes {}
   foreach end $ends {
-    foreach pin [[$end path] pins] {
-      set inst [$pin instance]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      set name [get_full_name $inst]
+    foreach name [data_cells $end] {
       if {[dict exists $changes $name]} {
         continue
       }
@@ -57,9 +77,6 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
         continue
       }
       set master [[$db_inst getMaster] getName]
-      if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {
-        continue
-      }
       set faster [faster_master $master]
       if {$faster ne ""} {
         dict set changes $name [list $master $faster]
@@ -112,6 +129,99 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
     [sta::worst_slack -corner ss -max] $hold]
 }
 utl::info FLW 234 "Swapped $swapped cells to a faster Vt flavor."
+
+# Slower flavor of a cell with the same footprint, or nothing
+proc slower_master {master} {
+  set order {R L SL}
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base tag]} {
+    return ""
+  }
+  set index [lsearch -exact $order $tag]
+  for {set next [expr {$index - 1}]} {$next >= 0} {incr next -1} {
+    set flavor [lindex $order $next]
+    if {[dict exists $::vt_tag_allowed $flavor] && [[ord::get_db] findMaster ${base}${flavor}] ne "NULL"} {
+      return ${base}${flavor}
+    }
+  }
+  return ""
+}
+
+# Hold misses that detailed routing left: swap the combinational cells on
+# each hold path under zero, at either corner, to a slower Vt flavor. A
+# swap that puts a setup path at the slow corner under the setup floor
+# (zero, or the worst slack before the hold rounds if that is lower) is
+# given back, and a round that makes the worst hold slack worse (by more
+# than 0.05 ps) or does not lower the total of hold misses at both corners
+# is undone. Flops, clock gates, latches and the clock trees keep their
+# flavor, as in the setup rounds.
+set setup_floor [expr {min(0.0, [sta::worst_slack -corner ss -max])}]
+set slowed 0
+for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
+  set hold_before [expr {min([sta::worst_slack -corner ss -min], [sta::worst_slack -corner ff -min])}]
+  if {$hold_before >= 0} {
+    break
+  }
+  set tns_before [expr {[sta::total_negative_slack -corner ss -min] + [sta::total_negative_slack -corner ff -min]}]
+  set changes {}
+  foreach corner {ff ss} {
+    foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count $::env(ECO_HOLD_PATHS) \
+                   -endpoint_path_count 1 -slack_max 0] {
+      foreach name [data_cells $end] {
+        if {[dict exists $changes $name]} {
+          continue
+        }
+        set db_inst [[ord::get_db_block] findInst $name]
+        if {$db_inst eq "NULL"} {
+          continue
+        }
+        set master [[$db_inst getMaster] getName]
+        set slower [slower_master $master]
+        if {$slower ne ""} {
+          dict set changes $name [list $master $slower]
+        }
+      }
+    }
+  }
+  if {[dict size $changes] == 0} {
+    utl::warn FLW 262 "Hold round $round: the failing paths have no cell left to slow."
+    break
+  }
+  dict for {name masters} $changes {
+    replace_cell $name [lindex $masters 1]
+  }
+  # Give back the swaps on setup paths under the floor
+  set restored 0
+  foreach end [find_timing_paths -path_delay max -corner ss -group_path_count 1000 \
+                 -endpoint_path_count 1 -slack_max $setup_floor] {
+    foreach pin [[$end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set name [get_full_name $inst]
+      if {[dict exists $changes $name]} {
+        replace_cell $name [lindex [dict get $changes $name] 0]
+        dict unset changes $name
+        incr restored
+      }
+    }
+  }
+  set hold_after [expr {min([sta::worst_slack -corner ss -min], [sta::worst_slack -corner ff -min])}]
+  set tns_after [expr {[sta::total_negative_slack -corner ss -min] + [sta::total_negative_slack -corner ff -min]}]
+  if {[dict size $changes] == 0 || [sta::worst_slack -corner ss -max] < $setup_floor
+      || $hold_after < $hold_before - 0.05 || $tns_after <= $tns_before} {
+    dict for {name masters} $changes {
+      replace_cell $name [lindex $masters 0]
+    }
+    utl::warn FLW 263 [format "Hold round %d undone: its %d swaps left hold at %.1f ps, TNS %.1f ps (from %.1f ps, TNS %.1f ps) and setup at %.1f ps." \
+      $round [dict size $changes] $hold_after $tns_after $hold_before $tns_before [sta::worst_slack -corner ss -max]]
+    break
+  }
+  incr slowed [dict size $changes]
+  utl::info FLW 264 [format "Hold round %d: %d cells slowed (%d given back for setup), hold WNS %.1f ps, TNS %.1f ps (SS and FF), SS setup WNS %.1f ps." \
+    $round [dict size $changes] $restored $hold_after $tns_after [sta::worst_slack -corner ss -max]]
+}
+utl::info FLW 265 "Swapped $slowed cells to a slower Vt flavor for hold."
 
 # Write the layout with the new masters and extract it again
 check_placement -verbose

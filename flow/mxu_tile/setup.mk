@@ -59,7 +59,10 @@ export GRT_SETUP_MARGIN_PS = 5
 export GRT_HOLD_MARGIN_PS = 10
 export ROUTE_END_ITERATION = 64
 
-# routed ECO: Vt swaps on the setup paths under the margin at SS
+# routed ECO: Vt swaps on the setup paths under the margin at SS, and to
+# slower flavors on the hold paths under zero
 export ECO_SETUP_MARGIN_PS = 5
 export ECO_ROUNDS = 10
 export ECO_PATHS = 50
+export ECO_HOLD_ROUNDS = 10
+export ECO_HOLD_PATHS = 500

@@ -193,10 +193,13 @@ export ROUTE_THREADS = 14
 export ROUTE_FIRST_END_ITERATION = 4
 export ROUTE_LATE_THREADS = 6
 
-# routed ECO: Vt swaps on the setup paths under the margin at SS
+# routed ECO: Vt swaps on the setup paths under the margin at SS, and to
+# slower flavors on the hold paths under zero
 export ECO_SETUP_MARGIN_PS = 5
 export ECO_ROUNDS = 10
 export ECO_PATHS = 50
+export ECO_HOLD_ROUNDS = 10
+export ECO_HOLD_PATHS = 500
 
 # final layout, with the routed tile; the fakeram views have no layout
 export MACRO_GDS_FILES = $(abspath build/mxu_tile/7_eco.gds)

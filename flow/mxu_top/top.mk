@@ -6,7 +6,7 @@ POWER_BUMP_PAD_UM = 16
 POWER_POINT_STEP_UM = 4
 
 .PHONY: top-views top-synth top-floorplan top-global-place top-place top-cts top-grt top-route top-final top-eco \
-  top-congestion-picture \
+  top-congestion-picture top-route-picture \
   top-power-sources top-ir-probe top-picture
 
 # The tile is built at its own thread count, which its stage keys hold, so
@@ -61,6 +61,13 @@ top-ir-probe:
 top-picture: top-place
 	PICTURE_DB=build/mxu_top/3_place.odb PICTURE_FILE=runs/mxu_top_place.png PICTURE_WIDTH=1200 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/mxu_top/picture.tcl
+
+# Draw the routed top after its ECO, with the supply mesh hidden
+TOP_ROUTE_PICTURE_DB ?= build/mxu_top/7_eco.odb
+top-route-picture:
+	PICTURE_DB=$(TOP_ROUTE_PICTURE_DB) PICTURE_FILE=runs/mxu_top_routed.png PICTURE_WIDTH=1000 PICTURE_HIDE_SUPPLY=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/lib/route_picture.tcl \
+	  > build/mxu_top/logs/route_picture.log 2>&1 || { tail -5 build/mxu_top/logs/route_picture.log; exit 1; }
 
 # Draw the gcells that global routing left congested, for the routing record.
 # The router writes the report of every route of the stage, the incremental
