@@ -47,3 +47,47 @@ set region [list [expr {([$tile_box xMin] + $obs_x) / double($dbu)}] [expr {[$ti
   [expr {[$tile_box xMin] / double($dbu) + 4.0}] [expr {[$tile_box yMax] / double($dbu)}]]
 set_global_routing_region_adjustment $region -layer M7 -adjustment 0.99
 utl::info FLW 255 "M7 over [lmap value $region {format %.3f $value}] um kept from the global router."
+
+# Close the free margins at the west and east sides of every tile to the
+# top's wires on M2 to M5, between the tile's outline and its abstract's
+# obstruction on those layers (0.997 um at the west side, 1.015 um at the
+# east side). Run L's detailed routing left 34 markers in the first upper
+# tile's west margin, where feeder nets and a repeater chain ran within
+# spacing of the tile's obstruction edge and the top's M6 obstruction, and
+# six further iterations of the router moved none of them; the global
+# router counts those tracks as capacity. The tile has no pin on its west
+# or east side, and its pins at the north and south sides start 11 nm
+# inside the obstruction's edge, as before.
+set block [ord::get_db_block]
+set tile_master [[ord::get_db] findMaster mxu_tile]
+set margins {}
+foreach box [$tile_master getObstructions] {
+  if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M5"} {
+    lappend margins [$box xMin] [$box xMax]
+  }
+}
+if {[llength $margins] != 2} {
+  utl::error FLW 266 "The tile's abstract has [expr {[llength $margins] / 2}] M5 obstructions, not one."
+}
+lassign $margins obs_x0 obs_x1
+set tile_width [$tile_master getWidth]
+set tile_height [$tile_master getHeight]
+set margin_count 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tile_master} {
+    continue
+  }
+  if {[$inst getOrient] ne "R0"} {
+    utl::error FLW 267 "Tile [$inst getName] stands at [$inst getOrient]; its margins are closed for R0 only."
+  }
+  lassign [$inst getLocation] x y
+  foreach layer {M2 M3 M4 M5} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    odb::dbObstruction_create $block $tech_layer $x $y [expr {$x + $obs_x0}] [expr {$y + $tile_height}]
+    odb::dbObstruction_create $block $tech_layer [expr {$x + $obs_x1}] $y [expr {$x + $tile_width}] [expr {$y + $tile_height}]
+    incr margin_count 2
+  }
+}
+utl::info FLW 268 [format "Closed the tiles' west and east margins (%.3f and %.3f um) on M2 to M5 with %d routing obstructions." \
+  [expr {$obs_x0 / double([$block getDbUnitsPerMicron])}] \
+  [expr {($tile_width - $obs_x1) / double([$block getDbUnitsPerMicron])}] $margin_count]

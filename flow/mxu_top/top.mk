@@ -65,7 +65,7 @@ top-picture: top-place
 # Draw the routed top after its ECO, with the supply mesh hidden
 TOP_ROUTE_PICTURE_DB ?= build/mxu_top/7_eco.odb
 top-route-picture:
-	PICTURE_DB=$(TOP_ROUTE_PICTURE_DB) PICTURE_FILE=runs/mxu_top_routed.png PICTURE_WIDTH=1000 PICTURE_HIDE_SUPPLY=1 \
+	PICTURE_DB=$(TOP_ROUTE_PICTURE_DB) PICTURE_FILE=runs/mxu_top_routed.png PICTURE_WIDTH=700 PICTURE_HIDE_SUPPLY=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/lib/route_picture.tcl \
 	  > build/mxu_top/logs/route_picture.log 2>&1 || { tail -5 build/mxu_top/logs/route_picture.log; exit 1; }
 
