@@ -716,14 +716,96 @@ The other 18 are single markers: 11 on M7 at the south edges of the tiles
 (y 186.0 um), 2 on M4 at the south corners of bank 0's two operand SRAMs and
 one on M3 in the north strip (x 249.8 um).
 
-The second pass runs its first three iterations in the router's
-incremental mode: a net that already has wires is kept, but each
-iteration still builds a routing window over the whole die. On 6 threads,
-beside two clean-clone CI runs of 8 threads, its first iteration took
-1 h 10 min and found the 94 markers again (peak 24.4 GB), so the second
-pass as set takes three hours or more; with the machine to itself, less. It was stopped unfinished at the end of this
-session's time; ``make top-route`` starts it again from the saved first
-pass, whose stamp is kept. No routed figure is claimed.
+Run L, second routing pass
+--------------------------
+
+The second pass (``make top-route TOP_VIEW_STAGE=7_eco THREADS=8`` at
+commit 552c129, flow of 2becdc1, 6 threads, seed 42, the machine to itself
+but for short scratch runs) read the saved first pass. From its log and
+marker reports:
+
+=========== ========================== ============== ============ ===========
+Iteration   Kind                       Markers after  Time         Peak memory
+=========== ========================== ============== ============ ===========
+0           optimization (incremental) 94             1 h 6 min    24.3 GB
+1           optimization (incremental) 94             1 h 17 min   24.4 GB
+2           optimization (incremental) 94             4 min 43 s
+3           guides tiles               75             12 min 34 s  33.3 GB
+4           guides tiles               74             6 min 20 s   33.4 GB
+5           guides tiles               67             4 min 43 s   33.6 GB
+6           stubborn tiles             stopped at 80% 59 min       49.0 GB
+=========== ========================== ============== ============ ===========
+
+The first two incremental iterations built windows over the whole die; the
+third did not. In iteration 6, the first stubborn-tiles iteration, the
+count stood at 23 markers at 70% of the iteration, and at 80% the kernel
+stopped the router (out of memory, 49.0 GB resident). The stubborn-tiles
+iteration thus outgrows the 47 GB machine at 6 threads as at 14 (45.5 GB
+at 20% there): the late iterations must not be needed. The snapshot after
+iteration 5 (``route_snapshots/late/drt_iter5.odb``) is the last database.
+
+Where the 67 markers of iteration 5 lie, against the first pass's 94:
+
+* 34 at the first upper tile's west margin and north-west corner,
+  unchanged in number and place over the six iterations;
+* 15 in the north strip over the third upper tile (from 42);
+* the same 18 single markers as before: 11 on M7 at the tiles' south
+  edges, shorts and spacing between top signal wires and VDD or VSS
+  shapes at y 138.1 and 7.2 um, 4 at y 186.0 um on the first upper tile's
+  west edge, 2 on M4 where bank 0's and bank 1's operand SRAMs meet (x 8.2
+  and 41.6 um, y 121.7 um), one on M3 in the north strip.
+  The 11 M7 markers lie at the edge of the top's own M7 supply stripes,
+  which run the die's full height over the tiles, where the stripes cross
+  the row channel's M6 and M8 stripes (y 137.7 to 138.6 um) and near the
+  die's south side (y 7.0 um): a signal wire on the next M7 track touches
+  the stripe there (read on the snapshot; the via shapes at the crossings
+  were not read).
+
+The first spot, read on the snapshot: the tile's outline begins at x
+57.6 um, its abstract closes M2 to M5 from 58.597 um and the top's M6
+obstruction over the tile from 58.493 um. In the free margin between run
+feeder nets and a repeater chain (``net143``, from ``wire144`` to
+``wire13021``) north along the tile's west side on M4 to M6, within
+spacing of both obstruction edges; the tile's first pin at the north side
+(``step_a[0]``, x 58.608 to 58.632 um) lies at the corner. The global
+router counts the margin's tracks as capacity. The flow now closes every
+tile's west and east margins on M2 to M5 with the top's routing
+obstructions before global routing (``flow/mxu_top/grt_pre.tcl``, commit
+087fb3f; the tile has no pin at those sides); no global or detailed route
+has run with it yet.
+
+Routed timing, read on the snapshot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To read the timing that detailed routing gives, the final and ECO stages
+of the flow (``flow/lib/6_final.tcl``, ``flow/lib/7_eco.tcl`` at commit
+5ccbeb0) ran on a copy of the iteration-5 snapshot in a scratch folder.
+The result is not a product of ``make`` and its 67 markers stand; its
+figures are a reading only.
+
+================ ================ ================= ==================
+Figure           Global routing   6_final (routed,  7_eco
+                 (run L, after    extracted)
+                 repair)
+================ ================ ================= ==================
+SS setup WNS     +5.9 ps          -180.7 ps         +5.4 ps
+SS setup TNS     0                -9,787.0 ps       0
+FF hold WNS      +1.4 ps          -39.2 ps          -38.2 ps
+FF hold TNS      0                -8,328.9 ps       -6,271.0 ps
+================ ================ ================= ==================
+
+The ECO's four setup rounds swapped 726 cells to a faster flavor and its
+five hold rounds 484 to a slower one (SLVT 99 to 326 cells, 0.7% of the
+top's own). The worst setup path before the ECO ran from
+``u_check/column_vector[18]`` to the checksum SRAM's ``wd_in[21]``, with a
+BUFx2 driving 48.1 fF at 315 ps slew. The worst hold path after it is a
+scan shift path from ``u_command/data_in[10]`` (port group west, clock at
+351.7 ps at FF) through six RVT hold buffers to ``u_load/skid[0][75]``
+(north group 0, clock at 487.2 ps): the two group roots are 63 ps apart and
+the gated trees below them add 80 and 153 ps. Global routing's hold repair
+worked on its own estimate; on the extracted layout hold is about 40 ps
+worse at the worst endpoint, which Vt swaps cannot mend on paths of hold
+buffers that are RVT already.
 
 Hold after detailed routing: two probes on the tile
 ---------------------------------------------------
@@ -746,28 +828,34 @@ the flow:
   are already RVT.
 
 Hold is therefore repaired before detailed routing, at the global routing
-stage, with the margin that the global routing stage sets.
+stage, with the margin that the global routing stage sets. The second
+probe's swaps are now the routed ECO stage's hold rounds (Tile ECO, Data
+path cells only, and hold rounds).
 
 Next
 ----
 
-* The second pass of detailed routing (``make top-route TOP_VIEW_STAGE=7_eco
-  THREADS=8``, from the saved first pass, up to three hours on 6
-  threads), which must end with 0 markers, then the top's ECO, its whole
-  sign-off with ``--record``, the final checks and the shift simulation on
-  the final netlist.
-* The two marker spots above: the first upper tile's west margin and the
-  north strip over the third upper tile. Read on run L's global routing
-  database (cell centres, fill and taps left out): the second spot (x 275
-  to 298 um, y 266 to 277 um) holds 1,026 cells with 150.9 um2 of cell
-  area in 253 um2 (504 of the drain unit, 266 of the feeder), among them
-  the root and four second-level buffers of the feeder's clock tree and
-  six of the north group's tree buffers, whose wires are double-spaced.
-  The strip of the channel beside the first spot (x 55 to 60 um, y 240 to
-  266 um) holds only 69 cells (11.6 um2 in 130 um2), so that spot comes
-  from the wires that reach into the tile's free margin, not from the
-  cells. Cleared at placement, a single pass would end before the
-  stubborn-tiles iterations and need no second pass.
+* Global routing again with the tiles' margins closed (commit 087fb3f),
+  then detailed routing, which must end with 0 markers within the guides
+  iterations: the stubborn-tiles iteration does not fit the machine. Before
+  it, read the 18 single markers' causes on the snapshot, above all the 11
+  M7 shorts between top signal wires and supply shapes at the tiles' south
+  edges, and the second spot's 15.
+* Hold after detailed routing: about 40 ps worse than global routing's
+  estimate at the worst endpoint, on paths between register groups whose
+  leaf arrivals lie far apart below the group roots. Either the hold
+  margin of global routing's repair covers what detailed routing takes
+  (at a cost in setup, which the ECO's swaps recovered here from -180.7 ps)
+  or the groups' leaf arrivals are brought closer; the distribution of the
+  hold misses on the snapshot is below.
+* Then the top's ECO, its whole sign-off with ``--record``, the final checks
+  and the shift simulation on the final netlist.
+* The north strip's second spot (x 275 to 298 um, y 266 to 277 um), read on
+  run L's global routing database (cell centres, fill and taps left out):
+  1,026 cells with 150.9 um2 of cell area in 253 um2 (504 of the drain
+  unit, 266 of the feeder), among them the root and four second-level
+  buffers of the feeder's clock tree and six of the north group's tree
+  buffers, whose wires are double-spaced.
 * Why run K's router took a one-track overflow on an edge with no capacity
   rather than the channel's half-used M3 is not read; run L takes the
   shortcut away instead.

@@ -7,32 +7,36 @@ against a shadow checker that runs two cycles behind the grid. It is hardened
 on ASAP7 at 1.0 GHz as eight instances of one logic-only tile (`mxu_tile`)
 under a top level (`mxu_top`) with six SRAMs.
 
-![routed tile](runs/mxu_tile_route.png)
+![routed top, last detailed-routing snapshot](runs/mxu_top_routed.png)
 
-The picture is the routed tile (`make tile-route-picture`). The design is
-**not signed off**. The tile signs off: its whole `signoff run --record`
-gives SIGNOFF PASS on the layout rebuilt from the current RTL and fixed by
-the routed ECO stage (runs/signoff_tile.rst, commit 5d9983c). The top does
-not: its routed first pass (flow e55d99a) fails sign-off, and its revision
-(the drain column stages, a clock trunk placed by script with port groups by
-edge and a second balance on the global routes, SRAM straps, the check word
-stage of the check unit, the checksum store at the north end of the SRAM
-column, resistance-aware global routing, the tiles' M6 closed by the top's
-own routing obstructions so that M7 keeps its capacity over the tiles, and a
+The picture is the revised top after the second detailed-routing pass's
+last complete iteration, with the final and ECO stages run on that
+snapshot in a scratch folder (`make top-route-picture
+TOP_ROUTE_PICTURE_DB=...`, supply mesh hidden): tiles grey, M7 over them
+pink, the SRAM column at the west side. It still has 67 router markers and
+is not a final layout.
+
+The design is **not signed off**. The tile signs off: its whole `signoff
+run --record` gives SIGNOFF PASS on the layout rebuilt from the current RTL
+and fixed by the routed ECO stage (runs/signoff_tile.rst, commit 5d9983c;
+its picture is runs/mxu_tile_route.png). The top does not: its routed first
+pass (flow e55d99a) fails sign-off, and its revision (the drain column
+stages, a clock trunk placed by script with port groups by edge and a
+second balance on the global routes, SRAM straps, the check word stage of
+the check unit, the checksum store at the north end of the SRAM column,
+resistance-aware global routing, the tiles' M6 closed by the top's own
+routing obstructions so that M7 keeps its capacity over the tiles, and a
 wider SRAM channel) reaches the end of global routing without overflow, at
 +5.9 ps setup at SS and +1.4 ps hold at FF after repair
-(runs/mxu_top_revision.rst, run L, flow of the commit that records it),
-against 2,421 overflows and -794.9 ps in the first pass. Its detailed
-routing is unfinished: the first of two passes leaves 94 router markers
-after five iterations, most of them in two spots, and the second pass has
-not run to its end (runs/mxu_top_revision.rst, run L, detailed routing).
-Every miss of the top stands in `signoff/pending`.
-
-![global routing of the top](runs/mxu_top_route.png)
-
-The picture is run K's global route (`make top-congestion-picture`), the
-last with congested gcells: tiles grey, SRAMs blue, and its four congested
-gcells red at the first upper tile's west edge, which run L removes.
+(runs/mxu_top_revision.rst, run L), against 2,421 overflows and -794.9 ps
+in the first pass. Its detailed routing does not end: two passes leave 67
+router markers, 34 of them in the first upper tile's west margin, which the
+router never moved, and the router's first stubborn-tiles iteration
+outgrows the machine's 47 GB (stopped by the kernel at 49.0 GB). Read on
+the last snapshot, the final and ECO stages give +5.4 ps setup at SS and
+-38.2 ps hold at FF (runs/mxu_top_revision.rst, Run L, second routing
+pass). The tiles' margins are now closed before global routing; that run
+has not been made. Every miss of the top stands in `signoff/pending`.
 
 ## Targets against measured results
 
@@ -43,8 +47,8 @@ of the revised RTL.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, after the ECO, sign-off: setup +17.6 ps at SS, both modes and corners pass; top routed first pass, sign-off: -1,028.6 ps at SS (func); revised top after the clock tree: +6.8 ps, at the end of global routing after repair: +5.9 ps | runs/signoff_tile.rst (commit 5d9983c), runs/signoff_top.rst (flow e55d99a), runs/mxu_top_revision.rst (run L) |
-| hold at FF, 8 ps | met | tile, sign-off: +6.0 ps; top routed first pass, sign-off: -260.7 ps (func); revised top after the clock tree: +2.1 ps, at the end of global routing after repair: +1.4 ps (run L) | runs/signoff_tile.rst, runs/signoff_top.rst, runs/mxu_top_revision.rst |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, after the ECO, sign-off: setup +17.6 ps at SS, both modes and corners pass; top routed first pass, sign-off: -1,028.6 ps at SS (func); revised top after the clock tree: +6.8 ps, at the end of global routing after repair: +5.9 ps; read on the last detailed-routing snapshot (67 markers) with the final and ECO stages in a scratch folder: -180.7 ps before the ECO, +5.4 ps after it | runs/signoff_tile.rst (commit 5d9983c), runs/signoff_top.rst (flow e55d99a), runs/mxu_top_revision.rst (run L; Run L, second routing pass) |
+| hold at FF, 8 ps | met | tile, sign-off: +6.0 ps; top routed first pass, sign-off: -260.7 ps (func); revised top after the clock tree: +2.1 ps, at the end of global routing after repair: +1.4 ps (run L); read on the last detailed-routing snapshot after the ECO: -38.2 ps, TNS -6,271.0 ps | runs/signoff_tile.rst, runs/signoff_top.rst, runs/mxu_top_revision.rst |
 | throughput, K = 256 streamed | one result every 256 cycles | `result_cycles` 256 (full and partial load) | tile sign-off run, bench |
 | tile cells | plan 27,000 (ceiling 54,000) | 51,373 synthesized, 55,269 routed | runs/signoff_tile.rst |
 | tile utilization | 58% +/- 3 | 60.1% routed (after the ECO) | `make check-utilization CHECK_STAGE=6_final`, runs/checks.rst |
@@ -57,7 +61,7 @@ of the revised RTL.
 | idle power | at most 15% of full load | 23.32 mW standard cells, 4.7%; SRAMs 16.91 mW (estimate); TT, window 5,854 to 7,854 ns, 2.7% of pins set | Integration notes, Power (flow e55d99a) |
 | partial load power | at most 40% of full load | 147.60 mW standard cells, 29.5%; SRAMs 16.96 mW (estimate); TT, window 4,567 to 5,847 ns, 2.7% of pins set | Integration notes, Power (flow e55d99a) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | runs/coverage.rst |
-| DRC, LVS, routing | as the specification | tile passes drc, lvs and routing in sign-off (0 router markers); top first pass: 168 LVS shorts, 12,318 router markers; revised top: 94 router markers after the first pass of its detailed routing (run L), second pass unfinished | runs/signoff_tile.rst, runs/signoff_top.rst |
+| DRC, LVS, routing | as the specification | tile passes drc, lvs and routing in sign-off (0 router markers); top first pass: 168 LVS shorts, 12,318 router markers; revised top: 94 router markers after the first pass of its detailed routing (run L), 67 after the second, whose first stubborn-tiles iteration was stopped by the kernel at 49.0 GB | runs/signoff_tile.rst, runs/signoff_top.rst |
 
 ## What is closed and what is open
 
@@ -78,12 +82,16 @@ Open, each with its figure in `signoff/pending`:
 - The top. Its routed first pass fails slack, slew, clocks, IR drop, LVS and
   DRC (runs/signoff_top.rst). The revision that answers it reaches the end
   of global routing without overflow (run L, runs/mxu_top_revision.rst):
-  +5.9 ps setup at SS and +1.4 ps hold at FF after repair. Detailed
-  routing runs in two passes: the first (five iterations on 14 threads,
-  1 h 57 min) leaves 94 markers, and the second (on 6 threads, since a
-  single pass at 14 threads was stopped by the kernel at 45.5 GB in its
-  ninth iteration) has not run to its end. Then the routed ECO and the
-  whole sign-off of the top.
+  +5.9 ps setup at SS and +1.4 ps hold at FF after repair. Its detailed
+  routing leaves 67 markers after two passes, 34 of them in the first
+  upper tile's west margin, where the router moved none in six iterations,
+  and the router's stubborn-tiles iteration does not fit the machine's
+  memory (49.0 GB on 6 threads, 45.5 GB on 14). The flow now closes the
+  tiles' west and east margins on M2 to M5 before global routing; global
+  and detailed routing have not run with it. Read on the last snapshot, hold
+  after detailed routing is about 40 ps worse than global routing's
+  estimate (-38.2 ps at FF after the ECO), which Vt swaps cannot mend.
+  Then the routed ECO and the whole sign-off of the top.
 - The top's clock: after the routed balance the register groups lie 621.5
   to 673.5 ps at SS and the port registers within 27.0 ps (SS) and 27.4 ps
   (FF) of their clock's mean on the global routes (run L). No routed,
