@@ -135,7 +135,8 @@ check-scan:
 	  --design $(call scan_design,mxu_tile) --out $(CHECKS_DIR)/scan)
 	$(if $(filter mxu_top,$(CHECK_SCAN_LEVELS)),scripts/check_scan.sh --level mxu_top \
 	  --design $(call scan_design,mxu_top) --out $(CHECKS_DIR)/scan \
-	  --tile-chains $(CHECKS_DIR)/scan/mxu_tile_$(CHECK_SCAN_STAGE).chains --tile-netlist $(scan_tile_netlist))
+	  --tile-chains $(CHECKS_DIR)/scan/mxu_tile_$(basename $(notdir $(call scan_design,mxu_tile))).chains \
+	  --tile-netlist $(scan_tile_netlist))
 
 check-scan-cases:
 	$(CHECK_RUN) --expect-fail "FAIL: 1 of 8 chains do not shift as the netlist predicts" \
