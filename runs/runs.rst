@@ -63,6 +63,9 @@ mxu_top     c8b6fec  global route    +5.7     0         +0.2   4        open  op
 mxu_top     c8b6fec  global route    -27.8    -344.8    -24.9  0        open  open       mxu_top_revision
 mxu_top     c8b6fec  global route    +5.9     0         +1.4   0        open  open       mxu_top_revision
 mxu_top     c8b6fec  detailed route  open     open      open   0        94    open       mxu_top_revision
+mxu_top     c8b6fec  detailed route  open     open      open   0        67    open       mxu_top_revision
+mxu_top     c8b6fec  final (scratch) -180.7   -9,787.0  -39.2  0        67    open       mxu_top_revision
+mxu_top     c8b6fec  ECO (scratch)   +5.4     0         -38.2  0        67    open       mxu_top_revision
 =========== ======== =============== ======== ========= ====== ======== ===== ========== ===================
 
 The first tile row is the run whose worst paths (the shadow's set selects
@@ -145,3 +148,11 @@ The last row is run L's detailed routing, the first of its two passes
 (five iterations on 14 threads); its DRC figure is the router's marker
 count after them. The second pass, and with it any routed slack, is not
 measured yet (mxu_top_revision.rst).
+
+The three rows after it are run L's second detailed-routing pass, which
+reached 67 markers and was stopped by the kernel in its first
+stubborn-tiles iteration, and the flow's final and ECO stages run on its
+last snapshot in a scratch folder, with the flow's own view of the tiles:
+a reading of the routed timing, not a flow product. The flat timing of
+that layout fails setup by 73.3 ps at SS (mxu_top_revision.rst, Run L,
+second routing pass).

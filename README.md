@@ -56,10 +56,10 @@ of the revised RTL.
 | SLVT share | at most 28% | tile 0.71% routed, after the ECO; top first pass 1.80% own, 0.30% flat, routed | runs/checks.rst, runs/signoff_top.rst |
 | flops behind clock gates | at least 90% | tile 92.86% routed, after the ECO; top first pass 91.82% flat, routed; revised top 91.93% flat on the synthesized netlists | runs/checks.rst, runs/signoff_top.rst, doc/design_review.rst |
 | scan chains | at most 600 flops, one domain | tile 8 chains of 590 to 591, shift simulation passes on the rebuilt tile's final netlist; top 16 core chains of 576 and 577 and one ring chain of 239 (`SCAN_CHAINS` = 81); the top's shift simulation passes on the revised top's clock tree netlist (run D, 22.5 min), not yet on a final netlist | runs/checks.rst, runs/mxu_top_revision.rst |
-| static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes its 0.5% share in sign-off; top first pass fails its 1.5% (VDD 2.59%, VSS 3.91% at the retry log SRAM); with the SRAM straps and the denser mesh the project's own probe reads at most 1.26% on the first pass's layout, not yet judged by sign-off | runs/signoff_tile.rst, runs/signoff_top.rst, runs/mxu_top_ir.rst |
-| full load power | standard cells, from bench activity | 499.77 mW standard cells, SRAMs 16.96 mW (estimate); TT, window 1,165 to 3,725 ns, activity set on 2.7% of pins (94.7% of flops) | Integration notes, Power (first-pass routed top, flow e55d99a) |
-| idle power | at most 15% of full load | 23.32 mW standard cells, 4.7%; SRAMs 16.91 mW (estimate); TT, window 5,854 to 7,854 ns, 2.7% of pins set | Integration notes, Power (flow e55d99a) |
-| partial load power | at most 40% of full load | 147.60 mW standard cells, 29.5%; SRAMs 16.96 mW (estimate); TT, window 4,567 to 5,847 ns, 2.7% of pins set | Integration notes, Power (flow e55d99a) |
+| static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes its 0.5% share in sign-off; top first pass fails its 1.5% (VDD 2.59%, VSS 3.91% at the retry log SRAM); with the SRAM straps and the denser mesh, sign-off's ir check on the revised top's last detailed-routing snapshot (scratch, 67 markers) passes: VDD 1.22%, VSS 1.03% | runs/signoff_tile.rst, runs/signoff_top.rst, runs/mxu_top_ir.rst |
+| full load power | standard cells, from bench activity | 504.22 mW standard cells, SRAMs 16.96 mW (estimate); TT, window 1,167 to 3,727 ns, activity set on 2.7% of pins (94.3% of flops), on the revised top's last detailed-routing snapshot (scratch); first routed pass: 499.77 mW | runs/mxu_top_revision.rst (Run L, second routing pass); Integration notes, Power (first pass, flow e55d99a) |
+| idle power | at most 15% of full load | 23.29 mW standard cells, 4.6%; SRAMs 16.91 mW (estimate); TT, window 5,858 to 7,858 ns, 2.7% of pins set (snapshot); first pass 4.7% | runs/mxu_top_revision.rst; Integration notes, Power |
+| partial load power | at most 40% of full load | 148.61 mW standard cells, 29.5%; SRAMs 16.96 mW (estimate); TT, window 4,571 to 5,851 ns, 2.7% of pins set (snapshot); first pass 29.5% | runs/mxu_top_revision.rst; Integration notes, Power |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | runs/coverage.rst |
 | DRC, LVS, routing | as the specification | tile passes drc, lvs and routing in sign-off (0 router markers); top first pass: 168 LVS shorts, 12,318 router markers; revised top: 94 router markers after the first pass of its detailed routing (run L), 67 after the second, whose first stubborn-tiles iteration was stopped by the kernel at 49.0 GB | runs/signoff_tile.rst, runs/signoff_top.rst |
 
@@ -97,8 +97,9 @@ Open, each with its figure in `signoff/pending`:
   (FF) of their clock's mean on the global routes (run L). No routed,
   extracted top with the trunk exists, so clock slew at TT, port skew and
   hold stay open (runs/mxu_top_clock.rst).
-- The top's IR drop with the SRAM straps is measured only by the project's
-  probe (runs/mxu_top_ir.rst).
+- The top's IR drop with the SRAM straps passes sign-off's ir check on the
+  last detailed-routing snapshot (VDD 1.22%, VSS 1.03% of the 1.5% share),
+  not yet on a final layout.
 - The drain and status ports have a ready latency of two edges, stated
   exactly in the interface; the requirements call them valid/ready streams,
   so the chip team must accept the deviation (doc/design_review.rst).
