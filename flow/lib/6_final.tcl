@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/lib/setup.tcl
 open_stage 5_2_route
+source_hook final_pre
 
 # Fill the empty sites in every Vt flavor, since a gap takes the implant of
 # its neighbours, then join the new cells to the grid

@@ -67,6 +67,11 @@ if {$corner eq "ss"} {
   # not bend", at both outer edges of the tile array). Each strap's row is
   # therefore blocked on M6 across the margin at both ends, with a spacing of
   # 0.08 um above and below, and the margin between the straps stays open.
+  # The blocks are the level above's own routing obstructions (the list
+  # below, which its floorplan places over each block), not part of the
+  # abstract: the abstract stays as the writer gives it, which is the
+  # block's own, and sign-off compares it with its own abstract of the
+  # routed block.
   set die [[ord::get_db_block] getDieArea]
   set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set die_x0 [expr {[$die xMin] / $dbu}]
@@ -94,16 +99,13 @@ if {$corner eq "ss"} {
     utl::error FLW 133 "The abstract $views_dir/$design.lef has no M6 supply straps."
   }
   if {![regsub {\n    LAYER M6 ;\n} $text "\n    LAYER M6 ;\n[join $ends \n]\n" text]} {
-    utl::error FLW 133 "The abstract $views_dir/$design.lef blocks no M6."
+    utl::error FLW 133 "The abstract $views_dir/$design.lef has no M6 obstruction to add the strap-end blocks to."
   }
-  set channel [open $views_dir/$design.lef w]
-  puts -nonewline $channel $text
-  close $channel
-  utl::info FLW 131 "Wrote $views_dir/$design.lef, with [llength $ends] M6 blocks at the strap ends in its margin."
+  utl::info FLW 131 "Wrote $views_dir/$design.lef as written, and [llength $ends] M6 blocks at the strap ends in its margin for the level above."
 
-  # A copy for the level above's own flow, with the M6 blocks listed apart,
-  # in um from the block's origin, so that the level above can make them
-  # routing obstructions of its own. The global router halves the capacity
+  # A copy for the level above's own flow, with the M6 obstructions and the
+  # strap-end blocks listed apart, in um from the block's origin, so that the
+  # level above can make them routing obstructions of its own. The global router halves the capacity
   # of a layer with a wide via (M7 on this kit) over each gcell where a
   # macro, not the design, obstructs the layer below, and over the block no
   # via can land on M6, so the halving would only take M7's tracks.

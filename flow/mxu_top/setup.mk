@@ -204,3 +204,6 @@ export ECO_HOLD_PATHS = 500
 # final layout, with the routed tile; the fakeram views have no layout
 export MACRO_GDS_FILES = $(abspath build/mxu_tile/7_eco.gds)
 export GDS_ALLOW_EMPTY = fakeram.*
+# The tile's own abstract, whose obstructions that the routing copy leaves out
+# the final stage gives the tile's master in the layout (final_pre.tcl)
+export FINAL_MACRO_ABSTRACT = $(TILE_VIEWS)/mxu_tile.lef
