@@ -91,3 +91,81 @@ foreach inst [$block getInsts] {
 utl::info FLW 268 [format "Closed the tiles' west and east margins (%.3f and %.3f um) on M2 to M5 with %d routing obstructions." \
   [expr {$obs_x0 / double([$block getDbUnitsPerMicron])}] \
   [expr {($tile_width - $obs_x1) / double([$block getDbUnitsPerMicron])}] $margin_count]
+
+# Take from the global router the M7 tracks over the tiles that lie within
+# the wide-metal spacing of the top's M7 supply stripes. The router counts a
+# track as free once its wire does not overlap the stripe (run L's router
+# left wires abutting one), but the 0.544 um stripes need 0.072 um of
+# spacing, so the gcell column beside a stripe has fewer tracks than the
+# router gives it. Over a tile a top wire cannot leave its M7 track (M6 is
+# the tile's, M8 carries no signal), so run L's detailed router left 11
+# wires on such tracks over the whole tile height, each in a gcell column
+# whose guides outnumbered its legal tracks.
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_grid [$block findTrackGrid $m7]
+lassign [$m7_grid getGridPatternX 0] track_origin track_count track_step
+set half_width [expr {[$m7 getWidth] / 2}]
+set gcell [expr {round($::env(GRT_GCELL_UM) * $dbu)}]
+set stripes {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+        lappend stripes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+          [$m7 getSpacing [expr {[$box xMax] - [$box xMin]}] [expr {[$box yMax] - [$box yMin]}]]]
+      }
+    }
+  }
+}
+if {![llength $stripes]} {
+  utl::error FLW 275 "The top has no M7 supply stripes."
+}
+set adjusted 0
+set tracks_taken 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tile_master} {
+    continue
+  }
+  set tile_box [$inst getBBox]
+  set tile_stripes {}
+  foreach stripe $stripes {
+    lassign $stripe x0 y0 x1 y1
+    if {$y0 < [$tile_box yMax] && $y1 > [$tile_box yMin] && $x1 > [$tile_box xMin] - $gcell && $x0 < [$tile_box xMax] + $gcell} {
+      lappend tile_stripes $stripe
+    }
+  }
+  for {set column [expr {[$tile_box xMin] / $gcell}]} {$column * $gcell < [$tile_box xMax]} {incr column} {
+    set column_x0 [expr {$column * $gcell}]
+    set column_x1 [expr {$column_x0 + $gcell}]
+    set counted 0
+    set legal 0
+    set track [expr {$track_origin + max(0, ($column_x0 - $track_origin + $track_step - 1) / $track_step) * $track_step}]
+    for {} {$track < $column_x1} {incr track $track_step} {
+      set near 0
+      set blocked 0
+      foreach stripe $tile_stripes {
+        lassign $stripe x0 y0 x1 y1 spacing
+        if {$track > $x0 - $half_width && $track < $x1 + $half_width} {
+          set near 1
+        }
+        if {$track > $x0 - $spacing - $half_width && $track < $x1 + $spacing + $half_width} {
+          set blocked 1
+        }
+      }
+      if {!$near} {
+        incr counted
+      }
+      if {!$blocked} {
+        incr legal
+      }
+    }
+    if {$counted > $legal} {
+      set region [list [expr {($column_x0 + 100) / double($dbu)}] [expr {[$tile_box yMin] / double($dbu)}] \
+        [expr {($column_x1 - 100) / double($dbu)}] [expr {[$tile_box yMax] / double($dbu)}]]
+      set_global_routing_region_adjustment $region -layer M7 -adjustment [expr {1.0 - double($legal) / $counted}]
+      incr adjusted
+      incr tracks_taken [expr {$counted - $legal}]
+    }
+  }
+}
+utl::info FLW 276 "Took $tracks_taken M7 tracks within the stripes' wide-metal spacing from $adjusted gcell columns over the tiles."

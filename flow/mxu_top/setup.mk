@@ -145,6 +145,10 @@ export CTS_ALIGN_ROUNDS = 10
 # routing. With 30% and 20% a three-round probe of the banded top left
 # 44,833 overflows, all in the north strip; with these, 14,179.
 export GRT_LAYER_ADJUSTMENTS = M2-M3 0.15 M4-M7 0.1
+# The global router's gcell on this die (0.57 um, read from run L's
+# database), with which grt_pre.tcl takes the M7 tracks beside the supply
+# stripes over the tiles from it
+export GRT_GCELL_UM = 0.57
 export GRT_SETUP_MARGIN_PS = 5
 # Layer assignment by resistance: the critical nets go to the upper layers.
 # On run D's clock tree with four balance rounds it took the SS setup WNS
