@@ -51,8 +51,9 @@ cell and reads the routed tile's GDS into it. The tile keeps its eight
 placements. The script stops if any other cell that both files hold is drawn
 differently, because reading the tile's file replaces those cells. It then
 reads the written file back and compares its tile cell with the routed tile.
-The top's GDS as the flow writes it holds every cell that it shares with the
-tile twice over. The hand-off file holds each once.
+The top's GDS as the flow writes it already streams in the tile's layout from
+``build/mxu_tile``, so the merge changes the file only when
+``HANDOFF_TILE_DIR`` names another tile run.
 
 The three SRAM cells (``fakeram_256x128``, ``fakeram7_64x256`` and
 ``fakeram7_64x28``) are empty, because the kit has no layout for them. You
@@ -74,12 +75,14 @@ signal pins         west edge on M6 (command, status, ``core_clk``, ``core_rst_n
 obstructions        M1 to M7 over the whole occupied area, M8 and M9 where the
                     supply mesh lies, with the M9 pins left open
 supply pins         ``VDD`` and ``VSS`` on M9, one pin for each bump on each strap
-                    under it, 16 um long (the pad) and 1.6 um wide (the strap)
+                    under it, 16 um long (the pad) and 1.4 um wide (the strap)
 =================== ==============================================================
 
 The supply pins stand at the bump points in ``flow/mxu_top/power_sources.toml``,
-which the sign-off IR run feeds: 70 ``VDD`` pins for 280 points and 108
-``VSS`` pins for 432 points. The tool blocks every occupied layer whole, which
+which the sign-off IR run feeds (580 ``VDD`` points and 792 ``VSS`` points).
+On the routed snapshot of detailed routing iteration 5, read in a scratch
+folder and not a final layout, the abstract has 145 ``VDD`` pins and 198
+``VSS`` pins. The tool blocks every occupied layer whole, which
 would also cover the M9 pins, so the script writes the M8 and M9 obstructions
 from the mesh itself. After ``make top-power-sources`` changes the bumps, the
 abstract follows them. The occupied area ends 1.08 um inside the east edge,
@@ -121,13 +124,15 @@ sees only the macro's pins, so ``constraints/mxu_top_boundary_func.sdc`` and
 ``constraints/mxu_top_boundary_shift.sdc`` put each budget on a virtual clock
 (``core_clk_outside``, ``ring_clk_outside``) that is late by that mean
 arrival. make completes them with the arrival that the model session
-measures at each corner.
+measures at each corner. On the routed snapshot of detailed routing
+iteration 5 (scratch folder, not a final layout) the sessions measured the
+following.
 
 ======== ============== ==============
 Clock    SS             FF
 ======== ============== ==============
-core_clk 730.6 ps       487.5 ps
-ring_clk 71.9 ps        45.8 ps
+core_clk 682.9 ps       434.9 ps
+ring_clk 168.1 ps       122.1 ps
 ======== ============== ==============
 
 A chip tree that balances the macro's registers against their neighbours
@@ -140,9 +145,10 @@ constraints bound.
 Netlists and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The netlists are the flow's final netlists of both levels, with the scan
-flops swapped in and the chains stitched: 79 chains at the top's ports, 8 at
-each tile and 45,647 scan flops in all. They also hold the kit's fill, decap
+The netlists are the ECO stage's netlists of both levels (``7_eco.v``), with
+the scan flops swapped in and the chains stitched. On the routed snapshot of
+detailed routing iteration 5 they have 81 chains at the top's ports, 8 at
+each tile and 47,248 scan flops in all. They also hold the kit's fill, decap
 and tap cells, which have a LEF view and no Liberty view, so OpenSTA makes
 black boxes of them. ASAP7 has one set of extraction rules, so one SPEF of
 each level serves both SS and FF. Link the top over the tile's netlist, then
@@ -190,21 +196,23 @@ gds       KLayout   ``mxu_top`` is not the only top cell or differs from the LEF
                     eight times, or a cell other than an SRAM is empty
 ========= ========= ======================================================================
 
-The check passed on the views of the previous routed run (the saved
-databases of the first routed top and its tile, which are being rebuilt):
+On the views of the routed snapshot of detailed routing iteration 5, read
+in a scratch folder and not a final layout, all 27 checks passed. Among
+them:
 
 .. code-block:: text
 
-   handoff check: abstract: PASS pins: 784 signal pins in the LEF, 0 differences with the netlist and models
-   handoff check: abstract: PASS pin edges: west M6 86, north M5 518, south M5 180
-   handoff check: abstract: PASS supply pins: VDD 70 pins on M9 for 280 points, VSS 108 pins on M9 for 432 points
-   handoff check: abstract: PASS obstructions: M1 99.8%, M2 99.8%, M3 99.8%, M4 99.8%, M5 99.8%, M6 99.8%, M7 99.8% of the outline, 277 M9 pieces
-   handoff check: abstract: PASS arcs: 778 and 778 timed pins at ss and ff, 4 untimed (scan_en, cmd_sts_data[13], cmd_sts_data[14], cmd_sts_data[15])
+   handoff check: abstract: PASS pins: 788 signal pins in the LEF, 0 differences with the netlist and models
+   handoff check: abstract: PASS pin edges: west M6 86, north M5 518, south M5 184
+   handoff check: abstract: PASS supply pins: VDD 145 pins on M9 for 580 points, VSS 198 pins on M9 for 792 points
+   handoff check: abstract: PASS obstructions: M1 99.8%, M2 99.8%, M3 99.8%, M4 99.8%, M5 99.8%, M6 99.8%, M7 99.8% of the outline, 542 M9 pieces
+   handoff check: abstract: PASS arcs: 782 and 782 timed pins at ss and ff, 4 untimed (scan_en, cmd_sts_data[13], cmd_sts_data[14], cmd_sts_data[15])
    handoff check: abstract: 10 passed, 0 failed
-   handoff check: sdc func ss: PASS ports: 776 ports timed, 3 carry no data, 5 untimed (core_rst_n, ring_rst_n, cmd_sts_data[13], cmd_sts_data[14], cmd_sts_data[15])
-   handoff check: netlist: PASS scan: 79 chains at the top ports, 8 at each of 8 tiles, 45647 scan flops in all
-   handoff check: netlist: PASS annotation: 0 of 494394 nets with a load have no parasitics or only some, 2275 drivers without parasitics drive nothing (2254 of them no net), 0 report lines name no pin or port
-   handoff check: gds: PASS tile cell: mxu_tile (0,0;104.058,126.36) with 546248 shapes and 715278 instances, placed 8 times
+   handoff check: sdc func ss: PASS ports: 780 ports timed, 3 carry no data, 5 untimed (core_rst_n, ring_rst_n, cmd_sts_data[13], cmd_sts_data[14], cmd_sts_data[15])
+   handoff check: sdc func ff: note: worst slack of the model against the port budgets 169.5 ps setup, 0.7 ps hold
+   handoff check: netlist: PASS scan: 81 chains at the top ports, 8 at each of 8 tiles, 47248 scan flops in all
+   handoff check: netlist: PASS annotation: 0 of 491022 nets with a load have no parasitics or only some, 2406 drivers without parasitics drive nothing (2388 of them no net), 0 report lines name no pin or port
+   handoff check: gds: PASS tile cell: mxu_tile (0,0;104.058,126.36) with 549170 shapes and 717456 instances, placed 8 times
    handoff check: gds: PASS empty cells: 3 empty (fakeram7_64x256, fakeram7_64x28, fakeram_256x128), 0 of them not allowed
 
 The drivers without parasitics are the tree builder's dummy clock loads and
@@ -214,8 +222,9 @@ Failing cases
 ~~~~~~~~~~~~~
 
 ``make handoff-cases`` runs ``tests/cases/handoff/run.sh``, which links a copy
-of the views into ``build/handoff_cases/``, damages one view of the copy and
-passes only if the check fails with the expected line.
+of the views into ``HANDOFF_CASES_DIR`` (``build/handoff_cases/`` unless you
+set it), damages one view of the copy and passes only if the check fails
+with the expected line.
 
 ================== ============================================= ==================================
 Case               Damage                                        Expected line
@@ -225,21 +234,31 @@ spef_net_dropped   the first top net with a load taken out of    ``FAIL annotati
 lef_pin_dropped    ``PIN fault`` taken out of ``mxu_top.lef``    ``fault is not in the LEF``
 gds_tile_emptied   the ``mxu_tile`` cell of ``mxu_top.gds``      ``FAIL tile cell``
                    cleared
+lib_arc_dropped    the clock-to-output arc of ``fault`` taken    ``fault has no arcs at ss``
+                   out of ``mxu_top_ss.lib``
+sdc_delay_dropped  the output delays of ``fault`` taken out of   ``fault is untimed``
+                   ``mxu_top_func_ss.sdc``
 ================== ============================================= ==================================
 
-On the views of the previous routed run, the three checks failed as follows:
+On the views of the routed snapshot of detailed routing iteration 5, the
+five checks failed as follows:
 
 .. code-block:: text
 
-   handoff check: netlist: FAIL annotation: 1 of 494394 nets with a load have no parasitics or only some (_00_), 2275 drivers without parasitics drive nothing (2254 of them no net), 0 report lines name no pin or port
+   handoff check: netlist: FAIL annotation: 1 of 491022 nets with a load have no parasitics or only some (_00_), 2406 drivers without parasitics drive nothing (2388 of them no net), 0 report lines name no pin or port
    case spef_net_dropped: PASS: the check failed as expected (FAIL annotation: 1 of)
-   handoff check: abstract: FAIL pins: 783 signal pins in the LEF, 3 differences with the netlist and models (fault is not in the LEF, fault of mxu_top_ss.lib is not in the LEF, fault of mxu_top_ff.lib is not in the LEF)
+   handoff check: abstract: FAIL pins: 787 signal pins in the LEF, 3 differences with the netlist and models (fault is not in the LEF, fault of mxu_top_ss.lib is not in the LEF, fault of mxu_top_ff.lib is not in the LEF)
    case lef_pin_dropped: PASS: the check failed as expected (fault is not in the LEF)
-   handoff check: gds: FAIL top cell: mxu_top (0,0;480.762,300.78), LEF size 480.762 x 300.78 um, 6 other top cells (VIA_via1_2_101898_18_1_2830_36_36, INVx4_ASAP7_75t_R, AO33x2_ASAP7_75t_R, OA221x2_ASAP7_75t_R, OR5x2_ASAP7_75t_L)
+   handoff check: gds: FAIL top cell: mxu_top (0,0;480.762,300.78), LEF size 480.762 x 300.78 um, 15 other top cells (VIA_via1_2_101898_18_1_2830_36_36, XNOR2x1_ASAP7_75t_SL, AND4x1_ASAP7_75t_SL, XOR2x1_ASAP7_75t_SL, INVx13_ASAP7_75t_SL)
    handoff check: gds: FAIL tile cell: mxu_tile () with 0 shapes and 0 instances, placed 8 times
    handoff check: gds: FAIL empty cells: 4 empty (fakeram7_64x256, fakeram7_64x28, fakeram_256x128, mxu_tile), 1 of them not allowed (mxu_tile)
    case gds_tile_emptied: PASS: the check failed as expected (FAIL tile cell)
-   handoff cases: 3 passed, 0 failed
+   handoff check: abstract: FAIL read mxu_top_ff.lib: 2 warnings or errors ([WARNING STA-1111] cell mxu_top_ff/mxu_top core_clk -> fault timing group Reg Clk to Q not found in cell mxu_top_ss/mxu_top., [WARNING STA-1111] cell mxu_top_ff/mxu_top core_clk -> fault timing group Reg Clk to Q not found in cell mxu_top_ss/mxu_top.)
+   handoff check: abstract: FAIL arcs: 781 and 782 timed pins at ss and ff, 4 untimed (scan_en, cmd_sts_data[13], cmd_sts_data[14], cmd_sts_data[15]) (fault has no arcs at ss)
+   case lib_arc_dropped: PASS: the check failed as expected (fault has no arcs at ss)
+   handoff check: sdc func ss: FAIL ports: 779 ports timed, 3 carry no data, 5 untimed (core_rst_n, ring_rst_n, cmd_sts_data[13], cmd_sts_data[14], cmd_sts_data[15]) (fault is untimed)
+   case sdc_delay_dropped: PASS: the check failed as expected (fault is untimed)
+   handoff cases: 5 passed, 0 failed
 
 Model against the flat top
 --------------------------
@@ -252,55 +271,69 @@ as the model is not. ``flow/handoff/compare.py`` then prints, for each port
 group, the worst slack of each side and the largest difference (model minus
 flat, so a positive figure is optimistic).
 
-The figures below come from the previous routed run, not from the closing
-one.
+The figures below come from the routed snapshot of detailed routing
+iteration 5, read in a scratch folder, which is not a final layout. Each
+cell gives the range of the difference over the ports of its row.
 
 =============================================== ============== ============== ============== ==============
 Ports                                           Setup SS       Hold SS        Setup FF       Hold FF
 =============================================== ============== ============== ============== ==============
-inputs of the top's registers, with             0.0 ps         0.0 ps         0.0 to 0.1 ps  0.0 ps
-``scan_in[78:64]``
-outputs of the top's registers, with            0.3 to 0.8 ps  11.3 to 40.5   0.3 to 0.7 ps  5.0 to 25.4 ps
-``scan_out[78:64]``                                            ps
-``scan_in[63:0]``, the tiles' chains            -1.4 to 28.6   -24.4 to 3.0   1.0 to 23.9 ps -21.1 to -0.1
-                                                ps             ps                            ps
-``scan_out[63:0]``, the tiles' chains           5.6 to 11.8 ps 24.3 to 34.6   0.9 to 3.4 ps  15.6 to 23.8
+inputs of the top's registers, with             0.0 to 0.1 ps  0.0 ps         0.0 ps         0.0 ps
+``scan_in[80:64]``
+outputs of the top's registers, with            0.3 to 0.7 ps  9.2 to 42.3 ps 0.3 to 0.7 ps  4.6 to 20.5 ps
+``scan_out[80:64]``
+``scan_in[63:0]``, the tiles' chains            2.5 to 28.4 ps -26.0 to -1.7  2.4 to 21.0 ps -19.8 to -1.7
+                                                               ps                            ps
+``scan_out[63:0]``, the tiles' chains           2.7 to 5.0 ps  28.2 to 35.6   0.2 to 2.8 ps  15.7 to 19.7
                                                                ps                            ps
 =============================================== ============== ============== ============== ==============
 
-The largest differences are 28.6 ps of setup at ``scan_in[0]`` and 40.5 ps
-of hold at ``ld_ready`` at SS, and 23.9 ps of setup at ``scan_in[0]`` and
-25.4 ps of hold at ``ld_ready`` at FF.
+The largest differences are 28.4 ps of setup at ``scan_in[32]`` and 42.3 ps
+of hold at ``cmd_ready`` at SS, and 21.0 ps of setup at ``scan_in[32]`` and
+20.5 ps of hold at ``cmd_ready`` at FF.
 
 The ports that the top's own registers serve match within 1 ps for setup.
-Hold at the outputs is optimistic by up to 40.5 ps at SS and 25.4 ps at FF,
+Hold at the outputs is optimistic by up to 42.3 ps at SS and 20.5 ps at FF,
 because the model's output arcs hold the late clock-to-output only, so judge
-hold at the outputs on the netlist and SPEF. The tiles' scan chains differ
-by up to 28.6 ps, which is what the tile's own Liberty views, inside the
-top's model, give away against the tile's netlist.
+hold at the outputs on the netlist and SPEF. At FF this hides a miss: the
+flat top misses the hold budget at ``cmd_sts_data[8]``, ``[9]`` and ``[11]``,
+by up to 5.8 ps at ``cmd_sts_data[11]``, where the model gives +7.2 ps.
+The tiles' scan chains differ by up to 28.4 ps, which is what the tile's
+own Liberty views, inside the top's model, give away against the tile's
+netlist.
 
 Run times
 ---------
 
-On the previous routed run, with two threads:
+On the routed snapshot of detailed routing iteration 5, with two threads,
+one target at a time into an empty folder:
 
-================================================ ==========
+================================================ ==============
 Step                                             Time
-================================================ ==========
-``make handoff`` into an empty folder            3 min 58 s
-``make -j2 handoff-compare``, both corners       5 min 57 s
-``make handoff-check`` with the views up to date 4 min 13 s
-``make handoff-cases``                           4 min 4 s
-================================================ ==========
+================================================ ==============
+``make handoff-gds``                             46 s
+``make handoff-lef``                             13 s
+``make handoff-lib``, SS and FF sessions         100 s and 95 s
+``make handoff-netlist``, ``handoff-spef`` and   under 1 s each
+``handoff-sdc``
+``make handoff-check`` with the views up to date 4 min 22 s
+``make handoff-compare``, both corners in turn   12 min 15 s
+``make handoff-cases``, five cases               4 min 6 s
+================================================ ==============
 
-The netlist check takes about 4 minutes, and each flat session of the
-comparison about 6 minutes and 5 GB of memory.
+The netlist check takes about 4 minutes and 4.5 GB of memory, and each flat
+session of the comparison about 6 minutes and 4.9 GB.
 
 What is open
 ------------
 
-* Every figure here comes from the previous routed run. The views, the
-  check and the comparison must be run again on the closing run.
+* Every figure here comes from the routed snapshot of detailed routing
+  iteration 5, read in a scratch folder, which is not a final layout. The
+  views, the check and the comparison must be run again on the final
+  layout.
+* At FF the flat top misses the hold budget of three status outputs on the
+  routed snapshot (Model against the flat top), which neither the models
+  nor the read-back check show.
 * The tile's Liberty views, which the top is routed with and which go into
   the top's model, are written by ``flow/lib/views.tcl`` with the tile
   SDC's 10 fF output load left in, so their output arcs count it on top of

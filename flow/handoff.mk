@@ -148,5 +148,6 @@ handoff-check-views:
 	exit $$status
 
 # The check's failing cases, each on a damaged copy of the views
+HANDOFF_CASES_DIR ?= build/handoff_cases
 handoff-cases:
-	tests/cases/handoff/run.sh $(HANDOFF_DIR) build/handoff_cases
+	tests/cases/handoff/run.sh $(HANDOFF_DIR) $(HANDOFF_CASES_DIR)

@@ -74,5 +74,27 @@ else
   failed=$((failed + 1))
 fi
 
+# Drop the clock-to-output arc of the fault pin from the SS model
+echo "case lib_arc_dropped: removing the arcs of fault from mxu_top_ss.lib"
+if new_case lib_arc_dropped mxu_top_ss.lib; then
+  awk '/^    pin\("fault"\) \{/ { pin = 1 }
+    pin && /^      timing\(\) \{/ { arc = 1 }
+    arc { if (/^      \}$/) arc = 0; next }
+    pin && /^    \}$/ { pin = 0 }
+    { print }' "$views/mxu_top_ss.lib" > "$out/lib_arc_dropped/mxu_top_ss.lib"
+  expect_failure lib_arc_dropped abstract "fault has no arcs at ss"
+else
+  failed=$((failed + 1))
+fi
+
+# Drop the output delays of the fault pin from the functional SS constraints
+echo "case sdc_delay_dropped: removing the fault output delays from mxu_top_func_ss.sdc"
+if new_case sdc_delay_dropped mxu_top_func_ss.sdc; then
+  grep -v -F '[get_ports fault]' "$views/mxu_top_func_ss.sdc" > "$out/sdc_delay_dropped/mxu_top_func_ss.sdc"
+  expect_failure sdc_delay_dropped sdc "fault is untimed"
+else
+  failed=$((failed + 1))
+fi
+
 echo "handoff cases: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
