@@ -6,6 +6,7 @@ foreach corner {ss ff} {
   read_spef -corner $corner $::block_build/6_final.spef
 }
 report_stage 7_eco_before
+source_hook eco_pre
 
 # The combinational standard cells of a path's data path. The path's pins
 # run from its endpoint back through the data path to the launch point (a

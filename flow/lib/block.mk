@@ -43,7 +43,7 @@ ROUTE_FIRST_KEY := $(call stage_key,$(LIB_TCL) flow/lib/5_2_route.tcl $(call hoo
   ROUTE_THREADS ROUTE_FIRST_END_ITERATION,$(GRT_KEY))
 FINAL_KEY := $(call stage_key,$(LIB_TCL) flow/lib/6_final.tcl $(call hooks,final_pre) flow/lib/gds.mk \
   $(MACRO_GDS_FILES) $(FINAL_MACRO_ABSTRACT),FINAL_%,$(ROUTE_KEY))
-ECO_KEY := $(call stage_key,$(LIB_TCL) flow/lib/7_eco.tcl flow/lib/gds.mk,ECO_%,$(FINAL_KEY))
+ECO_KEY := $(call stage_key,$(LIB_TCL) flow/lib/7_eco.tcl $(call hooks,eco_pre) flow/lib/gds.mk,ECO_%,$(FINAL_KEY))
 
 # Forget a stage whose database is gone
 forget = $(if $(wildcard $(BLOCK_BUILD)/$(1).odb $(BLOCK_BUILD)/$(1).v),,$(shell rm -f $(STAMPS)/$(1).*))

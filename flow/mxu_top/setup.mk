@@ -204,6 +204,13 @@ export ECO_ROUNDS = 10
 export ECO_PATHS = 50
 export ECO_HOLD_ROUNDS = 10
 export ECO_HOLD_PATHS = 500
+# Clock balance of the routed top before the swaps (eco_pre.tcl), by
+# flavors of the alignment buffers, with the step that a swap makes in the
+# sum of SS and FF arrivals (about 9 ps slower, 5 ps faster for BUFx2)
+export ECO_CLOCK_ROUNDS = 10
+export ECO_CLOCK_TOLERANCE_PS = 10
+export ECO_CLOCK_SLOW_STEP_PS = 9
+export ECO_CLOCK_FAST_STEP_PS = 5
 
 # final layout, with the routed tile; the fakeram views have no layout
 export MACRO_GDS_FILES = $(abspath build/mxu_tile/7_eco.gds)

@@ -1,0 +1,282 @@
+# mxu_top clock balance on the routed layout
+
+# The balance at global routing aligned the register groups on the routes'
+# estimate. Extracted, the north trunk's nets in the crowded north strip
+# carry about 10 fF more each and reach the north groups some 50 ps later
+# at FF than the west groups (run L's last routing snapshot), which made
+# the top's worst hold paths. Bring every group and clock gate back to the
+# latest by the sum of its SS and FF arrivals, as the tree stage does, and
+# each tile to it less the tile's insertion delay, but by moving the
+# alignment buffers above each to another flavor, which needs no new wire.
+
+set block [ord::get_db_block]
+set tolerance $::env(ECO_CLOCK_TOLERANCE_PS)
+
+# Group roots with the copies that the tree builder cloned from them
+set clock_group_roots [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(clone_\d+_)?(clock_group_[a-z0-9_]+)$} [$inst getName] -> clone group]} {
+    dict lappend clock_group_roots $group $inst
+  }
+}
+if {![dict size $clock_group_roots]} {
+  utl::error FLW 280 "The routed top has no clock group roots."
+}
+
+# Clock arrival at a pin at a corner, midway between early and late, in ps
+proc eco_clock_arrival {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set values {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner clock]
+          && $path_corner eq $corner} {
+        lappend values [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $values]} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+}
+
+# Clock pins of the registers below a net, through buffers, and the clock
+# gates met on the way
+proc eco_tree_sinks {net} {
+  set registers {}
+  set gates {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend gates [$iterm getInst]
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        lappend registers $iterm
+      }
+    }
+  }
+  return [list $registers $gates]
+}
+
+# Sum of the SS and FF mean arrivals over at most 64 of the clock pins
+proc eco_unit_arrival {iterms} {
+  set step [expr {max(1, [llength $iterms] / 64)}]
+  set sum 0.0
+  foreach corner {ss ff} {
+    set values {}
+    for {set index 0} {$index < [llength $iterms]} {incr index $step} {
+      set iterm [lindex $iterms $index]
+      set value [eco_clock_arrival [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner]
+      if {$value ne ""} {
+        lappend values $value
+      }
+    }
+    if {![llength $values]} {
+      return ""
+    }
+    set sum [expr {$sum + [tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $sum
+}
+
+# Alignment buffers in a chain straight above a clock input
+proc eco_chain_above {iterm} {
+  set chain {}
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^clock_delay_\d+$} [$inst getName]]} {
+      break
+    }
+    lappend chain $inst
+    set iterm [$inst findITerm A]
+  }
+  return $chain
+}
+
+# Insertion delay of the tile's timing view at a corner, in ps
+proc eco_tile_insertion {corner} {
+  foreach file $::env(MACRO_LIB_FILES_[string toupper $corner]) {
+    if {[file tail $file] ne "mxu_tile_$corner.lib"} {
+      continue
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set paths {}
+    foreach type {min max} {
+      set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.e]+)"\)} $type]
+      if {![regexp $pattern $text -> value]} {
+        utl::error FLW 283 "$file gives no ${type}_clock_tree_path for the tile clock pin."
+      }
+      lappend paths $value
+    }
+    return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+  }
+  utl::error FLW 283 "No mxu_tile view for the $corner corner among the macro views."
+}
+set tile_insertion [expr {[eco_tile_insertion ss] + [eco_tile_insertion ff]}]
+
+# Units: the registers that a group root clocks directly, those behind each
+# of its clock gates and each tile, each with the chain that only it sits
+# below and the chain of its group
+proc eco_units {} {
+  set units {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "mxu_tile"} {
+      continue
+    }
+    set clock_pin [$inst findITerm core_clk]
+    set mean [eco_unit_arrival [list $clock_pin]]
+    if {$mean eq ""} {
+      utl::error FLW 284 "No clock arrival at [$inst getName]/core_clk."
+    }
+    lappend units [list [$inst getName] tile [expr {$mean + $::tile_insertion}] [eco_chain_above $clock_pin] {}]
+  }
+  dict for {name roots} $::clock_group_roots {
+    set registers {}
+    set gates {}
+    set chain {}
+    foreach root $roots {
+      lassign [eco_tree_sinks [[$root findITerm Y] getNet]] root_registers root_gates
+      lappend registers {*}$root_registers
+      lappend gates {*}$root_gates
+      lappend chain {*}[eco_chain_above [$root findITerm A]]
+    }
+    set unit_list {}
+    if {[llength $registers]} {
+      lappend unit_list [list free $registers]
+    }
+    foreach gate $gates {
+      set gate_registers [lindex [eco_tree_sinks [[$gate findITerm GCLK] getNet]] 0]
+      if {[llength $gate_registers]} {
+        lappend unit_list [list $gate $gate_registers]
+      }
+    }
+    foreach unit $unit_list {
+      lassign $unit part unit_registers
+      set own {}
+      if {$part ne "free" && $part ne "tile"} {
+        set own [eco_chain_above [$part findITerm CLK]]
+      }
+      set mean [eco_unit_arrival $unit_registers]
+      if {$mean ne ""} {
+        lappend units [list $name $part $mean $own $chain]
+      }
+    }
+  }
+  return $units
+}
+
+# Move one buffer of a chain by a flavor, slower or faster, or report that
+# none is left to move
+proc eco_shift_one {chain direction} {
+  set order {R L SL}
+  foreach inst $chain {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base tag]} {
+      continue
+    }
+    set index [expr {[lsearch -exact $order $tag] + ($direction eq "slower" ? -1 : 1)}]
+    if {$index < 0 || $index >= [llength $order]} {
+      continue
+    }
+    set other [[ord::get_db] findMaster ${base}[lindex $order $index]]
+    if {$other ne "NULL"} {
+      $inst swapMaster $other
+      return 1
+    }
+  }
+  return 0
+}
+
+# Move each group's chain by its unit nearest the target, then each gate's
+# and tile's own chain by what is left, at about step ps (SS plus FF) a
+# swap, so that a round stops short of the target
+proc eco_shift_units {units target direction step} {
+  set sign [expr {$direction eq "slower" ? 1.0 : -1.0}]
+  set group_distance [dict create]
+  foreach unit $units {
+    lassign $unit name part mean
+    set distance [expr {$sign * ($target - $mean)}]
+    if {![dict exists $group_distance $name] || $distance < [dict get $group_distance $name]} {
+      dict set group_distance $name $distance
+    }
+  }
+  set swaps 0
+  set group_shift [dict create]
+  dict for {name distance} $group_distance {
+    set chain [lindex [lsearch -inline -index 0 $units $name] 4]
+    set done 0
+    for {set index 0} {$index < int($distance / $step)} {incr index} {
+      if {![eco_shift_one $chain $direction]} {
+        break
+      }
+      incr done
+    }
+    dict set group_shift $name [expr {$done * $step}]
+    incr swaps $done
+  }
+  foreach unit $units {
+    lassign $unit name part mean own
+    if {$part eq "free" || ![llength $own]} {
+      continue
+    }
+    set left [expr {$sign * ($target - $mean) - [dict get $group_shift $name]}]
+    for {set index 0} {$index < int($left / $step)} {incr index} {
+      if {![eco_shift_one $own $direction]} {
+        break
+      }
+      incr swaps
+    }
+  }
+  return $swaps
+}
+
+# Rounds: the units later than the median sped up by faster flavors, then
+# every unit slowed to the latest by slower ones
+set swaps 0
+for {set round 0} {$round < $::env(ECO_CLOCK_ROUNDS)} {incr round} {
+  sta::worst_slack -max
+  set units [eco_units]
+  set means [lsort -real [lmap unit $units {lindex $unit 2}]]
+  set target [lindex $means end]
+  set earliest [lindex $means 0]
+  utl::info FLW 281 [format "Clock balance round %d (ss plus ff): %d units from %.1f to %.1f ps." \
+    $round [llength $units] $earliest $target]
+  if {$round == 0} {
+    foreach unit [lsort -real -index 2 $units] {
+      lassign $unit name part mean
+      utl::info FLW 285 [format "Unit %s %s at %.1f ps." $name \
+        [expr {$part in {free tile} ? $part : [$part getName]}] $mean]
+    }
+    set round_swaps [eco_shift_units $units [lindex $means [expr {[llength $means] / 2}]] faster \
+      $::env(ECO_CLOCK_FAST_STEP_PS)]
+  } elseif {$target - $earliest <= $tolerance} {
+    break
+  } else {
+    set round_swaps [eco_shift_units $units $target slower $::env(ECO_CLOCK_SLOW_STEP_PS)]
+  }
+  incr swaps $round_swaps
+  if {$round > 0 && !$round_swaps} {
+    break
+  }
+}
+utl::info FLW 282 "Moved $swaps alignment buffers by a flavor to balance the routed clock."
