@@ -270,3 +270,111 @@ The eight flops off the chains are the synchronizer stages. The run took
 the top with its eight tile netlists, so it fits inside ``make signoff``.
 It is not the final netlist: the routed top's netlist adds only buffers and
 resized cells, and the check runs on it in ``make checks-final``.
+
+Scan shift of the routed top in Verilator
+-----------------------------------------
+
+The shift simulation of the top now runs in Verilator and that of the tile
+stays in Icarus. Both read zero-delay cell models that
+``scripts/scan_cell_models.py`` writes from the functions of the kit's RVT
+Liberty views for the R, L and SL cells, with a hand-written enable latch for
+the clock gate, whose Liberty view has no function. The kit's Verilog models,
+with their timing checks, are no longer read. The filler, decap and tap cells
+have no ports and are left out of the simulated copy. Verilator builds the
+tile as a hierarchical block, once for all eight instances, because a flat
+build orders and writes the code of every instance.
+
+Verilator has no unknown value, so the top's flops start from random values
+and the length rests on the pattern. Every chain now shifts for the longest
+allowed chain (600 flops) plus the pattern, 664 cycles. It passes when its
+output carries the bit that entered exactly its traced length earlier, with
+the traced sense, in every cycle from then on, and when no other length from
+1 to 600 and neither sense of it would fit its pattern over those cycles.
+Icarus keeps the unknown start, so a tile chain must in addition give its
+first known output after exactly its length. A chain longer than 600 flops
+would give random bits in Verilator, which the 64 or more compared bits match
+only by chance.
+
+The run read the routed snapshot of the top's detailed routing, iteration
+5, in a scratch folder (``build/mxu_top_it5/``). This is not a final layout.
+The tile is its ECO stage's final layout (``build/mxu_tile/7_eco``), and
+``<folder>`` held only links to the two folders:
+
+.. code-block:: sh
+
+   make check-scan CHECK_BUILD=<folder> CHECK_SCAN_STAGE=6_final \
+     CHECK_SCAN_LEVELS="mxu_tile mxu_top" CHECKS_DIR=<folder>/checks
+
+.. code-block:: text
+
+   scan check: PASS: 8 chains of mxu_tile (590 591 flops, at most 600) shift a pattern of at least 64 bits out after exactly their length in icarus
+   scan check: 9464 of the 9472 scan flops of mxu_top are on the 81 chains
+   scan check: PASS: all 81 chains shift their pattern out after exactly their length
+   scan check: PASS: 81 chains of mxu_top (239 576 577 590 591 flops, at most 600) shift a pattern of at least 64 bits out after exactly their length in verilator
+
+========= ========== ====== ============ ======= ============ ===========
+Level     Simulator  Trace  Build        Shift   Whole check  Peak memory
+========= ========== ====== ============ ======= ============ ===========
+mxu_tile  Icarus     5 s    8 s          65 s    1 min 22 s   0.6 GB
+mxu_top   Verilator  6 s    3 min 49 s   0.4 s   3 min 59 s   1.4 GB
+========= ========== ====== ============ ======= ============ ===========
+
+The two levels took 5 min 22 s together. The top's build uses four jobs and
+its simulation one thread. Built flat in Verilator, the tile alone takes
+3 min 16 s, so it stays in Icarus. The same snapshot gave the following with
+the earlier setups, each run once:
+
+================================== ============ ======================== ============
+Top, simulator and models          Build        Shift                    Peak memory
+================================== ============ ======================== ============
+Icarus, kit's models               1 min 40 s   not ended (log ends at   not recorded
+                                                400 of 655 cycles,
+                                                13 min in)
+Icarus, Liberty models             50 s         11 min 14 s, PASS        4.9 GB
+Verilator flat, Liberty models     16 min 36 s  2 s, PASS                4.7 GB
+Verilator, tile as a block         3 min 49 s   0.4 s, PASS              1.4 GB
+================================== ============ ======================== ============
+
+The first row is the earlier run in ``build/checks_it5/scan/``, where the
+tile had taken 15 s to compile and 2 min 53 s to shift. The Icarus run with
+the Liberty models printed every chain's first known output after exactly
+its length, but not the check's closing line, because the script was edited
+while it ran.
+
+To see the top's bench fail, the built bench ran once more against a copy of
+the chain list with tile chain 3 one flop longer, chain 70 in the other sense
+and the ring chain (80) one flop shorter:
+
+.. code-block:: text
+
+   scan check: chain 3: FAIL: 592 flops predicted, 42 of 73 bits wrong, 0 other lengths or senses fit the pattern
+   scan check: chain 70: FAIL: 576 flops predicted, 89 of 89 bits wrong, 0 other lengths or senses fit the pattern
+   scan check: chain 80: FAIL: 238 flops predicted, 219 of 427 bits wrong, 0 other lengths or senses fit the pattern
+   scan check: FAIL: 3 of 81 chains do not shift as the netlist predicts
+
+With a two-bit pattern the same bench fails 38 of the 81 chains, because
+other lengths fit a pattern that short.
+
+Every scan case failed with its expected line. ``make check-scan-cases``
+took 17 s, and its new case runs the tied-low tile in Verilator. The top's
+missing tile chain ran with the command of ``check-scan-top-cases`` on the
+snapshot's netlist in place of the placed views:
+
+============================== =========== ========================================================
+Case                           Simulator   Line
+============================== =========== ========================================================
+scan_enable_tied_low           Icarus      FAIL: 1 of 8 chains do not shift as the netlist predicts
+scan_enable_tied_low_verilator Verilator   FAIL: 1 of 8 chains do not shift as the netlist predicts
+chain_over_limit               none        chain 0 has 601 flops, above 600
+tile_chain_missing             none        reaches chain 7 of u_tile_r0_c0, which the tile's chains
+                                           do not list
+============================== =========== ========================================================
+
+The check also failed without ``verilator`` on the path (``verilator is not
+installed``) and on a netlist with a cell that has no model (``Verilator could
+not build the bench``, ``Icarus could not compile the netlist``). The time
+limits (1 h for the Verilator build, 90 min for the shift) were not reached,
+and their failure was not tried. ``make signoff`` itself did not run, so its
+total time with this check is not measured. Verilator 5.046
+(``/usr/local/bin``) built the benches. Debian's 5.032 in ``/usr/bin`` was
+not tried.

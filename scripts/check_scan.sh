@@ -12,17 +12,19 @@ out=build/checks/scan
 pattern_bits=64
 tile_chains=""
 tile_netlist=""
+simulator=""
 macro_lefs="build/mxu_top/views/mxu_tile.lef"
 for sram in fakeram_256x128 fakeram7_64x256 fakeram7_64x28; do
   macro_lefs="$macro_lefs $FLOW_HOME/platforms/asap7/lef/$sram.lef"
 done
-usage="usage: scripts/check_scan.sh [--level mxu_tile|mxu_top] [--design FILE.odb|FILE.v] [--out DIR] [--pattern-bits N] [--tile-chains FILE --tile-netlist FILE.v] [--macro-lefs 'LEF...']"
+usage="usage: scripts/check_scan.sh [--level mxu_tile|mxu_top] [--design FILE.odb|FILE.v] [--out DIR] [--pattern-bits N] [--simulator verilator|icarus] [--tile-chains FILE --tile-netlist FILE.v] [--macro-lefs 'LEF...']"
 while [ $# -gt 0 ]; do
   case $1 in
     --level) level=$2; shift 2 ;;
     --design) design=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --pattern-bits) pattern_bits=$2; shift 2 ;;
+    --simulator) simulator=$2; shift 2 ;;
     --tile-chains) tile_chains=$2; shift 2 ;;
     --tile-netlist) tile_netlist=$2; shift 2 ;;
     --macro-lefs) macro_lefs=$2; shift 2 ;;
@@ -36,7 +38,17 @@ fail() {
   exit 1
 }
 
-for tool in openroad iverilog vvp; do
+# Shift the tile in Icarus, whose unknown start shows each chain's length
+# directly, and the top in Verilator, which takes a third of Icarus's time there
+if [ -z "$simulator" ]; then
+  simulator=$([ "$level" = mxu_top ] && echo verilator || echo icarus)
+fi
+case $simulator in
+  verilator) tools="openroad python3 verilator" ;;
+  icarus) tools="openroad python3 iverilog vvp" ;;
+  *) fail "unknown simulator $simulator" ;;
+esac
+for tool in $tools; do
   command -v $tool > /dev/null || fail "$tool is not installed"
 done
 [ -f "$design" ] || fail "$design does not exist"
@@ -69,54 +81,88 @@ fi
 chains=$out/${level}_$name.chains
 rm -f "$chains"
 echo "scan check: tracing the chains of $level in $design"
+started=$SECONDS
 env "${settings[@]}" CHECK_CHAINS_OUT=$chains \
   openroad -no_init -no_splash -exit -threads 2 scripts/scan_chains.tcl > "$out/${level}_trace.log" 2>&1
 status=$?
 grep '^scan check:' "$out/${level}_trace.log"
 [ $status -eq 0 ] && [ -s "$chains" ] || fail "the chains of $design could not be traced (log $out/${level}_trace.log)"
+echo "scan check: traced in $((SECONDS - started)) s"
+started=$SECONDS
 
-# Name the kit's cell models for every Vt, because the kit ships RVT models only
-models=$FLOW_HOME/platforms/asap7/verilog/stdcell
-mkdir -p "$out/cells"
-model_files=()
-for file in asap7sc7p5t_AO_RVT_TT_201020 asap7sc7p5t_INVBUF_RVT_TT_201020 asap7sc7p5t_OA_RVT_TT_201020 \
-  asap7sc7p5t_SEQ_RVT_TT_220101 asap7sc7p5t_SIMPLE_RVT_TT_201020 empty; do
-  [ -f "$models/$file.v" ] || fail "missing the cell model $models/$file.v"
-  for vt in R L SL; do
-    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$models/$file.v" > "$out/cells/${file}_$vt.v"
-    model_files+=("$out/cells/${file}_$vt.v")
-  done
+# Write zero-delay models of the kit's cells for every Vt from its Liberty
+# views, because the kit's Verilog models pass their inputs through timing
+# checks, which Verilator ignores and which slow Icarus down
+liberty=$FLOW_HOME/platforms/asap7/lib/NLDM
+libraries=()
+for file in asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
+  asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz; do
+  [ -f "$liberty/$file" ] || fail "missing the Liberty view $liberty/$file"
+  libraries+=("$liberty/$file")
 done
+cell_models=$out/scan_cells.v
+python3 scripts/scan_cell_models.py "$cell_models" "${libraries[@]}" || fail "cannot write the cell models"
 
-# Rename every cell that shares its name with a net, as the flow's scan
-# tie cells do, because Verilog allows no such pair in one module
+# Copy the netlist without its filler, decap and tap cells, which have no
+# ports. Rename every cell that shares its name with a net, as the flow's
+# scan tie cells do, because Verilog allows no such pair in one module.
+copy_netlist() {
+  awk 'NR == FNR { if ($1 == "wire") nets[$2] = 1; next }
+       NF == 3 && $3 == "();" { next }
+       $1 !~ /^(wire|input|output|module|endmodule|assign)$/ && ($2 in nets) && substr($3, 1, 1) == "(" { $2 = $2 "_cell " }
+       { print }' "$1" "$1" > "$2"
+}
 renamed=$out/${level}_${name}_sim.v
-awk 'NR == FNR { if ($1 == "wire") nets[$2] = 1; next }
-     $1 !~ /^(wire|input|output|module|endmodule|assign)$/ && ($2 in nets) && substr($3, 1, 1) == "(" { $2 = $2 "_cell " }
-     { print }' "$netlist" "$netlist" > "$renamed" || fail "cannot copy $netlist for the simulation"
-netlist=$renamed
+copy_netlist "$netlist" "$renamed" || fail "cannot copy $netlist for the simulation"
+level_files=("$renamed")
 
 # Give the top its tile netlist and SRAM models. The kit's SRAM model loses
 # its specify block, whose edge-sensitive path Icarus cannot parse.
-level_files=("$netlist")
 if [ "$level" = mxu_top ]; then
+  copy_netlist "$tile_netlist" "$out/mxu_tile_sim.v" || fail "cannot copy $tile_netlist for the simulation"
   kit_model=$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v
   [ -f "$kit_model" ] || fail "missing $kit_model"
   sed '/^[[:space:]]*specify/,/^[[:space:]]*endspecify/d' "$kit_model" > "$out/fakeram_256x128.v"
-  level_files+=("$tile_netlist" "$out/fakeram_256x128.v" rtl/macros/*.sv)
+  level_files+=("$out/mxu_tile_sim.v" "$out/fakeram_256x128.v" rtl/macros/*.sv)
 fi
+sources=(rtl/mxu_pkg.sv scripts/check_scan_tb.sv "${level_files[@]}" "$cell_models")
+echo "scan check: prepared the netlist in $((SECONDS - started)) s"
+
+# Build the bench
+started=$SECONDS
+shift_log=$out/${level}_shift.log
+if [ "$simulator" = verilator ]; then
+  # Build the top's tile once as a block of its own, because Verilator
+  # otherwise orders and writes the code of each of the eight instances
+  options=()
+  if [ "$level" = mxu_top ]; then
+    printf '`verilator_config\nhier_block -module "mxu_tile"\n' > "$out/scan_blocks.vlt"
+    options=(--hierarchical "$out/scan_blocks.vlt")
+  fi
+  echo "scan check: building $renamed with the cell models in Verilator"
+  rm -rf "$out/${level}_verilator"
+  timeout 3600 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --x-initial unique --top-module $bench -Mdir "$out/${level}_verilator" -o scan_bench "${options[@]}" "${sources[@]}" \
+    > "$out/${level}_compile.log" 2>&1 \
+    || { grep -i -m 10 error "$out/${level}_compile.log"; fail "Verilator could not build the bench (log $out/${level}_compile.log)"; }
+  run=("$out/${level}_verilator/scan_bench" +verilator+rand+reset+2 +verilator+seed+1)
+else
+  echo "scan check: compiling $renamed with the cell models in Icarus"
+  iverilog -g2012 -o "$out/${level}_scan.vvp" -s $bench "${sources[@]}" > "$out/${level}_compile.log" 2>&1 \
+    || { head -20 "$out/${level}_compile.log"; fail "Icarus could not compile the netlist"; }
+  run=(vvp -n "$out/${level}_scan.vvp")
+fi
+echo "scan check: built the bench in $((SECONDS - started)) s"
 
 # Shift a pattern through every chain
-echo "scan check: compiling $netlist with the kit's cell models in Icarus"
-iverilog -g2012 -o "$out/${level}_scan.vvp" -s $bench rtl/mxu_pkg.sv scripts/check_scan_tb.sv \
-  "${level_files[@]}" "${model_files[@]}" > "$out/${level}_compile.log" 2>&1 \
-  || { grep -v 'sorry: ifnone\|Timing checks' "$out/${level}_compile.log" | head -20; fail "Icarus could not compile the netlist"; }
-echo "scan check: simulating shift mode"
-timeout 5400 vvp -n "$out/${level}_scan.vvp" +chains="$chains" +pattern_bits="$pattern_bits" > "$out/${level}_shift.log" 2>&1
+started=$SECONDS
+echo "scan check: simulating shift mode in $simulator"
+timeout 5400 "${run[@]}" +chains="$chains" +pattern_bits="$pattern_bits" > "$shift_log" 2>&1
 status=$?
-grep '^scan check:' "$out/${level}_shift.log"
-[ $status -eq 0 ] || fail "the simulation ended with exit $status (log $out/${level}_shift.log)"
-grep -q '^scan check: PASS:' "$out/${level}_shift.log" || fail "the chains of $design do not shift as traced"
+grep '^scan check:' "$shift_log"
+echo "scan check: simulated in $((SECONDS - started)) s"
+[ $status -eq 0 ] || fail "the simulation ended with exit $status (log $shift_log)"
+grep -q '^scan check: PASS:' "$shift_log" || fail "the chains of $design do not shift as traced"
 
 lengths=$(awk '{ print $2 }' "$chains" | sort -n | uniq | paste -sd ' ')
-echo "scan check: PASS: $(wc -l < "$chains") chains of $level ($lengths flops, at most 600) shift a pattern of at least $pattern_bits bits out after exactly their length"
+echo "scan check: PASS: $(wc -l < "$chains") chains of $level ($lengths flops, at most 600) shift a pattern of at least $pattern_bits bits out after exactly their length in $simulator"

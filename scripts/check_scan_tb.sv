@@ -13,12 +13,18 @@ module check_scan_shift #(
   localparam int MAX_LENGTH = 600;
   localparam int MAX_PATTERN_BITS = 4096;
   localparam int MAX_CYCLES = MAX_LENGTH + MAX_PATTERN_BITS;
+`ifdef VERILATOR
+  localparam bit TWO_STATE = 1'b1;
+`else
+  localparam bit TWO_STATE = 1'b0;
+`endif
 
   int  length [CHAINS];
   int  parity [CHAINS];
   int  first_known [CHAINS];
   int  mismatches [CHAINS];
   int  compared [CHAINS];
+  int  aliases [CHAINS];
   bit  pattern [CHAINS][MAX_CYCLES];
   int  cycles;
   int  pattern_bits;
@@ -30,6 +36,7 @@ module check_scan_shift #(
   int  chain_parity;
   string chains_path;
   string sense;
+  bit  differs;
 
   initial begin
     // Read each chain's predicted length and sense
@@ -59,14 +66,16 @@ module check_scan_shift #(
       $display("scan check: FAIL: +pattern_bits=%0d is not from 1 to %0d", pattern_bits, MAX_PATTERN_BITS);
       $finish;
     end
-    cycles = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (length[chain] < 1 || length[chain] > MAX_LENGTH) begin
         $display("scan check: FAIL: chain %0d has no predicted length from 1 to %0d", chain, MAX_LENGTH);
         $finish;
       end
-      cycles = (length[chain] + pattern_bits > cycles) ? length[chain] + pattern_bits : cycles;
     end
+
+    // Shift for the longest allowed chain and the pattern, so that each other
+    // length is compared over at least pattern_bits edges
+    cycles = MAX_LENGTH + pattern_bits;
 
     // Draw one pattern a chain from its own xorshift sequence
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -81,7 +90,27 @@ module check_scan_shift #(
         pattern[chain][cycle] = state[0];
       end
     end
-    $display("scan check: shifting %0d chains for %0d cycles at 10 ns from all X with scan_en high", CHAINS, cycles);
+
+    // Count the other lengths and senses that the pattern would also fit
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      aliases[chain] = 0;
+      for (int other = 1; other <= MAX_LENGTH; other++) begin
+        for (int flip = 0; flip < 2; flip++) begin
+          differs = 0;
+          for (int cycle = ((other > length[chain]) ? other : length[chain]) - 1; cycle < cycles && !differs; cycle++) begin
+            differs = pattern[chain][cycle + 1 - length[chain]] != (pattern[chain][cycle + 1 - other] ^ flip[0]);
+          end
+          if (!differs && !(other == length[chain] && flip == 0)) begin
+            aliases[chain]++;
+          end
+        end
+      end
+    end
+    if (TWO_STATE) begin
+      $display("scan check: shifting %0d chains for %0d cycles at 10 ns from a random start with scan_en high", CHAINS, cycles);
+    end else begin
+      $display("scan check: shifting %0d chains for %0d cycles at 10 ns from all X with scan_en high", CHAINS, cycles);
+    end
 
     // Shift: a bit enters at each rising edge, and after m edges the chain
     // output holds the bit that entered at edge m - length, inverted where
@@ -108,17 +137,26 @@ module check_scan_shift #(
       end
     end
 
-    // Judge each chain
+    // Judge each chain. Two-state simulation has no unknown start to watch,
+    // so there the length rests on the pattern alone, which no other length
+    // up to the limit may fit.
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       sense = (parity[chain] != 0) ? "inverted" : "true";
-      if (first_known[chain] == length[chain] && mismatches[chain] == 0) begin
+      if (TWO_STATE && mismatches[chain] == 0 && aliases[chain] == 0) begin
+        $display("scan check: chain %0d: %0d flops, %s, %0d bits out as shifted in, no other length from 1 to %0d fits",
+                 chain, length[chain], sense, compared[chain], MAX_LENGTH);
+      end else if (TWO_STATE) begin
+        failed++;
+        $display("scan check: chain %0d: FAIL: %0d flops predicted, %0d of %0d bits wrong, %0d other lengths or senses fit the pattern",
+                 chain, length[chain], mismatches[chain], compared[chain], aliases[chain]);
+      end else if (first_known[chain] == length[chain] && mismatches[chain] == 0 && aliases[chain] == 0) begin
         $display("scan check: chain %0d: %0d flops, %s, first known output after %0d edges, %0d bits out as shifted in",
                  chain, length[chain], sense, first_known[chain], compared[chain]);
       end else begin
         failed++;
-        $display("scan check: chain %0d: FAIL: %0d flops predicted, first known output after %0d edges, %0d of %0d bits wrong",
-                 chain, length[chain], first_known[chain], mismatches[chain], compared[chain]);
+        $display("scan check: chain %0d: FAIL: %0d flops predicted, first known output after %0d edges, %0d of %0d bits wrong, %0d other lengths or senses fit the pattern",
+                 chain, length[chain], first_known[chain], mismatches[chain], compared[chain], aliases[chain]);
       end
     end
     if (failed == 0) begin

@@ -124,9 +124,10 @@ check-xprop-cases:
 	  --out $(CHECKS_DIR)/cases/fault_without_reset \
 	  --swap rtl/mxu_check_unit.sv=$(CHECKS_DIR)/cases/fault_without_reset/mxu_check_unit.sv
 
-# Scan shift simulation of each level's chains. The flow's final netlist is
-# simulated as it stands; a database of an earlier stage is written out first.
-# The top's chains pass the tile's, so the tile runs first.
+# Scan shift simulation of each level's chains, the tile's in Icarus and the
+# top's in Verilator. The flow's final netlist is simulated as it stands; a
+# database of an earlier stage is written out first. The top's chains pass the
+# tile's, so the tile runs first.
 scan_design = $(if $(filter 6_final,$(CHECK_SCAN_STAGE)),$(CHECK_BUILD)/$(1)/$(call final_stage,$(1)).v,$(CHECK_BUILD)/$(1)/$(CHECK_SCAN_STAGE).odb)
 scan_tile_netlist = $(if $(filter 6_final,$(CHECK_SCAN_STAGE)),$(CHECK_BUILD)/mxu_tile/7_eco.v,$(CHECKS_DIR)/scan/mxu_tile_$(CHECK_SCAN_STAGE).v)
 
@@ -142,6 +143,9 @@ check-scan-cases:
 	$(CHECK_RUN) --expect-fail "FAIL: 1 of 8 chains do not shift as the netlist predicts" \
 	  $(CHECKS_DIR)/cases/scan_enable_tied_low.log scripts/check_scan.sh \
 	  --design tests/cases/check_scan/scan_enable_tied_low.v --out $(CHECKS_DIR)/cases/scan_enable_tied_low
+	$(CHECK_RUN) --expect-fail "FAIL: 1 of 8 chains do not shift as the netlist predicts" \
+	  $(CHECKS_DIR)/cases/scan_enable_tied_low_verilator.log scripts/check_scan.sh --simulator verilator \
+	  --design tests/cases/check_scan/scan_enable_tied_low.v --out $(CHECKS_DIR)/cases/scan_enable_tied_low_verilator
 	$(CHECK_RUN) --expect-fail "chain 0 has 601 flops, above 600" \
 	  $(CHECKS_DIR)/cases/chain_over_limit.log scripts/check_scan.sh \
 	  --design tests/cases/check_scan/chain_over_limit.v --out $(CHECKS_DIR)/cases/chain_over_limit
