@@ -32,8 +32,11 @@ drain requests     each tile asked for data words 0 to   ``check-drain``       `
 (``CHECK_STAGE=6_final`` names it). Both levels end with the routed ECO
 stage, so it reads ``build/<level>/7_eco.odb``, the netlist ``7_eco.v`` and
 its parasitics ``7_eco_ss.spef`` and ``7_eco_ff.spef`` (``CHECK_FINAL_SPEF``
-names them as ``6_final_%c.spef``, with ``%c`` for the corner). It takes about 40 minutes, and 8 more when the power check's bench
-must be built again. ``make checks-cases`` runs every failing case, which
+names them as ``6_final_%c.spef``, with ``%c`` for the corner). It has not
+yet run whole on the top. By the times of its parts it takes about 25
+minutes, of which the scan check takes about 5 (project check run record,
+Scan shift of the routed top in Verilator), and 8 more when the power check's
+bench must be built again. ``make checks-cases`` runs every failing case, which
 passes only when each check fails with its expected line. ``make checks-cases-ci`` leaves out the cases of the
 scan trace of the top, of flat timing and of power, because they need the
 placed top (``CHECK_CASE_STAGE``, by default ``3_place``), and the drain and
@@ -51,7 +54,8 @@ and power checks read a netlist and placement parasitics that
 ``build/checks/views/``, and clocks are ideal before ``4_cts``. The timing
 check runs ``CHECK_JOBS`` OpenSTA sessions at a time (3 by default), and the
 power check runs as many window simulations and OpenSTA sessions at a time,
-each on one thread. The other checks use at most two threads.
+each on one thread. The scan check builds the top's bench in Verilator with
+four jobs, and the other checks use at most two threads.
 
 .. code-block:: sh
 
@@ -155,9 +159,10 @@ Scan shift
 ----------
 
 ``scripts/check_scan.sh`` traces the chains of one level in OpenROAD
-(``scripts/scan_chains.tcl``) and then shifts a pattern through all of them
-in Icarus. At the final stage it reads the ECO stage's netlist ``7_eco.v``, and
-at an earlier stage the database, from which it writes the netlist with
+(``scripts/scan_chains.tcl``) and then shifts a pattern through all of them,
+the tile's in Icarus and the top's in Verilator (``--simulator`` chooses the
+other one). At the final stage it reads the ECO stage's netlist ``7_eco.v``,
+and at an earlier stage the database, from which it writes the netlist with
 ``write_verilog``.
 
 The trace follows each chain from ``scan_in[i]`` along the ``SI`` pins of the
@@ -170,25 +175,53 @@ chain that reaches a tile's ``scan_in[j]`` goes on at that tile's
 own trace. The tile therefore runs first, and its trace must be newer than the
 tile netlist.
 
-The simulation uses the kit's cell models, which are renamed for the LVT and
-SLVT cells because the kit ships RVT models only. The top's simulation also
-reads the tile's netlist for its eight tiles, the kit's ``fakeram_256x128``
+The cells are simulated with zero-delay models that
+``scripts/scan_cell_models.py`` writes from the functions of the kit's RVT
+Liberty views, under the names of the RVT, LVT and SLVT cells. The kit's
+Verilog models are not read, because they pass every input through timing
+checks, which slow Icarus down and which Verilator ignores. The clock gate's
+view gives no function, so its model is an enable latch that is open while
+the clock is low. The simulated copy of the netlist leaves out the filler,
+decap and tap cells, which have no ports. A cell that has the name of a net,
+as the scan tie cells of the synchronizer stages do, is renamed in the copy,
+because Verilog allows no such pair. The top's simulation also reads a copy
+of the tile's netlist for its eight tiles, the kit's ``fakeram_256x128``
 model without its ``specify`` block and the project's models of the two
-64-word SRAMs. A cell that has the name of a net, as the scan tie cells of the
-synchronizer stages do, is renamed in the simulated copy, because Verilog
-allows no such pair. ``scan_en`` is high, ``core_clk`` and ``ring_clk`` run
-together at 10 ns, both resets are released and every flop starts unknown.
-Each chain gets its own pseudo-random pattern, which runs for the longest
-chain's length plus 64 cycles. A chain passes when its output first becomes
-known after exactly its traced length and then carries the pattern, with the
-predicted sense, in every cycle. The tile takes about 3 minutes, the top about
-20 minutes and 6 GB.
+64-word SRAMs.
+
+``scan_en`` is high, ``core_clk`` and ``ring_clk`` run together at 10 ns and
+both resets are released. Each chain gets its own pseudo-random pattern, and
+every chain shifts for 600 cycles plus the pattern, which is 64 bits unless
+you give ``--pattern-bits``. A chain passes when every bit that it gives out
+from its traced length on is the bit that entered that many cycles earlier,
+with the predicted sense, and when no other length from 1 to 600, in either
+sense, would fit its pattern over the same cycles.
+
+Icarus starts every flop unknown, so there a chain must also give its first
+known output after exactly its traced length. Verilator has two states and
+starts the flops from random values, so the length rests on the pattern
+alone. A chain that is in fact longer than 600 flops then gives random start
+bits in cycles where the pattern is compared, which match it only by chance,
+so Verilator catches such a chain with very high probability rather than
+always. For the top, Verilator builds ``mxu_tile`` as a block of its own,
+once for all eight instances, because a flat build orders and writes the
+code of every instance. The Verilator build may take an hour and the shift
+90 minutes before the check fails.
+
+On the tile's final layout and the routed snapshot of the top after detailed
+routing iteration 5, which is not a final layout, the tile took 1 min 22 s
+and 0.6 GB in Icarus and the top 3 min 59 s and 1.4 GB in Verilator, 3 min
+49 s of it for the build (project check run record, Scan shift of the routed
+top in Verilator). The tile stays in Icarus, because its unknown start shows
+each chain's length directly and a flat Verilator build of the tile alone
+takes 3 min 16 s.
 
 .. code-block:: sh
 
    make check-scan                                          # tile, 3_1_place_gp
    make check-scan CHECK_SCAN_STAGE=6_final CHECK_SCAN_LEVELS="mxu_tile mxu_top"
    scripts/check_scan.sh --design build/mxu_tile/3_place.odb --pattern-bits 600
+   scripts/check_scan.sh --design build/mxu_tile/3_place.odb --simulator verilator
 
 Flat timing
 -----------
@@ -365,6 +398,8 @@ Case                                                Expected failure
 ``tests/cases/check_scan/``                         chain 3 with one flop whose scan enable is tied
 ``scan_enable_tied_low.v``                          low, and chain 5 with an inverter that the trace
                                                     must predict
+``scan_enable_tied_low_verilator``                  the same tile shifted in Verilator, so chain 3
+(``check-scan-cases``)                              fails on its pattern from a random start
 ``tests/cases/check_scan/chain_over_limit.v``       chain 0 with 601 flops
 ``tests/cases/check_scan/``                         the tile's chains without chain 7, so eight
 ``tile_chains_without_7.txt``                       chains of the placed top reach a tile chain that
