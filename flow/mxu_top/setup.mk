@@ -186,16 +186,19 @@ export GRT_REPAIR_TNS_PERCENT = 20
 export GRT_CONGESTION_ITERATIONS = 10
 export GRT_ALLOW_CONGESTION = 1
 export GRT_SKIP_REPAIR = 0
-export ROUTE_END_ITERATION = 64
 # Detailed routing takes 14 of the machine's 15 cores (the first pass's
 # detailed routing took 2 h 28 min) for its first five iterations, which
-# took 1 h 53 min on run L and left 94 markers, and 6 threads for the rest:
-# run L's single pass at 14 threads reached 52 markers after eight
-# iterations and was stopped by the kernel at 45 GB in the ninth, the
-# first of the stubborn-tiles iterations (its fifth had peaked at 33.6 GB)
+# took 1 h 53 min on run L and left 94 markers. Run L's single pass at 14
+# threads reached 52 markers after eight iterations and was stopped by the
+# kernel at 45 GB in the ninth, the first of the stubborn-tiles iterations
+# (its guides-tiles iterations had peaked at 33.6 GB), and its second pass
+# at 6 threads was stopped there at 49 GB. The second pass therefore ends
+# after its guides-tiles iterations (its own iterations 3 to 5, after three
+# incremental ones, which took 1 h 6 min and 1 h 17 min on 6 threads).
 export ROUTE_THREADS = 14
 export ROUTE_FIRST_END_ITERATION = 4
-export ROUTE_LATE_THREADS = 6
+export ROUTE_LATE_THREADS = 14
+export ROUTE_END_ITERATION = 5
 
 # routed ECO: Vt swaps on the setup paths under the margin at SS, and to
 # slower flavors on the hold paths under zero
