@@ -60,3 +60,41 @@ if {!$added} {
   utl::error FLW 272 "The master $master_name already has every obstruction of $abstract."
 }
 utl::info FLW 273 "Gave the master $master_name $added obstructions of its abstract on [join $added_layers {, }]."
+
+# Remove the routing obstructions that close the tiles' west and east
+# margins on M2 to M5 (grt_pre.tcl). They only kept the top's wires out of
+# the margins, and against the tiles' first and last pins at the north and
+# south edges, 11 nm inside the tiles' own obstructions, the router reads
+# them as spacing markers at every tile corner.
+set block [ord::get_db_block]
+set tile_master [[ord::get_db] findMaster mxu_tile]
+set margins [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tile_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach obstruction [$tile_master getObstructions] {
+    if {[$obstruction getTechLayer] eq "NULL" || [[$obstruction getTechLayer] getName] ne "M5"} {
+      continue
+    }
+    dict set margins [list [$box xMin] [$box yMin] [expr {[$box xMin] + [$obstruction xMin]}] [$box yMax]] 1
+    dict set margins [list [expr {[$box xMin] + [$obstruction xMax]}] [$box yMin] [$box xMax] [$box yMax]] 1
+  }
+}
+set removed 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [[$box getTechLayer] getName]
+  if {$layer ni {M2 M3 M4 M5}} {
+    continue
+  }
+  if {[dict exists $margins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+if {$removed != 4 * [dict size $margins]} {
+  utl::error FLW 274 "Found $removed margin obstructions on M2 to M5, not [expr {4 * [dict size $margins]}]."
+}
+utl::info FLW 277 "Removed the $removed routing obstructions of the tiles' margins."
