@@ -7,7 +7,8 @@
 # the top's worst hold paths. Bring every group and clock gate back to the
 # latest by the sum of its SS and FF arrivals, as the tree stage does, and
 # each tile to it less the tile's insertion delay, but by moving the
-# alignment buffers above each to another flavor, which needs no new wire.
+# buffers above each that drive nothing else (its alignment chain and the
+# branch buffer above that) to another flavor, which needs no new wire.
 
 set block [ord::get_db_block]
 set tolerance $::env(ECO_CLOCK_TOLERANCE_PS)
@@ -93,16 +94,26 @@ proc eco_unit_arrival {iterms} {
   return $sum
 }
 
-# Alignment buffers in a chain straight above a clock input
+# Buffers straight above a clock input that drive nothing else
 proc eco_chain_above {iterm} {
   set chain {}
   while {1} {
-    set driver [[$iterm getNet] getFirstOutput]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       break
     }
     set inst [$driver getInst]
-    if {![regexp {^clock_delay_\d+$} [$inst getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set loads 0
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1 || [llength [$net getBTerms]]} {
       break
     }
     lappend chain $inst
@@ -279,4 +290,4 @@ for {set round 0} {$round < $::env(ECO_CLOCK_ROUNDS)} {incr round} {
     break
   }
 }
-utl::info FLW 282 "Moved $swaps alignment buffers by a flavor to balance the routed clock."
+utl::info FLW 282 "Moved $swaps clock buffers by a flavor to balance the routed clock."

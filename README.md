@@ -7,36 +7,38 @@ against a shadow checker that runs two cycles behind the grid. It is hardened
 on ASAP7 at 1.0 GHz as eight instances of one logic-only tile (`mxu_tile`)
 under a top level (`mxu_top`) with six SRAMs.
 
-![routed top, last detailed-routing snapshot](runs/mxu_top_routed.png)
+![routed top, run M](runs/mxu_top_routed.png)
 
-The picture is the revised top after the second detailed-routing pass's
-last complete iteration, with the final and ECO stages run on that
-snapshot in a scratch folder (`make top-route-picture
-TOP_ROUTE_PICTURE_DB=...`, supply mesh hidden): tiles grey, M7 over them
-pink, the SRAM column at the west side. It still has 67 router markers and
-is not a final layout.
+The picture is the revised top after its routed ECO stage, run M of
+runs/mxu_top_revision.rst (`make top-route-picture`, supply mesh hidden):
+tiles grey, M7 over them pink, the SRAM column at the west side. Its
+detailed routing left 131 router markers, so it is not a clean layout.
 
 The design is **not signed off**. The tile signs off: its whole `signoff
 run --record` gives SIGNOFF PASS on the layout rebuilt from the current RTL
 and fixed by the routed ECO stage (runs/signoff_tile.rst, commit 5d9983c;
-its picture is runs/mxu_tile_route.png). The top does not: its routed first
-pass (flow e55d99a) fails sign-off, and its revision (the drain column
+its picture is runs/mxu_tile_route.png). The top does not. Its routed first
+pass (flow e55d99a) failed sign-off, and its revision (the drain column
 stages, a clock trunk placed by script with port groups by edge and a
-second balance on the global routes, SRAM straps, the check word stage of
-the check unit, the checksum store at the north end of the SRAM column,
-resistance-aware global routing, the tiles' M6 closed by the top's own
-routing obstructions so that M7 keeps its capacity over the tiles, and a
-wider SRAM channel) reaches the end of global routing without overflow, at
-+5.9 ps setup at SS and +1.4 ps hold at FF after repair
-(runs/mxu_top_revision.rst, run L), against 2,421 overflows and -794.9 ps
-in the first pass. Its detailed routing does not end: two passes leave 67
-router markers, 34 of them in the first upper tile's west margin, which the
-router never moved, and the router's first stubborn-tiles iteration
-outgrows the machine's 47 GB (stopped by the kernel at 49.0 GB). Read on
-the last snapshot, the final and ECO stages give +5.4 ps setup at SS and
--38.2 ps hold at FF (runs/mxu_top_revision.rst, Run L, second routing
-pass). The tiles' margins are now closed before global routing; that run
-has not been made. Every miss of the top stands in `signoff/pending`.
+second balance on the global routes, SRAM straps, the check word stage,
+the checksum store at the north end of the SRAM column, resistance-aware
+global routing, the tiles' M6 closed by the top's own routing
+obstructions, the tiles' margins closed and the M7 tracks beside the
+supply stripes taken from the global router) reaches the end of global
+routing without overflow at +8.6 ps setup at SS and +5.4 ps hold at FF
+after repair (run M, commit 8ec36cb). Its detailed routing, two passes
+that now end before the router's stubborn-tiles iterations, which outgrow
+the machine, leaves 131 markers: 71 at the first upper tile's north-west
+corner, where the nets of the closed margin now turn into the north
+strip, 17 on M6 along that tile's west side, 7 M7 wires beside supply
+stripes and 32 spacing markers between the margin obstructions and the
+tiles' edge pins, which the final stage removes with the obstructions.
+The routed ECO stage, which now first balances the clock on the extracted
+layout by flavors of the alignment buffers, gives +7.0 ps setup at SS and
+-31.2 ps hold at FF (-50.1 ps over SS and FF), against -173.8 ps and
+-43.9 ps before it: extracted, the north trunk's wires reach the north
+groups about 50 ps later than global routing's estimate. Every miss of the
+top stands in `signoff/pending`.
 
 ## Targets against measured results
 
@@ -55,7 +57,7 @@ of the revised RTL.
 | top utilization (flat) | 52% | 52.2% routed | runs/signoff_top.rst |
 | SLVT share | at most 28% | tile 0.71% routed, after the ECO; top first pass 1.80% own, 0.30% flat, routed | runs/checks.rst, runs/signoff_top.rst |
 | flops behind clock gates | at least 90% | tile 92.86% routed, after the ECO; top first pass 91.82% flat, routed; revised top 91.93% flat on the synthesized netlists | runs/checks.rst, runs/signoff_top.rst, doc/design_review.rst |
-| scan chains | at most 600 flops, one domain | tile 8 chains of 590 to 591, shift simulation passes on the rebuilt tile's final netlist; top 16 core chains of 576 and 577 and one ring chain of 239 (`SCAN_CHAINS` = 81); the top's shift simulation passes on the revised top's clock tree netlist (run D, 22.5 min), not yet on a final netlist | runs/checks.rst, runs/mxu_top_revision.rst |
+| scan chains | at most 600 flops, one domain | tile 8 chains of 590 to 591, shift simulation passes on the rebuilt tile's final netlist; top 16 core chains of 576 and 577 and one ring chain of 239 (`SCAN_CHAINS` = 81); the top's shift simulation, now in Verilator, passes on run L's routed snapshot (81 chains, 3 min 59 s), not yet on a final netlist | runs/checks.rst, runs/mxu_top_revision.rst |
 | static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes its 0.5% share in sign-off; top first pass fails its 1.5% (VDD 2.59%, VSS 3.91% at the retry log SRAM); with the SRAM straps and the denser mesh, sign-off's ir check on the revised top's last detailed-routing snapshot (scratch, 67 markers) passes: VDD 1.22%, VSS 1.03% | runs/signoff_tile.rst, runs/signoff_top.rst, runs/mxu_top_ir.rst |
 | full load power | standard cells, from bench activity | 504.22 mW standard cells, SRAMs 16.96 mW (estimate); TT, window 1,167 to 3,727 ns, activity set on 2.7% of pins (94.3% of flops), on the revised top's last detailed-routing snapshot (scratch); first routed pass: 499.77 mW | runs/mxu_top_revision.rst (Run L, second routing pass); Integration notes, Power (first pass, flow e55d99a) |
 | idle power | at most 15% of full load | 23.29 mW standard cells, 4.6%; SRAMs 16.91 mW (estimate); TT, window 5,858 to 7,858 ns, 2.7% of pins set (snapshot); first pass 4.7% | runs/mxu_top_revision.rst; Integration notes, Power |
@@ -71,7 +73,7 @@ Closed: the specification (doc/) and its review with the revision's rows
 the self-checking bench with sinks of the stated ready latency, coverage, the
 constraints of both levels in both modes, the tile from RTL to GDS with its
 routed ECO stage and SIGNOFF PASS, the hand-off targets (`make handoff`,
-`make handoff-check`, shown on the first pass's layout), the integration
+`make handoff-check`, shown on run L's routed snapshot in a scratch folder, Hand-off views), the integration
 notes, and the project's own gating, SLVT, utilization, four-state reset,
 scan shift, flat timing and workload power checks with their failing cases,
 the drain request check, and the k-induction proofs of the claims behind
