@@ -1,0 +1,143 @@
+mxu_top sign-off, revised top
+=============================
+
+``signoff run signoff/mxu_top.toml --record -j 12`` (signoff 1.6d), whole,
+on run M of the revised top (runs/mxu_top_revision.rst): the layout that
+``make top-eco`` builds from the flow of commit 6533fbb,
+``build/mxu_top/7_eco.{odb,gds}`` with the routed tile's GDS merged, the
+tile's views from its ``7_eco``. It took 53 min beside the project's
+final checks. Its figures are the first ``mxu_top`` rows of
+runs/signoff.csv. The excerpts are from its console output.
+
+Checks
+------
+
+=========== ======== ==============================================================
+Check       Verdict  Figure
+=========== ======== ==============================================================
+lock        PASS     2 of 2
+placement   PASS     4 of 4
+size        PASS     2 of 2 (cells inside mxu_tile not counted)
+structure   PASS     7 of 7
+design      PASS     14 of 14
+crossings   PASS     7 of 7
+grid        PASS     7 of 7
+equiv       PASS     6 of 6 (scan_en = 0)
+bench       PASS     16 of 16
+parasitics  PASS     3 of 3
+corners     PASS     11 of 11
+coverage    PASS     4 of 4
+macros      PASS     19 of 19
+gatesim     PASS     24 of 24
+power       PASS     4 of 4
+exceptions  PASS     3 of 3
+constrained PASS     19 of 19
+sdc         PASS     23 of 23
+ir          PASS     2 of 2
+rtl         PASS     7 of 7
+mutants     PASS     2 of 2
+goals       PASS     3 of 3
+electrical  OPEN     7 of 13: slew over 320 ps at 155 pins at SS, 12 at TT, 3 at FF
+slack       OPEN     30 of 36: setup passes at every corner, hold misses at all three
+clocks      OPEN     14 of 16: port skew passes, clock slew at TT does not
+lvs         OPEN     6 of 7: 6 shorts at the router's markers
+routing     OPEN     4 of 27: the router's markers
+drc         OPEN     3 of 7 on 304 of the die's 1,519 windows
+levels      OPEN     0 of 1: the tile's whole run predates a change of one of its inputs
+record      FAIL     0 of 1: the pending row for the missing record was stale
+=========== ======== ==============================================================
+
+.. code-block:: text
+
+   SIGNOFF FAIL mxu_top (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+The record item failed only because ``signoff/pending`` still held the row
+for the missing record, which this run wrote; the row was taken out. The
+levels item reads the tile's last whole run, which passed, but sign-off
+counts ``rtl/mxu_check_unit.sv`` among the tile's inputs, and that file
+changed for the top's check word stage after it. The tile's whole run was
+therefore made again (below).
+
+Slack and clocks
+----------------
+
+Sign-off times the top with the tile's Liberty views. Setup passes at
+every corner in both modes (+7.0 ps at SS). Hold misses in both modes:
+
+====== ========== ========================== ==============================
+Corner Hold WNS   Endpoints under 0          Worst path
+====== ========== ========================== ==============================
+SS     -50.1 ps   516 of 20,940              u_tile_r3_c1/drain_data[53] to
+                                             its column stage's register
+TT     -34.2 ps   252 of 20,940              u_tile_r3_c1/drain_data[50]
+FF     -31.2 ps   300 of 20,940              u_tile_r3_c1/drain_data[50]
+====== ========== ========================== ==============================
+
+The fourth lower tile's clock stays the earliest unit after the routed
+balance (runs/mxu_top_revision.rst, Run M, final and ECO stages). Port
+skew now passes. Clock slew at TT reaches 161.2 ps at 56 of 9,472 clock
+pins (at most 60 ps), worst at ``u_feeder/tile_inject_bit[3]``: a leaf
+net of the feeder's control clock spans about 100 um of the north strip,
+and repair put a buffer (``wire13217``) on it rather than the tree
+builder splitting it.
+
+Layout
+------
+
+The LVS shorts, the routing items and the DRC items all lie at the
+router's markers: at the first upper tile's north-west corner (x 56.5 to
+58.9 um, y 263.2 to 265.3 um), on M6 at that tile's west side, and on the
+M7 wires beside the supply stripes over the tiles (VDD shorted to
+``net2856``, ``tile_b[237]`` and ``tile_drain_req[1]``). The DRC deck ran
+on 304 of the die's 1,519 windows, as sign-off samples them.
+
+.. code-block:: text
+
+   fail shorts: 6 shorts: VDD to net2856 to tile_b[237] to tile_drain_req[1], head_inject[2] to head_inject[9] to net11604 to net11615, u_feeder/net10642 to u_sequencer/net14314, clknet_1_1__leaf_u_load/data_clk to net8395 to net8579 to net8593, net8663 to u_feeder/_1166_ to u_feeder/_1167_ to u_feeder/net10695 and 1 more
+   fail rule/M4.S.2: 4 of 'Min. horizontal spacing between M4 : 40nm' at (57.52, 264.83) in mxu_top, ...
+   fail rule/M7.AUX.3: 2 of 'M7 may not bend' at (107.87, 264.75) in mxu_top, (194.27, 264.75) in mxu_top
+   fail rule/M7.S.2: 2 of 'Min. vertical spacing between M7 : 40nm' at (58.38, 263.93) in mxu_top, (58.38, 263.92) in mxu_top
+   fail rule/V6.S.1-2-3: 3 of 'Min. spacing between V6 : 45nm' at (58.22, 264.34) in mxu_top, ...
+
+The eight M6 bends of the first pass at the outer edges of the tile array
+are gone.
+
+Project checks on the same layout
+---------------------------------
+
+``make checks-final CHECK_FINAL_SPEF=6_final.spef`` ran beside the
+sign-off, on the same layout:
+
+===================== ======== ===============================================
+Check                 Verdict  Figure
+===================== ======== ===============================================
+gating                PASS     tile 92.86%, top 91.98% flat
+SLVT                  PASS     tile 0.71%, top 0.45% own, 0.68% flat
+utilization           PASS     tile 60.1%, top 52.7% flat
+workload power        PASS     idle 4.6%, partial 29.5% of full load
+scan shift            PASS     tile 8 chains (Icarus, 55 s), top 81 chains
+                               (Verilator, bench built in 202 s, shift under
+                               1 s)
+four-state reset      PASS     15 control outputs of the top known
+flat timing           FAIL     see below
+===================== ======== ===============================================
+
+Power at TT with the bench's activity (2.7% of pins, 94.3% of flops set):
+full load 504.19 mW of standard cells (window 1,167 to 3,727 ns), partial
+148.52 mW, idle 23.17 mW, SRAMs 16.96, 16.96 and 16.91 mW as estimates on
+typical-only views.
+
+Flat timing, with each tile's netlist and SPEF:
+
+========== ============ ============ ============ ==========
+Session    Setup WNS    Hold WNS     Hold TNS     Clock slew
+========== ============ ============ ============ ==========
+func SS    -70.2 ps     -70.4 ps     -22,045.9 ps 165.6 ps
+func FF    +142.6 ps    -41.0 ps     -7,400.8 ps  159.7 ps
+func TT    +126.0 ps    -48.0 ps     -9,913.3 ps  161.2 ps
+shift SS   +261.0 ps    -27.3 ps     -164.7 ps    165.6 ps
+shift FF   +540.3 ps    +0.5 ps      0            159.7 ps
+========== ============ ============ ============ ==========
+
+Flat timing reads about 20 ps more hold miss at SS than sign-off, which
+times the tiles by their Liberty views.
