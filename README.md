@@ -44,26 +44,27 @@ top stands in `signoff/pending`.
 
 Figures are from the run named in each row. "Open" means not measured yet.
 The tile's rows that name runs/checks.rst are from the rebuilt tile after
-its ECO (commit 5d9983c); the top's own checks have not run on a routed top
-of the revised RTL.
+its ECO (commit 5d9983c). The top's rows that name run M are from its
+routed ECO layout, built from the flow of commit 6533fbb and judged by its
+whole sign-off run and the project's final checks (runs/signoff_top_revised.rst).
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, after the ECO, sign-off: setup +17.6 ps at SS, both modes and corners pass; top routed first pass, sign-off: -1,028.6 ps at SS (func); revised top after the clock tree: +6.8 ps, at the end of global routing after repair: +5.9 ps; read on the last detailed-routing snapshot (67 markers) with the final and ECO stages in a scratch folder: -180.7 ps before the ECO, +5.4 ps after it | runs/signoff_tile.rst (commit 5d9983c), runs/signoff_top.rst (flow e55d99a), runs/mxu_top_revision.rst (run L; Run L, second routing pass) |
-| hold at FF, 8 ps | met | tile, sign-off: +6.0 ps; top routed first pass, sign-off: -260.7 ps (func); revised top after the clock tree: +2.1 ps, at the end of global routing after repair: +1.4 ps (run L); read on the last detailed-routing snapshot after the ECO: -38.2 ps, TNS -6,271.0 ps | runs/signoff_tile.rst, runs/signoff_top.rst, runs/mxu_top_revision.rst |
-| throughput, K = 256 streamed | one result every 256 cycles | `result_cycles` 256 (full and partial load) | tile sign-off run, bench |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, after the ECO, sign-off: setup +17.6 ps at SS, both modes and corners pass; top routed first pass, sign-off: -1,028.6 ps at SS (func); revised top, run M: +8.6 ps at the end of global routing, -173.8 ps extracted before the ECO, sign-off after the ECO: +7.0 ps, setup passes at every corner in both modes (tiles timed by their Liberty views); flat, with the tiles' netlists: -70.2 ps | runs/signoff_tile.rst (commit 5d9983c), runs/signoff_top.rst (flow e55d99a), runs/signoff_top_revised.rst |
+| hold at FF, 8 ps | met | tile, sign-off: +6.0 ps; top routed first pass, sign-off: -260.7 ps (func); revised top, run M: +5.4 ps at the end of global routing, sign-off after the ECO: -31.2 ps at FF, -34.2 ps at TT, -50.1 ps at SS; flat: -41.0 ps at FF, -70.4 ps at SS | runs/signoff_tile.rst, runs/signoff_top.rst, runs/signoff_top_revised.rst |
+| throughput, K = 256 streamed | one result every 256 cycles | `result_cycles` 256 (full and partial load) | tile and top sign-off runs, bench |
 | tile cells | plan 27,000 (ceiling 54,000) | 51,373 synthesized, 55,269 routed | runs/signoff_tile.rst |
 | tile utilization | 58% +/- 3 | 60.1% routed (after the ECO) | `make check-utilization CHECK_STAGE=6_final`, runs/checks.rst |
-| top utilization (flat) | 52% | 52.2% routed | runs/signoff_top.rst |
-| SLVT share | at most 28% | tile 0.71% routed, after the ECO; top first pass 1.80% own, 0.30% flat, routed | runs/checks.rst, runs/signoff_top.rst |
-| flops behind clock gates | at least 90% | tile 92.86% routed, after the ECO; top first pass 91.82% flat, routed; revised top 91.93% flat on the synthesized netlists | runs/checks.rst, runs/signoff_top.rst, doc/design_review.rst |
-| scan chains | at most 600 flops, one domain | tile 8 chains of 590 to 591, shift simulation passes on the rebuilt tile's final netlist; top 16 core chains of 576 and 577 and one ring chain of 239 (`SCAN_CHAINS` = 81); the top's shift simulation, now in Verilator, passes on run L's routed snapshot (81 chains, 3 min 59 s), not yet on a final netlist | runs/checks.rst, runs/mxu_top_revision.rst |
-| static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes its 0.5% share in sign-off; top first pass fails its 1.5% (VDD 2.59%, VSS 3.91% at the retry log SRAM); with the SRAM straps and the denser mesh, sign-off's ir check on the revised top's last detailed-routing snapshot (scratch, 67 markers) passes: VDD 1.22%, VSS 1.03% | runs/signoff_tile.rst, runs/signoff_top.rst, runs/mxu_top_ir.rst |
-| full load power | standard cells, from bench activity | 504.22 mW standard cells, SRAMs 16.96 mW (estimate); TT, window 1,167 to 3,727 ns, activity set on 2.7% of pins (94.3% of flops), on the revised top's last detailed-routing snapshot (scratch); first routed pass: 499.77 mW | runs/mxu_top_revision.rst (Run L, second routing pass); Integration notes, Power (first pass, flow e55d99a) |
-| idle power | at most 15% of full load | 23.29 mW standard cells, 4.6%; SRAMs 16.91 mW (estimate); TT, window 5,858 to 7,858 ns, 2.7% of pins set (snapshot); first pass 4.7% | runs/mxu_top_revision.rst; Integration notes, Power |
-| partial load power | at most 40% of full load | 148.61 mW standard cells, 29.5%; SRAMs 16.96 mW (estimate); TT, window 4,571 to 5,851 ns, 2.7% of pins set (snapshot); first pass 29.5% | runs/mxu_top_revision.rst; Integration notes, Power |
+| top utilization (flat) | 52% | 52.7% routed (run M) | runs/signoff_top_revised.rst |
+| SLVT share | at most 28% | tile 0.71% routed, after the ECO; top run M 0.45% own, 0.68% flat | runs/checks.rst, runs/signoff_top_revised.rst |
+| flops behind clock gates | at least 90% | tile 92.86% routed, after the ECO; top run M 91.98% flat | runs/checks.rst, runs/signoff_top_revised.rst |
+| scan chains | at most 600 flops, one domain | tile 8 chains of 590 to 591; top 16 core chains of 576 and 577, one ring chain of 239 and the tiles' 64 (`SCAN_CHAINS` = 81); the shift simulation of every chain passes on both final netlists (tile in Icarus, 55 s; top in Verilator, 3.5 min) | runs/checks.rst, runs/signoff_top_revised.rst |
+| static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes its 0.5% share in sign-off; top first pass failed its 1.5% (VDD 2.59%, VSS 3.91%); revised top, run M: sign-off's ir check passes | runs/signoff_tile.rst, runs/signoff_top.rst, runs/signoff_top_revised.rst |
+| full load power | standard cells, from bench activity | 504.19 mW standard cells, SRAMs 16.96 mW (estimate); TT, window 1,167 to 3,727 ns, activity set on 2.7% of pins (94.3% of flops), run M | runs/signoff_top_revised.rst |
+| idle power | at most 15% of full load | 23.17 mW standard cells, 4.6%; SRAMs 16.91 mW (estimate); TT, window 5,858 to 7,858 ns, run M | runs/signoff_top_revised.rst |
+| partial load power | at most 40% of full load | 148.52 mW standard cells, 29.5%; SRAMs 16.96 mW (estimate); TT, window 4,571 to 5,851 ns, run M | runs/signoff_top_revised.rst |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | runs/coverage.rst |
-| DRC, LVS, routing | as the specification | tile passes drc, lvs and routing in sign-off (0 router markers); top first pass: 168 LVS shorts, 12,318 router markers; revised top: 94 router markers after the first pass of its detailed routing (run L), 67 after the second, whose first stubborn-tiles iteration was stopped by the kernel at 49.0 GB | runs/signoff_tile.rst, runs/signoff_top.rst |
+| DRC, LVS, routing | as the specification | tile passes drc, lvs and routing in sign-off (0 router markers); top first pass: 168 LVS shorts, 12,318 router markers; revised top, run M: 131 router markers (99 real), 6 LVS shorts, 4 of 7 DRC rule items failing on the sampled windows, all at the markers | runs/signoff_tile.rst, runs/signoff_top.rst, runs/mxu_top_revision.rst, runs/signoff_top_revised.rst |
 
 ## What is closed and what is open
 
@@ -81,27 +82,24 @@ the top's two mutant survivors (`make mutant-proofs`).
 
 Open, each with its figure in `signoff/pending`:
 
-- The top. Its routed first pass fails slack, slew, clocks, IR drop, LVS and
-  DRC (runs/signoff_top.rst). The revision that answers it reaches the end
-  of global routing without overflow (run L, runs/mxu_top_revision.rst):
-  +5.9 ps setup at SS and +1.4 ps hold at FF after repair. Its detailed
-  routing leaves 67 markers after two passes, 34 of them in the first
-  upper tile's west margin, where the router moved none in six iterations,
-  and the router's stubborn-tiles iteration does not fit the machine's
-  memory (49.0 GB on 6 threads, 45.5 GB on 14). The flow now closes the
-  tiles' west and east margins on M2 to M5 before global routing; global
-  and detailed routing have not run with it. Read on the last snapshot, hold
-  after detailed routing is about 40 ps worse than global routing's
-  estimate (-38.2 ps at FF after the ECO), which Vt swaps cannot mend.
-  Then the routed ECO and the whole sign-off of the top.
-- The top's clock: after the routed balance the register groups lie 621.5
-  to 673.5 ps at SS and the port registers within 27.0 ps (SS) and 27.4 ps
-  (FF) of their clock's mean on the global routes (run L). No routed,
-  extracted top with the trunk exists, so clock slew at TT, port skew and
-  hold stay open (runs/mxu_top_clock.rst).
-- The top's IR drop with the SRAM straps passes sign-off's ir check on the
-  last detailed-routing snapshot (VDD 1.22%, VSS 1.03% of the 1.5% share),
-  not yet on a final layout.
+- The top's layout. Run M's detailed routing ends with 131 markers (99
+  real): 71 at the first upper tile's north-west corner, where the nets
+  kept out of the tile's closed west margin now turn from the SRAM channel
+  into the north strip, 17 on M6 along that tile's west side and 7 M7
+  wires beside supply stripes, so LVS (6 shorts), DRC and routing fail at
+  those places. The router's stubborn-tiles iterations outgrow the
+  machine's 47 GB, so routing must end clean within the earlier ones.
+- The top's hold. Setup passes in sign-off at every corner, but hold misses
+  by 50.1 ps at SS and 31.2 ps at FF, on the fourth lower tile's drain
+  words into the north strip. Extracted, the north trunk reaches the north
+  groups about 50 ps later than global routing's estimate, and the routed
+  balance by Vt flavors cannot delay the lower tiles enough. Flat timing
+  with the tiles' netlists reads -70.2 ps setup and -70.4 ps hold at SS.
+- The top's clock slew at TT (161 ps at 56 pins, at most 60 ps) on a leaf
+  net of the feeder's control clock that spans 100 um of the north strip,
+  and signal slew at 155 pins at SS.
+- The top's levels check waits for the tile's whole run made again after a
+  change to one of its inputs.
 - The drain and status ports have a ready latency of two edges, stated
   exactly in the interface; the requirements call them valid/ready streams,
   so the chip team must accept the deviation (doc/design_review.rst).
