@@ -116,3 +116,20 @@ The mutants check passed with five survivors (16, 94, 95, 104, 106). A
 bench on the tile's own pins was added afterwards as an extra bench of this
 configuration, and catches 16 and 94 when run by hand (runs/mutants.rst).
 The whole run has not been repeated with it.
+
+Run again for the top's levels check
+------------------------------------
+
+The top's whole run on run M (runs/signoff_top_revised.rst) could not pass
+its levels check, because sign-off counts ``rtl/mxu_check_unit.sv`` among
+the tile's inputs and that file changed for the top's check word stage
+after the tile's last run. ``signoff run signoff/mxu_tile.toml --record
+-j 8`` ran again at commit a2fb3a0 on the same tile layout (its stage
+stamps unchanged) and took 22 min beside the top's ECO stage and the
+project's flat timing check:
+
+.. code-block:: text
+
+   SIGNOFF PASS mxu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its figures in runs/signoff.csv came out as the last run's.
