@@ -124,7 +124,7 @@ The top's whole run on run M (runs/signoff_top_revised.rst) could not pass
 its levels check, because sign-off counts ``rtl/mxu_check_unit.sv`` among
 the tile's inputs and that file changed for the top's check word stage
 after the tile's last run. ``signoff run signoff/mxu_tile.toml --record
--j 8`` ran again at commit a2fb3a0 on the same tile layout (its stage
+-j 8`` ran again at commit 3db4e50 on the same tile layout (its stage
 stamps unchanged) and took 22 min beside the top's ECO stage and the
 project's flat timing check:
 
