@@ -71,6 +71,7 @@ mxu_top     c8b6fec  detailed route  open     open      open   0        160   op
 mxu_top     c8b6fec  detailed route  open     open      open   0        131   open       mxu_top_revision
 mxu_top     c8b6fec  final           -173.8   -7,594.0  -43.9  0        131   open       mxu_top_revision
 mxu_top     c8b6fec  routed ECO      +7.0     0         -31.2  0        131   open       signoff_top_revised
+mxu_top     c8b6fec  routed ECO      +3.1     0         -27.2  0        131   open       signoff_top_revised
 =========== ======== =============== ======== ========= ====== ======== ===== ========== ===================
 
 The first tile row is the run whose worst paths (the shadow's set selects
@@ -162,10 +163,12 @@ a reading of the routed timing, not a flow product. The flat timing of
 that layout fails setup by 73.3 ps at SS (mxu_top_revision.rst, Run L,
 second routing pass).
 
-The five rows after them are run M: global routing with the tiles' margins
+The six rows after them are run M: global routing with the tiles' margins
 closed and the M7 tracks beside the supply stripes taken from the router,
 both detailed-routing passes (the second ends before the stubborn-tiles
 iterations), and the flow's final and ECO stages on the routed database,
-the layout of the top's whole sign-off run (signoff_top_revised.rst). Its
+the ECO twice, each layout judged by a whole sign-off run
+(signoff_top_revised.rst); the second ECO's balance also slows the branch
+buffers above the tiles' chains. Its
 131 markers include 32 between the margin obstructions and the tiles' edge
 pins, which the final stage removes with the obstructions.

@@ -141,3 +141,48 @@ shift FF   +540.3 ps    +0.5 ps      0            159.7 ps
 
 Flat timing reads about 20 ps more hold miss at SS than sign-off, which
 times the tiles by their Liberty views.
+
+Second whole run, on the ECO with the branch buffers
+----------------------------------------------------
+
+The routed clock balance was then allowed to slow every buffer above a
+unit that drives nothing else, the branch buffers above the tiles'
+alignment chains too (commit 6f70249), ``make top-eco`` rebuilt the ECO
+stage from the same final stage (8 min), the tile's whole run was made
+again for the levels check (SIGNOFF PASS, runs/signoff_tile.rst), and the
+top's whole run was made again with ``--record -j 14`` at commit a2fb3a0
+(48 min, beside a CI run). Its figures are the second ``mxu_top`` rows of
+runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF FAIL mxu_top (not signed off): 22 passed; failed: levels; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The levels item itself passed; the group failed only on the pending row
+for it, which was taken out. Every other verdict is as in the first run.
+The slack items, with setup passing at every corner (+3.1 ps at SS):
+
+====== ========== ================== ==========================
+Corner Hold WNS   Endpoints under 0  First run
+====== ========== ================== ==========================
+SS     -39.3 ps   373 of 20,940      -50.1 ps, 516 endpoints
+TT     -27.6 ps   167 of 20,940      -34.2 ps, 252 endpoints
+FF     -27.2 ps   240 of 20,940      -31.2 ps, 300 endpoints
+====== ========== ================== ==========================
+
+The worst paths are still the fourth lower tile's drain words into its
+column stage. Flat timing (``make check-timing CHECK_STAGE=6_final
+CHECK_FINAL_SPEF=6_final.spef``) on this layout:
+
+========== ============ ============ ============ ==========
+Session    Setup WNS    Hold WNS     Hold TNS     Clock slew
+========== ============ ============ ============ ==========
+func SS    -68.9 ps     -59.6 ps     -15,118.1 ps 165.6 ps
+func FF    +140.5 ps    -37.0 ps     -5,502.7 ps  159.7 ps
+func TT    +120.9 ps    -41.3 ps     -6,565.8 ps  161.2 ps
+shift SS   +253.8 ps    -27.8 ps     -150.0 ps    165.6 ps
+shift FF   +537.7 ps    +0.3 ps      0            159.7 ps
+========== ============ ============ ============ ==========
+
+The project's other final checks were not run again on this layout,
+which differs from the first only in Vt flavors.
