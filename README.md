@@ -34,10 +34,13 @@ strip, 17 on M6 along that tile's west side, 7 M7 wires beside supply
 stripes and 32 spacing markers between the margin obstructions and the
 tiles' edge pins, which the final stage removes with the obstructions.
 The routed ECO stage, which now first balances the clock on the extracted
-layout by flavors of the alignment buffers, gives +7.0 ps setup at SS and
--31.2 ps hold at FF (-50.1 ps over SS and FF), against -173.8 ps and
--43.9 ps before it: extracted, the north trunk's wires reach the north
-groups about 50 ps later than global routing's estimate. Every miss of the
+layout by Vt flavors of the clock buffers above each register group, gate
+and tile, gives +3.1 ps setup at SS and -27.2 ps hold at FF, against
+-173.8 ps and -43.9 ps before it: extracted, the north trunk's wires reach
+the north groups about 50 ps later than global routing's estimate. The
+top's whole sign-off run on that layout (commit a2fb3a0) passes 22 groups,
+setup at every corner among them, and leaves routing, DRC, LVS, slack
+(hold only), clocks (slew at TT) and electrical open. Every miss of the
 top stands in `signoff/pending`.
 
 ## Targets against measured results
@@ -45,13 +48,16 @@ top stands in `signoff/pending`.
 Figures are from the run named in each row. "Open" means not measured yet.
 The tile's rows that name runs/checks.rst are from the rebuilt tile after
 its ECO (commit 5d9983c). The top's rows that name run M are from its
-routed ECO layout, built from the flow of commit 6533fbb and judged by its
-whole sign-off run and the project's final checks (runs/signoff_top_revised.rst).
+routed ECO layout, judged by its whole sign-off runs and the project's
+final checks (runs/signoff_top_revised.rst). The top's timing figures are
+from its second ECO layout (flow of commit 6f70249, sign-off at commit
+a2fb3a0); its gating, SLVT, utilization, power and scan figures are from
+the first (flow of commit 6533fbb), which differs only in Vt flavors.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, after the ECO, sign-off: setup +17.6 ps at SS, both modes and corners pass; top routed first pass, sign-off: -1,028.6 ps at SS (func); revised top, run M: +8.6 ps at the end of global routing, -173.8 ps extracted before the ECO, sign-off after the ECO: +7.0 ps, setup passes at every corner in both modes (tiles timed by their Liberty views); flat, with the tiles' netlists: -70.2 ps | runs/signoff_tile.rst (commit 5d9983c), runs/signoff_top.rst (flow e55d99a), runs/signoff_top_revised.rst |
-| hold at FF, 8 ps | met | tile, sign-off: +6.0 ps; top routed first pass, sign-off: -260.7 ps (func); revised top, run M: +5.4 ps at the end of global routing, sign-off after the ECO: -31.2 ps at FF, -34.2 ps at TT, -50.1 ps at SS; flat: -41.0 ps at FF, -70.4 ps at SS | runs/signoff_tile.rst, runs/signoff_top.rst, runs/signoff_top_revised.rst |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, after the ECO, sign-off: setup +17.6 ps at SS, both modes and corners pass; top routed first pass, sign-off: -1,028.6 ps at SS (func); revised top, run M: +8.6 ps at the end of global routing, -173.8 ps extracted before the ECO, sign-off after the ECO: +3.1 ps, setup passes at every corner in both modes (tiles timed by their Liberty views); flat, with the tiles' netlists: -68.9 ps | runs/signoff_tile.rst (commit 5d9983c), runs/signoff_top.rst (flow e55d99a), runs/signoff_top_revised.rst |
+| hold at FF, 8 ps | met | tile, sign-off: +6.0 ps; top routed first pass, sign-off: -260.7 ps (func); revised top, run M: +5.4 ps at the end of global routing, -43.9 ps extracted before the ECO, sign-off after the ECO: -27.2 ps at FF, -27.6 ps at TT, -39.3 ps at SS; flat: -37.0 ps at FF, -59.6 ps at SS | runs/signoff_tile.rst, runs/signoff_top.rst, runs/signoff_top_revised.rst |
 | throughput, K = 256 streamed | one result every 256 cycles | `result_cycles` 256 (full and partial load) | tile and top sign-off runs, bench |
 | tile cells | plan 27,000 (ceiling 54,000) | 51,373 synthesized, 55,269 routed | runs/signoff_tile.rst |
 | tile utilization | 58% +/- 3 | 60.1% routed (after the ECO) | `make check-utilization CHECK_STAGE=6_final`, runs/checks.rst |
@@ -90,16 +96,14 @@ Open, each with its figure in `signoff/pending`:
   those places. The router's stubborn-tiles iterations outgrow the
   machine's 47 GB, so routing must end clean within the earlier ones.
 - The top's hold. Setup passes in sign-off at every corner, but hold misses
-  by 50.1 ps at SS and 31.2 ps at FF, on the fourth lower tile's drain
+  by 39.3 ps at SS and 27.2 ps at FF, on the fourth lower tile's drain
   words into the north strip. Extracted, the north trunk reaches the north
   groups about 50 ps later than global routing's estimate, and the routed
   balance by Vt flavors cannot delay the lower tiles enough. Flat timing
-  with the tiles' netlists reads -70.2 ps setup and -70.4 ps hold at SS.
+  with the tiles' netlists reads -68.9 ps setup and -59.6 ps hold at SS.
 - The top's clock slew at TT (161 ps at 56 pins, at most 60 ps) on a leaf
   net of the feeder's control clock that spans 100 um of the north strip,
   and signal slew at 155 pins at SS.
-- The top's levels check waits for the tile's whole run made again after a
-  change to one of its inputs.
 - The drain and status ports have a ready latency of two edges, stated
   exactly in the interface; the requirements call them valid/ready streams,
   so the chip team must accept the deviation (doc/design_review.rst).
