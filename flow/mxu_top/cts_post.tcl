@@ -164,8 +164,9 @@ proc tile_offsets {corner} {
 }
 
 # Put clock pins of one net behind a new delay buffer placed at their centre,
-# as strong as the net's driver when there are several
-proc delay_pins {iterms} {
+# as strong as the net's driver when there are several, in a Vt flavor when
+# one is given
+proc delay_pins {iterms {vt ""}} {
   global dbu delay_count
   set xs 0.0
   set ys 0.0
@@ -190,15 +191,23 @@ proc delay_pins {iterms} {
   }
   set net [add_clock_buffer clock_delay_[incr delay_count] $base \
     [expr {$xs / $count / $dbu}] [expr {$ys / $count / $dbu}] $input]
+  if {$vt ne ""} {
+    set buffer [[$net getFirstOutput] getInst]
+    set master [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get $::vt_tag $vt]]
+    if {$master eq "NULL"} {
+      utl::error FLW 279 "No $vt master of $base."
+    }
+    $buffer swapMaster $master
+  }
   foreach iterm $iterms {
     $iterm connect $net
   }
 }
 
 # Put clock pins behind a chain of delay buffers placed at their centre
-proc delay_chain {iterms count} {
+proc delay_chain {iterms count {vt ""}} {
   for {set index 0} {$index < $count} {incr index} {
-    delay_pins $iterms
+    delay_pins $iterms $vt
     set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
     set iterms [list [$buffer findITerm A]]
   }
@@ -288,6 +297,86 @@ proc balance_units {} {
 # Delay is added in chains of the alignment buffer, about CTS_ALIGN_STEP_PS a
 # step, for half of the distance left in each round, because a step's delay
 # follows the load it drives.
+# Split the leaf nets whose registers spread wider than CTS_LEAF_SPAN_UM:
+# the tree builder gave the few registers of some clock gates (the feeder's
+# control clock, the drain's request clock: one register or a few for each
+# tile or column) leaf nets of 80 to 108 um along the north strip, and run M
+# ended with 161 ps of clock slew at TT (limit 60 ps) on 56 such registers,
+# behind a repair buffer on a 103 um leaf. The leaf's registers are cut into
+# runs no wider than the span along the net's longer side, each behind a
+# CTS_LEAF_BUFFER at its centre.
+proc split_wide_leaves {} {
+  global dbu
+  set block [ord::get_db_block]
+  set span [expr {$::env(CTS_LEAF_SPAN_UM) * $dbu}]
+  set leaf_count 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^clock_leaf_(\d+)$} [$inst getName] -> index]} {
+      set leaf_count [expr {max($leaf_count, $index)}]
+    }
+  }
+  set split 0
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    set registers_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        set registers_only 0
+        break
+      }
+      lassign [iterm_xy $iterm] x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {!$registers_only || [llength $sinks] < 2} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($dx, $dy) <= $span} {
+      continue
+    }
+    set axis [expr {$dx >= $dy ? 1 : 2}]
+    set runs {}
+    set run {}
+    set run_start ""
+    foreach sink [lsort -integer -index $axis $sinks] {
+      set position [lindex $sink $axis]
+      if {$run_start ne "" && $position - $run_start > $span} {
+        lappend runs $run
+        set run {}
+        set run_start ""
+      }
+      if {$run_start eq ""} {
+        set run_start $position
+      }
+      lappend run $sink
+    }
+    lappend runs $run
+    foreach run $runs {
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $run {lindex $sink 1}]] / double([llength $run]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $run {lindex $sink 2}]] / double([llength $run]) / $dbu}]
+      set output [add_clock_buffer clock_leaf_[incr leaf_count] $::env(CTS_LEAF_BUFFER) $x $y $net]
+      foreach sink $run {
+        [lindex $sink 0] connect $output
+      }
+      incr added
+    }
+    incr split
+  }
+  utl::info FLW 224 [format "Split %d clock leaf nets wider than %.0f um with %d buffers." \
+    $split $::env(CTS_LEAF_SPAN_UM) $added]
+}
+split_wide_leaves
+
 set step_ps $::env(CTS_ALIGN_STEP_PS)
 set insertion [expr {[tile_insertion ss] + [tile_insertion ff]}]
 update_arrivals
@@ -396,13 +485,19 @@ foreach corner {ss ff} {
 }
 
 # Line each tile up with the top's registers at the slow corner: the
-# balance above leaves no tile late, so delay each early one at its pin
+# balance above leaves no tile late, so delay each early one at its pin.
+# The chains may be built in a faster flavor (CTS_TILE_ALIGN_VT), so that the
+# routed ECO's balance can slow each buffer by two flavors: on run M it
+# found all six buffers of the lower tiles' chains already in the slowest
+# flavor, with those tiles still 25 to 40 ps (SS plus FF) early.
+set tile_vt [expr {[info exists ::env(CTS_TILE_ALIGN_VT)] ? $::env(CTS_TILE_ALIGN_VT) : ""}]
+set tile_step_ps [expr {[info exists ::env(CTS_TILE_ALIGN_STEP_PS)] ? $::env(CTS_TILE_ALIGN_STEP_PS) : $step_ps}]
 for {set round 0} {$round < $::clock_balance_rounds} {incr round} {
   set moved 0
   foreach {name offset} [tile_offsets ss] {
     if {$offset < -$tolerance} {
       set iterm [[$block findInst $name] findITerm core_clk]
-      delay_chain [list $iterm] [expr {max(1, int(round(-$offset / $step_ps)))}]
+      delay_chain [list $iterm] [expr {max(1, int(round(-$offset / $tile_step_ps)))}] $tile_vt
       incr moved
     }
   }

@@ -291,3 +291,96 @@ for {set round 0} {$round < $::env(ECO_CLOCK_ROUNDS)} {incr round} {
   }
 }
 utl::info FLW 282 "Moved $swaps clock buffers by a flavor to balance the routed clock."
+
+# Drivers of the pins over the slew limit at SS go to a faster flavor of
+# the same footprint, which leaves every wire as it is. Run M's routed top
+# had 160 such pins (worst 409 ps against 320 ps), on nets that global
+# routing's estimate had given about a fifth less capacitance. Flops, clock
+# gates and latches keep their flavor, as in the swaps that follow. A swap on
+# a hold path under the hold floor (zero, or the worst hold slack before
+# these swaps if that is lower) is given back.
+proc eco_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner ss
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc eco_faster {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base tag]} {
+    return ""
+  }
+  set order {R L SL}
+  set allowed [lmap vt $::flow_vts {dict get $::vt_tag $vt}]
+  foreach next [lrange $order [expr {[lsearch -exact $order $tag] + 1}] end] {
+    if {$next in $allowed} {
+      set other [[ord::get_db] findMaster ${base}${next}]
+      if {$other ne "NULL"} {
+        return $other
+      }
+    }
+  }
+  return ""
+}
+set hold_floor [expr {min(0.0, [sta::worst_slack -corner ss -min], [sta::worst_slack -corner ff -min])}]
+set slew_swaps 0
+for {set round 0} {$round < $::env(ECO_SLEW_ROUNDS)} {incr round} {
+  set pins [eco_slew_pins]
+  set changes [dict create]
+  foreach name $pins {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      set inst_name [get_full_name [get_cells -of_objects $driver]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [dict exists $changes $inst_name]} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]] || [$master isBlock]} {
+        continue
+      }
+      set faster [eco_faster [$master getName]]
+      if {$faster ne ""} {
+        dict set changes $inst_name [list $master $faster]
+        $inst swapMaster $faster
+      }
+    }
+  }
+  if {![dict size $changes]} {
+    break
+  }
+  set restored 0
+  foreach corner {ss ff} {
+    foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                   -endpoint_path_count 1 -slack_max $hold_floor] {
+      foreach pin [[$end path] pins] {
+        set inst [$pin instance]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set name [get_full_name $inst]
+        if {[dict exists $changes $name]} {
+          [$block findInst $name] swapMaster [lindex [dict get $changes $name] 0]
+          dict unset changes $name
+          incr restored
+        }
+      }
+    }
+  }
+  incr slew_swaps [dict size $changes]
+  utl::info FLW 286 [format "Slew round %d: %d pins over the limit at SS, %d drivers to a faster flavor (%d given back for hold), SS setup WNS %.1f ps, hold WNS %.1f ps (SS and FF)." \
+    $round [llength $pins] [dict size $changes] $restored [sta::worst_slack -corner ss -max] \
+    [expr {min([sta::worst_slack -corner ss -min], [sta::worst_slack -corner ff -min])}]]
+  if {![dict size $changes]} {
+    break
+  }
+}
+utl::info FLW 287 "Swapped $slew_swaps slew drivers to a faster flavor; [llength [eco_slew_pins]] pins over the limit at SS remain."

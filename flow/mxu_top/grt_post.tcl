@@ -1,4 +1,13 @@
 # mxu_top global routing finish
 
+# Repair slew and load once more with the wider margin (grt_routed.tcl), on
+# the nets that the hold buffers and the setup repair changed
+global_route -start_incremental
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN_PERCENT) -cap_margin $::env(GRT_CAP_MARGIN_PERCENT)
+legalize {*}$::clock_balance_displacement
+global_route -end_incremental -congestion_report_file $::reports/5_1_congestion_post.rpt {*}$::congestion
+estimate_parasitics -global_routing
+report_stage 5_1_grt_slew
+
 # Restore the signal layers of the top for detailed routing
 set_layers

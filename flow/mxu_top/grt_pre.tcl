@@ -21,33 +21,6 @@ if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
   utl::info FLW 160 "Took the non-default rule off $cleared clock nets."
 }
 
-# Take M7's capacity over the west edge of the first upper tile from the
-# global router, from the tile's obstruction edge on M2 to M5 to 4 um inside
-# its outline. No wire from the SRAM channel can reach those columns below
-# M7, which the tile closes, yet in run K the router stepped four long feeder
-# nets from the channel's full M5 and M7 onto them over gcell edges with no
-# capacity, rather than north in the channel. Wires from the north strip and
-# the row channel reach M7 a gcell further east. Detailed routing may still
-# use these tracks.
-set tile [[ord::get_db_block] findInst u_tile_r0_c0]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set obs_x ""
-foreach box [[$tile getMaster] getObstructions] {
-  if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M5" && [$box xMin] > 0} {
-    if {$obs_x eq "" || [$box xMin] < $obs_x} {
-      set obs_x [$box xMin]
-    }
-  }
-}
-if {$obs_x eq ""} {
-  utl::error FLW 254 "The tile's abstract has no M5 obstruction inside its outline."
-}
-set tile_box [$tile getBBox]
-set region [list [expr {([$tile_box xMin] + $obs_x) / double($dbu)}] [expr {[$tile_box yMin] / double($dbu)}] \
-  [expr {[$tile_box xMin] / double($dbu) + 4.0}] [expr {[$tile_box yMax] / double($dbu)}]]
-set_global_routing_region_adjustment $region -layer M7 -adjustment 0.99
-utl::info FLW 255 "M7 over [lmap value $region {format %.3f $value}] um kept from the global router."
-
 # Close the free margins at the west and east sides of every tile to the
 # top's wires on M2 to M5, between the tile's outline and its abstract's
 # obstruction on those layers (0.997 um at the west side, 1.015 um at the
@@ -60,6 +33,7 @@ utl::info FLW 255 "M7 over [lmap value $region {format %.3f $value}] um kept fro
 # inside the obstruction's edge, as before.
 set block [ord::get_db_block]
 set tile_master [[ord::get_db] findMaster mxu_tile]
+set dbu [$block getDbUnitsPerMicron]
 set margins {}
 foreach box [$tile_master getObstructions] {
   if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M5"} {
@@ -92,15 +66,31 @@ utl::info FLW 268 [format "Closed the tiles' west and east margins (%.3f and %.3
   [expr {$obs_x0 / double([$block getDbUnitsPerMicron])}] \
   [expr {($tile_width - $obs_x1) / double([$block getDbUnitsPerMicron])}] $margin_count]
 
-# Take from the global router the M7 tracks over the tiles that lie within
-# the wide-metal spacing of the top's M7 supply stripes. The router counts a
-# track as free once its wire does not overlap the stripe (run L's router
-# left wires abutting one), but the 0.544 um stripes need 0.072 um of
-# spacing, so the gcell column beside a stripe has fewer tracks than the
-# router gives it. Over a tile a top wire cannot leave its M7 track (M6 is
-# the tile's, M8 carries no signal), so run L's detailed router left 11
-# wires on such tracks over the whole tile height, each in a gcell column
-# whose guides outnumbered its legal tracks.
+
+# Take from the global router the M7 tracks over the tiles that the detailed
+# router cannot use:
+# - tracks within the wide-metal spacing of the top's M7 supply stripes. The
+#   router counts a track as free once its wire does not overlap the stripe
+#   (run L's router left wires abutting one), but the 0.544 um stripes need
+#   0.072 um of spacing. Over a tile a top wire cannot leave its M7 track (M6
+#   is the tile's, M8 carries no signal), so run L's detailed router left 11
+#   wires on such tracks over the whole tile height.
+# - over the first upper tile's west edge, the tracks whose VIA67 landing on
+#   M6 would come within M6's end-of-line spacing (0.0375 um) of the top's M6
+#   obstruction over the tile, up to 4 um inside the tile's outline. No wire
+#   from the SRAM channel can leave such a track for M6 over the tile, yet run
+#   M's global router gave the gcell column at the tile's edge (58.14 to
+#   58.71 um) 7 to 8 M7 guides over the channel's whole length, and its
+#   detailed router left 17 M6 markers at the obstruction's edge and 71 at the
+#   tile's north-west corner, where those wires came down.
+#
+# Each gcell column over a tile keeps the share of its tracks that stays legal.
+# The global router reduces the first and last gcell column and row of a
+# region by the region's own track count times (1 - adjustment), so that a
+# region of one column with adjustment 1 reduces nothing (run M's columns with
+# no legal track kept all their capacity). The region therefore reaches 1 nm
+# into the columns and rows on either side, which it leaves as they are, and
+# the column between them takes floor(capacity x (1 - adjustment)).
 set m7 [[ord::get_db_tech] findLayer M7]
 set m7_grid [$block findTrackGrid $m7]
 lassign [$m7_grid getGridPatternX 0] track_origin track_count track_step
@@ -118,15 +108,53 @@ foreach net_name {VDD VSS} {
   }
 }
 if {![llength $stripes]} {
-  utl::error FLW 275 "The top has no M7 supply stripes."
+  utl::error FLW 275 "The top's M7 has no supply stripes."
 }
+
+# First M7 track over the first upper tile that cannot reach M6: its VIA67
+# landing reaches the top's whole-layer M6 obstruction over the tile (not the
+# strap-end blocks at its edge) less the end-of-line spacing
+set via67 [[ord::get_db_tech] findVia VIA67]
+if {$via67 eq "NULL"} {
+  utl::error FLW 277 "The kit has no VIA67."
+}
+set landing_east ""
+foreach box [$via67 getBoxes] {
+  if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6"} {
+    set landing_east [$box xMax]
+  }
+}
+set m6_eol [expr {round(0.0375 * $dbu)}]
+set west_tile [$block findInst u_tile_r0_c0]
+set west_box [$west_tile getBBox]
+set m6_obs_x ""
+foreach obs [$block getObstructions] {
+  set box [$obs getBBox]
+  if {[[$box getTechLayer] getName] eq "M6" && [$box xMin] >= [$west_box xMin]
+      && [$box xMin] < [$west_box xMax] && [$box yMin] < [$west_box yMax] && [$box yMax] > [$west_box yMin]
+      && 2 * ([$box yMax] - [$box yMin]) > ([$west_box yMax] - [$west_box yMin])} {
+    if {$m6_obs_x eq "" || [$box xMin] < $m6_obs_x} {
+      set m6_obs_x [$box xMin]
+    }
+  }
+}
+if {$landing_east eq "" || $m6_obs_x eq ""} {
+  utl::error FLW 278 "No VIA67 landing on M6 or no top M6 obstruction over u_tile_r0_c0."
+}
+set west_band_x0 [expr {$m6_obs_x - $m6_eol - $landing_east}]
+set west_band_x1 [expr {[$west_box xMin] + round(4.0 * $dbu)}]
+utl::info FLW 255 [format "M7 tracks over u_tile_r0_c0 from %.3f to %.3f um cannot reach M6 (top M6 obstruction at %.3f um)." \
+  [expr {$west_band_x0 / double($dbu)}] [expr {$west_band_x1 / double($dbu)}] [expr {$m6_obs_x / double($dbu)}]]
+
 set adjusted 0
+set closed 0
 set tracks_taken 0
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $tile_master} {
     continue
   }
   set tile_box [$inst getBBox]
+  set west_band [expr {$inst eq $west_tile}]
   set tile_stripes {}
   foreach stripe $stripes {
     lassign $stripe x0 y0 x1 y1
@@ -134,6 +162,9 @@ foreach inst [$block getInsts] {
       lappend tile_stripes $stripe
     }
   }
+  # Rows wholly over the tile
+  set row0 [expr {([$tile_box yMin] + $gcell - 1) / $gcell}]
+  set row1 [expr {[$tile_box yMax] / $gcell - 1}]
   for {set column [expr {[$tile_box xMin] / $gcell}]} {$column * $gcell < [$tile_box xMax]} {incr column} {
     set column_x0 [expr {$column * $gcell}]
     set column_x1 [expr {$column_x0 + $gcell}]
@@ -152,6 +183,9 @@ foreach inst [$block getInsts] {
           set blocked 1
         }
       }
+      if {$west_band && $track > $west_band_x0 && $track < $west_band_x1} {
+        set blocked 1
+      }
       if {!$near} {
         incr counted
       }
@@ -160,12 +194,16 @@ foreach inst [$block getInsts] {
       }
     }
     if {$counted > $legal} {
-      set region [list [expr {($column_x0 + 100) / double($dbu)}] [expr {[$tile_box yMin] / double($dbu)}] \
-        [expr {($column_x1 - 100) / double($dbu)}] [expr {[$tile_box yMax] / double($dbu)}]]
-      set_global_routing_region_adjustment $region -layer M7 -adjustment [expr {1.0 - double($legal) / $counted}]
+      set adjustment [expr {$legal == 0 ? 1.0 : double($counted - $legal) / $counted}]
+      set region [list [expr {($column_x0 - 1) / double($dbu)}] [expr {($row0 * $gcell - 1) / double($dbu)}] \
+        [expr {$column_x1 / double($dbu)}] [expr {($row1 + 1) * $gcell / double($dbu)}]]
+      set_global_routing_region_adjustment $region -layer M7 -adjustment $adjustment
       incr adjusted
       incr tracks_taken [expr {$counted - $legal}]
+      if {$legal == 0} {
+        incr closed
+      }
     }
   }
 }
-utl::info FLW 276 "Took $tracks_taken M7 tracks within the stripes' wide-metal spacing from $adjusted gcell columns over the tiles."
+utl::info FLW 276 "Took $tracks_taken M7 tracks that the detailed router cannot use from $adjusted gcell columns over the tiles ($closed closed)."

@@ -22,3 +22,14 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 estimate_parasitics -global_routing
+
+# Repair slew and load with a wider margin than the stage's own repair (10%).
+# Extracted after detailed routing, run M's nets of more than 10 fF carried
+# 19% (data, median 24%) and 29% (clock) more wire capacitance than global
+# routing's estimate of them, and 155 pins ended over the slew limit at SS
+# (worst 409 ps against 320 ps) after repair at this stage had cleared them.
+global_route -start_incremental
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN_PERCENT) -cap_margin $::env(GRT_CAP_MARGIN_PERCENT)
+legalize {*}$::clock_balance_displacement
+global_route -end_incremental -congestion_report_file $::reports/5_1_congestion_slew.rpt {*}$::congestion
+estimate_parasitics -global_routing

@@ -139,6 +139,14 @@ export CTS_MACRO_BUFFER = BUFx6f
 export CTS_MACRO_BUFFER_PS = 25
 export CTS_ALIGN_STEP_PS = 40
 export CTS_ALIGN_ROUNDS = 10
+# The tiles' alignment chains in SLVT, about CTS_TILE_ALIGN_STEP_PS a buffer
+# at SS, so that the routed ECO's balance can slow each by two flavors
+export CTS_TILE_ALIGN_VT = SLVT
+export CTS_TILE_ALIGN_STEP_PS = 30
+# Leaf nets of registers wider than this are cut into runs behind a buffer
+# each (cts_post.tcl), in um
+export CTS_LEAF_SPAN_UM = 60
+export CTS_LEAF_BUFFER = BUFx4f
 
 # global and detailed routing
 # Global routing reserves 15% of M2 and M3 and 10% above for detailed
@@ -146,8 +154,8 @@ export CTS_ALIGN_ROUNDS = 10
 # 44,833 overflows, all in the north strip; with these, 14,179.
 export GRT_LAYER_ADJUSTMENTS = M2-M3 0.15 M4-M7 0.1
 # The global router's gcell on this die (0.57 um, read from run L's
-# database), with which grt_pre.tcl takes the M7 tracks beside the supply
-# stripes over the tiles from it
+# database), with which grt_pre.tcl takes from it the M7 tracks over the
+# tiles that the detailed router cannot use
 export GRT_GCELL_UM = 0.57
 export GRT_SETUP_MARGIN_PS = 5
 # Layer assignment by resistance: the critical nets go to the upper layers.
@@ -157,6 +165,11 @@ export GRT_SETUP_MARGIN_PS = 5
 # 29.3 ps (FF) of their clock's mean.
 export GRT_RESISTANCE_AWARE = 1
 export GRT_HOLD_MARGIN_PS = 10
+# Slew and load repair after the clock balance and again at the end of the
+# stage, with margins (in % of the limits) for the routed wires' extra
+# capacitance over global routing's estimate (grt_routed.tcl)
+export GRT_SLEW_MARGIN_PERCENT = 25
+export GRT_CAP_MARGIN_PERCENT = 10
 # Hold repair on the routed estimate read back from a SPEF (5_1_grt.tcl).
 # On the routes themselves it made no progress in 30 minutes. Read back,
 # run F's 2,052 hold buffers left +10.0 ps. The incremental router now
@@ -214,6 +227,9 @@ export ECO_CLOCK_ROUNDS = 10
 export ECO_CLOCK_TOLERANCE_PS = 10
 export ECO_CLOCK_SLOW_STEP_PS = 9
 export ECO_CLOCK_FAST_STEP_PS = 5
+# Rounds of faster flavors for the drivers of pins over the slew limit at SS
+# after the clock balance (eco_pre.tcl)
+export ECO_SLEW_ROUNDS = 3
 
 # final layout, with the routed tile; the fakeram views have no layout
 export MACRO_GDS_FILES = $(abspath build/mxu_tile/7_eco.gds)
