@@ -72,6 +72,12 @@ mxu_top     c8b6fec  detailed route  open     open      open   0        131   op
 mxu_top     c8b6fec  final           -173.8   -7,594.0  -43.9  0        131   open       mxu_top_revision
 mxu_top     c8b6fec  routed ECO      +7.0     0         -31.2  0        131   open       signoff_top_revised
 mxu_top     c8b6fec  routed ECO      +3.1     0         -27.2  0        131   open       signoff_top_revised
+mxu_top     c8b6fec  clock tree      +9.4     0         +6.7   open     open  open       mxu_top_revision
+mxu_top     c8b6fec  global route    +5.8     0         +10.0  0        open  open       mxu_top_revision
+mxu_top     c8b6fec  detailed route  open     open      open   0        58    open       mxu_top_revision
+mxu_top     c8b6fec  detailed route  open     open      open   0        46    open       mxu_top_revision
+mxu_top     c8b6fec  final           -163.5   -9,439.6  -50.9  0        46    open       mxu_top_revision
+mxu_top     c8b6fec  routed ECO      +0.5     0         -25.2  0        46    open       signoff_top_revised
 =========== ======== =============== ======== ========= ====== ======== ===== ========== ===================
 
 The first tile row is the run whose worst paths (the shadow's set selects
@@ -172,3 +178,11 @@ the ECO twice, each layout judged by a whole sign-off run
 buffers above the tiles' chains. Its
 131 markers include 32 between the margin obstructions and the tiles' edge
 pins, which the final stage removes with the obstructions.
+
+The six rows after them are run N (flow of commit 31efb65), rebuilt from
+run M's placement: the clock tree with wide leaves split and the tiles'
+chains in SLVT, global routing with the M7 regions that the router applies
+as meant and slew repair with a wider margin, both detailed-routing passes,
+and the final and ECO stages, judged by the third whole sign-off run. Of
+its 46 markers, 35 lie against the margin obstructions, which the final
+stage removes, and 11 are real.

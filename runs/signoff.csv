@@ -27,16 +27,16 @@ mxu_top,bench_partial_end_ns,5851
 mxu_top,bench_partial_result_cycles,256
 mxu_top,bench_partial_start_ns,4571
 mxu_top,bench_result_cycles,256
-mxu_top,cell_area_um2,7060.5
+mxu_top,cell_area_um2,7098.87
 mxu_top,core_area_um2,142920
 mxu_top,die_area_um2,144604
 mxu_top,excepted_endpoints,316
 mxu_top,exceptions,8
-mxu_top,hold_slack_ns,-0.039254
+mxu_top,hold_slack_ns,-0.036649
 mxu_top,max_delays_ns,1
 mxu_top,period_ns,1
-mxu_top,power_mw,164.117
-mxu_top,setup_slack_ns,0.003065
+mxu_top,power_mw,164.171
+mxu_top,setup_slack_ns,0.000548
 mxu_top,synth_cells,38062
 mxu_top,timed_endpoints,42618
-mxu_top,wire_length_um,891977
+mxu_top,wire_length_um,894248

@@ -186,3 +186,100 @@ shift FF   +537.7 ps    +0.3 ps      0            159.7 ps
 
 The project's other final checks were not run again on this layout,
 which differs from the first only in Vt flavors.
+
+Third whole run, on run N
+-------------------------
+
+Run N (runs/mxu_top_revision.rst, Run N) rebuilt the top from run M's
+placement with the flow of commit 31efb65: the global router's M7 regions
+that take the interior formula, the tile-edge band from the VIA67 landing,
+wide clock leaves split, the tiles' alignment chains in SLVT, slew repair
+with a 25% margin at global routing and the ECO's slew swaps. ``signoff run
+signoff/mxu_top.toml --record -j 11`` ran on its ECO layout at commit
+31efb65 (52 min 39 s, beside the project's final checks for its first 34
+min). runs/signoff.csv now holds its figures for ``mxu_top``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL mxu_top (not signed off): 23 passed; failed: drc; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+=========== ======== ============================================== ==============================
+Check       Verdict  Figure                                         Second run (run M)
+=========== ======== ============================================== ==============================
+slack       OPEN     30 of 36: setup passes at every corner         30 of 36
+                     (+0.5 ps at SS); hold misses at all three
+electrical  OPEN     7 of 13: slew over 320 ps at 15 pins at SS, 4  155, 12 and 3 pins
+                     at TT, 1 at FF (worst 370.6 ps at the drain's
+                     column 0 stage, lower_register[96]/D)
+clocks      OPEN     13 of 16: clock slew at TT 117.0 ps at 42 pins 14 of 16: 161.2 ps at 56 pins;
+                     (u_feeder/tile_row_en[0]); port skew at SS     port skew passed (44.4 ps)
+                     51.4 ps (at most 50), 28 of 600 port registers
+                     over
+lvs         OPEN     6 of 7: 2 shorts, both at the first upper      6 shorts
+                     tile's north-west corner
+routing     OPEN     4 of 13: the router's 11 markers               4 of 27
+drc         FAIL     3 of 4: the deck's judged rules pass on the    3 of 7 on 304 windows
+                     304 of 1,519 windows it ran; the pending row
+                     for it was stale and was taken out
+=========== ======== ============================================== ==============================
+
+Every other group passes as before (placement, size, structure, design,
+crossings, grid, equiv, bench, parasitics, corners, coverage, macros,
+power, exceptions, constrained, sdc, gatesim, ir, rtl, mutants, levels,
+goals). The drc group samples windows, so it does not show that the whole
+die is clean: the routing and LVS groups still find the router's markers.
+
+====== ========== ================== ==========================
+Corner Hold WNS   Endpoints under 0  Second run
+====== ========== ================== ==========================
+SS     -36.6 ps   347 of 20,940      -39.3 ps, 373 endpoints
+TT     -25.1 ps   163 of 20,940      -27.6 ps, 167 endpoints
+FF     -25.2 ps   357 of 20,940      -27.2 ps, 240 endpoints
+====== ========== ================== ==========================
+
+The worst hold path launches at the fourth lower tile's clock pin at
+376.0 ps (SS), through the tile's view (318.5 ps to ``drain_data[50]``),
+and is captured at 745.0 ps in the drain's column 3 stage. The routing
+markers:
+
+.. code-block:: text
+
+   fail rules/Short/M2: 2 in .../routing/violations.txt: net8621 and u_feeder/_1206_ at 57.609 264.681 um, u_feeder/_1206_ and u_feeder/net10540 at 58.077 264.645 um
+   fail rules/Short/M6: 1 in .../routing/violations.txt: net8655 and obstruction: at 58.516 241.360 um
+   fail rules/Metal_Spacing/M4: 2 in .../routing/violations.txt: gen_bank[0].u_sram_a.read_data[0] and inst:gen_bank[1].u_sram_a.u_macro at 8.220 121.752 um, gen_bank[0].u_sram_b.read_data[0] and inst:gen_bank[1].u_
+
+Project checks on run N's ECO layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make checks-final CHECK_FINAL_SPEF=6_final.spef`` (33 min 55 s, beside the
+sign-off run):
+
+===================== ======== ==============================================
+Check                 Verdict  Figure
+===================== ======== ==============================================
+gating                PASS     tile 92.86%, top 91.98% flat (at least 90%)
+SLVT                  PASS     top 0.42% own, 0.68% flat (at most 28%)
+utilization           PASS     52.7% flat (52% +/- 3)
+flat timing           FAIL     see below
+workload power        PASS     idle 4.6%, partial 29.5% of full load
+scan shift            PASS     81 top chains in Verilator (bench built in
+                               228 s), 8 tile chains in Icarus (54 s)
+four-state reset      PASS     15 control outputs of the top, 1 of the tile
+===================== ======== ==============================================
+
+Power at TT with the bench's activity (2.7% of pins, 94.3% of flops set):
+full load 504.278 mW of standard cells (SRAMs 16.964 mW, an estimate on
+typical-only views), idle 23.181 mW (4.6%), partial 148.545 mW (29.5%).
+
+========== ============ ============ ============ ==========
+Session    Setup WNS    Hold WNS     Hold TNS     Clock slew
+========== ============ ============ ============ ==========
+func SS    -87.0 ps     -56.9 ps     -13,000.4 ps 122.9 ps
+func FF    +133.4 ps    -35.0 ps     -6,144.3 ps  116.4 ps
+func TT    +113.5 ps    -38.9 ps     -5,356.6 ps  117.0 ps
+shift SS   +234.6 ps    -29.4 ps     -150.9 ps    122.9 ps
+shift FF   +525.7 ps    -4.6 ps      -53.5 ps     116.4 ps
+========== ============ ============ ============ ==========
+
+Flat timing's worst setup path runs from the feeder into the fourth lower
+tile (runs/mxu_top_revision.rst, Run N, Next).

@@ -7,12 +7,12 @@ against a shadow checker that runs two cycles behind the grid. It is hardened
 on ASAP7 at 1.0 GHz as eight instances of one logic-only tile (`mxu_tile`)
 under a top level (`mxu_top`) with six SRAMs.
 
-![routed top, run M](runs/mxu_top_routed.png)
+![routed top, run N](runs/mxu_top_routed.png)
 
-The picture is the revised top after its routed ECO stage, run M of
+The picture is the revised top after its routed ECO stage, run N of
 runs/mxu_top_revision.rst (`make top-route-picture`, supply mesh hidden):
 tiles grey, M7 over them pink, the SRAM column at the west side. Its
-detailed routing left 131 router markers, so it is not a clean layout.
+detailed routing left 11 real router markers, so it is not a clean layout.
 
 The design is **not signed off**. The tile signs off: its whole `signoff
 run --record` gives SIGNOFF PASS on the layout rebuilt from the current RTL
@@ -23,54 +23,53 @@ stages, a clock trunk placed by script with port groups by edge and a
 second balance on the global routes, SRAM straps, the check word stage,
 the checksum store at the north end of the SRAM column, resistance-aware
 global routing, the tiles' M6 closed by the top's own routing
-obstructions, the tiles' margins closed and the M7 tracks beside the
-supply stripes taken from the global router) reaches the end of global
-routing without overflow at +8.6 ps setup at SS and +5.4 ps hold at FF
-after repair (run M, commit 8ec36cb). Its detailed routing, two passes
-that now end before the router's stubborn-tiles iterations, which outgrow
-the machine, leaves 131 markers: 71 at the first upper tile's north-west
-corner, where the nets of the closed margin now turn into the north
-strip, 17 on M6 along that tile's west side, 7 M7 wires beside supply
-stripes and 32 spacing markers between the margin obstructions and the
-tiles' edge pins, which the final stage removes with the obstructions.
-The routed ECO stage, which now first balances the clock on the extracted
-layout by Vt flavors of the clock buffers above each register group, gate
-and tile, gives +3.1 ps setup at SS and -27.2 ps hold at FF, against
--173.8 ps and -43.9 ps before it: extracted, the north trunk's wires reach
-the north groups about 50 ps later than global routing's estimate. The
-top's whole sign-off run on that layout (commit a2fb3a0) passes 22 groups,
-setup at every corner among them, and leaves routing, DRC, LVS, slack
-(hold only), clocks (slew at TT) and electrical open. Every miss of the
-top stands in `signoff/pending`.
+obstructions, the tiles' margins closed, the M7 tracks that the detailed
+router cannot use taken from the global router, wide clock leaves split
+and slew repair with a margin for the routed wires) reaches the end of
+global routing without overflow at +5.8 ps setup at SS and +10.0 ps hold
+at FF after repair (run N, flow of commit 31efb65). Its detailed routing,
+two passes that end before the router's stubborn-tiles iterations, which
+outgrow the machine, leaves 46 markers, 35 of them against the margin
+obstructions that the final stage removes and 11 real: 4 shorts at the
+first upper tile's north-west corner, 3 VIA67 landings at the edge of the
+top's M6 obstruction over that tile, 2 in the north strip and 2 at SRAM
+pins (run M: 131 markers, 99 of them counted as real). The routed ECO
+stage, which balances the clock on the extracted layout by Vt flavors and
+speeds up the drivers of slew misses, gives +0.5 ps setup at SS and -25.2
+ps hold at FF, against -163.5 ps and -50.9 ps before it. The top's whole
+sign-off run on that layout (commit 31efb65) passes 23 groups, setup at
+every corner among them, and leaves routing, LVS (2 shorts), slack (hold
+only), clocks (slew at TT, port skew at SS by 1.4 ps) and electrical (15
+pins at SS) open; its DRC group passes its rules on the windows it samples
+and failed only on a stale pending row, which was taken out. Every miss of
+the top stands in `signoff/pending`.
 
 ## Targets against measured results
 
 Figures are from the run named in each row. "Open" means not measured yet.
 The tile's rows that name runs/checks.rst are from the rebuilt tile after
-its ECO (commit 5d9983c). The top's rows that name run M are from its
-routed ECO layout, judged by its whole sign-off runs and the project's
-final checks (runs/signoff_top_revised.rst). The top's timing figures are
-from its second ECO layout (flow of commit 6f70249, sign-off at commit
-a2fb3a0); its gating, SLVT, utilization, power and scan figures are from
-the first (flow of commit 6533fbb), which differs only in Vt flavors.
+its ECO (commit 5d9983c). The top's rows that name run N are from its
+routed ECO layout (flow of commit 31efb65), judged by its whole sign-off
+run at commit 31efb65 and the project's final checks on the same layout
+(runs/signoff_top_revised.rst, Third whole run).
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, after the ECO, sign-off: setup +17.6 ps at SS, both modes and corners pass; top routed first pass, sign-off: -1,028.6 ps at SS (func); revised top, run M: +8.6 ps at the end of global routing, -173.8 ps extracted before the ECO, sign-off after the ECO: +3.1 ps, setup passes at every corner in both modes (tiles timed by their Liberty views); flat, with the tiles' netlists: -68.9 ps | runs/signoff_tile.rst (commit 5d9983c), runs/signoff_top.rst (flow e55d99a), runs/signoff_top_revised.rst |
-| hold at FF, 8 ps | met | tile, sign-off: +6.0 ps; top routed first pass, sign-off: -260.7 ps (func); revised top, run M: +5.4 ps at the end of global routing, -43.9 ps extracted before the ECO, sign-off after the ECO: -27.2 ps at FF, -27.6 ps at TT, -39.3 ps at SS; flat: -37.0 ps at FF, -59.6 ps at SS | runs/signoff_tile.rst, runs/signoff_top.rst, runs/signoff_top_revised.rst |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, after the ECO, sign-off: setup +17.6 ps at SS, both modes and corners pass; top routed first pass, sign-off: -1,028.6 ps at SS (func); revised top, run N: +5.8 ps at the end of global routing, -163.5 ps extracted before the ECO, sign-off after the ECO: +0.5 ps, setup passes at every corner in both modes (tiles timed by their Liberty views); flat, with the tiles' netlists: -87.0 ps | runs/signoff_tile.rst (commit 5d9983c), runs/signoff_top.rst (flow e55d99a), runs/signoff_top_revised.rst |
+| hold at FF, 8 ps | met | tile, sign-off: +6.0 ps; top routed first pass, sign-off: -260.7 ps (func); revised top, run N: +10.0 ps at the end of global routing, -50.9 ps extracted before the ECO, sign-off after the ECO: -25.2 ps at FF, -25.1 ps at TT, -36.6 ps at SS; flat: -35.0 ps at FF, -56.9 ps at SS | runs/signoff_tile.rst, runs/signoff_top.rst, runs/signoff_top_revised.rst |
 | throughput, K = 256 streamed | one result every 256 cycles | `result_cycles` 256 (full and partial load) | tile and top sign-off runs, bench |
 | tile cells | plan 27,000 (ceiling 54,000) | 51,373 synthesized, 55,269 routed | runs/signoff_tile.rst |
 | tile utilization | 58% +/- 3 | 60.1% routed (after the ECO) | `make check-utilization CHECK_STAGE=6_final`, runs/checks.rst |
-| top utilization (flat) | 52% | 52.7% routed (run M) | runs/signoff_top_revised.rst |
-| SLVT share | at most 28% | tile 0.71% routed, after the ECO; top run M 0.45% own, 0.68% flat | runs/checks.rst, runs/signoff_top_revised.rst |
-| flops behind clock gates | at least 90% | tile 92.86% routed, after the ECO; top run M 91.98% flat | runs/checks.rst, runs/signoff_top_revised.rst |
-| scan chains | at most 600 flops, one domain | tile 8 chains of 590 to 591; top 16 core chains of 576 and 577, one ring chain of 239 and the tiles' 64 (`SCAN_CHAINS` = 81); the shift simulation of every chain passes on both final netlists (tile in Icarus, 55 s; top in Verilator, 3.5 min) | runs/checks.rst, runs/signoff_top_revised.rst |
-| static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes its 0.5% share in sign-off; top first pass failed its 1.5% (VDD 2.59%, VSS 3.91%); revised top, run M: sign-off's ir check passes | runs/signoff_tile.rst, runs/signoff_top.rst, runs/signoff_top_revised.rst |
-| full load power | standard cells, from bench activity | 504.19 mW standard cells, SRAMs 16.96 mW (estimate); TT, window 1,167 to 3,727 ns, activity set on 2.7% of pins (94.3% of flops), run M | runs/signoff_top_revised.rst |
-| idle power | at most 15% of full load | 23.17 mW standard cells, 4.6%; SRAMs 16.91 mW (estimate); TT, window 5,858 to 7,858 ns, run M | runs/signoff_top_revised.rst |
-| partial load power | at most 40% of full load | 148.52 mW standard cells, 29.5%; SRAMs 16.96 mW (estimate); TT, window 4,571 to 5,851 ns, run M | runs/signoff_top_revised.rst |
+| top utilization (flat) | 52% | 52.7% routed (run N) | runs/signoff_top_revised.rst |
+| SLVT share | at most 28% | tile 0.71% routed, after the ECO; top run N 0.42% own, 0.68% flat | runs/checks.rst, runs/signoff_top_revised.rst |
+| flops behind clock gates | at least 90% | tile 92.86% routed, after the ECO; top run N 91.98% flat | runs/checks.rst, runs/signoff_top_revised.rst |
+| scan chains | at most 600 flops, one domain | tile 8 chains of 590 to 591; top 16 core chains of 576 and 577, one ring chain of 239 and the tiles' 64 (`SCAN_CHAINS` = 81); the shift simulation of every chain passes on both final netlists (tile in Icarus, 54 s; top in Verilator, its bench built in 228 s; run N) | runs/checks.rst, runs/signoff_top_revised.rst |
+| static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes its 0.5% share in sign-off; top first pass failed its 1.5% (VDD 2.59%, VSS 3.91%); revised top, runs M and N: sign-off's ir check passes | runs/signoff_tile.rst, runs/signoff_top.rst, runs/signoff_top_revised.rst |
+| full load power | standard cells, from bench activity | 504.28 mW standard cells, SRAMs 16.96 mW (estimate); TT, window 1,167 to 3,727 ns, activity set on 2.7% of pins (94.3% of flops), run N | runs/signoff_top_revised.rst |
+| idle power | at most 15% of full load | 23.18 mW standard cells, 4.6%; SRAMs 16.91 mW (estimate); TT, window 5,858 to 7,858 ns, run N | runs/signoff_top_revised.rst |
+| partial load power | at most 40% of full load | 148.55 mW standard cells, 29.5%; SRAMs 16.96 mW (estimate); TT, window 4,571 to 5,851 ns, run N | runs/signoff_top_revised.rst |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | runs/coverage.rst |
-| DRC, LVS, routing | as the specification | tile passes drc, lvs and routing in sign-off (0 router markers); top first pass: 168 LVS shorts, 12,318 router markers; revised top, run M: 131 router markers (99 real), 6 LVS shorts, 4 of 7 DRC rule items failing on the sampled windows, all at the markers | runs/signoff_tile.rst, runs/signoff_top.rst, runs/mxu_top_revision.rst, runs/signoff_top_revised.rst |
+| DRC, LVS, routing | as the specification | tile passes drc, lvs and routing in sign-off (0 router markers); top first pass: 168 LVS shorts, 12,318 router markers; revised top, run N: 46 router markers (11 real; 35 against the margin obstructions, which the final stage removes), 2 LVS shorts at the markers, no judged DRC rule failing on the 304 windows that sign-off samples (run M: 131 markers, 6 shorts, 4 of 7 DRC rule items failing) | runs/signoff_tile.rst, runs/signoff_top.rst, runs/mxu_top_revision.rst, runs/signoff_top_revised.rst |
 
 ## What is closed and what is open
 
@@ -88,22 +87,23 @@ the top's two mutant survivors (`make mutant-proofs`).
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's layout. Run M's detailed routing ends with 131 markers (99
-  real): 71 at the first upper tile's north-west corner, where the nets
-  kept out of the tile's closed west margin now turn from the SRAM channel
-  into the north strip, 17 on M6 along that tile's west side and 7 M7
-  wires beside supply stripes, so LVS (6 shorts), DRC and routing fail at
-  those places. The router's stubborn-tiles iterations outgrow the
-  machine's 47 GB, so routing must end clean within the earlier ones.
+- The top's layout. Run N's detailed routing ends with 11 real markers
+  (run M: 99): 4 shorts at the first upper tile's north-west corner, 3
+  VIA67 landings at the edge of the top's M6 obstruction over that tile
+  (the detailed router may still take the M7 tracks there that the global
+  router no longer offers), 2 in the north strip and 2 at the A and B
+  banks' first read-data pins, so LVS (2 shorts) and routing fail at those
+  places. The router's stubborn-tiles iterations outgrow the machine's
+  47 GB, so routing must end clean within the earlier ones.
 - The top's hold. Setup passes in sign-off at every corner, but hold misses
-  by 39.3 ps at SS and 27.2 ps at FF, on the fourth lower tile's drain
-  words into the north strip. Extracted, the north trunk reaches the north
-  groups about 50 ps later than global routing's estimate, and the routed
-  balance by Vt flavors cannot delay the lower tiles enough. Flat timing
-  with the tiles' netlists reads -68.9 ps setup and -59.6 ps hold at SS.
-- The top's clock slew at TT (161 ps at 56 pins, at most 60 ps) on a leaf
-  net of the feeder's control clock that spans 100 um of the north strip,
-  and signal slew at 155 pins at SS.
+  by 36.6 ps at SS and 25.2 ps at FF, on the fourth lower tile's drain
+  words into the north strip, whose paths have about 1 ns of setup slack:
+  the routed balance by Vt flavors leaves the lower tiles early. Flat
+  timing with the tiles' netlists reads -87.0 ps setup and -56.9 ps hold
+  at SS.
+- The top's clock slew at TT (117 ps at 42 pins, at most 60 ps) on a leaf
+  of the feeder's control clock that the tree stage did not split, port
+  skew at SS (51.4 ps, at most 50 ps) and signal slew at 15 pins at SS.
 - The drain and status ports have a ready latency of two edges, stated
   exactly in the interface; the requirements call them valid/ready streams,
   so the chip team must accept the deviation (doc/design_review.rst).
