@@ -80,11 +80,12 @@ supply pins         ``VDD`` and ``VSS`` on M9, one pin for each bump on each str
 
 The supply pins stand at the bump points in ``flow/mxu_top/power_sources.toml``,
 which the sign-off IR run feeds (580 ``VDD`` points and 792 ``VSS`` points).
-On the routed snapshot of detailed routing iteration 5, read in a scratch
-folder and not a final layout, the abstract has 145 ``VDD`` pins and 198
-``VSS`` pins. The tool blocks every occupied layer whole, which
-would also cover the M9 pins, so the script writes the M8 and M9 obstructions
-from the mesh itself. After ``make top-power-sources`` changes the bumps, the
+On run N's routed ECO layout (the top's layout of the flow of commit
+31efb65, which is not signed off; built in a scratch folder with
+``HANDOFF_DIR``), the abstract has 145 ``VDD`` pins and 198 ``VSS`` pins, as
+on the earlier routed snapshot of detailed routing iteration 5. The tool
+blocks every occupied layer whole, which would also cover the M9 pins, so
+the script writes the M8 and M9 obstructions from the mesh itself. After ``make top-power-sources`` changes the bumps, the
 abstract follows them. The occupied area ends 1.08 um inside the east edge,
 where the top has no shape.
 
@@ -124,15 +125,17 @@ sees only the macro's pins, so ``constraints/mxu_top_boundary_func.sdc`` and
 ``constraints/mxu_top_boundary_shift.sdc`` put each budget on a virtual clock
 (``core_clk_outside``, ``ring_clk_outside``) that is late by that mean
 arrival. make completes them with the arrival that the model session
-measures at each corner. On the routed snapshot of detailed routing
-iteration 5 (scratch folder, not a final layout) the sessions measured the
-following.
+measures at each corner. On run N's routed ECO layout (the top's layout of
+the flow of commit 31efb65, which is not signed off; built in a scratch
+folder with ``HANDOFF_DIR``), the sessions measured the following (the
+routed snapshot of detailed routing iteration 5 gave 682.9 and 434.9 ps
+for ``core_clk``).
 
 ======== ============== ==============
 Clock    SS             FF
 ======== ============== ==============
-core_clk 682.9 ps       434.9 ps
-ring_clk 168.1 ps       122.1 ps
+core_clk 673.2 ps       418.6 ps
+ring_clk 162.3 ps       117.4 ps
 ======== ============== ==============
 
 A chip tree that balances the macro's registers against their neighbours
@@ -146,9 +149,9 @@ Netlists and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The netlists are the ECO stage's netlists of both levels (``7_eco.v``), with
-the scan flops swapped in and the chains stitched. On the routed snapshot of
-detailed routing iteration 5 they have 81 chains at the top's ports, 8 at
-each tile and 47,248 scan flops in all. They also hold the kit's fill, decap
+the scan flops swapped in and the chains stitched. On run N's routed ECO
+layout they have 81 chains at the top's ports, 8 at each tile and 47,248
+scan flops in all. They also hold the kit's fill, decap
 and tap cells, which have a LEF view and no Liberty view, so OpenSTA makes
 black boxes of them. ASAP7 has one set of extraction rules, so one SPEF of
 each level serves both SS and FF. Link the top over the tile's netlist, then
@@ -196,8 +199,10 @@ gds       KLayout   ``mxu_top`` is not the only top cell or differs from the LEF
                     eight times, or a cell other than an SRAM is empty
 ========= ========= ======================================================================
 
-On the views of the routed snapshot of detailed routing iteration 5, read
-in a scratch folder and not a final layout, all 27 checks passed. Among
+On the views of run N's routed ECO layout (the top's layout of the flow of
+commit 31efb65, which is not signed off; built in a scratch folder with
+``HANDOFF_DIR``), all 27 checks passed (``make handoff-check
+handoff-compare``, 19 min 12 s with two threads, beside other runs). Among
 them:
 
 .. code-block:: text
@@ -208,10 +213,10 @@ them:
    handoff check: abstract: PASS obstructions: M1 99.8%, M2 99.8%, M3 99.8%, M4 99.8%, M5 99.8%, M6 99.8%, M7 99.8% of the outline, 542 M9 pieces
    handoff check: abstract: PASS arcs: 782 and 782 timed pins at ss and ff, 4 untimed (scan_en, cmd_sts_data[13], cmd_sts_data[14], cmd_sts_data[15])
    handoff check: abstract: 10 passed, 0 failed
-   handoff check: sdc func ss: PASS ports: 780 ports timed, 3 carry no data, 5 untimed (core_rst_n, ring_rst_n, cmd_sts_data[13], cmd_sts_data[14], cmd_sts_data[15])
-   handoff check: sdc func ff: note: worst slack of the model against the port budgets 169.5 ps setup, 0.7 ps hold
+   handoff check: sdc func ss: note: worst slack of the model against the port budgets 41.0 ps setup, 63.3 ps hold
+   handoff check: sdc func ff: note: worst slack of the model against the port budgets 186.1 ps setup, 29.3 ps hold
    handoff check: netlist: PASS scan: 81 chains at the top ports, 8 at each of 8 tiles, 47248 scan flops in all
-   handoff check: netlist: PASS annotation: 0 of 491022 nets with a load have no parasitics or only some, 2406 drivers without parasitics drive nothing (2388 of them no net), 0 report lines name no pin or port
+   handoff check: netlist: PASS annotation: 0 of 490332 nets with a load have no parasitics or only some, 2406 drivers without parasitics drive nothing (2388 of them no net), 0 report lines name no pin or port
    handoff check: gds: PASS tile cell: mxu_tile (0,0;104.058,126.36) with 549170 shapes and 717456 instances, placed 8 times
    handoff check: gds: PASS empty cells: 3 empty (fakeram7_64x256, fakeram7_64x28, fakeram_256x128), 0 of them not allowed
 
@@ -240,16 +245,16 @@ sdc_delay_dropped  the output delays of ``fault`` taken out of   ``fault is unti
                    ``mxu_top_func_ss.sdc``
 ================== ============================================= ==================================
 
-On the views of the routed snapshot of detailed routing iteration 5, the
-five checks failed as follows:
+On the views of run N's routed ECO layout (``make handoff-cases``, 4 min 8 s),
+the five checks failed as follows:
 
 .. code-block:: text
 
-   handoff check: netlist: FAIL annotation: 1 of 491022 nets with a load have no parasitics or only some (_00_), 2406 drivers without parasitics drive nothing (2388 of them no net), 0 report lines name no pin or port
+   handoff check: netlist: FAIL annotation: 1 of 490332 nets with a load have no parasitics or only some (_00_), 2406 drivers without parasitics drive nothing (2388 of them no net), 0 report lines name no pin or port
    case spef_net_dropped: PASS: the check failed as expected (FAIL annotation: 1 of)
    handoff check: abstract: FAIL pins: 787 signal pins in the LEF, 3 differences with the netlist and models (fault is not in the LEF, fault of mxu_top_ss.lib is not in the LEF, fault of mxu_top_ff.lib is not in the LEF)
    case lef_pin_dropped: PASS: the check failed as expected (fault is not in the LEF)
-   handoff check: gds: FAIL top cell: mxu_top (0,0;480.762,300.78), LEF size 480.762 x 300.78 um, 15 other top cells (VIA_via1_2_101898_18_1_2830_36_36, XNOR2x1_ASAP7_75t_SL, AND4x1_ASAP7_75t_SL, XOR2x1_ASAP7_75t_SL, INVx13_ASAP7_75t_SL)
+   handoff check: gds: FAIL top cell: mxu_top (0,0;480.762,300.78), LEF size 480.762 x 300.78 um, 18 other top cells (VIA_via1_2_101898_18_1_2830_36_36, AND4x1_ASAP7_75t_SL, XOR2x1_ASAP7_75t_SL, INVx13_ASAP7_75t_SL, XNOR2x2_ASAP7_75t_SL)
    handoff check: gds: FAIL tile cell: mxu_tile () with 0 shapes and 0 instances, placed 8 times
    handoff check: gds: FAIL empty cells: 4 empty (fakeram7_64x256, fakeram7_64x28, fakeram_256x128, mxu_tile), 1 of them not allowed (mxu_tile)
    case gds_tile_emptied: PASS: the check failed as expected (FAIL tile cell)
@@ -271,36 +276,37 @@ as the model is not. ``flow/handoff/compare.py`` then prints, for each port
 group, the worst slack of each side and the largest difference (model minus
 flat, so a positive figure is optimistic).
 
-The figures below come from the routed snapshot of detailed routing
-iteration 5, read in a scratch folder, which is not a final layout. Each
-cell gives the range of the difference over the ports of its row.
+The figures below come from run N's routed ECO layout (flow of commit
+31efb65, not signed off), in a scratch folder. Each cell gives the range of
+the difference over the ports of its row.
 
 =============================================== ============== ============== ============== ==============
 Ports                                           Setup SS       Hold SS        Setup FF       Hold FF
 =============================================== ============== ============== ============== ==============
-inputs of the top's registers, with             0.0 to 0.1 ps  0.0 ps         0.0 ps         0.0 ps
+inputs of the top's registers, with             -0.1 to 0.0 ps 0.0 ps         0.0 ps         0.0 ps
 ``scan_in[80:64]``
-outputs of the top's registers, with            0.3 to 0.7 ps  9.2 to 42.3 ps 0.3 to 0.7 ps  4.6 to 20.5 ps
+outputs of the top's registers, with            0.3 to 0.7 ps  9.3 to 46.1 ps 0.3 to 0.7 ps  4.6 to 22.5 ps
 ``scan_out[80:64]``
-``scan_in[63:0]``, the tiles' chains            2.5 to 28.4 ps -26.0 to -1.7  2.4 to 21.0 ps -19.8 to -1.7
+``scan_in[63:0]``, the tiles' chains            2.1 to 30.7 ps -30.0 to -0.8  2.5 to 21.9 ps -21.1 to -1.8
                                                                ps                            ps
-``scan_out[63:0]``, the tiles' chains           2.7 to 5.0 ps  28.2 to 35.6   0.2 to 2.8 ps  15.7 to 19.7
+``scan_out[63:0]``, the tiles' chains           3.5 to 5.3 ps  27.8 to 34.1   0.1 to 2.3 ps  15.6 to 19.4
                                                                ps                            ps
 =============================================== ============== ============== ============== ==============
 
-The largest differences are 28.4 ps of setup at ``scan_in[32]`` and 42.3 ps
-of hold at ``cmd_ready`` at SS, and 21.0 ps of setup at ``scan_in[32]`` and
-20.5 ps of hold at ``cmd_ready`` at FF.
+The largest differences are 30.7 ps of setup at ``scan_in[19]`` and 46.1 ps
+of hold at ``cmd_ready`` at SS, and 21.9 ps of setup at ``scan_in[19]`` and
+22.5 ps of hold at ``cmd_ready`` at FF.
 
 The ports that the top's own registers serve match within 1 ps for setup.
-Hold at the outputs is optimistic by up to 42.3 ps at SS and 20.5 ps at FF,
+Hold at the outputs is optimistic by up to 46.1 ps at SS and 22.5 ps at FF,
 because the model's output arcs hold the late clock-to-output only, so judge
-hold at the outputs on the netlist and SPEF. At FF this hides a miss: the
-flat top misses the hold budget at ``cmd_sts_data[8]``, ``[9]`` and ``[11]``,
-by up to 5.8 ps at ``cmd_sts_data[11]``, where the model gives +7.2 ps.
-The tiles' scan chains differ by up to 28.4 ps, which is what the tile's
-own Liberty views, inside the top's model, give away against the tile's
-netlist.
+hold at the outputs on the netlist and SPEF. On this layout the flat top
+meets every port budget at both corners (its least hold slack at FF is
+22.8 ps at ``cmd_sts_data``); on the routed snapshot of detailed routing
+iteration 5 it missed the hold budget at ``cmd_sts_data[8]``, ``[9]`` and
+``[11]`` at FF by up to 5.8 ps, where the model gave +7.2 ps. The tiles'
+scan chains differ by up to 30.7 ps, which is what the tile's own Liberty
+views, inside the top's model, give away against the tile's netlist.
 
 Run times
 ---------
@@ -327,13 +333,15 @@ session of the comparison about 6 minutes and 4.9 GB.
 What is open
 ------------
 
-* Every figure here comes from the routed snapshot of detailed routing
-  iteration 5, read in a scratch folder, which is not a final layout. The
-  views, the check and the comparison must be run again on the final
-  layout.
-* At FF the flat top misses the hold budget of three status outputs on the
-  routed snapshot (Model against the flat top), which neither the models
-  nor the read-back check show.
+* The figures come from run N's routed ECO layout, which is not signed off
+  (its router markers and hold misses stand in the README); the run times
+  of each target come from the routed snapshot of detailed routing
+  iteration 5. The views, the check and the comparison must be run again
+  on the signed-off layout.
+* The models hold the late clock-to-output only, so they do not show a hold
+  miss at an output (Model against the flat top): on the routed snapshot
+  the flat top missed three status outputs' hold budget at FF, which
+  neither the models nor the read-back check showed.
 * The tile's Liberty views, which the top is routed with and which go into
   the top's model, are written by ``flow/lib/views.tcl`` with the tile
   SDC's 10 fF output load left in, so their output arcs count it on top of

@@ -79,7 +79,7 @@ Closed: the specification (doc/) and its review with the revision's rows
 the self-checking bench with sinks of the stated ready latency, coverage, the
 constraints of both levels in both modes, the tile from RTL to GDS with its
 routed ECO stage and SIGNOFF PASS, the hand-off targets (`make handoff`,
-`make handoff-check`, shown on run L's routed snapshot in a scratch folder, Hand-off views), the integration
+`make handoff-check`, `make handoff-compare` and `make handoff-cases`, shown on run N's routed ECO layout in a scratch folder, Hand-off views), the integration
 notes, and the project's own gating, SLVT, utilization, four-state reset,
 scan shift, flat timing and workload power checks with their failing cases,
 the drain request check, and the k-induction proofs of the claims behind
