@@ -78,6 +78,7 @@ mxu_top     c8b6fec  detailed route  open     open      open   0        58    op
 mxu_top     c8b6fec  detailed route  open     open      open   0        46    open       mxu_top_revision
 mxu_top     c8b6fec  final           -163.5   -9,439.6  -50.9  0        46    open       mxu_top_revision
 mxu_top     c8b6fec  routed ECO      +0.5     0         -25.2  0        46    open       signoff_top_revised
+mxu_top     c8b6fec  global route    +8.6     0         +10.2  0        open  open       mxu_top_revision
 =========== ======== =============== ======== ========= ====== ======== ===== ========== ===================
 
 The first tile row is the run whose worst paths (the shadow's set selects
@@ -186,3 +187,7 @@ as meant and slew repair with a wider margin, both detailed-routing passes,
 and the final and ECO stages, judged by the third whole sign-off run. Of
 its 46 markers, 35 lie against the margin obstructions, which the final
 stage removes, and 11 are real.
+
+The last row is run P: run N's tree with a 50 ps hold margin on the drain
+column stages' lower-word registers for the hold repair at global routing
+(2,576 hold buffers); its detailed routing has not been run.

@@ -1,5 +1,10 @@
 # mxu_top global routing finish
 
+# Take the wider hold margin of grt_routed.tcl off again; reading the SDC
+# again leaves a pin's uncertainty in place (run P's end-of-stage report
+# read -13.2 ps at FF with it and +10.2 ps without)
+unset_clock_uncertainty -hold [get_pins $::env(GRT_EXTRA_HOLD_PINS)]
+
 # Repair slew and load once more with the wider margin (grt_routed.tcl), on
 # the nets that the hold buffers and the setup repair changed
 global_route -start_incremental

@@ -23,6 +23,23 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 
+# A wider hold margin for this stage's hold repair on the registers whose
+# hold the routed layout took furthest from global routing's estimate: the
+# drain's column stages, which take the lower tiles' drain words. Run N's
+# worst hold paths (-36.6 ps at SS after the routed ECO, 347 endpoints) run
+# from the fourth lower tile into column 3's stage; the worst read +26.5 ps
+# at FF here and -25.2 ps after the routed ECO, and such paths have about
+# 1 ns of setup slack. The
+# margin adds to the SDC's hold uncertainty on those clock pins only, and
+# grt_post.tcl takes it off again.
+set extra_hold_pins [get_pins -quiet $::env(GRT_EXTRA_HOLD_PINS)]
+if {![llength $extra_hold_pins]} {
+  utl::error FLW 290 "GRT_EXTRA_HOLD_PINS ($::env(GRT_EXTRA_HOLD_PINS)) matches no pin."
+}
+set_clock_uncertainty -hold [expr {$::env(GRT_EXTRA_HOLD_BASE_PS) + $::env(GRT_EXTRA_HOLD_MARGIN_PS)}] $extra_hold_pins
+utl::info FLW 291 [format "Hold uncertainty %d ps on %d clock pins (%s) for this stage's repair." \
+  [expr {$::env(GRT_EXTRA_HOLD_BASE_PS) + $::env(GRT_EXTRA_HOLD_MARGIN_PS)}] [llength $extra_hold_pins] $::env(GRT_EXTRA_HOLD_PINS)]
+
 # Repair slew and load with a wider margin than the stage's own repair (10%).
 # Extracted after detailed routing, run M's nets of more than 10 fF carried
 # 19% (data, median 24%) and 29% (clock) more wire capacitance than global

@@ -170,6 +170,13 @@ export GRT_HOLD_MARGIN_PS = 10
 # capacitance over global routing's estimate (grt_routed.tcl)
 export GRT_SLEW_MARGIN_PERCENT = 25
 export GRT_CAP_MARGIN_PERCENT = 10
+# A wider hold margin for the stage's hold repair on the drain's column
+# stages' registers of the lower tiles' words (grt_routed.tcl): the SDC's
+# 8 ps plus this, in ps. Run N's worst such path read +26.5 ps at FF on the
+# global routes and -25.2 ps after the routed ECO.
+export GRT_EXTRA_HOLD_PINS = u_drain/gen_column*u_column/lower_register*/CLK
+export GRT_EXTRA_HOLD_BASE_PS = 8
+export GRT_EXTRA_HOLD_MARGIN_PS = 50
 # Hold repair on the routed estimate read back from a SPEF (5_1_grt.tcl).
 # On the routes themselves it made no progress in 30 minutes. Read back,
 # run F's 2,052 hold buffers left +10.0 ps. The incremental router now

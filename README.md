@@ -42,7 +42,11 @@ every corner among them, and leaves routing, LVS (2 shorts), slack (hold
 only), clocks (slew at TT, port skew at SS by 1.4 ps) and electrical (15
 pins at SS) open; its DRC group passes its rules on the windows it samples
 and failed only on a stale pending row, which was taken out. Every miss of
-the top stands in `signoff/pending`.
+the top stands in `signoff/pending`. The flow as committed after run N also
+gives the drain column stages' lower-word registers a 50 ps hold margin at
+global routing; that flow has been run through global routing only (run P:
++8.6 ps setup at SS, +10.2 ps hold at FF, 2,576 hold buffers), and none of
+the README's routed figures comes from it.
 
 ## Targets against measured results
 
