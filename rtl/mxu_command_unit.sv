@@ -5,6 +5,7 @@ module mxu_command_unit
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        ready_rst_n,
   input  logic        scan_en,
 
   input  logic        cmd_valid,
@@ -154,15 +155,23 @@ module mxu_command_unit
   // at the next edge as well as the one that may be taken at this edge.
   assign ready_next = ((count_next + 3'(cmd_ready)) <= 3'(ENTRIES - 1)) && ((window_next + 4'(cmd_ready)) <= 4'(WINDOW - 1));
 
+  // The ready register takes the early reset, which asserts one edge before
+  // rst_n, so that no word is taken at an edge at which the logic is in reset.
+  always_ff @(posedge clk) begin
+    if (!ready_rst_n) begin
+      cmd_ready <= 1'b0;
+    end else begin
+      cmd_ready <= ready_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
-      cmd_ready <= 1'b0;
       input_enable <= 1'b1;
       queue_enable <= 1'b1;
     end else begin
       count <= count_next;
-      cmd_ready <= ready_next;
       input_enable <= ready_next;
       queue_enable <= cmd_ready || head_next;
     end

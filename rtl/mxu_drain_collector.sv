@@ -111,9 +111,9 @@ module mxu_drain_collector
   logic [POINTER_BITS-1:0] read_pointer;
   logic [3:0]          count;
   logic [3:0]          count_next;
-  logic                ready_q;
   logic                pop;
-  logic                output_enable;
+  logic                last_moved;
+  logic [2:0]          output_index;
   logic                output_clk;
 
   // run the request engine
@@ -367,15 +367,7 @@ module mxu_drain_collector
     assign entry_index[entry] = index;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_q <= 1'b0;
-    end else begin
-      ready_q <= dr_ready;
-    end
-  end
-
-  assign pop = ready_q && (count != 4'd0);
+  assign pop = (!dr_valid || dr_ready) && (count != 4'd0);
   assign count_next = count + 4'(captured_beat) - 4'(pop);
 
   always_ff @(posedge clk) begin
@@ -387,7 +379,6 @@ module mxu_drain_collector
       capture_enable <= 1'b1;
       hold_enable <= 1'b1;
       entry_enable <= '1;
-      output_enable <= 1'b1;
     end else begin
       write_pointer <= write_pointer_next;
       if (pop) begin
@@ -400,39 +391,50 @@ module mxu_drain_collector
       for (int entry = 0; entry < ENTRIES; entry++) begin
         entry_enable[entry] <= stage[COLUMN].beat && (write_pointer_next == POINTER_BITS'(entry));
       end
-      output_enable <= count_next != 4'd0;
     end
   end
 
   // send the beats
   mxu_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_enable),
+    .enable      (pop),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
     dr_data <= entry_data[read_pointer];
+    output_index <= entry_index[read_pointer];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dr_valid <= 1'b0;
       dr_last <= 1'b0;
-    end else begin
-      dr_valid <= pop;
-      dr_last <= pop && entry_last[read_pointer];
+    end else if (pop) begin
+      dr_valid <= 1'b1;
+      dr_last <= entry_last[read_pointer];
+    end else if (dr_ready) begin
+      dr_valid <= 1'b0;
+      dr_last <= 1'b0;
     end
   end
 
-  // Report the drained result one edge after its last beat, from registers.
+  // Report the drained result one edge after its last beat has moved, from registers.
+  assign last_moved = dr_valid && dr_ready && dr_last;
+
   always_ff @(posedge clk) begin
-    if (pop) begin
-      drained_index <= entry_index[read_pointer];
+    if (!rst_n) begin
+      drained_valid <= 1'b0;
+    end else begin
+      drained_valid <= last_moved;
     end
   end
 
-  assign drained_valid = dr_last;
+  always_ff @(posedge clk) begin
+    if (last_moved) begin
+      drained_index <= output_index;
+    end
+  end
 
 endmodule

@@ -3,6 +3,7 @@
 module mxu_load_writer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             ready_rst_n,
   input  logic             scan_en,
 
   input  logic             ld_valid,
@@ -201,12 +202,21 @@ module mxu_load_writer (
   assign demand = unassigned + 3'(accept_first);
   assign ready_next = room && (accept_open_next ? (3'(empty_count) >= demand) : (3'(empty_count) > demand));
 
+  // The ready register takes the early reset, which asserts one edge before
+  // rst_n, so that no word is taken at an edge at which the logic is in reset.
+  always_ff @(posedge clk) begin
+    if (!ready_rst_n) begin
+      ld_ready <= 1'b0;
+    end else begin
+      ld_ready <= ready_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_write_pointer <= '0;
       skid_read_pointer <= '0;
       skid_count <= '0;
-      ld_ready <= 1'b0;
       input_enable <= 1'b1;
       skid_enable <= 1'b1;
       data_enable <= 1'b1;
@@ -218,7 +228,6 @@ module mxu_load_writer (
         skid_read_pointer <= skid_read_pointer + 2'd1;
       end
       skid_count <= skid_count_next;
-      ld_ready <= ready_next;
       input_enable <= ready_next;
       skid_enable <= ld_ready;
       data_enable <= skid_count_next != 3'd0;

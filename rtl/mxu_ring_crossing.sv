@@ -13,6 +13,7 @@ module mxu_ring_crossing (
   output logic [31:0] reply_data,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        ring_rst_pin_n,
   output logic        reg_req,
   output logic        reg_write,
   output logic [7:0]  reg_addr,
@@ -33,6 +34,7 @@ module mxu_ring_crossing (
 
   // core side
   logic        request_synced;
+  logic        ring_running;
   logic        armed;
   logic        busy;
   logic        withdrawn;
@@ -83,23 +85,40 @@ module mxu_ring_crossing (
   mxu_sync #(
     .WIDTH (1)
   ) u_acknowledge_sync (
-    .clk   (ring_clk),
-    .rst_n (1'b1),
-    .d     (acknowledge),
-    .q     (acknowledge_synced)
+    .clk     (ring_clk),
+    .rst_n   (1'b1),
+    .d       (acknowledge),
+    .q_first (),
+    .q       (acknowledge_synced)
   );
 
   mxu_sync #(
     .WIDTH (1)
   ) u_request_sync (
-    .clk   (core_clk),
-    .rst_n (1'b1),
-    .d     (request),
-    .q     (request_synced)
+    .clk     (core_clk),
+    .rst_n   (1'b1),
+    .d       (request),
+    .q_first (),
+    .q       (request_synced)
+  );
+
+  // The ring node runs from its power-up state until its synchronized reset
+  // acts, two ring edges after the pin falls, and may raise a request in that
+  // time. The core side therefore takes no request while the ring reset pin,
+  // seen through a synchronizer of its own, is low.
+  mxu_sync #(
+    .WIDTH (1)
+  ) u_ring_reset_sync (
+    .clk     (core_clk),
+    .rst_n   (1'b1),
+    .d       (ring_rst_pin_n),
+    .q_first (),
+    .q       (ring_running)
   );
 
   // Take a request only after the request level has been seen low since the
-  // core reset, so that a request pending when the reset ends is never executed.
+  // core reset and since the ring reset pin rose, so that a request pending
+  // when either reset ends is never executed.
   assign take = armed && request_synced && !busy && !acknowledge;
   assign complete = busy && reg_done && request_synced && !withdrawn;
 
@@ -111,7 +130,9 @@ module mxu_ring_crossing (
       acknowledge <= 1'b0;
       reg_req <= 1'b0;
     end else begin
-      if (!request_synced) begin
+      if (!ring_running) begin
+        armed <= 1'b0;
+      end else if (!request_synced) begin
         armed <= 1'b1;
       end
       if (take) begin

@@ -43,7 +43,8 @@ module mxu_status_fifo
 );
 
   // Every accepted command holds an entry from acceptance until its status
-  // leaves. At most four finished statuses wait for the port.
+  // is loaded into the port register. At most four finished statuses wait
+  // for the port.
   localparam int ENTRIES = 8;
   localparam int STATUS_WORDS = 4;
 
@@ -60,7 +61,6 @@ module mxu_status_fifo
   logic [2:0]          check_pointer;
   logic [3:0]          check_count;
   logic [3:0]          waiting;
-  logic                ready_q;
   logic                check_advance;
 
   assign alloc_index = write_pointer;
@@ -135,21 +135,15 @@ module mxu_status_fifo
   assign status_full = waiting >= 4'(STATUS_WORDS);
 
   // send the status
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_q <= 1'b0;
-    end else begin
-      ready_q <= cmd_sts_ready;
-    end
-  end
-
-  assign pop = ready_q && (count != 4'd0) && done[read_pointer];
+  assign pop = (!cmd_sts_valid || cmd_sts_ready) && (count != 4'd0) && done[read_pointer];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_sts_valid <= 1'b0;
-    end else begin
-      cmd_sts_valid <= pop;
+    end else if (pop) begin
+      cmd_sts_valid <= 1'b1;
+    end else if (cmd_sts_ready) begin
+      cmd_sts_valid <= 1'b0;
     end
   end
 

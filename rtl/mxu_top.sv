@@ -35,6 +35,7 @@ module mxu_top
 
   // resets
   logic core_reset_n;
+  logic core_ready_reset_n;
   logic ring_reset_n;
   logic [TILE_COUNT-1:0] tile_rst_n;
 
@@ -197,12 +198,14 @@ module mxu_top
   mxu_reset_sync u_core_reset_sync (
     .clk         (core_clk),
     .rst_async_n (core_rst_n),
+    .rst_early_n (core_ready_reset_n),
     .rst_sync_n  (core_reset_n)
   );
 
   mxu_reset_sync u_ring_reset_sync (
     .clk         (ring_clk),
     .rst_async_n (ring_rst_n),
+    .rst_early_n (),
     .rst_sync_n  (ring_reset_n)
   );
 
@@ -215,6 +218,7 @@ module mxu_top
   mxu_command_unit u_command (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .ready_rst_n   (core_ready_reset_n),
     .scan_en       (scan_en),
     .cmd_valid     (cmd_valid),
     .cmd_ready     (cmd_ready),
@@ -279,6 +283,7 @@ module mxu_top
   mxu_load_writer u_load (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .ready_rst_n   (core_ready_reset_n),
     .scan_en       (scan_en),
     .ld_valid      (ld_valid),
     .ld_ready      (ld_ready),
@@ -784,6 +789,7 @@ module mxu_top
     .reply_data      (reply_data),
     .core_clk        (core_clk),
     .core_rst_n      (core_reset_n),
+    .ring_rst_pin_n  (ring_rst_n),
     .reg_req         (reg_req),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
