@@ -3,6 +3,9 @@
 # Remove the detailed router's M7 obstruction over the first upper tile's
 # west edge (route_pre.tcl): it only kept the router off tracks that cannot
 # reach M6, and the final layout carries the tile's own abstract there.
+if {!$::env(ROUTE_WEST_BAND)} {
+  return
+}
 set block [ord::get_db_block]
 set west_box [[$block findInst u_tile_r0_c0] getBBox]
 set removed 0

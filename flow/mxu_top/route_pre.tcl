@@ -12,6 +12,9 @@
 # tile's height. The global router does not see it: run O, which gave it the
 # same obstruction together with a wider clock leaf split, stopped with
 # GRT-0183 in its first incremental route. route_post.tcl removes it again.
+if {!$::env(ROUTE_WEST_BAND)} {
+  return
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m7 [[ord::get_db_tech] findLayer M7]

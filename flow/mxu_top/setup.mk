@@ -149,8 +149,13 @@ export CTS_ALIGN_ROUNDS = 10
 # at SS, so that the routed ECO's balance can slow each by two flavors
 export CTS_TILE_ALIGN_VT = SLVT
 export CTS_TILE_ALIGN_STEP_PS = 30
-# The tiles' registers stand this much after the top's at SS (cts_post.tcl)
-export CTS_TILE_LATE_PS = 30
+# The tiles' registers stand this much after the top's at SS (cts_post.tcl).
+# At 30 ps (run R) the tree stage's hold repair placed 5,343 buffers against
+# run P's 2,622, on the paths from the top's registers into the later tiles,
+# and the first detailed routing pass marked 162 places in the north strip
+# over the drain collector, whose request outputs are such paths. The drain
+# words' hold at the lower tiles is taken by GRT_EXTRA_HOLD_MARGIN_PS instead.
+export CTS_TILE_LATE_PS = 0
 # Leaf nets of registers wider than this are cut into runs behind a buffer
 # each (cts_post.tcl), in um
 export CTS_LEAF_SPAN_UM = 60
@@ -224,6 +229,12 @@ export GRT_SKIP_REPAIR = 0
 # after its guides-tiles iterations (its own iterations 3 to 5, after three
 # incremental ones, which took 1 h 6 min and 1 h 17 min on 6 threads).
 export ROUTE_THREADS = 14
+# The M7 band over the first upper tile's west edge closed to the detailed
+# router (route_pre.tcl) took run N's 3 VIA67 landings away, but runs Q and R
+# then left 45 and 143 markers at that tile's north-west corner (run N 4),
+# where the SRAM channel's nets turn into the north strip. The band stays
+# open until it can end short of the corner.
+export ROUTE_WEST_BAND = 0
 export ROUTE_FIRST_END_ITERATION = 4
 export ROUTE_LATE_THREADS = 14
 export ROUTE_END_ITERATION = 5
