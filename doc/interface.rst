@@ -27,14 +27,14 @@ cmd_valid      in    1            core_clk   command offered
 cmd_ready      out   1            core_clk   command accepted at this edge
 cmd_data       in    64           core_clk   command word
 cmd_sts_valid  out   1            core_clk   status word offered
-cmd_sts_ready  in    1            core_clk   status sink ready (two edges ahead)
+cmd_sts_ready  in    1            core_clk   status sink ready
 cmd_sts_data   out   16           core_clk   status word
 ld_valid       in    1            core_clk   load beat offered
 ld_ready       out   1            core_clk   load beat accepted at this edge
 ld_data        in    256          core_clk   load beat, one step of A and B
 ld_last        in    1            core_clk   last beat of a fill
 dr_valid       out   1            core_clk   drain beat offered
-dr_ready       in    1            core_clk   drain sink ready (two edges ahead)
+dr_ready       in    1            core_clk   drain sink ready
 dr_data        out   256          core_clk   drain beat, eight INT32
 dr_last        out   1            core_clk   last (32nd) beat of a result
 fault          out   1            core_clk   a result failed its check twice
@@ -47,8 +47,9 @@ scan_in        in    SCAN_CHAINS             scan chain inputs
 scan_out       out   SCAN_CHAINS             scan chain outputs
 ============== ===== ============ ========== =====================================
 
-Every input is read by a register and every output is driven by a register,
-with no logic between the pin and the register.
+Every output is driven by a register. Every input is read by a register with
+no logic between the pin and the register, except ``cmd_sts_ready`` and
+``dr_ready``, which also hold the status and drain output registers.
 
 The scan ports carry every chain of the macro. ``SCAN_CHAINS`` is set in
 ``mxu_pkg`` as 8 x ``TILE_SCAN_CHAINS`` + ``CORE_SCAN_CHAINS`` +
@@ -66,32 +67,20 @@ Bits         Chains                               Clock
 Handshakes
 ----------
 
-The command port and the load stream are valid/ready inputs in the usual
-sense. A word moves at each rising edge at which both valid and ready are
-high, and you must hold valid and the data until that edge. ``cmd_ready`` and
+All four streams are valid/ready in the usual sense. A word moves at each
+rising edge at which both valid and ready are high. The source holds valid
+and the data until that edge.
+
+On the command port and the load stream you are the source. ``cmd_ready`` and
 ``ld_ready`` come from registers, so each port has a skid entry behind it that
 takes the word offered in the cycle in which ready falls.
 
-The status port and the drain stream are outputs with a ready latency of two
-edges. The design registers ``cmd_sts_ready`` and ``dr_ready`` at each edge,
-and a word can move at edge n + 2 only if the ready input was high at edge n.
-A word moves at every edge at which valid is high, so the sink must take it.
-Because ready goes to a register first, like every input, it cannot stop a
-word that is already on its way. A sink built for the usual valid/ready rule,
-which takes a word only at an edge at which its ready is high, therefore
-loses the words of the two edges after it lowers ready.
-
-================================== =====================================
-Ready input                        Words that can still move
-================================== =====================================
-high at edge n                     one at edge n + 2
-high at edges n - 1 and n, low     two, at edges n + 1 and n + 2
-from edge n + 1 on
-================================== =====================================
-
-A sink that decides to drop ready from the levels it sees at edge n must
-therefore keep space for two more words. A sink that holds ready high all the
-time gets one word at every edge at which valid is high.
+On the status port and the drain stream the design is the source. A word
+offered while ready is low stays offered, with ``cmd_sts_valid`` or
+``dr_valid`` high and ``cmd_sts_data``, or ``dr_data`` and ``dr_last``,
+unchanged, until an edge at which ready is high. After that edge the port
+shows the next word or drops valid. With ``dr_ready`` held high, one beat
+moves at every edge at which a beat is ready.
 
 Command word
 ------------
@@ -119,8 +108,12 @@ accumulator set is freed.
 
 The command queue holds four commands behind the skid entry. A command
 rejected at decode takes no queue entry, only its place in the status order.
-At most eight commands are outstanding, from the edge that takes them until
-their status leaves, and ``cmd_ready`` is low while eight are.
+The order window holds eight commands. A command takes its entry at the edge
+after the one that takes it from the port, and frees it at the edge that loads
+its status into ``cmd_sts_data``. ``cmd_ready`` is low while the window could
+not take one more command. A status that waits in ``cmd_sts_data`` for
+``cmd_sts_ready`` holds no entry, so up to nine commands can be outstanding,
+from the edge that takes them until the edge at which their status moves.
 
 Status word
 -----------
@@ -137,7 +130,8 @@ Bits   Field      Meaning
 For "done after retry" the tile is the lowest-numbered tile that failed the
 first check. For "fault" it is the lowest-numbered tile that failed the second
 check. Statuses leave in command order, one for every accepted command. The
-status of a drained result leaves after its last drain beat. The status FIFO
+status of a drained result is loaded into ``cmd_sts_data`` no earlier than two
+edges after the edge at which its last drain beat moves. The status FIFO
 holds four words, and while it is full no further result starts its drain. A
 status enters the FIFO once it is finished and the status of every older
 command has entered it, so the status of a rejected command that waits behind
@@ -284,9 +278,9 @@ Address  Name         Access Contents
 ======== ============ ====== =================================================
 0x00     ID           R      0x4D585501
 0x01     CONFIG       R      bits 1:0 ACC_SETS
-0x02     STATUS       R      bit 0 fault, bit 1 idle (no command in flight),
-                             bit 2 injection armed
-0x03     FAULT_CLEAR  W      writing bit 0 = 1 clears ``fault``
+0x02     STATUS       R      bit 0 fault, bit 1 idle, bit 2 injection armed
+0x03     FAULT_CLEAR  W      writing bit 0 = 1 clears ``fault``, reads as
+                             zero
 0x04     INJECT       RW     bit 0 arm, bit 1 both attempts, bits 4:2 tile,
                              bits 9:5 position (8 x local row + local column),
                              bits 14:10 accumulator bit
@@ -301,8 +295,11 @@ Address  Name         Access Contents
 A read of CHK_DATA0 reads the word at CHK_ADDR from the checksum store and
 latches all 256 bits, so that CHK_DATA1 to CHK_DATA7 return the same word even
 if the store is written in between. Before the first CHK_DATA0 read after a
-core reset, the latch reads as zero. A write to FAULT_CLEAR or INJECT and a
-read of any register are answered with code 0x00. Bits that a register does
+core reset, the latch reads as zero. STATUS bit 1 (idle) is 0 from the edge
+that takes a command on the command port until the edge that loads the status
+of the last outstanding command into ``cmd_sts_data``, and 1 otherwise. A write
+to a writable register (FAULT_CLEAR, INJECT, LOG_ADDR or CHK_ADDR) and a read
+of any register are answered with code 0x00. Bits that a register does
 not list read as zero and are ignored on a write.
 
 Fault injection
@@ -324,21 +321,30 @@ Each reset clears only its own domain. Both reset inputs are asynchronous and
 are synchronized inside by two flip-flops.
 
 While the core domain is in reset, ``cmd_ready``, ``ld_ready``,
-``cmd_sts_valid``, ``dr_valid``, ``dr_last`` and ``fault`` are low. Because
-the reset input is synchronized, these outputs fall at the third ``core_clk``
-edge after ``core_rst_n`` falls. The core
+``cmd_sts_valid``, ``dr_valid``, ``dr_last`` and ``fault`` are low. Let
+``core_rst_n`` fall between edges f-1 and f, so that edge f samples it low
+first. The synchronized reset clears the core domain's registers at edge f+2,
+and ``cmd_sts_valid``, ``dr_valid``, ``dr_last`` and ``fault`` are low after
+that edge. ``cmd_ready`` and ``ld_ready`` are cleared one edge earlier, at
+f+1, so no word is taken at f+2 or at any later edge of the reset. A word
+taken at f+1 is lost with the rest of the domain's state. The core
 reset empties the command queue, the buffers, the accumulator sets, the status
 FIFO and the drain, clears ``fault``, LOG_COUNT, LOG_ADDR, CHK_COUNT,
-CHK_ADDR, the INJECT register and the CHK_DATA latch. The checksum store and the retry log keep
-their contents. ``cmd_ready`` and ``ld_ready`` rise no earlier than the third
-edge after ``core_rst_n`` rises. A ring request that reaches the core side
-while it is in reset is answered with code 0x01, and a request that is pending
-when the core reset ends is never executed.
+CHK_ADDR, the INJECT register and the CHK_DATA latch. The checksum store and
+the retry log keep their contents. ``cmd_ready`` and ``ld_ready`` rise no
+earlier than the third edge after ``core_rst_n`` rises. A ring request that
+reaches the core side while it is in reset is answered with code 0x01, and a
+request that is pending when the core reset ends is never executed.
 
 While the ring domain is in reset, ``ring_out_valid`` is low and frames are
 neither forwarded nor answered. A request that was crossing to the core when
 the ring reset began may or may not take effect, and its reply is not sent.
-The ring reset changes no register.
+The ring reset changes no register. Until its synchronized reset acts, two
+``ring_clk`` edges after ``ring_rst_n`` falls, the ring node runs from the
+state that it had, which after power-up is arbitrary. The core side therefore
+takes no ring request while ``ring_rst_n``, synchronized to ``core_clk``, is
+low, and it takes the next one only after it has seen the request line low
+with the pin high.
 
 ============== ===================================================
 Reset          Minimum length with the input low
@@ -350,6 +356,9 @@ ring_rst_n     4 ring_clk cycles
 These lengths cover the two synchronizer stages, the reset pipeline into the
 tiles and one edge for every gated register (gates are open during reset).
 Both resets may be applied together or alone, at any point of any transfer.
+At power-up both must be applied, and ``ring_rst_n`` must be low no later
+than ``core_rst_n`` rises, so that the core side sees the ring reset before
+its own reset ends.
 
 Where requests meet
 -------------------

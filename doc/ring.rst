@@ -68,7 +68,9 @@ file is still in reset would never be answered.
 
 ``mxu_reset_sync`` passes ``core_rst_n`` or ``ring_rst_n`` through two
 flip-flops of its own clock and gives ``rst_sync_n``. Both edges of the reset
-are synchronized, so the clock must run while the reset input is low.
+are synchronized, so the clock must run while the reset input is low. Its
+``rst_early_n``, the AND of both stages, falls one edge before ``rst_sync_n``
+and rises with it. The core domain's ``cmd_ready`` and ``ld_ready`` take it.
 
 Frame timing
 ------------
@@ -184,7 +186,12 @@ whichever side is reset, without depending on the reset lengths.
 
 The core side takes a request only after it has seen the request line low since
 its own reset. A request that is already up when the core reset ends is
-therefore never executed.
+therefore never executed. The core side also takes no request while
+``ring_rst_n``, synchronized to ``core_clk`` by ``u_ring_reset_sync``, is low,
+and it takes the next one only after it has seen the request line low with the
+pin high. Until the ring's synchronized reset acts, two ring edges after the
+pin falls, the node runs from the state that it had, which after power-up is
+arbitrary and can raise a request that nobody sent.
 
 The withdrawal rule needs the core side to see a withdrawn request low before
 the next request can rise, four ring cycles after the slot close. This holds
@@ -222,6 +229,9 @@ core reset while a request is up         No acknowledge. The request is
 request up when the core reset ends      Never executed, answered 0x01.
 request raised after the core reset      Executed and answered normally.
 both resets together                     Both sides return to idle. No reply.
+``ring_rst_n`` low, core side running    No request is taken, including one
+                                         that the node raises before its own
+                                         synchronized reset acts.
 ======================================== =======================================
 
 When ``ring_rst_n`` is first sampled high at e(k), the synchronized reset rises
@@ -263,13 +273,18 @@ Crossing registers
 
 The synchronizer stages are ``stage1`` and ``stage2`` of each ``mxu_sync``
 instance. They stay off the scan chains, and the paths into each first stage
-are bounded to 1.0 ns.
+are bounded to 1.0 ns. The scan input of each stage is tied to the value that
+the stage holds while its input is inactive: low for the request and
+acknowledge synchronizers, and for the three synchronizers of a reset pin the
+value that leaves their output high. A capture after a scan load therefore
+runs with both domains out of reset.
 
 =================== ====================== ========== ==========================
 Module              Instance               Clock      Input of ``stage1``
 =================== ====================== ========== ==========================
 mxu_ring_crossing   ``u_request_sync``     core_clk   ``request`` (ring_clk)
 mxu_ring_crossing   ``u_acknowledge_sync`` ring_clk   ``acknowledge`` (core_clk)
+mxu_ring_crossing   ``u_ring_reset_sync``  core_clk   ``ring_rst_n`` (port)
 mxu_reset_sync      ``u_sync``             its clock  the reset port
 =================== ====================== ========== ==========================
 

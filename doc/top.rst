@@ -99,7 +99,8 @@ beat at e(n+1) as well as one taken at e(n), and the fill of the next beat
 has a buffer. A beat that closes a fill is seen in the input stage one cycle
 after it was taken, so when no buffer qualifies for the next fill, at most one
 beat of that fill is taken and waits in the skid before ``ld_ready`` falls.
-``ld_ready`` rises at the third edge after the core reset ends.
+``ld_ready`` rises at the third edge after the core reset ends. It takes the
+early reset of the core synchronizer (Reset).
 
 Command path
 ------------
@@ -109,17 +110,19 @@ decoded in cycle n+1 and gets its entry in the order window at e(n+1). A
 command that passes decode also takes a queue entry. The queue has the skid
 entry and four more, so five commands that pass decode can wait for the
 sequencer. The window has eight entries, which cover the queue, the results
-in the sets and the statuses that wait for the port. ``cmd_ready`` falls
-when either could not take a command at the next edge as well as one taken at
-this edge.
+in the sets and the statuses that wait for the status register. ``cmd_ready``
+falls when either could not take a command at the next edge as well as one
+taken at this edge.
 
 The window keeps the command order. The sequencer marks an entry started or
 rejected, the check unit writes the result code, and the drain collector
-marks it drained at the edge at which its last beat moves on the drain port,
-one edge after the beat left the beat FIFO. The oldest entry, once finished,
-is loaded into ``cmd_sts_data`` at the edge after one with ``cmd_sts_ready``
-high, and it moves at the next edge. The status of a result therefore moves
-at the earliest two edges after its last drain beat. No result starts its
+marks it drained at the edge after the one at which its last beat moves on
+the drain port. The oldest entry, once finished, is loaded into
+``cmd_sts_data`` at an edge at which the status register is empty or
+``cmd_sts_ready`` is high, and the load frees its window entry. The status
+then waits with ``cmd_sts_valid`` high until an edge with ``cmd_sts_ready``
+high. The status of a result therefore moves at the earliest three edges
+after its last drain beat. No result starts its
 check while four entries that the check pointer has passed wait for the
 port. A finished entry that the check pointer has not reached, such as a
 rejection behind the result in check, is not counted, because it cannot
@@ -215,8 +218,8 @@ d+5   tile pins        ``drain_valid`` and ``drain_data``, loaded at e(d+5) into
 d+6   column stage     column words ORed and ordered, loaded at e(d+6) into the capture
                        registers
 d+7   collector        beat written at e(d+7) into the beat FIFO
-d+8   collector        FIFO head loaded at e(d+8) into ``dr_data`` when ``dr_ready`` was
-                       high at e(d+7)
+d+8   collector        FIFO head loaded at e(d+8) into ``dr_data`` when the output
+                       register is empty or ``dr_ready`` is high at e(d+8)
 d+9   drain port       ``dr_valid`` high, the beat moves at e(d+9)
 ===== ================ ==================================================================
 
@@ -226,14 +229,16 @@ it back. A credit taken in request cycle d can be taken again in request
 cycle d+9 at the earliest, so nine credits keep a sink that holds
 ``dr_ready`` high at one beat per cycle (eight would give eight beats in nine
 cycles, 36 cycles for a result). Every beat that holds a credit has an entry
-of its own, so a sink that drops ``dr_ready`` in any cycle never loses a
-beat. The set is freed at the last request cycle, and the next result may
+of its own, and the output register holds its beat until ``dr_ready`` is
+high, so a sink that drops ``dr_ready`` in any cycle never loses a beat.
+``dr_ready`` reaches the FIFO's read pointer, the credits and the output
+register's load enable in the same cycle, within its 450 ps input budget. The set is freed at the last request cycle, and the next result may
 send its first step into it from the next cycle on.
 
 Latencies
 ---------
 
-These figures were measured in a simulation of the RTL of commit 700c10d
+These figures were measured in a simulation of the RTL of commit 6cea2f6
 with K = 1, 16 and 256, full masks, ``dr_ready`` and ``cmd_sts_ready`` held
 high and the load stream never stalled. They are counted in cycles from the
 edge that takes the first beat of the panel, with the command already
@@ -246,16 +251,16 @@ step 0 read                                 3
 last step of a K-step result read           K+2
 first drain beat moves                      K+38
 last drain beat moves, with ``dr_last``     K+69
-status word moves                           K+71
+status word moves                           K+72
 =========================================== =================
 
 From the last step read to the last drain beat is 67 cycles. With
 ``ACC_SETS`` = 2 and operands streamed for every result, K = 256 results
 follow each other every 256 cycles. For small K the check and the drain set
-the rate, because the next check starts two cycles after the last beat of
+the rate, because the next check starts three cycles after the last beat of
 the older result. Back-to-back commands on one kept panel then leave a
-result every 61 cycles for K = 1, 16, 60 and 61, and every 62 cycles for
-K = 62, where the steps set the rate again.
+result every 62 cycles for K = 1, 16, 60, 61 and 62. From K = 62 on the
+steps set the rate.
 
 Register file
 -------------
@@ -319,8 +324,13 @@ Reset
 
 The core reset reaches every top register through its synchronizer, so the
 outputs follow it at the third edge after ``core_rst_n`` changes. From then
-on until the reset ends, ``cmd_ready``, ``ld_ready``, ``cmd_sts_valid``,
-``dr_valid``, ``dr_last`` and ``fault`` are low. The tiles see their reset
+on until the reset ends, ``cmd_sts_valid``, ``dr_valid``, ``dr_last`` and
+``fault`` are low. ``cmd_ready`` and ``ld_ready`` take an early reset, the AND
+of both synchronizer stages, which falls one edge before the synchronized
+reset and rises with it. They are therefore low from the second edge after
+``core_rst_n`` falls, so that neither port takes a word at an edge at which
+the registers behind it are reset. They are released with the rest of the
+domain. The tiles see their reset
 one edge later. Data registers, the SRAM output, the feeder copies, the queue
 and window contents, the drain column stages' words and the beat FIFO have no
 reset, because a valid flag that is reset qualifies each of them.
