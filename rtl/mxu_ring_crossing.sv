@@ -85,21 +85,19 @@ module mxu_ring_crossing (
   mxu_sync #(
     .WIDTH (1)
   ) u_acknowledge_sync (
-    .clk     (ring_clk),
-    .rst_n   (1'b1),
-    .d       (acknowledge),
-    .q_first (),
-    .q       (acknowledge_synced)
+    .clk   (ring_clk),
+    .rst_n (1'b1),
+    .d     (acknowledge),
+    .q     (acknowledge_synced)
   );
 
   mxu_sync #(
     .WIDTH (1)
   ) u_request_sync (
-    .clk     (core_clk),
-    .rst_n   (1'b1),
-    .d       (request),
-    .q_first (),
-    .q       (request_synced)
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (request),
+    .q     (request_synced)
   );
 
   // The ring node runs from its power-up state until its synchronized reset
@@ -109,11 +107,10 @@ module mxu_ring_crossing (
   mxu_sync #(
     .WIDTH (1)
   ) u_ring_reset_sync (
-    .clk     (core_clk),
-    .rst_n   (1'b1),
-    .d       (ring_rst_pin_n),
-    .q_first (),
-    .q       (ring_running)
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (ring_rst_pin_n),
+    .q     (ring_running)
   );
 
   // Take a request only after the request level has been seen low since the

@@ -7,7 +7,6 @@ module mxu_sync #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic [WIDTH-1:0] d,
-  output logic [WIDTH-1:0] q_first,
   output logic [WIDTH-1:0] q
 );
 
@@ -25,7 +24,6 @@ module mxu_sync #(
     end
   end
 
-  assign q_first = stage1;
   assign q = stage2;
 
 endmodule

@@ -195,7 +195,9 @@ module mxu_top
   logic [31:0]         reply_data;
 
   // synchronize the resets
-  mxu_reset_sync u_core_reset_sync (
+  mxu_reset_sync #(
+    .DELAYED (1'b1)
+  ) u_core_reset_sync (
     .clk         (core_clk),
     .rst_async_n (core_rst_n),
     .rst_early_n (core_ready_reset_n),
