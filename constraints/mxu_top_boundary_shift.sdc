@@ -58,7 +58,7 @@ set_input_delay -clock ring_clk_outside -min 0 [get_ports "scan_in\[$ring_scan_b
 set_output_delay -clock ring_clk_outside -max 4000 [get_ports "scan_out\[$ring_scan_bit\]"]
 set_output_delay -clock ring_clk_outside -min 0 [get_ports "scan_out\[$ring_scan_bit\]"]
 
-# Leave the reset inputs untimed. Each is asynchronous and reaches only the
-# first stage of its synchronizer, whose wire inside the macro is bounded
-# by the macro's own constraints.
+# Leave the reset inputs untimed. Each is asynchronous and reaches only
+# first stages of synchronizers, whose wires inside the macro are bounded by
+# the macro's own constraints.
 set_false_path -from [get_ports {core_rst_n ring_rst_n}]

@@ -77,7 +77,8 @@ set_input_delay {*}$ring_outside -max 0 [get_ports ring_rst_n]
 set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
 
 # Bound the asynchronous reset inputs to one core period. Each reaches only
-# the first stage of its two-flop synchronizer.
+# first stages of two-flop synchronizers: core_rst_n its own, ring_rst_n its
+# own and the ring crossing's on core_clk.
 set reset_inputs [get_ports {core_rst_n ring_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 

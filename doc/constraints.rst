@@ -164,8 +164,10 @@ from ring_clk to core_clk and back                   synchronizer (``mxu_sync``)
                                                      the data is captured.
 ``set_false_path -hold`` from ring_clk to    both    A synchronizer takes any arrival, and the held
 core_clk and back                                    data does not change while it is captured.
-``set_max_delay 1000 -ignore_clock_latency`` both    Each reset input reaches only the first stage
-from ``core_rst_n`` and ``ring_rst_n``               of its synchronizer (``mxu_reset_sync``).
+``set_max_delay 1000 -ignore_clock_latency`` both    Each reset input reaches only first stages of
+from ``core_rst_n`` and ``ring_rst_n``               synchronizers (``mxu_reset_sync``, and for
+                                                     ``ring_rst_n`` also ``u_ring_reset_sync`` of the
+                                                     crossing on core_clk).
 ``set_false_path -hold`` from ``core_rst_n`` both    The reset synchronizer takes any arrival.
 and ``ring_rst_n``
 ============================================ ======= =============================================

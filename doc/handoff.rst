@@ -141,8 +141,8 @@ ring_clk 162.3 ps       117.4 ps
 A chip tree that balances the macro's registers against their neighbours
 then sees the block's own budgets (Constraints, Port budgets). The files hold
 no driving cell, load or derate, because your netlist and your corners set
-them. The reset inputs are false paths, because each reaches only the first
-stage of its synchronizer, whose wire inside the macro the block's own
+them. The reset inputs are false paths, because each reaches only first
+stages of synchronizers, whose wires inside the macro the block's own
 constraints bound.
 
 Netlists and parasitics

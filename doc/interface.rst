@@ -323,11 +323,11 @@ are synchronized inside by two flip-flops.
 While the core domain is in reset, ``cmd_ready``, ``ld_ready``,
 ``cmd_sts_valid``, ``dr_valid``, ``dr_last`` and ``fault`` are low. Let
 ``core_rst_n`` fall between edges f-1 and f, so that edge f samples it low
-first. The synchronized reset clears the core domain's registers at edge f+2,
+first. The synchronized reset clears the core domain's registers at edge f+3,
 and ``cmd_sts_valid``, ``dr_valid``, ``dr_last`` and ``fault`` are low after
 that edge. ``cmd_ready`` and ``ld_ready`` are cleared one edge earlier, at
-f+1, so no word is taken at f+2 or at any later edge of the reset. A word
-taken at f+1 is lost with the rest of the domain's state. The core
+f+2, so no word is taken at f+3 or at any later edge of the reset. A word
+taken at f+2 or earlier is lost with the rest of the domain's state. The core
 reset empties the command queue, the buffers, the accumulator sets, the status
 FIFO and the drain, clears ``fault``, LOG_COUNT, LOG_ADDR, CHK_COUNT,
 CHK_ADDR, the INJECT register and the CHK_DATA latch. The checksum store and

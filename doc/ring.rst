@@ -68,9 +68,11 @@ file is still in reset would never be answered.
 
 ``mxu_reset_sync`` passes ``core_rst_n`` or ``ring_rst_n`` through two
 flip-flops of its own clock and gives ``rst_sync_n``. Both edges of the reset
-are synchronized, so the clock must run while the reset input is low. Its
-``rst_early_n``, the AND of both stages, falls one edge before ``rst_sync_n``
-and rises with it. The core domain's ``cmd_ready`` and ``ld_ready`` take it.
+are synchronized, so the clock must run while the reset input is low. In the
+core domain (parameter ``DELAYED``) ``rst_sync_n`` is the synchronizer's
+output registered once more, and ``cmd_ready`` and ``ld_ready`` take the
+synchronizer's output itself (``rst_early_n``), one edge ahead. In the ring
+domain ``rst_sync_n`` is the synchronizer's output.
 
 Frame timing
 ------------
@@ -241,12 +243,12 @@ k+1, and the first frame that the node can take starts in cycle k+2. A frame
 whose byte 0 is in cycle k+1 or earlier is ignored.
 
 When ``core_rst_n`` is first sampled high at core edge e(k), the core side's
-first edge out of reset is e(k+2), and it reads the request level that the
-request synchronizer sampled at e(k). The request is executed if that level was
-low and answered 0x01 if it was high. Seen from the pins, a request is
-executed when ``core_rst_n`` rises 2 ns or more before e(n+9) of its frame and
-answered 0x01 when it rises 2 ns or more after that edge. Within 2 ns of the
-edge either outcome is correct.
+first edge out of reset is e(k+3), and it reads the request level that the
+request synchronizer sampled at e(k+1). The request is executed if that level
+was low and answered 0x01 if it was high. Seen from the pins, a request is
+executed when ``core_rst_n`` rises 3 ns or more before e(n+9) of its frame and
+answered 0x01 when it rises 1 ns or more after that edge. Between the two
+either outcome is correct.
 
 Minimum reset lengths
 ---------------------

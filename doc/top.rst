@@ -322,15 +322,15 @@ check is repeated on the placed and routed netlists.
 Reset
 -----
 
-The core reset reaches every top register through its synchronizer, so the
-outputs follow it at the third edge after ``core_rst_n`` changes. From then
-on until the reset ends, ``cmd_sts_valid``, ``dr_valid``, ``dr_last`` and
-``fault`` are low. ``cmd_ready`` and ``ld_ready`` take an early reset, the AND
-of both synchronizer stages, which falls one edge before the synchronized
-reset and rises with it. They are therefore low from the second edge after
-``core_rst_n`` falls, so that neither port takes a word at an edge at which
-the registers behind it are reset. They are released with the rest of the
-domain. The tiles see their reset
+The core reset reaches every top register through its synchronizer and one
+more register, so the outputs follow it at the fourth edge after
+``core_rst_n`` changes. From then on until the reset ends,
+``cmd_sts_valid``, ``dr_valid``, ``dr_last`` and ``fault`` are low.
+``cmd_ready`` and ``ld_ready`` take the early reset, the synchronizer's own
+output, one edge ahead of the rest. They are therefore low from the third
+edge after ``core_rst_n`` falls, so that neither port takes a word at an edge
+at which the registers behind it are reset, and they rise at the third edge
+after ``core_rst_n`` rises, when the logic behind them leaves reset. The tiles see their reset
 one edge later. Data registers, the SRAM output, the feeder copies, the queue
 and window contents, the drain column stages' words and the beat FIFO have no
 reset, because a valid flag that is reset qualifies each of them.
