@@ -21,10 +21,10 @@ proc write_mutant {source target pattern replacement} {
 set rtl_dir [lindex $argv 0]
 set out_dir [lindex $argv 1]
 
-# Let a status leave before its result has drained
+# Load a status into the port before its result has drained
 write_mutant $rtl_dir/mxu_status_fifo.sv $out_dir/early_pop/mxu_status_fifo.sv \
-  {assign pop = ready_q && \(count != 4'd0\) && done\[read_pointer\];} \
-  {assign pop = ready_q \&\& (count != 4'd0);}
+  {assign pop = \(!cmd_sts_valid \|\| cmd_sts_ready\) && \(count != 4'd0\) && done\[read_pointer\];} \
+  {assign pop = (!cmd_sts_valid || cmd_sts_ready) \&\& (count != 4'd0);}
 
 # Give the rerun the first free set instead of the failed result's set
 write_mutant $rtl_dir/mxu_sequencer.sv $out_dir/free_slot/mxu_sequencer.sv \
