@@ -140,7 +140,8 @@ module mxu_control_props
   end
 
   logic no_beats;
-  assign no_beats = (stage_beats == 0) && !u_top.u_drain.captured_beat && (u_top.u_drain.count == 4'd0) && !u_top.u_drain.dr_last;
+  assign no_beats = (stage_beats == 0) && !u_top.u_drain.captured_beat && (u_top.u_drain.count == 4'd0)
+                 && !u_top.u_drain.dr_valid && !u_top.u_drain.drained_valid;
 
   // place a beat FIFO entry behind the read pointer
   function automatic logic [3:0] beat_offset(input logic [3:0] entry);
@@ -152,6 +153,19 @@ module mxu_control_props
   function automatic logic [3:0] beat_next(input logic [3:0] entry);
     return (entry == 4'(BEAT_ENTRIES - 1)) ? 4'd0 : entry + 4'd1;
   endfunction
+
+  // find the last beat of the draining result
+  logic last_beat_queued;
+
+  always_comb begin
+    last_beat_queued = (u_top.u_drain.captured_beat && u_top.u_drain.captured_last) || u_top.u_drain.dr_last;
+    for (int stage = 0; stage < STAGES; stage++) begin
+      last_beat_queued |= u_top.u_drain.stage[stage].last;
+    end
+    for (int entry = 0; entry < BEAT_ENTRIES; entry++) begin
+      last_beat_queued |= (beat_offset(4'(entry)) < u_top.u_drain.count) && u_top.u_drain.entry_last[entry];
+    end
+  end
 
   always_comb begin
     if (reset_seen) begin
@@ -172,6 +186,9 @@ module mxu_control_props
         end
         if (in_window(3'(index)) && done[index]) begin
           assert (checked[index]);
+        end
+        if (in_window(3'(index)) && not_passed(3'(index)) && (3'(index) != check_pointer) && checked[index]) begin
+          assert (done[index]);
         end
       end
 
@@ -313,10 +330,24 @@ module mxu_control_props
           end
         end
       end
+
+      // beat in the output register, and the drained report after the last one
+      if (u_top.u_drain.dr_valid) begin
+        assert (check_draining);
+        assert (u_top.u_drain.output_index == check_pointer);
+      end
       if (u_top.u_drain.dr_last) begin
+        assert (u_top.u_drain.dr_valid);
+        assert ((engine_mode == ENGINE_IDLE) && (stage_beats == 0) && !u_top.u_drain.captured_beat && (u_top.u_drain.count == 4'd0));
+      end
+      if (u_top.u_drain.drained_valid) begin
         assert (check_draining);
         assert (u_top.u_drain.drained_index == check_pointer);
         assert ((engine_mode == ENGINE_IDLE) && (stage_beats == 0) && !u_top.u_drain.captured_beat && (u_top.u_drain.count == 4'd0));
+        assert (!u_top.u_drain.dr_valid);
+      end
+      if (check_draining) begin
+        assert ((engine_mode == ENGINE_DRAIN) || last_beat_queued || u_top.u_drain.drained_valid);
       end
     end
   end
@@ -328,6 +359,7 @@ module mxu_control_props
       cover (rerun_active && current_active);
       cover (window_count == 4'd8);
       cover (u_top.u_drain.dr_last);
+      cover (u_top.u_drain.drained_valid);
     end
   end
 
