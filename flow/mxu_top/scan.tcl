@@ -3,13 +3,14 @@
 set block [ord::get_db_block]
 
 # Find the synchronizer stages: each first stage by its name, each second
-# stage as the flop that the first stage drives through inverters at most
+# stage as the flop that the first stage drives through inverters at most,
+# with the number of those inverters
 proc driven_flops {inst} {
   set found {}
-  set net [[$inst findITerm QN] getNet]
-  set nets [list $net]
+  set nets [list [list [[$inst findITerm QN] getNet] 0]]
   while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net inverters
     if {$net eq "NULL"} {
       continue
     }
@@ -20,36 +21,102 @@ proc driven_flops {inst} {
       set load [$iterm getInst]
       set load_master [[$load getMaster] getName]
       if {[string match SDFH* $load_master] && [[$iterm getMTerm] getName] eq "D"} {
-        lappend found $load
-      } elseif {[regexp {^(INV|BUF)} $load_master]} {
-        lappend nets [[$load findITerm Y] getNet]
+        lappend found [list $load $inverters]
+      } elseif {[regexp {^INV} $load_master]} {
+        lappend nets [list [[$load findITerm Y] getNet] [expr {$inverters + 1}]]
+      } elseif {[regexp {^(BUF|HB)} $load_master]} {
+        lappend nets [list [[$load findITerm Y] getNet] $inverters]
       }
     }
   }
   return $found
 }
 
-set sync_stages {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [string match *stage1* [$inst getName]]} {
-    lappend sync_stages $inst {*}[driven_flops $inst]
+# Follow a pin back through buffers and inverters to an input port, and
+# return the port's name and the number of inverters, or nothing
+proc source_port {iterm} {
+  set inverters 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inverters]
+      }
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName] -> kind]} {
+      return {}
+    }
+    if {$kind eq "INV"} {
+      incr inverters
+    }
+    set net [[$driver findITerm A] getNet]
   }
+  return {}
+}
+
+# A scan flop takes its scan input while scan_en is high and drives the
+# inverse on QN. Each stage of a synchronizer that reads a reset port, and
+# the core reset's delay register behind its second stage, is tied to the
+# value that it holds while the port is high, so that after a scan load both
+# domains are out of reset from the first capture edge. A stage shifted to 0
+# had held its domain in reset for two capture edges, in which every
+# register with a reset took its reset value. Every other stage is tied low.
+set sync_stages {}
+set tie_values [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || ![string match *stage1* [$inst getName]]} {
+    continue
+  }
+  set seconds [driven_flops $inst]
+  if {[llength $seconds] != 1} {
+    utl::error FLW 192 "The synchronizer stage [$inst getName] drives [llength $seconds] flops, not one second stage."
+  }
+  lassign [lindex $seconds 0] second between
+  lappend sync_stages $inst $second
+  set source [source_port [$inst findITerm D]]
+  if {[llength $source] == 0 || [lindex $source 0] ni {core_rst_n ring_rst_n}} {
+    continue
+  }
+  lassign $source port before
+  set first_value [expr {(1 + $before) % 2}]
+  set second_value [expr {(1 - $first_value + $between) % 2}]
+  dict set tie_values $inst $first_value
+  dict set tie_values $second $second_value
+  set held "[$inst getName] $first_value, [$second getName] $second_value"
+  foreach entry [driven_flops $second] {
+    lassign $entry delay after
+    if {[string match *rst_sync_n* [$delay getName]]} {
+      lappend sync_stages $delay
+      dict set tie_values $delay [expr {(1 - $second_value + $after) % 2}]
+      append held ", [$delay getName] [dict get $tie_values $delay]"
+    }
+  }
+  utl::info FLW 181 "Scan inputs of the $port synchronizer tied for a high reset: $held."
 }
 
 # Keep the synchronizer stages off the chains, each scan input on a tie cell
 # of its own beside the flop. Tying it to the data input would fork the chain
 # that drives the synchronizer. A cell never shares its name with a net,
 # because the parasitics reader then takes the net's nodes for its pins.
-set tie_master [[ord::get_db] findMaster [cell_name TIELOx1]]
+set tie_cells [dict create 0 [list [[ord::get_db] findMaster [cell_name TIELOx1]] L low] \
+  1 [list [[ord::get_db] findMaster [cell_name TIEHIx1]] H high]]
 foreach inst $sync_stages {
+  set value [expr {[dict exists $tie_values $inst] ? [dict get $tie_values $inst] : 0}]
+  lassign [dict get $tie_cells $value] tie_master tie_pin level
   set tie [odb::dbInst_create $block $tie_master "[$inst getName]_scan_tie"]
   $tie setLocation {*}[$inst getLocation]
   $tie setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "[$inst getName]_scan_low"]
-  [$tie findITerm L] connect $net
+  set net [odb::dbNet_create $block "[$inst getName]_scan_$level"]
+  [$tie findITerm $tie_pin] connect $net
   [$inst findITerm SI] connect $net
 }
-utl::info FLW 180 "Left [llength $sync_stages] synchronizer stages off the scan chains."
+utl::info FLW 180 "Left [llength $sync_stages] synchronizer stages off the scan chains, [llength [lsearch -all [dict values $tie_values] 1]] of them tied high."
 
 # Sort the other scan flops by clock domain
 set domains [dict create]
