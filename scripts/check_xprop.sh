@@ -39,19 +39,20 @@ design_files() {
   echo "$files"
 }
 
-# Run a harness and take its verdict line
+# Run a harness, named by its run and its verdict's subject, and take its
+# verdict line
 simulate() {
-  local level=$1
-  shift
-  echo "xprop check: $level: compiling with Icarus ($(iverilog -V 2>&1 | head -1 | cut -d' ' -f1-4))"
-  iverilog -g2012 -o "$out/$level.vvp" -s ${level}_xprop_tb "$@" > "$out/${level}_compile.log" 2>&1 \
-    || { grep -v 'sorry: constant selects' "$out/${level}_compile.log" | head -20; fail "$level: Icarus could not compile the harness"; }
-  echo "xprop check: $level: simulating"
-  timeout 600 vvp -n "$out/$level.vvp" > "$out/$level.log" 2>&1
+  local run=$1 subject=$2
+  shift 2
+  echo "xprop check: $subject: compiling with Icarus ($(iverilog -V 2>&1 | head -1 | cut -d' ' -f1-4))"
+  iverilog -g2012 -o "$out/$run.vvp" -s ${run}_xprop_tb "$@" > "$out/${run}_compile.log" 2>&1 \
+    || { grep -v 'sorry: constant selects' "$out/${run}_compile.log" | head -20; fail "$subject: Icarus could not compile the harness"; }
+  echo "xprop check: $subject: simulating"
+  timeout 600 vvp -n "$out/$run.vvp" > "$out/$run.log" 2>&1
   local status=$?
-  grep '^xprop check:' "$out/$level.log"
-  [ $status -eq 0 ] || fail "$level: the simulation ended with exit $status (log $out/$level.log)"
-  grep -q "^xprop check: PASS: $level," "$out/$level.log"
+  grep '^xprop check:' "$out/$run.log"
+  [ $status -eq 0 ] || fail "$subject: the simulation ended with exit $status (log $out/$run.log)"
+  grep -q "^xprop check: PASS: $subject," "$out/$run.log"
 }
 
 failed=()
@@ -60,7 +61,7 @@ for level in $levels; do
     mxu_tile)
       # Icarus reads the tile RTL as written
       files=$(design_files designs/mxu_tile.json) || fail "cannot list the tile RTL"
-      simulate mxu_tile $files tests/xprop/mxu_tile_xprop_tb.sv tests/xprop/icg_model.sv || failed+=(mxu_tile)
+      simulate mxu_tile mxu_tile $files tests/xprop/mxu_tile_xprop_tb.sv tests/xprop/icg_model.sv || failed+=(mxu_tile)
       ;;
     mxu_top)
       # Icarus 13 stops on a member of an element of an unpacked struct array
@@ -73,12 +74,22 @@ for level in $levels; do
         || { tail -5 "$out/mxu_top_yosys.log"; fail "mxu_top: Yosys could not write the RTL"; }
 
       # Leave out the kit model's specify block, whose edge-sensitive path
-      # Icarus cannot parse
+      # Icarus cannot parse. The model also ORs each write into the old
+      # word, which leaves a word from an unknown start unknown in every bit
+      # written as 0, so the copy writes the word as given.
       kit_model=$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v
       [ -f "$kit_model" ] || fail "missing $kit_model"
-      sed '/^[[:space:]]*specify/,/^[[:space:]]*endspecify/d' "$kit_model" > "$out/fakeram_256x128.v"
-      simulate mxu_top rtl/mxu_pkg.sv tests/xprop/mxu_top_xprop_tb.sv tests/xprop/icg_model.sv \
-        "$out/mxu_top_rtl.v" "$out/fakeram_256x128.v" rtl/macros/*.sv || failed+=(mxu_top)
+      sed -e '/^[[:space:]]*specify/,/^[[:space:]]*endspecify/d' \
+        -e 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
+        "$kit_model" > "$out/fakeram_256x128.v"
+      grep -q 'mem\[addr_in\] <= wd_in;' "$out/fakeram_256x128.v" || fail "the write of $kit_model is not as expected"
+      top_files=(tests/xprop/icg_model.sv "$out/mxu_top_rtl.v" "$out/fakeram_256x128.v" rtl/macros/*.sv)
+      simulate mxu_top mxu_top rtl/mxu_pkg.sv tests/xprop/mxu_top_xprop_tb.sv "${top_files[@]}" || failed+=(mxu_top)
+
+      # Pulse the core reset first and the ring reset across its end, then
+      # move commands, loads and drains
+      simulate mxu_top_overlap "mxu_top with overlapping resets" rtl/mxu_pkg.sv tests/xprop/mxu_top_overlap_xprop_tb.sv \
+        "${top_files[@]}" || failed+=("mxu_top with overlapping resets")
       ;;
     *)
       fail "unknown level $level"
@@ -87,6 +98,7 @@ for level in $levels; do
 done
 
 if [ ${#failed[@]} -gt 0 ]; then
-  fail "control outputs X or Z after reset in ${failed[*]}"
+  list=$(printf '%s, ' "${failed[@]}")
+  fail "control outputs X or Z after reset in ${list%, }"
 fi
 echo "xprop check: PASS: no control output of $levels is X or Z after reset"

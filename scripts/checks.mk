@@ -123,6 +123,12 @@ check-xprop-cases:
 	  $(CHECKS_DIR)/cases/fault_without_reset.log scripts/check_xprop.sh --level mxu_top \
 	  --out $(CHECKS_DIR)/cases/fault_without_reset \
 	  --swap rtl/mxu_check_unit.sv=$(CHECKS_DIR)/cases/fault_without_reset/mxu_check_unit.sv
+	tclsh tests/cases/check_xprop/gen_armed_in_ring_reset.tcl rtl/mxu_ring_crossing.sv \
+	  $(CHECKS_DIR)/cases/armed_in_ring_reset/mxu_ring_crossing.sv
+	$(CHECK_RUN) --expect-fail "FAIL: mxu_top with overlapping resets, 14 of 15 control outputs X or Z after reset: cmd_ready cmd_sts_valid ld_ready dr_valid dr_last fault" \
+	  $(CHECKS_DIR)/cases/armed_in_ring_reset.log scripts/check_xprop.sh --level mxu_top \
+	  --out $(CHECKS_DIR)/cases/armed_in_ring_reset \
+	  --swap rtl/mxu_ring_crossing.sv=$(CHECKS_DIR)/cases/armed_in_ring_reset/mxu_ring_crossing.sv
 
 # Scan shift simulation of each level's chains, the tile's in Icarus and the
 # top's in Verilator. The flow's final netlist is simulated as it stands; a
