@@ -130,6 +130,18 @@ mxu_top      ``cmd_ready``, ``cmd_sts_valid``, ``ld_ready``, ``dr_valid``,
 mxu_tile     ``drain_valid``, with ``rst_n`` low for 16 cycles
 ============ ====================================================================
 
+The top also runs a second time with the resets overlapping and traffic
+after them (``tests/xprop/mxu_top_overlap_xprop_tb.sv``). Both reset inputs
+start high, ``core_clk`` rises at n + 0.5 ns and ``ring_clk`` at 9.9 ns and
+every 10 ns after. ``core_rst_n`` is low from 2.25 to 22.25 ns and
+``ring_rst_n`` from 18.4 to 68.4 ns, so the core side leaves reset while the
+ring domain is still running from its unknown start. From 30 ns on, three
+commands with K = 8 (buffers 0, 1 and 0, full masks) and their 24 load beats
+are offered, each held until an edge at which its ready is high, and both
+sinks hold their ready high. The run samples the same control outputs and
+fails if one is X or Z after its domain's reset ends, or if three statuses,
+96 drain beats and three last beats have not arrived by 700 ns.
+
 Icarus 13 reads the tile's RTL as written, so the tile runs on it directly.
 It stops with an internal assertion on the top's drain collector, at a member
 of an element of an unpacked array of packed structs. The top is therefore
@@ -144,7 +156,9 @@ check stricter than a simulation of the RTL.
 
 The SRAMs use the kit's ``fakeram_256x128`` model, read from the kit with its
 ``specify`` block left out because Icarus cannot parse its edge-sensitive
-path, and the project's models of the two 64-word macros. The ICG cell is
+path, and the project's models of the two 64-word macros. The kit model ORs
+each write into the old word, which from an unknown start leaves every bit
+written as 0 unknown, so the copy writes the word as given. The ICG cell is
 replaced by a behavioural latch model in ``tests/xprop/icg_model.sv``. The
 testbenches are ``tests/xprop/mxu_top_xprop_tb.sv`` and
 ``tests/xprop/mxu_tile_xprop_tb.sv``. The check runs on the RTL, so
@@ -400,6 +414,11 @@ Case                                                Expected failure
                                                     must predict
 ``scan_enable_tied_low_verilator``                  the same tile shifted in Verilator, so chain 3
 (``check-scan-cases``)                              fails on its pattern from a random start
+``gen_armed_in_ring_reset.tcl``                     the ring crossing without the hold of ``armed``
+(``tests/cases/check_xprop/``)                      while the ring reset pin is low, so in the run
+                                                    with overlapping resets the core side takes the
+                                                    unknown request of the ring node and 14 of the
+                                                    15 outputs become X
 ``tests/cases/check_scan/chain_over_limit.v``       chain 0 with 601 flops
 ``tests/cases/check_scan/``                         the tile's chains without chain 7, so eight
 ``tile_chains_without_7.txt``                       chains of the placed top reach a tile chain that
