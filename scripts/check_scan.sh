@@ -75,11 +75,13 @@ if [[ $design == *.odb ]]; then
   netlist=$out/${level}_$name.v
   settings+=(CHECK_NETLIST_OUT=$netlist)
 fi
+chains=$out/${level}_$name.chains
+resets=$out/${level}_$name.resets
+rm -f "$chains" "$resets"
 if [ "$level" = mxu_top ]; then
   settings+=(CHECK_TILE_CHAINS=$tile_chains CHECK_TILE_DESIGN=$tile_netlist)
+  settings+=(CHECK_RESET_PORTS="core_rst_n ring_rst_n" CHECK_RESETS_OUT=$resets)
 fi
-chains=$out/${level}_$name.chains
-rm -f "$chains"
 echo "scan check: tracing the chains of $level in $design"
 started=$SECONDS
 env "${settings[@]}" CHECK_CHAINS_OUT=$chains \
@@ -87,6 +89,9 @@ env "${settings[@]}" CHECK_CHAINS_OUT=$chains \
 status=$?
 grep '^scan check:' "$out/${level}_trace.log"
 [ $status -eq 0 ] && [ -s "$chains" ] || fail "the chains of $design could not be traced (log $out/${level}_trace.log)"
+if [ "$level" = mxu_top ]; then
+  [ -s "$resets" ] || fail "the reset synchronizers of $design could not be traced (log $out/${level}_trace.log)"
+fi
 echo "scan check: traced in $((SECONDS - started)) s"
 started=$SECONDS
 
@@ -124,6 +129,41 @@ if [ "$level" = mxu_top ]; then
   [ -f "$kit_model" ] || fail "missing $kit_model"
   sed '/^[[:space:]]*specify/,/^[[:space:]]*endspecify/d' "$kit_model" > "$out/fakeram_256x128.v"
   level_files+=("$out/mxu_tile_sim.v" "$out/fakeram_256x128.v" rtl/macros/*.sv)
+fi
+
+# Probe the QN net of every reset synchronizer stage in the top, by the
+# name that the netlist declares
+if [ "$level" = mxu_top ]; then
+  probes=$out/scan_resets.sv
+  count=$(wc -l < "$resets")
+  [ "$count" -le 16 ] || fail "$count reset synchronizer stages, more than the bench's 16"
+  (
+    echo "module check_scan_resets (output logic [15:0] stage_qn, output int stage_count);"
+    echo "  assign stage_count = $count;"
+    index=0
+    while read -r port stage net; do
+      if [[ $net =~ ^[A-Za-z_][A-Za-z0-9_]*$ ]]; then
+        reference=$net
+      else
+        reference="\\$net "
+      fi
+      grep -q -F -x -e "  wire $reference;" -e " wire $reference;" "$renamed" \
+        || { echo "cannot find the net $net of $port's stage $stage in $renamed" >&2; exit 1; }
+      echo "  assign stage_qn[$index] = check_scan_top_tb.dut.$reference;"
+      index=$((index + 1))
+    done < "$resets"
+    [ "$count" -eq 16 ] || echo "  assign stage_qn[15:$count] = '0;"
+    for function in port:1 name:2; do
+      echo "  function automatic string stage_${function%:*}(int index);"
+      echo "    case (index)"
+      awk -v field="${function#*:}" '{ printf "      %d: return \"%s\";\n", NR - 1, $field }' "$resets"
+      echo "      default: return \"\";"
+      echo "    endcase"
+      echo "  endfunction"
+    done
+    echo "endmodule"
+  ) > "$probes" || fail "cannot probe the reset synchronizers"
+  level_files+=("$probes")
 fi
 sources=(rtl/mxu_pkg.sv scripts/check_scan_tb.sv "${level_files[@]}" "$cell_models")
 echo "scan check: prepared the netlist in $((SECONDS - started)) s"
@@ -163,6 +203,12 @@ grep '^scan check:' "$shift_log"
 echo "scan check: simulated in $((SECONDS - started)) s"
 [ $status -eq 0 ] || fail "the simulation ended with exit $status (log $shift_log)"
 grep -q '^scan check: PASS:' "$shift_log" || fail "the chains of $design do not shift as traced"
+captured=""
+if [ "$level" = mxu_top ]; then
+  grep -q '^scan check: capture: PASS:' "$shift_log" \
+    || fail "a synchronized reset of $design is low at the first capture edge after a scan load"
+  captured=", and both synchronized resets are high from the first capture edge"
+fi
 
 lengths=$(awk '{ print $2 }' "$chains" | sort -n | uniq | paste -sd ' ')
-echo "scan check: PASS: $(wc -l < "$chains") chains of $level ($lengths flops, at most 600) shift a pattern of at least $pattern_bits bits out after exactly their length in $simulator"
+echo "scan check: PASS: $(wc -l < "$chains") chains of $level ($lengths flops, at most 600) shift a pattern of at least $pattern_bits bits out after exactly their length in $simulator$captured"

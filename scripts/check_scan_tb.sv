@@ -7,7 +7,8 @@ module check_scan_shift #(
 ) (
   input  logic              clk,
   output logic [CHAINS-1:0] scan_in,
-  input  logic [CHAINS-1:0] scan_out
+  input  logic [CHAINS-1:0] scan_out,
+  output logic              shifted
 );
 
   localparam int MAX_LENGTH = 600;
@@ -39,6 +40,8 @@ module check_scan_shift #(
   bit  differs;
 
   initial begin
+    shifted = 1'b0;
+
     // Read each chain's predicted length and sense
     for (int chain = 0; chain < CHAINS; chain++) begin
       length[chain] = -1;
@@ -164,7 +167,7 @@ module check_scan_shift #(
     end else begin
       $display("scan check: FAIL: %0d of %0d chains do not shift as the netlist predicts", failed, CHAINS);
     end
-    $finish;
+    shifted = 1'b1;
   end
 
 endmodule
@@ -176,6 +179,7 @@ module check_scan_tile_tb;
   logic                        core_clk = 1'b0;
   logic [TILE_SCAN_CHAINS-1:0] scan_in;
   logic [TILE_SCAN_CHAINS-1:0] scan_out;
+  logic                        shifted;
   logic                        drain_valid;
   logic [127:0]                drain_data;
 
@@ -209,10 +213,16 @@ module check_scan_tile_tb;
   ) shifter (
     .clk      (core_clk),
     .scan_in  (scan_in),
-    .scan_out (scan_out)
+    .scan_out (scan_out),
+    .shifted  (shifted)
   );
 
   always #5 core_clk = !core_clk;
+
+  initial begin
+    @(posedge shifted);
+    $finish;
+  end
 
 endmodule
 
@@ -223,6 +233,8 @@ module check_scan_top_tb;
   logic                   shift_clk = 1'b0;
   logic [SCAN_CHAINS-1:0] scan_in;
   logic [SCAN_CHAINS-1:0] scan_out;
+  logic                   scan_en = 1'b1;
+  logic                   shifted;
   logic                   cmd_ready;
   logic                   cmd_sts_valid;
   logic [15:0]            cmd_sts_data;
@@ -260,7 +272,7 @@ module check_scan_top_tb;
     .ring_in_data   (8'd0),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
-    .scan_en        (1'b1),
+    .scan_en        (scan_en),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
@@ -270,9 +282,83 @@ module check_scan_top_tb;
   ) shifter (
     .clk      (shift_clk),
     .scan_in  (scan_in),
-    .scan_out (scan_out)
+    .scan_out (scan_out),
+    .shifted  (shifted)
   );
 
   always #5 shift_clk = !shift_clk;
+
+  // QN of every stage of the reset pins' synchronizers, from the netlist's
+  // own nets
+  logic [15:0] stage_qn;
+  int          stage_count;
+  check_scan_resets probes (
+    .stage_qn    (stage_qn),
+    .stage_count (stage_count)
+  );
+
+  // Capture once after the load with scan_en low and both reset pins high.
+  // Four more edges then give every stage the level that it holds while its
+  // reset pin is high, which it must already hold at the capture edge and
+  // keep after it.
+  localparam int SETTLE_EDGES = 4;
+  logic [15:0] at_capture;
+  logic [15:0] after_capture;
+  logic [15:0] released;
+  string reset_names [2] = '{"core_rst_n", "ring_rst_n"};
+  string held;
+  string port;
+  bit port_held;
+  int held_count;
+  initial begin
+    @(posedge shifted);
+    scan_en = 1'b0;
+    $display("scan check: capturing once with scan_en low and both resets high, then %0d edges more", SETTLE_EDGES);
+    at_capture = stage_qn;
+    @(posedge shift_clk);
+    @(negedge shift_clk);
+    after_capture = stage_qn;
+    repeat (SETTLE_EDGES) @(negedge shift_clk);
+    released = stage_qn;
+
+    // Judge each stage, then each reset pin
+    held = "";
+    held_count = 0;
+    foreach (reset_names[pin]) begin
+      port = reset_names[pin];
+      port_held = 0;
+      for (int index = 0; index < stage_count; index++) begin
+        if (probes.stage_port(index) != port) begin
+          continue;
+        end
+        if (released[index] !== 1'b0 && released[index] !== 1'b1) begin
+          port_held = 1;
+          $display("scan check: capture: %s stage %s unknown %0d edges after the capture edge", port,
+                   probes.stage_name(index), SETTLE_EDGES + 1);
+        end else if (at_capture[index] !== released[index]) begin
+          port_held = 1;
+          $display("scan check: capture: %s stage %s not released at the first capture edge", port,
+                   probes.stage_name(index));
+        end else if (after_capture[index] !== released[index]) begin
+          port_held = 1;
+          $display("scan check: capture: %s stage %s released at the first capture edge but not after it", port,
+                   probes.stage_name(index));
+        end else begin
+          $display("scan check: capture: %s stage %s released from the first capture edge", port,
+                   probes.stage_name(index));
+        end
+      end
+      if (port_held) begin
+        held_count++;
+        held = {held, " ", port};
+      end
+    end
+    if (held_count == 0) begin
+      $display("scan check: capture: PASS: both synchronized resets are high from the first capture edge");
+    end else begin
+      $display("scan check: capture: FAIL: synchronized resets low at a capture edge:%s", held);
+    end
+    $finish;
+  end
 
 endmodule

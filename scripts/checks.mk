@@ -164,6 +164,15 @@ check-scan-top-cases: $(call check_views,$(CHECK_CASE_STAGE))
 	  --design $(call check_netlist,mxu_top,$(CHECK_CASE_STAGE)) --out $(CHECKS_DIR)/cases/tile_chain_missing \
 	  --tile-chains $(CHECKS_DIR)/cases/tile_chain_missing/tile.chains \
 	  --tile-netlist $(call check_netlist,mxu_tile,$(CHECK_CASE_STAGE))
+	tclsh tests/cases/check_scan/gen_reset_ties_low.tcl $(call check_netlist,mxu_top,$(CHECK_CASE_STAGE)) \
+	  $(CHECKS_DIR)/cases/reset_ties_low/mxu_top.v
+	scripts/check_scan.sh --level mxu_tile --design $(call check_netlist,mxu_tile,$(CHECK_CASE_STAGE)) \
+	  --out $(CHECKS_DIR)/cases/reset_ties_low
+	$(CHECK_RUN) --expect-fail "capture: FAIL: synchronized resets low at a capture edge: core_rst_n ring_rst_n" \
+	  $(CHECKS_DIR)/cases/reset_ties_low.log scripts/check_scan.sh --level mxu_top \
+	  --design $(CHECKS_DIR)/cases/reset_ties_low/mxu_top.v --out $(CHECKS_DIR)/cases/reset_ties_low \
+	  --tile-chains $(CHECKS_DIR)/cases/reset_ties_low/mxu_tile_$(CHECK_CASE_STAGE).chains \
+	  --tile-netlist $(call check_netlist,mxu_tile,$(CHECK_CASE_STAGE))
 
 # Flat timing of the top with every tile's netlist and parasitics
 check-timing: $(call check_views,$(CHECK_STAGE))

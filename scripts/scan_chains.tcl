@@ -181,3 +181,93 @@ if {[llength $problems] > 0 || [llength $chains] == 0} {
 set lengths [lsort -integer [lmap chain $chains {lindex $chain 1}]]
 puts [format "%s: traced %d chains of %d to %d flops (at most %d)" $check [llength $chains] \
   [lindex $lengths 0] [lindex $lengths end] $max_length]
+
+# Find the synchronizers of each reset pin. Every flop whose D pin the pin
+# reaches through buffers and inverters is a first stage, and a stage's QN
+# leads the same way to the next stages, the flops of the same instance
+# (the name up to its last /). The shift bench watches the QN net of every
+# stage through the capture edge after the load.
+proc data_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+# Name of an object as the written netlist declares it. A netlist read back
+# from Verilog keeps the escape of each hierarchy separator.
+proc plain_name {object} {
+  return [string map {\\/ /} [$object getName]]
+}
+
+proc instance_path {inst} {
+  set name [plain_name $inst]
+  set cut [string last / $name]
+  return [expr {$cut < 0 ? "" : [string range $name 0 [expr {$cut - 1}]]}]
+}
+
+if {[info exists ::env(CHECK_RESET_PORTS)]} {
+  set stages {}
+  foreach port_name $::env(CHECK_RESET_PORTS) {
+    set bterm [$block findBTerm $port_name]
+    if {$bterm eq "NULL"} {
+      check_fail $check "$level has no port $port_name"
+    }
+    set firsts [data_loads [$bterm getNet]]
+    if {[llength $firsts] == 0} {
+      check_fail $check "$port_name reaches no flop"
+    }
+    foreach first $firsts {
+      set path [instance_path $first]
+      if {$path eq ""} {
+        check_fail $check "the first stage [$first getName] of $port_name lies in no instance"
+      }
+      set chain [list $first]
+      set current $first
+      while {1} {
+        if {[[$current findITerm QN] getNet] eq "NULL"} {
+          check_fail $check "the stage [$current getName] of $port_name drives nothing"
+        }
+        set next [lsearch -all -inline -not -exact [lmap inst [data_loads [[$current findITerm QN] getNet]] {
+          expr {[instance_path $inst] eq $path ? $inst : ""}
+        }] ""]
+        if {[llength $next] == 0} {
+          break
+        }
+        if {[llength $next] > 1 || [llength $chain] >= 8} {
+          check_fail $check "the stage [$current getName] of $port_name drives [llength $next] further stages"
+        }
+        set current [lindex $next 0]
+        lappend chain $current
+      }
+      if {[llength $chain] < 2} {
+        check_fail $check "$port_name reaches [$first getName], which drives no second stage"
+      }
+      puts "$check: $port_name is synchronized in $path by [join [lmap inst $chain {plain_name $inst}] {, }]"
+      foreach inst $chain {
+        lappend stages [list $port_name [plain_name $inst] [plain_name [[$inst findITerm QN] getNet]]]
+      }
+    }
+  }
+  set channel [open $::env(CHECK_RESETS_OUT) w]
+  foreach stage $stages {
+    puts $channel [join $stage " "]
+  }
+  close $channel
+}
