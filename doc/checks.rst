@@ -18,7 +18,9 @@ utilization        58% in the tile, 52% flat at the      ``check-utilization`` `
                    top, within 3 points
 reset in 4 states  no control output X or Z              ``check-xprop``       ``check-xprop-cases``
 scan shift         every chain of both levels shifts,    ``check-scan``        ``check-scan-cases``,
-                   at most 600 flops                                           ``check-scan-top-cases``
+                   at most 600 flops, and the top's                            ``check-scan-top-cases``
+                   resets are released at the first
+                   capture edge
 flat timing        setup and hold met at SS and FF in    ``check-timing``      ``check-timing-cases``
                    both modes, clock slew at most 60 ps
                    at TT
@@ -38,7 +40,7 @@ minutes, of which the scan check takes about 5 (project check run record,
 Scan shift of the routed top in Verilator), and 8 more when the power check's
 bench must be built again. ``make checks-cases`` runs every failing case, which
 passes only when each check fails with its expected line. ``make checks-cases-ci`` leaves out the cases of the
-scan trace of the top, of flat timing and of power, because they need the
+scan trace and capture of the top, of flat timing and of power, because they need the
 placed top (``CHECK_CASE_STAGE``, by default ``3_place``), and the drain and
 bench latency cases, because each builds the bench again. Logs are written
 under ``build/checks/``, or under the folder that ``CHECKS_DIR`` names.
@@ -210,6 +212,22 @@ you give ``--pattern-bits``. A chain passes when every bit that it gives out
 from its traced length on is the bit that entered that many cycles earlier,
 with the predicted sense, and when no other length from 1 to 600, in either
 sense, would fit its pattern over the same cycles.
+
+After the shift, the top also takes one capture edge with ``scan_en`` low
+and both reset pins high, so that a capture after a scan load is seen to run
+with both domains out of reset. The trace finds the synchronizers of
+``core_rst_n`` and ``ring_rst_n``: every flop whose D pin the pin reaches
+through buffers and inverters is a first stage, and the flops of the same
+instance that a stage's QN reaches in the same way are the next stages. On
+the current RTL these are the three stages of ``u_core_reset_sync``, the two
+of ``u_ring_reset_sync`` and the two of the ring crossing's synchronizer of
+the ring reset pin. The bench watches the QN net of every stage, takes four
+more edges after the capture edge, and then knows the level that each stage
+holds with its pin high. Each stage must hold that level already at the
+capture edge and still after it, or the check fails and names the reset pin
+and the stage. The level is read from the simulation rather than worked out
+from the netlist, so the check does not depend on how synthesis mapped the
+synchronizer.
 
 Icarus starts every flop unknown, so there a chain must also give its first
 known output after exactly its traced length. Verilator has two states and
@@ -423,6 +441,10 @@ Case                                                Expected failure
 ``tests/cases/check_scan/``                         the tile's chains without chain 7, so eight
 ``tile_chains_without_7.txt``                       chains of the placed top reach a tile chain that
                                                     the list lacks
+``gen_reset_ties_low.tcl``                          the placed top's netlist with every scan tie that
+(``tests/cases/check_scan/``)                       holds a reset synchronizer stage high made low,
+                                                    so both resets are held at the first capture
+                                                    edge
 ``gen_heavy_spef.tcl``                              the placed tile's parasitics with every
 (``tests/cases/check_timing/``)                     capacitance twenty times as large, written into
                                                     ``build/checks/cases/``, so the flat top misses
