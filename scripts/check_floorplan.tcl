@@ -364,8 +364,38 @@ proc is_flop {inst} {
   return [expr {[is_scan_flop $inst] || [is_plain_flop $inst]}]
 }
 
+# Flops whose D pin a flop's output reaches through repeaters
+proc driven_flops {inst} {
+  set output [$inst findITerm QN]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm Q]
+  }
+  set found {}
+  set nets [list [$output getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[is_flop $load] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found $load
+      } elseif {[is_repeater $load]} {
+        lappend nets [[output_iterm $load] getNet]
+      }
+    }
+  }
+  return $found
+}
+
 # Find the synchronizer stages: each first stage by the name that mxu_sync
-# gives it, each second stage as the flop that a first stage drives
+# gives it, each second stage as the flop that a first stage drives, and
+# each further stage as a flop of the same instance (the name up to its last
+# /) that a second stage drives, as the core reset's delay register is
 proc synchronizer_stages {cells} {
   set stages [dict create]
   foreach inst $cells {
@@ -373,25 +403,12 @@ proc synchronizer_stages {cells} {
       continue
     }
     dict set stages $inst 1
-    set output [$inst findITerm QN]
-    if {$output eq "NULL"} {
-      set output [$inst findITerm Q]
-    }
-    set nets [list [$output getNet]]
-    while {[llength $nets] > 0} {
-      set nets [lassign $nets net]
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set load [$iterm getInst]
-        if {[is_flop $load] && [[$iterm getMTerm] getName] eq "D"} {
-          dict set stages $load 1
-        } elseif {[is_repeater $load]} {
-          lappend nets [[output_iterm $load] getNet]
+    set path [file dirname [$inst getName]]
+    foreach second [driven_flops $inst] {
+      dict set stages $second 1
+      foreach further [driven_flops $second] {
+        if {$path ne "." && [file dirname [$further getName]] eq $path} {
+          dict set stages $further 1
         }
       }
     }
