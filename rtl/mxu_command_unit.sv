@@ -21,7 +21,6 @@ module mxu_command_unit
   output logic [7:0]  alloc_tag,
   input  logic [2:0]  alloc_index,
   input  logic [3:0]  window_count,
-  input  logic        window_pop,
 
   output logic        head_valid,
   output logic [2:0]  head_index,
@@ -149,7 +148,9 @@ module mxu_command_unit
   end
 
   assign count_next = count + 3'(queue_write) - 3'(head_pop);
-  assign window_next = window_count + 4'(accept) - 4'(window_pop);
+  // An entry that the status port frees at this edge counts only from the
+  // next one, which keeps cmd_sts_ready off the path to cmd_ready.
+  assign window_next = window_count + 4'(accept);
 
   // Ready falls while the queue or the window could not take a word offered
   // at the next edge as well as the one that may be taken at this edge.

@@ -11,7 +11,6 @@ module mxu_status_fifo
   input  logic [7:0]          alloc_tag,
   output logic [2:0]          alloc_index,
   output logic [3:0]          count,
-  output logic                pop,
 
   input  logic                start_valid,
   input  logic [2:0]          start_index,
@@ -62,6 +61,8 @@ module mxu_status_fifo
   logic [3:0]          check_count;
   logic [3:0]          waiting;
   logic                check_advance;
+  logic                advance;
+  logic                pop;
 
   assign alloc_index = write_pointer;
 
@@ -135,7 +136,8 @@ module mxu_status_fifo
   assign status_full = waiting >= 4'(STATUS_WORDS);
 
   // send the status
-  assign pop = (!cmd_sts_valid || cmd_sts_ready) && (count != 4'd0) && done[read_pointer];
+  assign advance = !cmd_sts_valid || cmd_sts_ready;
+  assign pop = advance && (count != 4'd0) && done[read_pointer];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,8 +149,11 @@ module mxu_status_fifo
     end
   end
 
+  // The data register loads at every edge at which the port advances, so
+  // that cmd_sts_ready reaches its enable through one gate. Without a status
+  // to send, valid falls and the data is not looked at.
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (advance) begin
       cmd_sts_data <= {3'd0, tile[read_pointer], code[read_pointer], tag[read_pointer]};
     end
   end

@@ -58,7 +58,6 @@ module mxu_top
   logic [7:0]          alloc_tag;
   logic [2:0]          alloc_index;
   logic [3:0]          window_count;
-  logic                window_pop;
   logic                start_valid;
   logic [SET_BITS-1:0] start_slot;
   logic                reject_valid;
@@ -233,7 +232,6 @@ module mxu_top
     .alloc_tag      (alloc_tag),
     .alloc_index    (alloc_index),
     .window_count   (window_count),
-    .window_pop     (window_pop),
     .head_valid    (head_valid),
     .head_index    (head_index),
     .head_buffer   (head_buffer),
@@ -255,7 +253,6 @@ module mxu_top
     .alloc_tag      (alloc_tag),
     .alloc_index    (alloc_index),
     .count          (window_count),
-    .pop            (window_pop),
     .start_valid    (start_valid),
     .start_index    (head_index),
     .start_set      (start_slot),
