@@ -111,7 +111,8 @@ rejected at decode takes no queue entry, only its place in the status order.
 The order window holds eight commands. A command takes its entry at the edge
 after the one that takes it from the port, and frees it at the edge that loads
 its status into ``cmd_sts_data``. ``cmd_ready`` is low while the window could
-not take one more command. A status that waits in ``cmd_sts_data`` for
+not take one more command, and an entry freed at an edge counts for it from
+the next edge. A status that waits in ``cmd_sts_data`` for
 ``cmd_sts_ready`` holds no entry, so up to nine commands can be outstanding,
 from the edge that takes them until the edge at which their status moves.
 

@@ -112,7 +112,8 @@ entry and four more, so five commands that pass decode can wait for the
 sequencer. The window has eight entries, which cover the queue, the results
 in the sets and the statuses that wait for the status register. ``cmd_ready``
 falls when either could not take a command at the next edge as well as one
-taken at this edge.
+taken at this edge. A window entry freed at this edge is not counted until
+the next, so that ``cmd_sts_ready`` stays off the path to ``cmd_ready``.
 
 The window keeps the command order. The sequencer marks an entry started or
 rejected, the check unit writes the result code, and the drain collector
