@@ -22,9 +22,9 @@ module mxu_top_drain_tb;
       $display("[%0.1f ns] drain requests: ERROR %s", $realtime, text);
   endfunction
 
-  // A drain ends with the beat that carries dr_last. The next check starts
-  // only after it has moved, so every data word request on the tile pins up
-  // to that edge belongs to the drain that it ends.
+  // A drain ends at the edge at which the beat that carries dr_last moves. The
+  // next check starts only after that edge, so every data word request on the
+  // tile pins up to it belongs to the drain that it ends.
   always @(posedge bench.core_clk) begin
     if (bench.core_rst_n !== 1'b1) begin
       asked = '0;
@@ -45,8 +45,8 @@ module mxu_top_drain_tb;
         end
       end
 
-      // close the drain at its last beat
-      if (bench.dr_valid === 1'b1 && bench.dr_last === 1'b1) begin
+      // close the drain when its last beat moves
+      if (bench.dr_valid === 1'b1 && bench.dr_ready === 1'b1 && bench.dr_last === 1'b1) begin
         drains++;
         for (int tile = 0; tile < TILE_COUNT; tile++) begin
           if (asked[tile] != '1)
@@ -56,6 +56,41 @@ module mxu_top_drain_tb;
         asked = '0;
         set_known = 0;
       end
+    end
+  end
+
+  // Start the resets run from a power-up state in which the ring reset
+  // synchronizer still reads high and the ring node holds a whole frame that
+  // writes 0x00000003 to INJECT. The node raises it at its second edge, before
+  // the reset reaches it. The pin byte comes from the run's seed.
+  initial begin
+    string test;
+    int seed;
+    bit [7:0] pin_byte;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("test=%s", test) && test == "resets") begin
+      pin_byte = $random(seed);
+      bench.dut.u_ring_reset_sync.u_sync.stage1 = 1'b1;
+      bench.dut.u_ring_reset_sync.u_sync.stage2 = 1'b1;
+      bench.dut.u_ring_node.in_valid = 1'b1;
+      bench.dut.u_ring_node.in_data = pin_byte;
+      bench.dut.u_ring_node.aligned = 1'b1;
+      bench.dut.u_ring_node.byte_count = 4'd7;
+      bench.dut.u_ring_node.check_sum = pin_byte;
+      bench.dut.u_ring_node.delay = '0;
+      bench.dut.u_ring_node.delay[7] = 8'h00;
+      bench.dut.u_ring_node.delay[6] = 8'h02;
+      bench.dut.u_ring_node.delay[5] = 8'h04;
+      bench.dut.u_ring_node.delay[4] = 8'h03;
+      bench.dut.u_ring_crossing.request = 1'b0;
+      bench.dut.u_ring_crossing.acknowledge = 1'b0;
+      bench.dut.u_ring_crossing.u_request_sync.stage1 = 1'b0;
+      bench.dut.u_ring_crossing.u_request_sync.stage2 = 1'b0;
+      bench.dut.u_ring_crossing.u_acknowledge_sync.stage1 = 1'b0;
+      bench.dut.u_ring_crossing.u_acknowledge_sync.stage2 = 1'b0;
+      $display("[%0.1f ns] power-up state: ring reset synchronizer high, ring node holding a write of 0x00000003 to INJECT",
+               $realtime);
     end
   end
 

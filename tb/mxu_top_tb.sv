@@ -12,11 +12,15 @@ module mxu_top_tb;
   localparam int RING_RESET_TAKES_CYCLES = 3;
   localparam int ERROR_LIMIT = 25;
 
-  // Ready high at edge n lets a word move at edge n + 2 on the status and drain ports.
-  localparam int READY_LATENCY = 2;
+  // Edge f samples core_rst_n low first and the synchronized reset clears the top at f + 2.
+  // cmd_ready and ld_ready are already low at that edge, so the bench sees them low one
+  // negedge before the other outputs.
+  localparam int READY_CLOSES_CYCLES = 2;
 
-  // One word more than can still arrive, so that a sink emptied at every edge keeps ready high.
-  localparam int SINK_WORDS = READY_LATENCY + 1;
+  // Power-up timing of the resets run: both reset pins fall a quarter period before the
+  // third core edge, and the first ring edge comes at 9.9 ns.
+  localparam real POWER_UP_RESET_PERIODS = 2.25;
+  localparam real POWER_UP_RING_PHASE_NS = 4.9;
 
   // latencies after K steps, from the edge that takes the first beat of the panel
   localparam int FIRST_BEAT_LATENCY = 38;
@@ -31,7 +35,7 @@ module mxu_top_tb;
   string test_name;
   bit trace;
   int unsigned seed;
-  int sink_space;
+  bit power_up;
   real core_period_ns;
   real ring_phase_ns;
   longint watchdog_cycles;
@@ -162,6 +166,9 @@ module mxu_top_tb;
   longint fill_start_cycle;
   longint commands_accepted;
   mxu_command accepted[$];
+  bit record_takes;
+  longint command_edges[$];
+  longint load_edges[$];
 
   // sinks
   int status_ready_percent;
@@ -190,6 +197,7 @@ module mxu_top_tb;
   real core_reset_fall_time;
   real core_reset_rise_time;
   bit core_flushed;
+  bit offers_across_reset;
 
   // fault monitor
   bit fault_before;
@@ -201,97 +209,139 @@ module mxu_top_tb;
   always @(posedge core_clk)
     core_cycle <= core_cycle + 1;
 
-  // Status and drain sinks hold SINK_WORDS words and empty at a random rate. Ready is
-  // raised only when every word that may still arrive fits, one word for each ready edge
-  // still in flight plus one for the new edge. A space below READY_LATENCY makes the sink
-  // count fewer edges in flight than the interface has.
+  // Status and drain sinks take a word at each edge at which valid and ready are both
+  // high. Ready is held high, drawn at random for each edge, or follows a fixed pattern.
   class port_sink;
     string name;
     string valid_name;
     string ready_name;
-    int space;
-    int fill;
-    int most_fill;
-    int empty_percent;
-    bit ready_level[$];
+    int pattern_high;
+    int pattern_low;
+    longint pattern_start;
+    bit ready;
+    bit waiting;
+    logic [255:0] waiting_data;
+    logic waiting_last;
     longint words;
-    longint late_words;
-    longint limit_words;
-    longint full_edges;
+    longint held_words;
+    longint waiting_edges;
+    longint broken_holds;
 
     function new(string name, string valid_name, string ready_name);
       this.name = name;
       this.valid_name = valid_name;
       this.ready_name = ready_name;
-      space = READY_LATENCY;
-      fill = 0;
-      most_fill = 0;
-      empty_percent = 100;
+      pattern_high = 0;
+      pattern_low = 0;
+      pattern_start = 0;
+      ready = 0;
+      waiting = 0;
       words = 0;
-      late_words = 0;
-      limit_words = 0;
-      full_edges = 0;
-      repeat (READY_LATENCY)
-        ready_level.push_back(0);
+      held_words = 0;
+      waiting_edges = 0;
+      broken_holds = 0;
     endfunction
 
-    // empty one word at this edge, at the set rate
-    function void empty();
-      if (fill > 0 && (empty_percent >= 100 || $urandom_range(99) < empty_percent))
-        fill--;
+    // ready high at 'high' edges and low at the next 'low', from the given edge on; 0 ends it
+    function void set_pattern(int high, int low, longint first_edge);
+      pattern_high = high;
+      pattern_low = low;
+      pattern_start = first_edge;
     endfunction
 
-    // take the word that moves at this edge
-    function void take();
-      words++;
-      if (!ready_level[READY_LATENCY - 1])
-        error($sformatf("%s high although %s was low %0d edges before", valid_name, ready_name, READY_LATENCY));
-      if (fill >= SINK_WORDS) begin
-        error($sformatf("%s sink overflow: a word arrived with %0d of %0d words held (sink space %0d)", name, fill,
-                        SINK_WORDS, space));
-        return;
-      end
-      fill++;
-      if (fill > most_fill)
-        most_fill = fill;
-      if (fill == SINK_WORDS)
-        full_edges++;
-      if (!ready_level[0])
-        late_words++;
-      if (!ready_level[0] && fill == SINK_WORDS)
-        limit_words++;
-    endfunction
-
-    // drive ready for this edge from the fill and the ready edges in flight
-    function bit next_ready(int ready_percent);
-      bit wanted;
-      bit ready;
-      int arriving;
-      wanted = $urandom_range(99) < ready_percent;
-      arriving = 1;
-      for (int n = 0; n < space - 1 && n < READY_LATENCY; n++)
-        arriving += ready_level[n];
-      ready = wanted && SINK_WORDS - fill >= arriving;
-      ready_level.push_front(ready);
-      void'(ready_level.pop_back());
+    // drive ready for the coming edge
+    function bit next_ready(int ready_percent, longint next_edge);
+      if (pattern_high > 0)
+        ready = (next_edge - pattern_start) % (pattern_high + pattern_low) < pattern_high;
+      else
+        ready = $urandom_range(99) < ready_percent;
       return ready;
     endfunction
 
+    // A word offered at the last edge with ready low is still offered, unchanged. Only the
+    // first few are printed, so that a sink that loses every word still reaches its counts.
+    function void check_hold(logic valid, logic [255:0] data, logic last);
+      if (!waiting)
+        return;
+      check_count++;
+      if (valid === 1'b1 && data === waiting_data && last === waiting_last)
+        return;
+      broken_holds++;
+      if (broken_holds > 3)
+        return;
+      if (valid !== 1'b1)
+        error($sformatf("%s fell while a word was offered and %s was low at the last edge", valid_name,
+                        ready_name));
+      else
+        error($sformatf("%s word changed while offered with %s low at the last edge: last %b data %0h, then last %b data %0h",
+                        name, ready_name, waiting_last, waiting_data, last, data));
+    endfunction
+
+    // note the word offered at the coming edge; 1 when it moves
+    function bit offer(logic valid, logic [255:0] data, logic last);
+      bit moves;
+      moves = valid === 1'b1 && ready;
+      if (moves) begin
+        words++;
+        if (waiting)
+          held_words++;
+      end
+      waiting = valid === 1'b1 && !ready;
+      if (waiting)
+        waiting_edges++;
+      waiting_data = data;
+      waiting_last = last;
+      return moves;
+    endfunction
+
+    // the reset drops a word on offer
+    function void forget();
+      waiting = 0;
+    endfunction
+
     function string summary();
-      return $sformatf("%s sink: %0d words, %0d after ready fell, %0d of them into the last free word, full at %0d edges",
-                       name, words, late_words, limit_words, full_edges);
+      return $sformatf("%s sink: %0d words, %0d of them taken after waiting with %s low, %0d edges with a word waiting, %0d words withdrawn or changed while waiting",
+                       name, words, held_words, ready_name, waiting_edges, broken_holds);
     endfunction
   endclass
 
   port_sink status_buffer;
   port_sink drain_buffer;
 
+  // from the edge that the synchronized reset clears, while the outputs stay cleared
+  function automatic bit core_reset_taken();
+    return core_rst_n !== 1'b1 && core_cycle >= core_reset_fall + RESET_TAKES_CYCLES;
+  endfunction
+
+  // from edge f + 2 of a core reset until ready may rise again after it
+  function automatic bit core_ports_closed();
+    return core_cycle >= core_reset_fall + READY_CLOSES_CYCLES && (core_rst_n !== 1'b1 || core_cycle <= core_reset_rise + 2);
+  endfunction
+
+  // a status is offered only after the last beat of its result has moved
+  function automatic void status_offer_check();
+    mxu_command command;
+    if (model.status_pointer >= model.commands.size())
+      return;
+    command = model.commands[model.status_pointer];
+    check_count++;
+    if (command.state == CMD_READY && command.beats_seen != 32)
+      error($sformatf("status %04x offered for command %0d (tag %02x) after %0d of 32 drain beats", cmd_sts_data,
+                      command.index, command.tag, command.beats_seen));
+  endfunction
+
   // status sink: check order and code of every word taken
   function automatic void status_sink();
     mxu_command command;
-    status_buffer.empty();
-    if (core_checks_on && cmd_sts_valid === 1'b1) begin
-      status_buffer.take();
+    cmd_sts_ready = status_buffer.next_ready(status_ready_percent, core_cycle + 1);
+    if (!core_checks_on || core_reset_taken()) begin
+      status_buffer.forget();
+      return;
+    end
+    status_buffer.check_hold(cmd_sts_valid, cmd_sts_data, 1'b0);
+    if (cmd_sts_valid === 1'b1 && !status_buffer.waiting)
+      status_offer_check();
+    if (status_buffer.offer(cmd_sts_valid, cmd_sts_data, 1'b0)) begin
       if (!model.status_seen(cmd_sts_data, command)) begin
         error(model.error_text);
       end else begin
@@ -311,7 +361,6 @@ module mxu_top_tb;
         end
       end
     end
-    cmd_sts_ready = status_buffer.next_ready(status_ready_percent);
   endfunction
 
   // drain sink: compare every beat taken with the model
@@ -319,11 +368,17 @@ module mxu_top_tb;
     mxu_command command;
     beat_t next_beat;
     bit next_known;
-    drain_buffer.empty();
-    if (core_checks_on && dr_valid === 1'b1) begin
+    dr_ready = drain_buffer.next_ready(drain_ready_percent, core_cycle + 1);
+    if (!core_checks_on || core_reset_taken()) begin
+      drain_buffer.forget();
+      return;
+    end
+    drain_buffer.check_hold(dr_valid, dr_data, dr_last);
+    if (dr_valid !== 1'b1 && dr_last === 1'b1)
+      error("dr_last high without dr_valid");
+    if (drain_buffer.offer(dr_valid, dr_data, dr_last)) begin
       last_drain_data = dr_data;
       last_drain_known = core_rst_n;
-      drain_buffer.take();
       command = model.drain_head();
       if (!model.drain_beat(dr_data, dr_last)) begin
         error(model.error_text);
@@ -346,13 +401,11 @@ module mxu_top_tb;
           last_beat_depth.push_back(command.depth);
         end
       end
-    end else if (core_checks_on && dr_last === 1'b1) begin
-      error("dr_last high without dr_valid");
     end
 
     // The drain output register is loaded only while the beat FIFO holds a beat, so
     // between beats dr_data keeps the last beat or already shows the next one.
-    if (core_checks_on && core_rst_n && dr_valid !== 1'b1 && last_drain_known) begin
+    if (core_rst_n && dr_valid !== 1'b1 && last_drain_known) begin
       command = model.drain_head();
       next_known = command != null && command.state == CMD_READY;
       if (next_known)
@@ -361,7 +414,6 @@ module mxu_top_tb;
       if (dr_data !== last_drain_data && !(next_known && dr_data === next_beat))
         error($sformatf("dr_data changed between beats to %064x, neither the last beat nor the next", dr_data));
     end
-    dr_ready = drain_buffer.next_ready(drain_ready_percent);
   endfunction
 
   // command source: hold each word until it is taken
@@ -378,6 +430,11 @@ module mxu_top_tb;
     if (!cmd_valid)
       cmd_data = {$urandom(), $urandom()};
     if (cmd_valid && cmd_ready === 1'b1) begin
+      if (core_ports_closed())
+        error($sformatf("command %016x taken at edge f+%0d of a core reset, with the top in reset", cmd_data,
+                        core_cycle - core_reset_fall));
+      if (record_takes)
+        command_edges.push_back(core_cycle + 1);
       command_taken = 1;
       commands_accepted++;
       accepted.push_back(model.accept_command(cmd_data, core_cycle + 1));
@@ -404,6 +461,11 @@ module mxu_top_tb;
       ld_last = $urandom_range(1);
     end
     if (ld_valid && ld_ready === 1'b1) begin
+      if (core_ports_closed())
+        error($sformatf("load beat taken at edge f+%0d of a core reset, with the top in reset",
+                        core_cycle - core_reset_fall));
+      if (record_takes)
+        load_edges.push_back(core_cycle + 1);
       load_taken = 1;
       load_beats_accepted++;
       if (model.filling == null)
@@ -418,9 +480,13 @@ module mxu_top_tb;
 
   // port levels while the core domain is in reset
   function automatic void reset_monitor();
-    if (!core_rst_n && core_cycle >= core_reset_fall + RESET_TAKES_CYCLES) begin
+    if (!core_rst_n && core_cycle >= core_reset_fall + READY_CLOSES_CYCLES) begin
       if (cmd_ready !== 1'b0 || ld_ready !== 1'b0)
-        error($sformatf("ready high in core reset: cmd_ready %b ld_ready %b", cmd_ready, ld_ready));
+        error($sformatf("ready high at edge f+%0d of a core reset (f samples core_rst_n low first): cmd_ready %b ld_ready %b",
+                        core_cycle - core_reset_fall, cmd_ready, ld_ready));
+      check_count++;
+    end
+    if (!core_rst_n && core_cycle >= core_reset_fall + RESET_TAKES_CYCLES) begin
       if (cmd_sts_valid !== 1'b0 || dr_valid !== 1'b0 || dr_last !== 1'b0 || fault !== 1'b0)
         error($sformatf("output high in core reset: cmd_sts_valid %b dr_valid %b dr_last %b fault %b",
                         cmd_sts_valid, dr_valid, dr_last, fault));
@@ -562,14 +628,16 @@ module mxu_top_tb;
     // empty the bench's view of the core domain once the reset has taken
     function void core_flush();
       model.reset_core();
-      command_queue.delete();
-      load_queue.delete();
-      load_last_queue.delete();
       accepted.delete();
-      cmd_valid = 0;
-      ld_valid = 0;
-      command_taken = 0;
-      load_taken = 0;
+      if (!offers_across_reset) begin
+        command_queue.delete();
+        load_queue.delete();
+        load_last_queue.delete();
+        cmd_valid = 0;
+        ld_valid = 0;
+        command_taken = 0;
+        load_taken = 0;
+      end
       fault_before = 0;
       core_flushed = 1;
       predicted_buffer = 0;
@@ -596,6 +664,39 @@ module mxu_top_tb;
       core_reset_rise_time = $realtime;
       last_drain_known = 0;
       model.core_in_reset = 0;
+    endtask
+
+    // both reset pins high from power-up, falling together, each held for its minimum length
+    task power_up_resets();
+      note("resets: both resets at their minimum lengths from the power-up state, with no ring frame");
+      #(POWER_UP_RESET_PERIODS * core_period_ns);
+      core_rst_n = 0;
+      ring_rst_n = 0;
+      core_reset_fall = core_cycle;
+      core_reset_fall_time = $realtime;
+      ring_reset_fall = ring_cycle;
+      last_drain_known = 0;
+      model.core_in_reset = 1;
+      fork
+        begin
+          core_cycles(RESET_TAKES_CYCLES);
+          core_flush();
+        end
+      join_none
+      fork
+        begin
+          #(CORE_RESET_CYCLES * core_period_ns);
+          core_rst_n = 1;
+          core_reset_rise = core_cycle;
+          core_reset_rise_time = $realtime;
+          model.core_in_reset = 0;
+        end
+        begin
+          #(RING_RESET_CYCLES * RING_PERIOD_NS);
+          ring_rst_n = 1;
+          ring_reset_rise = ring_cycle;
+        end
+      join
     endtask
 
     task ring_reset(int length);
@@ -822,9 +923,10 @@ module mxu_top_tb;
       drain_ready_percent = drain_ready;
     endfunction
 
-    function void sink_setting(int status_empty, int drain_empty);
-      status_buffer.empty_percent = status_empty;
-      drain_buffer.empty_percent = drain_empty;
+    // fixed ready patterns from the next edge on, high edges then low edges; 0 high edges ends a pattern
+    function void ready_pattern(int status_high, int status_low, int drain_high, int drain_low);
+      status_buffer.set_pattern(status_high, status_low, core_cycle + 1);
+      drain_buffer.set_pattern(drain_high, drain_low, core_cycle + 1);
     endfunction
 
     // compare the registers with the model in a quiet state
@@ -1103,16 +1205,21 @@ module mxu_top_tb;
     endfunction
 
     task run_backpressure();
-      int status_empty;
-      int drain_empty;
+      longint first_beats;
+      longint first_statuses;
 
-      // Every phase empties both sinks at a random rate, so ready also falls when a
-      // sink is full and the two words still in flight must fit.
-      status_empty = $urandom_range(70, 20);
-      drain_empty = $urandom_range(70, 20);
-      note($sformatf("backpressure: sinks of %0d words emptied at %0d%% (status) and %0d%% (drain) of edges",
-                     SINK_WORDS, status_empty, drain_empty));
-      sink_setting(status_empty, drain_empty);
+      // ready in pairs of edges from reset
+      note("backpressure: ready high at two edges and low at the next two on both sinks, four K = 4 results on buffers 0, 1, 0, 1, every beat and status taken unchanged");
+      traffic_setting(0, 0, 100, 100);
+      ready_pattern(2, 2, 2, 2);
+      first_beats = beats_seen;
+      first_statuses = statuses_seen;
+      queue_stream(4, 4, 16'hFFFF, 16'hFFFF, 0);
+      wait_quiet(2000, "ready in pairs of edges");
+      expect_true(beats_seen - first_beats == 128 && statuses_seen - first_statuses == 4,
+                  $sformatf("ready in pairs of edges: %0d of 128 beats and %0d of 4 statuses taken",
+                            beats_seen - first_beats, statuses_seen - first_statuses));
+      ready_pattern(0, 0, 0, 0);
 
       note("backpressure: random gaps on commands and loads, random ready on status and drain");
       traffic_setting(30, 30, 50, 50);
@@ -1144,20 +1251,20 @@ module mxu_top_tb;
         queue_stream(1, $urandom_range(64, 1), random_mask(), random_mask(), $urandom_range(2));
       wait_quiet(20000, "random ready");
 
-      // hold ready by the fill alone
-      note("backpressure: both sinks keep ready high whenever the words in flight fit, status words in bursts");
+      // fixed patterns
+      note("backpressure: status ready one edge in three and drain ready three edges in four, status words in bursts");
       traffic_setting(0, 0, 100, 100);
-      sink_setting($urandom_range(35, 15), drain_empty);
+      ready_pattern(1, 2, 3, 1);
       queue_stream(3, $urandom_range(16, 1), 16'hFFFF, 16'hFFFF, 0);
       queue_status_burst(32);
       queue_stream(2, $urandom_range(16, 1), random_mask(), random_mask(), 1);
-      wait_quiet(20000, "sinks at their fill");
+      wait_quiet(20000, "fixed ready patterns");
+      ready_pattern(0, 0, 0, 0);
 
       note($sformatf("backpressure: %s", status_buffer.summary()));
       note($sformatf("backpressure: %s", drain_buffer.summary()));
-      expect_true(status_buffer.limit_words > 0, "no status word arrived after ready fell into the last free word");
-      expect_true(drain_buffer.limit_words > 0, "no drain beat arrived after ready fell into the last free word");
-      sink_setting(100, 100);
+      expect_true(status_buffer.held_words > 0, "no status word was taken after waiting with cmd_sts_ready low");
+      expect_true(drain_buffer.held_words > 0, "no drain beat was taken after waiting with dr_ready low");
       check_quiet_registers("backpressure");
     endtask
 
@@ -1182,12 +1289,81 @@ module mxu_top_tb;
       queue_stream(1, $urandom_range(8, 1), 16'hFFFF, 16'hFFFF, 0);
     endtask
 
+    // An idle design with fault high, and a command and a load beat offered from edge f of a
+    // core reset on. The fall of fault after edge f + 2 shows the reset edge at the pins.
+    task reset_under_offers();
+      longint fall;
+      bit fault_at_edge[2];
+      string taken;
+
+      note("resets: a command and a load beat offered from edge f of a core reset and held until taken, with the design idle and fault high, none taken from edge f+2 until the reset ends");
+      traffic_setting(0, 0, 100, 100);
+      raise_fault();
+      wait_quiet(4000, "double failure before the reset");
+      expect_true(fault === 1'b1, "fault low after a double failure");
+      ring_sync();
+
+      // queue a fill for buffer 0 and commands on it, offered from the negedge before edge f
+      fall = core_cycle + 2;
+      command_release_cycle = fall;
+      load_release_cycle = fall;
+      offers_across_reset = 1;
+      queue_fill(8, 0);
+      for (int n = 0; n < 4; n++)
+        queue_command(0, n < 3, 2, 16'hFFFF, 16'hFFFF);
+      command_edges.delete();
+      load_edges.delete();
+      record_takes = 1;
+      while (core_cycle < fall - 1)
+        @(negedge core_clk);
+      fork
+        core_reset(CORE_RESET_CYCLES);
+        begin
+          while (core_cycle < fall + 2)
+            @(negedge core_clk);
+          fault_at_edge[0] = fault === 1'b1;
+          @(negedge core_clk);
+          fault_at_edge[1] = fault === 1'b1;
+        end
+      join
+      expect_true(core_reset_fall == fall, "the core reset did not start at the planned edge");
+      expect_true(fault_at_edge[0] && !fault_at_edge[1],
+                  $sformatf("fault %0b after edge f+1 and %0b after edge f+2 of the core reset, not 1 and 0",
+                            fault_at_edge[0], fault_at_edge[1]));
+      wait_quiet(4000, "results after the reset under offers");
+      record_takes = 0;
+      offers_across_reset = 0;
+      command_release_cycle = 0;
+      load_release_cycle = 0;
+
+      // list the edges of the takes
+      taken = "";
+      foreach (command_edges[n])
+        taken = {taken, $sformatf(" f+%0d", command_edges[n] - fall - 1)};
+      note($sformatf("resets: commands taken at edges%s", taken));
+      taken = "";
+      foreach (load_edges[n])
+        taken = {taken, $sformatf(" f+%0d", load_edges[n] - fall - 1)};
+      note($sformatf("resets: load beats taken at edges%s", taken));
+      check_after_core_reset("reset under offers");
+    endtask
+
     task run_resets();
       longint start;
       longint offset;
       bit [31:0] data;
       bit [7:0] first_bytes[$];
       bit [7:0] second_bytes[$];
+
+      // The run began with both resets at their minimum lengths from the power-up state.
+      note("resets: after the power-up resets INJECT reads 0 and a K = 8 result on buffer 0 is correct");
+      ring_check(REG_INJECT);
+      ring_sync();
+      queue_stream(1, 8, 16'hFFFF, 16'hFFFF, 0);
+      wait_quiet(2000, "result after the power-up resets");
+      check_after_core_reset("power-up resets");
+
+      reset_under_offers();
 
       // core reset alone
       for (int round = 0; round < 3; round++) begin
@@ -2498,10 +2674,14 @@ module mxu_top_tb;
     // first run
     task start();
       // first reset of both domains at the minimum lengths
-      fork
-        core_reset(CORE_RESET_CYCLES);
-        ring_reset(RING_RESET_CYCLES);
-      join
+      if (power_up) begin
+        power_up_resets();
+      end else begin
+        fork
+          core_reset(CORE_RESET_CYCLES);
+          ring_reset(RING_RESET_CYCLES);
+        join
+      end
       core_checks_on = 1;
       ring_checks_on = 1;
       ring_cycles(2);
@@ -2530,6 +2710,9 @@ module mxu_top_tb;
                      fault_statuses, rejected_statuses, check_count, error_count));
       note(status_buffer.summary());
       note(drain_buffer.summary());
+      expect_true(status_buffer.broken_holds == 0 && drain_buffer.broken_holds == 0,
+                  $sformatf("%0d status words and %0d drain beats withdrawn or changed while waiting",
+                            status_buffer.broken_holds, drain_buffer.broken_holds));
       if (error_count == 0 && check_count > 0)
         $display("BENCH PASS");
       else
@@ -2583,6 +2766,8 @@ module mxu_top_tb;
     core_reset_fall = 0;
     core_reset_rise = 0;
     core_flushed = 0;
+    offers_across_reset = 0;
+    record_takes = 0;
     fault_before = 0;
     fault_clear_window = 0;
     clears_outstanding = 0;
@@ -2607,25 +2792,21 @@ module mxu_top_tb;
     trace = $test$plusargs("trace");
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    sink_space = READY_LATENCY;
-    void'($value$plusargs("sink_space=%d", sink_space));
-    status_buffer.space = sink_space;
-    drain_buffer.space = sink_space;
-    if ($value$plusargs("status_sink_space=%d", sink_space))
-      status_buffer.space = sink_space;
-    if ($value$plusargs("drain_sink_space=%d", sink_space))
-      drain_buffer.space = sink_space;
+    power_up = test_name == "resets";
+    if (power_up) begin
+      core_rst_n = 1;
+      ring_rst_n = 1;
+    end
     core_period_ns = 1.0;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($urandom(seed));
     ring_phase_ns = 0.23 + 0.1 * $urandom_range(90);
+    if (power_up)
+      ring_phase_ns = POWER_UP_RING_PHASE_NS;
     model = new();
     model.trace = trace;
     note($sformatf("run %s, seed %0d, core_clk %0.3f ns, ring_clk %0.1f ns at phase %0.2f ns", test_name, seed,
                    core_period_ns, RING_PERIOD_NS, ring_phase_ns));
-    if (status_buffer.space != READY_LATENCY || drain_buffer.space != READY_LATENCY)
-      note($sformatf("sink space %0d (status) and %0d (drain), the interface needs %0d", status_buffer.space,
-                     drain_buffer.space, READY_LATENCY));
 
     // start both clocks
     fork
