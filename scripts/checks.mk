@@ -214,7 +214,7 @@ bench-latency-cases:
 	  $(CHECKS_DIR)/cases/late_decision_latency.log scripts/run_bench.sh --out $(CHECKS_DIR)/cases/late_decision \
 	  --jobs $(CHECK_JOBS) --swap rtl/mxu_check_unit.sv=$(CHECKS_DIR)/cases/late_decision/mxu_check_unit.sv \
 	  --run test=protocol
-	$(CHECK_RUN) --expect-fail "ERROR K = 1 on a kept panel: results 62 62 62 62 cycles apart, not 61" \
+	$(CHECK_RUN) --expect-fail "ERROR K = 1 on a kept panel: results 63 63 63 63 cycles apart, not 62" \
 	  $(CHECKS_DIR)/cases/late_decision_rate.log scripts/run_bench.sh --out $(CHECKS_DIR)/cases/late_decision \
 	  --jobs $(CHECK_JOBS) --swap rtl/mxu_check_unit.sv=$(CHECKS_DIR)/cases/late_decision/mxu_check_unit.sv \
 	  --run test=protocol

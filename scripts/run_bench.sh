@@ -66,12 +66,14 @@ throttle() {
   done
 }
 
-# Start every run, each with its own log
+# Start every run, each with its own log and from a random register state
+# drawn from the run's seed
 for run in "${runs[@]}"; do
   name=$(echo "$run" | tr -d '+' | tr ' ' ',')
+  seed=$(echo "+$run" | sed -n 's/.*+seed=\([0-9][0-9]*\).*/\1/p')
   throttle
   echo "bench: starting $name"
-  "$bench" +$run +period_ns=1 > "$out/run.$name.log" 2>&1 &
+  "$bench" +$run +period_ns=1 +verilator+rand+reset+2 +verilator+seed+"${seed:-1}" > "$out/run.$name.log" 2>&1 &
 done
 wait
 

@@ -9,12 +9,13 @@ module mxu_top_drain_tb;
 
   mxu_top_tb bench ();
 
-  bit [TILE_COUNT-1:0][DATA_WORDS-1:0] asked;
-  bit [SET_BITS-1:0] drain_set;
-  bit set_known;
-  longint drains;
-  longint requests;
-  int errors;
+  bit [TILE_COUNT-1:0][DATA_WORDS-1:0] asked = '0;
+  bit [SET_BITS-1:0] drain_set = '0;
+  bit set_known = 0;
+  bit reset_seen = 0;
+  longint drains = 0;
+  longint requests = 0;
+  int errors = 0;
 
   function automatic void error(string text);
     errors++;
@@ -24,11 +25,13 @@ module mxu_top_drain_tb;
 
   // A drain ends at the edge at which the beat that carries dr_last moves. The
   // next check starts only after that edge, so every data word request on the
-  // tile pins up to it belongs to the drain that it ends.
+  // tile pins up to it belongs to the drain that it ends. Nothing is judged
+  // before the first core reset, because the run may start with the pin high.
   always @(posedge bench.core_clk) begin
-    if (bench.core_rst_n !== 1'b1) begin
+    if (bench.core_rst_n !== 1'b1 || !reset_seen) begin
       asked = '0;
       set_known = 0;
+      reset_seen = reset_seen || bench.core_rst_n === 1'b0;
     end else begin
       // take the data word requests of this edge
       for (int tile = 0; tile < TILE_COUNT; tile++) begin

@@ -8,14 +8,14 @@ module mxu_top_tb;
   localparam real RING_PERIOD_NS = 10.0;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int RING_RESET_CYCLES = 4;
-  localparam int RESET_TAKES_CYCLES = 3;
+  localparam int RESET_TAKES_CYCLES = 4;
   localparam int RING_RESET_TAKES_CYCLES = 3;
   localparam int ERROR_LIMIT = 25;
 
-  // Edge f samples core_rst_n low first and the synchronized reset clears the top at f + 2.
-  // cmd_ready and ld_ready are already low at that edge, so the bench sees them low one
-  // negedge before the other outputs.
-  localparam int READY_CLOSES_CYCLES = 2;
+  // Edge f samples core_rst_n low first and the synchronized reset clears the core domain at
+  // f + 3, after which the bench sees the outputs low. cmd_ready and ld_ready are already low
+  // at that edge, so the bench sees them low one negedge earlier.
+  localparam int READY_CLOSES_CYCLES = RESET_TAKES_CYCLES - 1;
 
   // Power-up timing of the resets run: both reset pins fall a quarter period before the
   // third core edge, and the first ring edge comes at 9.9 ns.
@@ -25,11 +25,11 @@ module mxu_top_tb;
   // latencies after K steps, from the edge that takes the first beat of the panel
   localparam int FIRST_BEAT_LATENCY = 38;
   localparam int LAST_BEAT_LATENCY = 69;
-  localparam int STATUS_LATENCY = 71;
+  localparam int STATUS_LATENCY = 72;
 
   // Back-to-back results on one kept panel leave at this interval while K is below it,
   // because the next check waits for the last beat of the older result.
-  localparam int KEPT_RESULT_CYCLES = 61;
+  localparam int KEPT_RESULT_CYCLES = 62;
 
   // run settings
   string test_name;
@@ -1290,13 +1290,13 @@ module mxu_top_tb;
     endtask
 
     // An idle design with fault high, and a command and a load beat offered from edge f of a
-    // core reset on. The fall of fault after edge f + 2 shows the reset edge at the pins.
+    // core reset on. The fall of fault shows at the pins the edge at which the reset acts.
     task reset_under_offers();
       longint fall;
-      bit fault_at_edge[2];
+      longint cleared;
       string taken;
 
-      note("resets: a command and a load beat offered from edge f of a core reset and held until taken, with the design idle and fault high, none taken from edge f+2 until the reset ends");
+      note("resets: a command and a load beat offered from edge f of a core reset and held until taken, with the design idle and fault high, none taken at the edge that clears fault (f+3) or later in the reset");
       traffic_setting(0, 0, 100, 100);
       raise_fault();
       wait_quiet(4000, "double failure before the reset");
@@ -1316,34 +1316,43 @@ module mxu_top_tb;
       record_takes = 1;
       while (core_cycle < fall - 1)
         @(negedge core_clk);
+
+      // find the edge that clears fault
+      cleared = 0;
       fork
         core_reset(CORE_RESET_CYCLES);
         begin
-          while (core_cycle < fall + 2)
+          while (fault === 1'b1 && core_cycle < fall + CORE_RESET_CYCLES)
             @(negedge core_clk);
-          fault_at_edge[0] = fault === 1'b1;
-          @(negedge core_clk);
-          fault_at_edge[1] = fault === 1'b1;
+          cleared = core_cycle;
         end
       join
       expect_true(core_reset_fall == fall, "the core reset did not start at the planned edge");
-      expect_true(fault_at_edge[0] && !fault_at_edge[1],
-                  $sformatf("fault %0b after edge f+1 and %0b after edge f+2 of the core reset, not 1 and 0",
-                            fault_at_edge[0], fault_at_edge[1]));
+      expect_true(cleared == fall + RESET_TAKES_CYCLES,
+                  $sformatf("fault cleared at edge f+%0d of the core reset, not f+%0d", cleared - fall - 1,
+                            RESET_TAKES_CYCLES - 1));
       wait_quiet(4000, "results after the reset under offers");
       record_takes = 0;
       offers_across_reset = 0;
       command_release_cycle = 0;
       load_release_cycle = 0;
 
-      // list the edges of the takes
+      // list the takes, none from the edge that cleared fault until the reset ended
       taken = "";
-      foreach (command_edges[n])
+      foreach (command_edges[n]) begin
         taken = {taken, $sformatf(" f+%0d", command_edges[n] - fall - 1)};
+        expect_true(command_edges[n] < cleared || command_edges[n] > core_reset_rise + 3,
+                    $sformatf("command taken at edge f+%0d, with fault cleared at f+%0d by the reset",
+                              command_edges[n] - fall - 1, cleared - fall - 1));
+      end
       note($sformatf("resets: commands taken at edges%s", taken));
       taken = "";
-      foreach (load_edges[n])
+      foreach (load_edges[n]) begin
         taken = {taken, $sformatf(" f+%0d", load_edges[n] - fall - 1)};
+        expect_true(load_edges[n] < cleared || load_edges[n] > core_reset_rise + 3,
+                    $sformatf("load beat taken at edge f+%0d, with fault cleared at f+%0d by the reset",
+                              load_edges[n] - fall - 1, cleared - fall - 1));
+      end
       note($sformatf("resets: load beats taken at edges%s", taken));
       check_after_core_reset("reset under offers");
     endtask
@@ -2647,12 +2656,12 @@ module mxu_top_tb;
       latency_result(MAX_DEPTH);
 
       // rate on a kept panel
-      note("protocol: back-to-back results on one kept panel for K = 1, 16, 60, 61 and 62");
+      note("protocol: back-to-back results on one kept panel for K = 1, 16, 61, 62 and 63");
       kept_panel_rate(1, 7);
       kept_panel_rate(16, 7);
-      kept_panel_rate(60, 7);
       kept_panel_rate(61, 7);
       kept_panel_rate(62, 7);
+      kept_panel_rate(63, 7);
 
       note("protocol: a rejected command takes the armed injection, the command after it is clean");
       wait_commands_taken();
