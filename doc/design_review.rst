@@ -209,15 +209,13 @@ Review of the revision
        moves a beat at n+2 (``cmd_sts_*`` alike), so a sink built from the
        interface loses a word.
      - serious
-     - The design is kept and the interface states the latency exactly:
-       ready high at edge n allows a word at edge n+2, so a sink that drops
-       ready keeps space for two more words.
-     - ``backpressure`` and ``backpressure`` with ``+seed=2``: both sinks
-       are three-word buffers emptied at random rates that raise ready only
-       when every word still in flight fits, and the bench checks that valid
-       at edge n+2 follows ready at edge n. Both runs pass. The sink check
-       was seen to fail with one word of space less (``+sink_space=1``), as
-       recorded in Bench sink with the stated ready latency.
+     - Both ports are valid/ready outputs in the usual sense: a word moves
+       at an edge with valid and ready high and stays offered, unchanged,
+       until then (Interface, Handshakes).
+     - ``backpressure`` and ``backpressure`` with ``+seed=2``, whose sinks
+       take a word only at an edge with valid and ready high and flag a word
+       withdrawn or changed while offered (see the valid/ready row under
+       Port and reset defects).
    * - The column stage makes the credit loop nine cycles. Eight credits give
        eight beats in nine cycles, 36 cycles for a result, and nine credits
        over eight FIFO entries can overwrite a beat.
@@ -239,14 +237,10 @@ Review of the revision
        edges n-1 and n but not at n+1, loses the beats that move at n+1 and
        n+2. The status port behaves the same way.
      - serious
-     - None in the design. Every input is read by a register with no logic
-       between the pin and the register, so ready cannot stop a word already
-       on its way. The two-edge ready latency is kept and stated exactly
-       (Interface, Handshakes), and Integration notes, Port budgets states
-       it. It remains a deviation from the wording of the requirements that
-       the chip team must accept.
-     - ``backpressure`` and ``backpressure`` with ``+seed=2`` for the stated
-       behaviour. Acceptance of the deviation is open.
+     - Both ports are valid/ready outputs. ``dr_ready`` and
+       ``cmd_sts_ready`` hold the output registers (see Port and reset
+       defects), within their 450 ps and 650 ps input budgets.
+     - ``backpressure`` and ``backpressure`` with ``+seed=2``.
    * - The track budget pooled the north strip, the row channel and the south
        strip (45.9 um, about 1,400 tracks), although wires between the north
        strip's cells can use only the strip's 35.1 um, about 1,090 tracks.
@@ -361,7 +355,7 @@ Review of the revision
        earlier at each timing and in the same cycle at one of them, as a
        monitor kept out of the repository showed. ``protocol`` also checks
        the figures at the ports for K = 1, 16 and 256: first beat at K+38,
-       last beat at K+69 and status at K+71, exactly. It failed a cycle late
+       last beat at K+69 and status at K+72, exactly. It failed a cycle late
        on a check unit that decides a cycle late. The step reads (3 and K+2)
        lie inside the design and are not checked.
    * - Global routing of the revised top: the worst setup path runs from
@@ -385,7 +379,7 @@ Review of the revision
        specification, Scan). The last check word reaches the vectors two
        edges before the row word is stored (Top level, Check).
      - all twelve bench runs, among them ``protocol`` with the figures of
-       Top level, Latencies (K+38, K+69, K+71) unchanged, and the stored
+       Top level, Latencies (K+38, K+69, and K+71 at the time) unchanged, and the stored
        words read back after passes, reruns (``inject``), second failures
        (``faults``), back-to-back results and sums at multiples of 2^16-1
        (``review``). A Yosys SAT proof on a scratch module found the
@@ -404,3 +398,81 @@ Review of the revision
        survivors are the two changes that Mutants lists as open (drawn now
        as 23 and 109). The path at global routing of the revised top is
        open.
+
+Port and reset defects
+----------------------
+
+These cases were worked through the revised RTL after the top had been laid
+out. Each fix went into the RTL or the scan step, and every case below fails
+on the RTL and flow of commit f184a5d.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Four commands, K = 4, on buffers 0, 1, 0, 1 with 4-beat panels, and
+       ``dr_ready`` and ``cmd_sts_ready`` high at two edges and low at the
+       next two. With the registered ready, ``dr_valid`` and
+       ``cmd_sts_valid`` were high only at edges at which ready was low, so
+       a sink that takes a word at valid and ready took 0 of the 128 beats
+       and 0 of the 4 statuses.
+     - serious
+     - The drain collector and the status FIFO load their output registers
+       when the port is empty or its ready is high, and hold the word with
+       valid high until an edge with ready high. The drained report follows
+       one edge after the last beat moves, so the status moves at K+72, and
+       kept-panel results come every 62 cycles up to K = 62 (Top level,
+       Latencies). A window entry is freed when its status is loaded, and
+       counts for ``cmd_ready`` from the next edge.
+     - ``backpressure`` and ``backpressure`` with ``+seed=2`` (the pattern
+       of two edges high and two low, every beat and status checked at an
+       edge with ready high, no offered word withdrawn or changed), and all
+       twelve bench runs with standard valid/ready sinks.
+   * - The design idle with ``fault`` high, ``core_rst_n`` falling so that
+       edge f samples it low first, and a command and a load beat offered
+       from edge f on. ``cmd_ready`` and ``ld_ready`` were cleared by the
+       same synchronized reset as the logic behind them, so a command and a
+       beat were taken at f+2, the edge at which the registers behind them
+       were reset.
+     - serious
+     - The core domain's reset is the synchronizer's output registered once
+       more, and ``cmd_ready`` and ``ld_ready`` take the synchronizer's
+       output itself, one edge earlier. The readies are low from f+3, the
+       edge at which the registers are reset (``fault`` falls after it), to
+       the end of the reset (Interface, Resets).
+     - ``resets``: no command or beat is taken at or after the edge at
+       which ``fault`` falls, and the design works normally after the
+       reset.
+   * - Both resets at their minimum lengths from power-up, with the ring
+       node's registers and its reset synchronizer in a state that raises a
+       request: the node wrote 0x00000003 to INJECT at 19.9 ns before its
+       own reset acted, the core side, out of reset at 20.5 ns, took it,
+       and the next command drained C[0][0] with bit 0 inverted. From
+       unknown state, with ``core_rst_n`` low from 2.25 to 22.25 ns and
+       ``ring_rst_n`` from 18.4 to 68.4 ns, the crossing's ``armed`` and
+       ``busy`` became unknown, and with them every control output.
+     - serious
+     - The crossing synchronizes ``ring_rst_n`` to ``core_clk`` and clears
+       ``armed`` while it is low, so no request is taken until the pin is
+       high and the request line has been seen low. At power-up
+       ``ring_rst_n`` must be low no later than ``core_rst_n`` rises
+       (Interface, Resets).
+     - ``resets`` starts from that power-up state and checks that INJECT
+       reads 0 and the result is correct, and the four-state reset check
+       runs the case from unknown state (Project checks).
+   * - A capture after a scan load ran with both domains in reset. Each
+       synchronizer stage's scan input was tied low, and every stage stores
+       the true reset level, so after any shift edge both synchronized
+       resets were low for the first capture edges and every register with
+       a reset captured its reset value.
+     - serious
+     - The top's scan step ties the stages of each synchronizer of a reset
+       pin, and the core reset's delay register, to the value that each
+       holds with the pin high, worked out from the inverters on the way
+       (Ring node and crossing, Crossing registers).
+     - the scan check, which now follows the load with one capture edge
+       and checks both synchronized resets high at it (Project checks).
