@@ -68,7 +68,8 @@ described below.
 Mutant 22 sticks ``!sequencer_busy`` at 1 in the STATUS idle bit, which is
 ``queue_empty && order_empty && !sequencer_busy``. The sequencer is busy only
 while a started result or its rerun has steps left to send. That result holds
-its entry in the order window from acceptance until its status leaves, and a
+its entry in the order window from acceptance until its status is loaded into
+the status port register, and a
 computed result returns its status only after its drain, long after its last
 step. A result abandoned on a short fill leaves the sequencer at the same
 edge that finishes its window entry. So the window is never empty while the
@@ -86,7 +87,8 @@ Proofs
 ~~~~~~
 
 Both claims are proved by k-induction from reset with SymbiYosys
-(yosys-smtbmc with Yices). CI does not run the proofs:
+(yosys-smtbmc with Yices). The figures below are from the RTL of commit
+670f0b3. CI does not run the proofs:
 
 .. code-block:: sh
 
@@ -97,7 +99,7 @@ Proof       Claim, in every cycle from the first reset    Depth   Time
 =========== ============================================= ======= ========
 mxu_idle    ``sequencer_busy`` and ``order_empty`` are    8       27 s
             never high together
-mxu_rerun   ``rerun_set`` equals ``rerun_slot`` while     8       37 s
+mxu_rerun   ``rerun_set`` equals ``rerun_slot`` while     8       16 s
             ``rerun_active`` is high
 =========== ============================================= ======= ========
 
@@ -125,14 +127,14 @@ Each module of the slice carries part of the argument. The command unit
 holds the window index of every queued command, and none of them has
 started. The feeder brings the last step of a result to the pins, where it
 sets ``computed`` in the check unit, and the check unit starts a check only
-after that. The drain collector marks a result drained only after its last
-beat. In bounded runs by hand with one of the first three cut, the claims
+after that. The drain collector marks a result drained one edge after its
+last beat has moved on the port. In bounded runs by hand with one of the first three cut, the claims
 alone fail from reset (idle claim at step 2 with the command unit or the check unit cut, at step 6
 with the drain collector cut). A bounded run with the feeder cut was stopped
 at step 16, well short of the roughly 70 steps that a result needs to drain.
 
 Neither claim is inductive by itself. ``tests/formal/mxu_control_props.sv``
-adds about 200 auxiliary assertions, which the same runs prove. They tie the
+adds about 220 auxiliary assertions, which the same runs prove. They tie the
 window pointers and counts together, place every queued command, the current
 result and the rerun in the window, keep each last step in flight and each
 ``computed`` flag to a set that no active result holds, relate the check
@@ -196,27 +198,29 @@ reset:
 ===================== ============================================ ======= ==============
 Case                  Change                                       Claim   Counterexample
 ===================== ============================================ ======= ==============
-mxu_idle_early_pop    a status leaves before its result has        idle    step 5
-                      drained (``pop`` without ``done``)
-mxu_rerun_free_slot   the rerun takes the first free set, not      rerun   step 30
+mxu_idle_early_pop    a status is loaded into the port before its  idle    step 4
+                      result has drained (``pop`` without
+                      ``done``)
+mxu_rerun_free_slot   the rerun takes the first free set, not      rerun   step 29
                       ``rerun_set``
 ===================== ============================================ ======= ==============
 
 .. code-block:: text
 
-   summary:   failed assertion mxu_control_props.idle_claim at mxu_control_props.sv:159.7-159.73 step 5
-   summary:   failed assertion mxu_control_props.rerun_claim at mxu_control_props.sv:161.9-161.61 step 30
+   summary:   failed assertion mxu_control_props.idle_claim at mxu_control_props.sv:173.7-173.73 step 4
+   summary:   failed assertion mxu_control_props.rerun_claim at mxu_control_props.sv:175.9-175.61 step 29
 
-A cover run in ``make mutant-proofs`` (depth 80, 404 s) shows that the slice
+A cover run in ``make mutant-proofs`` (depth 80, 606 s) shows that the slice
 reaches the cases that the claims are about:
 
 ============================================================ =======
 Cover                                                        Step
 ============================================================ =======
-sequencer busy with one window entry and an empty queue      5
-rerun while another result computes                          30
-window of eight entries                                      11
-last drain beat                                              71
+sequencer busy with one window entry and an empty queue      4
+rerun while another result computes                          29
+window of eight entries                                      10
+last drain beat                                              70
+drained report                                               71
 ============================================================ =======
 
 Runs on patched copies

@@ -89,7 +89,7 @@ run at commit 31efb65 and the project's final checks on the same layout
 Closed: the specification (doc/) and its review with the revision's rows
 (doc/design_review.rst), the Murphi model of buffer ownership and replay
 (`make model`), the full-size RTL of both levels, the reference model and
-the self-checking bench with sinks of the stated ready latency, coverage, the
+the self-checking bench with standard valid/ready sinks, coverage, the
 constraints of both levels in both modes, the tile from RTL to GDS with its
 routed ECO stage and SIGNOFF PASS, the hand-off targets (`make handoff`,
 `make handoff-check`, `make handoff-compare` and `make handoff-cases`, shown on run N's routed ECO layout in a scratch folder, Hand-off views), the integration
@@ -127,9 +127,6 @@ Open, each with its figure in `signoff/pending`:
   port skew step in the routed ECO kept no move, since the command port's
   registers stand late at SS and early at FF) and signal slew at 15 pins at
   SS (run Q: 35).
-- The drain and status ports have a ready latency of two edges, stated
-  exactly in the interface; the requirements call them valid/ready streams,
-  so the chip team must accept the deviation (doc/design_review.rst).
 - Mutant survivors with their reasons: 106 in the tile, read and not proved;
   22 and 108 at the top, whose claims are proved by k-induction on the
   control slice (`make mutant-proofs`, outside CI), while sign-off's own
