@@ -240,7 +240,8 @@ the check prints the measured figure beside the projected one. The check also
 requires the flow's ``FLOORPLAN_UTILIZATION`` to equal the target.
 
 A synchronizer stage is a flop whose name contains ``stage1``, the name that
-``mxu_sync`` gives its first stage, or a flop that such a stage drives. These
+``mxu_sync`` gives its first stage, a flop that such a stage drives, or the
+core reset's delay register, which that second stage drives. These
 stages must stay off the chains, and every other flop must be a scan flop on
 a chain. Signal wires above the top layer are left to sign-off's routing
 check.

@@ -371,17 +371,17 @@ are swapped and chains stitched by the project's own scripts, by location,
 and no chain ends on a synchronizer's first stage. Because the ASAP7 scan flop has only an inverted
 output, chains invert between stages.
 
-The chain counts of the top come from its synthesized netlist (``make
-synth``), which held 9,212 flops before the check unit's check word stage,
-and from the 260 flops that the stage adds:
+The chain counts of the top come from its placed netlist (RTL of commit
+670f0b3), as the scan step counts them:
 
 ====================================================================== ======
 Flops of the top                                                       Count
 ====================================================================== ======
-all                                                                    9,472
+all                                                                    9,476
 ring domain (ring node, ring side of the crossing, reset synchronizer) 243
-synchronizer stages of the core domain                                 4
-core scan flops                                                        9,225
+synchronizer stages of the core domain (the core reset's three, the    7
+request's two and the ring reset pin's two in the crossing)
+core scan flops                                                        9,226
 ====================================================================== ======
 
 The drain column stages added 1,342 flops to the core, which filled 14
