@@ -31,6 +31,9 @@ module mxu_top_tb;
   // because the next check waits for the last beat of the older result.
   localparam int KEPT_RESULT_CYCLES = 62;
 
+  // longest stretch without a word taken while both sinks wait for valid
+  localparam int VALID_WAIT_CYCLES = 200;
+
   // run settings
   string test_name;
   bit trace;
@@ -210,7 +213,8 @@ module mxu_top_tb;
     core_cycle <= core_cycle + 1;
 
   // Status and drain sinks take a word at each edge at which valid and ready are both
-  // high. Ready is held high, drawn at random for each edge, or follows a fixed pattern.
+  // high. Ready is held high, drawn at random for each edge, follows a fixed pattern, or
+  // waits for valid.
   class port_sink;
     string name;
     string valid_name;
@@ -218,6 +222,9 @@ module mxu_top_tb;
     int pattern_high;
     int pattern_low;
     longint pattern_start;
+    bit waits_for_valid;
+    int valid_delay;
+    int valid_edges;
     bit ready;
     bit waiting;
     logic [255:0] waiting_data;
@@ -234,6 +241,9 @@ module mxu_top_tb;
       pattern_high = 0;
       pattern_low = 0;
       pattern_start = 0;
+      waits_for_valid = 0;
+      valid_delay = 0;
+      valid_edges = 0;
       ready = 0;
       waiting = 0;
       words = 0;
@@ -249,9 +259,24 @@ module mxu_top_tb;
       pattern_start = first_edge;
     endfunction
 
+    // Hold ready low until valid is seen, then raise it after 0, 1 or 2 more edges in turn
+    // and drop it after the take. Ready is never high at an edge without a word on offer.
+    function void wait_for_valid(bit on);
+      waits_for_valid = on;
+      valid_delay = 0;
+      valid_edges = 0;
+    endfunction
+
     // drive ready for the coming edge
-    function bit next_ready(int ready_percent, longint next_edge);
-      if (pattern_high > 0)
+    function bit next_ready(int ready_percent, longint next_edge, logic valid);
+      if (waits_for_valid) begin
+        valid_edges = valid === 1'b1 ? valid_edges + 1 : 0;
+        ready = valid_edges > valid_delay;
+        if (ready) begin
+          valid_edges = 0;
+          valid_delay = (valid_delay + 1) % 3;
+        end
+      end else if (pattern_high > 0)
         ready = (next_edge - pattern_start) % (pattern_high + pattern_low) < pattern_high;
       else
         ready = $urandom_range(99) < ready_percent;
@@ -333,7 +358,7 @@ module mxu_top_tb;
   // status sink: check order and code of every word taken
   function automatic void status_sink();
     mxu_command command;
-    cmd_sts_ready = status_buffer.next_ready(status_ready_percent, core_cycle + 1);
+    cmd_sts_ready = status_buffer.next_ready(status_ready_percent, core_cycle + 1, cmd_sts_valid);
     if (!core_checks_on || core_reset_taken()) begin
       status_buffer.forget();
       return;
@@ -368,7 +393,7 @@ module mxu_top_tb;
     mxu_command command;
     beat_t next_beat;
     bit next_known;
-    dr_ready = drain_buffer.next_ready(drain_ready_percent, core_cycle + 1);
+    dr_ready = drain_buffer.next_ready(drain_ready_percent, core_cycle + 1, dr_valid);
     if (!core_checks_on || core_reset_taken()) begin
       drain_buffer.forget();
       return;
@@ -1204,6 +1229,55 @@ module mxu_top_tb;
       end
     endfunction
 
+    // A sink may hold ready low until it sees valid, so each word has to be offered first.
+    task ready_after_valid();
+      longint first_beats;
+      longint first_statuses;
+      longint first_held;
+      longint words;
+      longint last_word;
+      longint longest;
+
+      note("backpressure: both sinks hold ready low until they see valid, four K = 4 results and a rejected command");
+      traffic_setting(0, 0, 100, 100);
+      status_buffer.wait_for_valid(1);
+      drain_buffer.wait_for_valid(1);
+      first_beats = beats_seen;
+      first_statuses = statuses_seen;
+      first_held = status_buffer.held_words + drain_buffer.held_words;
+      queue_stream(2, 4, 16'hFFFF, 16'hFFFF, 0);
+      command_queue.push_back(malformed_command($urandom_range(4)));
+      queue_stream(2, 4, random_mask(), random_mask(), 1);
+
+      // take every word, with a bound on the wait for the next one
+      words = status_buffer.words + drain_buffer.words;
+      last_word = core_cycle;
+      longest = 0;
+      while (command_queue.size() > 0 || load_queue.size() > 0 || cmd_valid || ld_valid || model.outstanding() > 0) begin
+        @(negedge core_clk);
+        if (status_buffer.words + drain_buffer.words != words) begin
+          words = status_buffer.words + drain_buffer.words;
+          last_word = core_cycle;
+        end
+        if (core_cycle - last_word > longest)
+          longest = core_cycle - last_word;
+        if (core_cycle - last_word > VALID_WAIT_CYCLES) begin
+          error($sformatf("no drain beat or status offered for %0d cycles while both sinks held ready low waiting for valid, %0d of 128 beats and %0d of 5 statuses taken",
+                          VALID_WAIT_CYCLES, beats_seen - first_beats, statuses_seen - first_statuses));
+          dump_outstanding();
+          break;
+        end
+      end
+      status_buffer.wait_for_valid(0);
+      drain_buffer.wait_for_valid(0);
+      wait_quiet(2000, "ready after valid");
+      note($sformatf("backpressure: at most %0d cycles between words taken, %0d words taken after waiting with ready low",
+                     longest, status_buffer.held_words + drain_buffer.held_words - first_held));
+      expect_true(beats_seen - first_beats == 128 && statuses_seen - first_statuses == 5,
+                  $sformatf("ready after valid: %0d of 128 beats and %0d of 5 statuses taken", beats_seen - first_beats,
+                            statuses_seen - first_statuses));
+    endtask
+
     task run_backpressure();
       longint first_beats;
       longint first_statuses;
@@ -1260,6 +1334,9 @@ module mxu_top_tb;
       queue_stream(2, $urandom_range(16, 1), random_mask(), random_mask(), 1);
       wait_quiet(20000, "fixed ready patterns");
       ready_pattern(0, 0, 0, 0);
+
+      // ready only for a word on offer
+      ready_after_valid();
 
       note($sformatf("backpressure: %s", status_buffer.summary()));
       note($sformatf("backpressure: %s", drain_buffer.summary()));
