@@ -46,11 +46,11 @@ $(CHECK_VIEWS)/mxu_top/%.v: $(CHECK_BUILD)/mxu_top/%.odb
 .PHONY: checks checks-final checks-cases checks-cases-ci check-gating check-gating-cases check-slvt check-slvt-cases \
   check-xprop check-xprop-cases check-scan check-scan-cases check-utilization check-utilization-cases \
   check-scan-top-cases check-timing check-timing-cases check-power check-power-cases \
-  check-drain check-drain-cases bench-latency-cases bench-one-set
+  check-drain check-drain-cases bench-latency-cases bench-ready-cases bench-one-set
 
 checks: check-gating check-slvt check-xprop check-scan
 checks-cases: checks-cases-ci check-scan-top-cases check-timing-cases check-power-cases check-drain-cases \
-  bench-latency-cases
+  bench-latency-cases bench-ready-cases
 
 # The failing cases that need no placed top
 checks-cases-ci: check-gating-cases check-slvt-cases check-xprop-cases check-scan-cases check-utilization-cases
@@ -218,6 +218,23 @@ bench-latency-cases:
 	  $(CHECKS_DIR)/cases/late_decision_rate.log scripts/run_bench.sh --out $(CHECKS_DIR)/cases/late_decision \
 	  --jobs $(CHECK_JOBS) --swap rtl/mxu_check_unit.sv=$(CHECKS_DIR)/cases/late_decision/mxu_check_unit.sv \
 	  --run test=protocol
+
+# The bench's sinks that wait for valid, on a status FIFO and a drain collector
+# that load their output register only at an edge with ready high
+READY_CASE_LINE := ERROR no drain beat or status offered for 200 cycles while both sinks held ready low waiting for valid
+bench-ready-cases:
+	tclsh tests/cases/run_bench/gen_load_on_ready.tcl rtl/mxu_status_fifo.sv \
+	  $(CHECKS_DIR)/cases/load_on_ready/mxu_status_fifo.sv
+	tclsh tests/cases/run_bench/gen_load_on_ready.tcl rtl/mxu_drain_collector.sv \
+	  $(CHECKS_DIR)/cases/load_on_ready/mxu_drain_collector.sv
+	$(CHECK_RUN) --expect-fail "$(READY_CASE_LINE), 96 of 128 beats and 0 of 5 statuses taken" \
+	  $(CHECKS_DIR)/cases/status_load_on_ready.log scripts/run_bench.sh --out $(CHECKS_DIR)/cases/status_load_on_ready \
+	  --jobs $(CHECK_JOBS) --swap rtl/mxu_status_fifo.sv=$(CHECKS_DIR)/cases/load_on_ready/mxu_status_fifo.sv \
+	  --run test=backpressure
+	$(CHECK_RUN) --expect-fail "$(READY_CASE_LINE), 0 of 128 beats and 0 of 5 statuses taken" \
+	  $(CHECKS_DIR)/cases/drain_load_on_ready.log scripts/run_bench.sh --out $(CHECKS_DIR)/cases/drain_load_on_ready \
+	  --jobs $(CHECK_JOBS) --swap rtl/mxu_drain_collector.sv=$(CHECKS_DIR)/cases/load_on_ready/mxu_drain_collector.sv \
+	  --run test=backpressure
 
 # Every run of the bench with one accumulator set, for its figures
 bench_runs = $(shell python3 -c "import json; print(' '.join(\"--run '%s'\" % run.lstrip('+') for run in json.load(open('design.json'))['bench']['plusargs']))")
