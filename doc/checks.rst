@@ -456,8 +456,12 @@ Case                                                Expected failure
                                                     word twice
 ``gen_late_decision.tcl``                           the check unit deciding a cycle after its summary,
 (``tests/cases/run_bench/``)                        so the bench's ``protocol`` run sees every latency
-                                                    a cycle late and results on a kept panel 62
+                                                    a cycle late and results on a kept panel 63
                                                     cycles apart (``bench-latency-cases``)
+``gen_load_on_ready.tcl``                           the status FIFO, or the drain collector, loading
+(``tests/cases/run_bench/``)                        its output register only at an edge with ready
+                                                    high, so a sink that waits for valid before it
+                                                    raises ready gets no word (``bench-ready-cases``)
 =================================================== ===================================================
 
 The netlists and the database of the cases are written by the generators
