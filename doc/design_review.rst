@@ -430,8 +430,9 @@ on the RTL and flow of commit f184a5d.
        counts for ``cmd_ready`` from the next edge.
      - ``backpressure`` and ``backpressure`` with ``+seed=2`` (the pattern
        of two edges high and two low, every beat and status checked at an
-       edge with ready high, no offered word withdrawn or changed), and all
-       twelve bench runs with standard valid/ready sinks.
+       edge with ready high, no offered word withdrawn or changed, and a
+       closing phase in which both sinks hold ready low until they see
+       valid), and all twelve bench runs with standard valid/ready sinks.
    * - The design idle with ``fault`` high, ``core_rst_n`` falling so that
        edge f samples it low first, and a command and a load beat offered
        from edge f on. ``cmd_ready`` and ``ld_ready`` were cleared by the
