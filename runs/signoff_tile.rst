@@ -133,3 +133,23 @@ project's flat timing check:
    SIGNOFF PASS mxu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
 Its figures in runs/signoff.csv came out as the last run's.
+
+Rebuilt on a new machine
+------------------------
+
+The tile was rebuilt from a clean build folder (``make tile-eco
+THREADS=8``, 1 h 20 min beside the top's flow and the project's bench and
+proofs) and its layout came out as before: setup +17.6 ps at SS and hold
++6.0 ps at FF after the routed ECO, 55,269 cells, 0 router markers. The top's
+RTL had changed for the valid/ready drain and status ports and the reset
+repair, and the tile's configuration runs the top's bench, so
+``signoff run signoff/mxu_tile.toml -j 5`` ran again at commit 390fe2c
+(25 min, beside the top's tree and global routing stages):
+
+.. code-block:: text
+
+   SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its figures in runs/signoff.csv (setup +17.6 ps at SS, hold +6.0 ps at FF,
+port skew 26.8 ps, clock slew 30.5 ps, IR drop 0.36%) came out as the last
+run's, and the record check passed.
