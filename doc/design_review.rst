@@ -458,10 +458,11 @@ on the RTL and flow of commit f184a5d.
        ``busy`` became unknown, and with them every control output.
      - serious
      - The crossing synchronizes ``ring_rst_n`` to ``core_clk`` and clears
-       ``armed`` while it is low, so no request is taken until the pin is
-       high and the request line has been seen low. At power-up
-       ``ring_rst_n`` must be low no later than ``core_rst_n`` rises
-       (Interface, Resets).
+       ``armed`` while it is low, so a request raised more than 2 ns after
+       the pin falls is not taken until the pin is high and the request line
+       has been seen low. At power-up ``ring_rst_n`` must be low no later
+       than ``core_rst_n`` rises (Interface, Resets), so the core side is
+       still in reset when the node's power-up state can raise a request.
      - ``resets`` starts from that power-up state and checks that INJECT
        reads 0 and the result is correct, and the four-state reset check
        runs the case from unknown state (Project checks).

@@ -343,9 +343,12 @@ the ring reset began may or may not take effect, and its reply is not sent.
 The ring reset changes no register. Until its synchronized reset acts, two
 ``ring_clk`` edges after ``ring_rst_n`` falls, the ring node runs from the
 state that it had, which after power-up is arbitrary. The core side therefore
-takes no ring request while ``ring_rst_n``, synchronized to ``core_clk``, is
-low, and it takes the next one only after it has seen the request line low
-with the pin high.
+takes no ring request after the first edge at which it sees ``ring_rst_n``,
+synchronized to ``core_clk``, low, and it takes the next one only after it has
+seen the request line low with the pin high. A request that the node raises
+more than 2 ns (one ``core_clk`` period plus 1 ns) after ``ring_rst_n`` falls
+is never taken; one raised within 2 ns of the fall may or may not take effect
+(Ring node and crossing, Resets).
 
 ============== ===================================================
 Reset          Minimum length with the input low

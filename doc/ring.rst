@@ -188,10 +188,12 @@ whichever side is reset, without depending on the reset lengths.
 
 The core side takes a request only after it has seen the request line low since
 its own reset. A request that is already up when the core reset ends is
-therefore never executed. The core side also takes no request while
-``ring_rst_n``, synchronized to ``core_clk`` by ``u_ring_reset_sync``, is low,
-and it takes the next one only after it has seen the request line low with the
-pin high. Until the ring's synchronized reset acts, two ring edges after the
+therefore never executed. The core side also clears ``armed`` at every edge
+at which ``ring_rst_n``, synchronized to ``core_clk`` by ``u_ring_reset_sync``,
+is low, and it takes the next request only after it has seen the request line
+low with the pin high. The take at the first such edge still uses ``armed`` as
+it was, so a request that reaches the core side together with the pin's fall
+can be taken (Resets, below). Until the ring's synchronized reset acts, two ring edges after the
 pin falls, the node runs from the state that it had, which after power-up is
 arbitrary and can raise a request that nobody sent.
 
@@ -231,9 +233,12 @@ core reset while a request is up         No acknowledge. The request is
 request up when the core reset ends      Never executed, answered 0x01.
 request raised after the core reset      Executed and answered normally.
 both resets together                     Both sides return to idle. No reply.
-``ring_rst_n`` low, core side running    No request is taken, including one
-                                         that the node raises before its own
-                                         synchronized reset acts.
+``ring_rst_n`` low, core side running    A request that the node raises more
+                                         than 2 ns after the pin falls is never
+                                         taken, including one raised before the
+                                         node's own synchronized reset acts.
+                                         One raised within 2 ns of the fall may
+                                         or may not take effect (below).
 ======================================== =======================================
 
 When ``ring_rst_n`` is first sampled high at e(k), the synchronized reset rises
@@ -249,6 +254,17 @@ was low and answered 0x01 if it was high. Seen from the pins, a request is
 executed when ``core_rst_n`` rises 3 ns or more before e(n+9) of its frame and
 answered 0x01 when it rises 1 ns or more after that edge. Between the two
 either outcome is correct.
+
+When ``ring_rst_n`` falls at time P, the pin reaches the first stage of
+``u_ring_reset_sync`` by P + 1 ns (the crossing's 1.0 ns bound) and is sampled
+cleanly by P + 2 ns. A request raised after P + 2 ns reaches ``u_request_sync``
+no earlier, so it is first sampled at a later core edge than the pin. At the
+edge at which the request level would be seen, ``armed`` has already been
+cleared, and the request is never taken. A request raised within 2 ns of the
+fall can be sampled at the same edge as the pin; the take at the edge that
+clears ``armed`` then uses ``armed`` as it was, so the request may or may not
+take effect, and no reply is sent. The figure counts one core period of 1 ns;
+with a slower ``core_clk`` it is that period plus 1 ns.
 
 Minimum reset lengths
 ---------------------
