@@ -86,6 +86,13 @@ mxu_top     c8b6fec  routed ECO      +0.2     0         -14.0  0        83    op
 mxu_top     c8b6fec  clock tree      -0.4     -0.4      +6.5   open     open  open       mxu_top_revision
 mxu_top     c8b6fec  global route    +7.3     0         +8.8   0        open  open       mxu_top_revision
 mxu_top     c8b6fec  detailed route  open     open      open   0        343   open       mxu_top_revision
+mxu_top     670f0b3  placement       +14.0    0         open   open     open  open       mxu_top_revision
+mxu_top     670f0b3  clock tree      +7.4     0         +1.8   open     open  open       mxu_top_revision
+mxu_top     670f0b3  global route    +0.3     0         +8.9   0        open  open       mxu_top_revision
+mxu_top     670f0b3  detailed route  open     open      open   0        417   open       mxu_top_revision
+mxu_top     670f0b3  detailed route  open     open      open   0        126   open       mxu_top_revision
+mxu_top     670f0b3  final           -251.2   -8,730.9  -53.8  0        126   open       mxu_top_revision
+mxu_top     670f0b3  routed ECO      -27.9    -62.7     -32.0  0        126   open       mxu_top_revision
 =========== ======== =============== ======== ========= ====== ======== ===== ========== ===================
 
 The first tile row is the run whose worst paths (the shadow's set selects
@@ -203,9 +210,18 @@ to the detailed router (both passes, the late one run again after it
 stopped on a pin without an access point), and its final and ECO stages;
 of its 83 markers, 35 lie against the obstructions that are removed after
 routing and 45 at the first upper tile's north-west corner. Its ECO layout
-was read in part by sign-off (mxu_top_revision.rst, Run Q). The last two
-rows are run R, rebuilt from the floorplan with the operand banks apart,
+was read in part by sign-off (mxu_top_revision.rst, Run Q). The three rows
+after them are run R, rebuilt from the floorplan with the operand banks apart,
 every clock net's registers split and the tiles aligned 30 ps later at SS,
 through global routing and the first detailed routing pass (343 markers,
 worse than runs N and Q at the north-west corner and in the drain
 collector's part of the north strip, none at the SRAM pins).
+
+The seven last rows are run S, the repaired RTL of commit 670f0b3 laid out
+with the flow of commit db7f32b (the tiles aligned with the top's registers
+again, the west band open): placement, tree, global routing, both detailed
+routing passes (417 markers after the first, 126 after the late pass), and
+the final and ECO stages, judged by the fourth whole sign-off run. Of its
+126 markers, 35 lie against the margin obstructions, which the final stage
+removes, and 91 are real, 67 of them in the north strip
+(mxu_top_revision.rst, Run S).

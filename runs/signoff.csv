@@ -21,22 +21,22 @@ mxu_tile,timed_endpoints,19416
 mxu_tile,wire_length_um,311458
 mxu_top,bench_full_end_ns,3727
 mxu_top,bench_full_start_ns,1167
-mxu_top,bench_idle_end_ns,7858
-mxu_top,bench_idle_start_ns,5858
-mxu_top,bench_partial_end_ns,5851
+mxu_top,bench_idle_end_ns,7860
+mxu_top,bench_idle_start_ns,5860
+mxu_top,bench_partial_end_ns,5852
 mxu_top,bench_partial_result_cycles,256
-mxu_top,bench_partial_start_ns,4571
+mxu_top,bench_partial_start_ns,4572
 mxu_top,bench_result_cycles,256
-mxu_top,cell_area_um2,7098.87
+mxu_top,cell_area_um2,7340.32
 mxu_top,core_area_um2,142920
 mxu_top,die_area_um2,144604
-mxu_top,excepted_endpoints,316
+mxu_top,excepted_endpoints,324
 mxu_top,exceptions,8
-mxu_top,hold_slack_ns,-0.036649
+mxu_top,hold_slack_ns,-0.037294
 mxu_top,max_delays_ns,1
 mxu_top,period_ns,1
-mxu_top,power_mw,164.171
-mxu_top,setup_slack_ns,0.000548
-mxu_top,synth_cells,38062
-mxu_top,timed_endpoints,42618
-mxu_top,wire_length_um,894248
+mxu_top,power_mw,164.536
+mxu_top,setup_slack_ns,-0.047058
+mxu_top,synth_cells,37802
+mxu_top,timed_endpoints,42628
+mxu_top,wire_length_um,897640

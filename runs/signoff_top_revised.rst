@@ -283,3 +283,72 @@ shift FF   +525.7 ps    -4.6 ps      -53.5 ps     116.4 ps
 
 Flat timing's worst setup path runs from the feeder into the fourth lower
 tile (runs/mxu_top_revision.rst, Run N, Next).
+
+Fourth whole run, on run S
+--------------------------
+
+Run S (runs/mxu_top_revision.rst, Run S) lays the top out again from the
+repaired RTL of commit 670f0b3 (valid/ready drain and status ports, the port
+readies cleared one edge before the core domain's reset, the ring crossing
+held off while ``ring_rst_n`` is low, the reset synchronizers' scan stages
+tied) with the flow of commit db7f32b, on the tile signed off again at commit
+390fe2c. ``signoff run signoff/mxu_top.toml --record -j 11`` ran on its ECO
+layout at commit 9b2d030, alone on the machine (47 min 30 s).
+runs/signoff.csv now holds its figures for ``mxu_top``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL mxu_top (not signed off): 23 passed; failed: drc; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+=========== ======== ============================================== ==============================
+Check       Verdict  Figure                                         Third run (run N)
+=========== ======== ============================================== ==============================
+slack       OPEN     29 of 36: setup misses at SS in func mode      30 of 36: setup passed
+                     (-47.1 ps, 33 endpoints, all from
+                     ``cmd_sts_ready``); hold misses at all three
+electrical  OPEN     9 of 13: slew over 320 ps at 27 pins at SS and 15, 4 and 1 pins
+                     12 at FF, none at TT (worst 365.2 ps in the
+                     drain's column 3 stage)
+clocks      OPEN     14 of 16: clock slew at TT 104.4 ps at 32      13 of 16: 117.0 ps at 42
+                     pins (u_feeder/tile_col_en[1]); port skew      pins; port skew 51.4 ps
+                     passes (48.3 ps)
+lvs         OPEN     6 of 7: 18 shorts at the router's markers      6 of 7: 2 shorts
+routing     OPEN     4 of 23: the router's 91 real markers          4 of 13: 11 markers
+drc         FAIL     3 of 5: 12 M4.S.2 and 1 V4.S.1-2-3 markers in  3 of 4
+                     the north strip on the 304 sampled windows
+=========== ======== ============================================== ==============================
+
+Every other group passes as before (placement, size, structure, design,
+crossings, grid, parasitics, corners, bench, equiv, macros, power,
+coverage, gatesim, exceptions, constrained, sdc, ir, rtl, mutants, levels,
+goals). The bench group ran the repaired RTL's bench, whose sinks take a
+word only at an edge with valid and ready high; the mutants group's
+survivors are 23 and 109 (runs/mutants.rst).
+
+====== ============ ============ ================== ==========================
+Corner Setup WNS    Hold WNS     Hold endpoints     Third run
+                                 under 0
+====== ============ ============ ================== ==========================
+SS     -47.1 ps     -37.3 ps     118 of 20,944      +0.5 / -36.6 ps, 347
+TT     passes       -7.4 ps      1 of 20,944        -25.1 ps, 163
+FF     passes       -32.0 ps     51 of 20,944       -25.2 ps, 357
+====== ============ ============ ================== ==========================
+
+The setup misses are the new ready path of the status port. ``cmd_sts_ready``
+arrives at its 650 ps budget after the clock of sign-off's port reference
+register (731.2 ps at SS), passes the input buffer, the status FIFO's
+advance term and two repair buffers (229 ps, the second driving 14 loads),
+and is captured by ``u_status/cmd_sts_valid``, whose clock on the north_0
+group's register branch arrives at 613.6 ps, 117 ps before the reference;
+the other endpoints are the FIFO's done flags and count. The flow's own
+timing at the ECO read this path at -5.2 ps. The worst hold misses are a
+scan hop from ``u_check/data_count[0]`` into the scan input of
+``u_feeder/output_inject_position[2]`` (SS, TT) and the feeder's inject
+bits into their tile-side registers (FF). The routing markers lie in the
+north strip and at the first upper tile's north-west corner:
+
+.. code-block:: text
+
+   fail rules/Lef58EolKeepOut/M4: 21 in .../routing/violations.txt: net20546 and u_drain/net9335 at 257.013 271.200 um, ...
+   fail rules/Lef58SpacingEndOfLine/M6: 2 in .../routing/violations.txt: clknet_2_0__leaf_u_feeder/memory_clk and obstruction: at 58.484 259.984 um, net22015 and obstruction: at 58.484 201.296 um
+   fail rule/M4.S.2: 12 of 'Min. horizontal spacing between M4 : 40nm' at (257.00, 271.21) in mxu_top, (257.03, 271.21) in mxu_top, (257.25, 271.26) in mxu_top and 9 more; stock blocks have none

@@ -7,55 +7,41 @@ against a shadow checker that runs two cycles behind the grid. It is hardened
 on ASAP7 at 1.0 GHz as eight instances of one logic-only tile (`mxu_tile`)
 under a top level (`mxu_top`) with six SRAMs.
 
-![routed top, run N](runs/mxu_top_routed.png)
+![routed top, run S](runs/mxu_top_routed.png)
 
-The picture is the revised top after its routed ECO stage, run N of
+The picture is the top after its routed ECO stage, run S of
 runs/mxu_top_revision.rst (`make top-route-picture`, supply mesh hidden):
 tiles grey, M7 over them pink, the SRAM column at the west side. Its
-detailed routing left 11 real router markers, so it is not a clean layout.
+detailed routing left 91 real router markers, so it is not a clean layout.
 
 The design is **not signed off**. The tile signs off: its whole `signoff
 run --record` gives SIGNOFF PASS on the layout rebuilt from the current RTL
-and fixed by the routed ECO stage (runs/signoff_tile.rst, commit 5d9983c;
-its picture is runs/mxu_tile_route.png). The top does not. Its routed first
-pass (flow e55d99a) failed sign-off, and its revision (the drain column
-stages, a clock trunk placed by script with port groups by edge and a
-second balance on the global routes, SRAM straps, the check word stage,
-the checksum store at the north end of the SRAM column, resistance-aware
-global routing, the tiles' M6 closed by the top's own routing
-obstructions, the tiles' margins closed, the M7 tracks that the detailed
-router cannot use taken from the global router, wide clock leaves split
-and slew repair with a margin for the routed wires) reaches the end of
-global routing without overflow at +5.8 ps setup at SS and +10.0 ps hold
-at FF after repair (run N, flow of commit 31efb65). Its detailed routing,
-two passes that end before the router's stubborn-tiles iterations, which
-outgrow the machine, leaves 46 markers, 35 of them against the margin
-obstructions that the final stage removes and 11 real: 4 shorts at the
-first upper tile's north-west corner, 3 VIA67 landings at the edge of the
-top's M6 obstruction over that tile, 2 in the north strip and 2 at SRAM
-pins (run M: 131 markers, 99 of them counted as real). The routed ECO
-stage, which balances the clock on the extracted layout by Vt flavors and
-speeds up the drivers of slew misses, gives +0.5 ps setup at SS and -25.2
-ps hold at FF, against -163.5 ps and -50.9 ps before it. The top's whole
-sign-off run on that layout (commit 31efb65) passes 23 groups, setup at
-every corner among them, and leaves routing, LVS (2 shorts), slack (hold
-only), clocks (slew at TT, port skew at SS by 1.4 ps) and electrical (15
-pins at SS) open; its DRC group passes its rules on the windows it samples
-and failed only on a stale pending row, which was taken out. Every miss of
-the top stands in `signoff/pending`. Run Q, run N's flow with a 50 ps hold
-margin on the drain column stages' lower-word registers at global routing
-(flow of commit 8229703) and the band over the first upper tile's west edge
-closed to the detailed router, was routed and read in part by sign-off: hold
--31.2 ps at SS, -8.3 ps at TT and -14.0 ps at FF (run N: -36.6, -25.1 and
--25.2 ps), but 83 router markers, 45 of them at the first upper tile's
-north-west corner, 9 LVS shorts and 35 slew misses at SS, so run N stays the
-best layout. The flow as committed now also sets the stacked operand banks
-apart, splits the registers of every wide clock leaf and aligns the tiles 30
-ps later at SS; it has been run through global routing (run R: no overflow,
-+7.3 ps setup at SS, +8.8 ps hold at FF) and the first detailed routing
-pass, which left 343 markers (run N 58, run Q 134 at the same point; none
-at the SRAM pins, more at the north-west corner and in the north strip), and
-none of the README's routed figures comes from it.
+and fixed by the routed ECO stage (runs/signoff_tile.rst, last at commit
+390fe2c; its picture is runs/mxu_tile_route.png). The top does not.
+
+The top's RTL was repaired at commit 670f0b3: the drain stream and the
+status return are valid/ready outputs, `cmd_ready` and `ld_ready` fall one
+edge before the core domain's reset acts, the ring crossing takes no
+request once it has seen `ring_rst_n` low, and a scan capture runs with
+both domains out of reset (doc/design_review.rst, Port and reset defects).
+Its layout from that RTL, run S (flow of commit db7f32b), reaches the end of
+global routing without overflow at +0.3 ps setup at SS and +8.9 ps hold at
+FF; detailed routing leaves 126 markers, 35 against the margin obstructions
+that the final stage removes and 91 real: 67 in the north strip at x 250 to
+260 and 280 to 290 um, 17 at the first upper tile's north-west corner and 7
+at the edge of the top's M6 obstruction over that tile. The routed ECO stage
+ends at -27.9 ps setup at SS and -32.0 ps hold at FF in the flow's timing.
+The top's whole sign-off run on that layout (commit 9b2d030) passes 23
+groups, the bench on the repaired ports among them, and leaves slack (setup
+-47.1 ps at SS on the status port's ready path into the status FIFO, whose
+registers are clocked 117 ps before the port reference; hold -37.3, -7.4
+and -32.0 ps at SS, TT and FF), clocks (slew at TT), electrical (27 pins at
+SS, 12 at FF), LVS (18 shorts), routing and DRC (13 markers on the sampled
+windows) open or failing, all at the router's markers for the last three.
+Every miss of the top stands in `signoff/pending`. Run N (flow of commit
+31efb65), laid out from the RTL before the repair, had 11 real markers, set
+up at every corner and held to -25.2 ps at FF; its figures remain in the
+run records as the best layout so far, but it is not the current design.
 
 ## Targets against measured results
 
@@ -143,7 +129,20 @@ RTL has changed since the freeze for these reasons only: the tile's unread
 `step_last` input and the drain collector's assertion (the tile's first
 sign-off run), the drain column stages with nine credits and nine FIFO
 entries and 16 core scan chains (the first routed top's congestion and
-worst path, reviewed in doc/design_review.rst).
+worst path, reviewed in doc/design_review.rst), and four port and reset
+defects (doc/design_review.rst, Port and reset defects): the drain stream and
+the status return made valid/ready, `cmd_ready` and `ld_ready` cleared one
+edge before the rest of the core domain enters reset, the ring crossing held
+off ring requests while `ring_rst_n` is low, and the reset synchronizers'
+scan stages tied to their released level (RTL of commit 670f0b3, top scan
+of commit 10924a0).
+
+Flow steps that the current layout no longer uses stay in the tree behind
+their settings: the detailed router's M7 band over the first upper tile's
+west edge (`ROUTE_WEST_BAND` = 1, `flow/mxu_top/route_pre.tcl` and
+`route_post.tcl`; runs Q and R) and the tiles' later alignment
+(`CTS_TILE_LATE_PS` = 30, `flow/mxu_top/cts_post.tcl`; run R) run as at
+commit 7dd116a (runs/mxu_top_revision.rst); the current flow sets both to 0.
 
 ## Tools
 
