@@ -59,6 +59,15 @@ Both lines are from the run above.
 Survivors 22 and 108
 --------------------
 
+On the RTL of commit 670f0b3 the same two mutations carry the numbers 23
+and 109: the top's whole sign-off run on run S (runs/signoff_top_revised.rst,
+Fourth whole run) passed its mutants group, 2 of 2 items, with these notes:
+
+.. code-block:: text
+
+   survivor 23 (all): rtl/mxu_top.sv:721: '!sequencer_busy' stuck at 1, in the logic of u_registers.idle
+   survivor 109 (control): rtl/mxu_sequencer.sv:303: u_check.rerun_valid stuck at 1 as the condition of 'if (rerun_valid) begin', in the logic of u_sequencer.rerun_slot
+
 The two survivors below change no output, so no test can catch them. The
 command's own proof did not decide either of them (its log for each is
 empty), so it still counts them as survivors, and the figures above stand.

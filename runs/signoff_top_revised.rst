@@ -352,3 +352,49 @@ north strip and at the first upper tile's north-west corner:
    fail rules/Lef58EolKeepOut/M4: 21 in .../routing/violations.txt: net20546 and u_drain/net9335 at 257.013 271.200 um, ...
    fail rules/Lef58SpacingEndOfLine/M6: 2 in .../routing/violations.txt: clknet_2_0__leaf_u_feeder/memory_clk and obstruction: at 58.484 259.984 um, net22015 and obstruction: at 58.484 201.296 um
    fail rule/M4.S.2: 12 of 'Min. horizontal spacing between M4 : 40nm' at (257.00, 271.21) in mxu_top, (257.03, 271.21) in mxu_top, (257.25, 271.26) in mxu_top and 9 more; stock blocks have none
+
+Project checks on run S's ECO layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make checks-final CHECK_FINAL_SPEF=6_final.spef`` at commit 9b2d030
+(36 min, beside a CI run on six cores for its last 24 min):
+
+===================== ======== ==============================================
+Check                 Verdict  Figure
+===================== ======== ==============================================
+gating                PASS     tile 92.86%, top 91.97% flat (at least 90%)
+SLVT                  PASS     top 0.44% own, 0.68% flat (at most 28%)
+utilization           PASS     52.9% flat (52% +/- 3); tile 60.1%
+flat timing           FAIL     see below
+workload power        PASS     idle 4.6%, partial 29.4% of full load
+scan shift and        PASS     81 top chains in Verilator with the capture
+capture                        edge, 8 tile chains in Icarus; see below
+four-state reset      PASS     15 control outputs of the top, 1 of the tile,
+                               and the top with overlapping resets
+===================== ======== ==============================================
+
+The top's scan check failed inside ``make checks-final``: the C++ compiler
+stopped with an internal error (``Bus error signal terminated program
+cc1plus``) while it built the Verilator bench beside the CI run. Run again
+alone (``make check-scan CHECK_SCAN_STAGE=6_final CHECK_SCAN_LEVELS=mxu_top``,
+3 min 7 s), it passed: all 81 chains shift their pattern out after exactly
+their length, and both synchronized resets are high from the first capture
+edge. The cause of the compiler's error was not found; the check reports it
+as a failure, as it should.
+
+Power at TT with the bench's activity (2.8% of pins, 94.8% of flops set):
+full load 504.75 mW of standard cells (SRAMs 16.96 mW, an estimate on
+typical-only views), idle 23.42 mW (4.6%), partial 148.29 mW (29.4%).
+
+========== ============ ============ ============ ==========
+Session    Setup WNS    Hold WNS     Hold TNS     Clock slew
+========== ============ ============ ============ ==========
+func SS    -52.2 ps     -37.3 ps     -3,227.1 ps  109.6 ps
+func FF    +72.3 ps     -32.0 ps     -671.9 ps    104.1 ps
+func TT    +37.9 ps     -8.3 ps      -427.2 ps    104.4 ps
+shift SS   +230.1 ps    -26.6 ps     -228.8 ps    109.6 ps
+shift FF   +526.5 ps    +0.4 ps      0            104.1 ps
+========== ============ ============ ============ ==========
+
+Flat timing with the tiles' netlists reads setup at SS 5 ps worse than
+sign-off's view-based figure (run N: -87.0 ps flat against +0.5 ps).

@@ -47,28 +47,30 @@ run records as the best layout so far, but it is not the current design.
 
 Figures are from the run named in each row. "Open" means not measured yet.
 The tile's rows that name runs/checks.rst are from the rebuilt tile after
-its ECO (commit 5d9983c). The top's rows that name run N are from its
-routed ECO layout (flow of commit 31efb65), judged by its whole sign-off
-run at commit 31efb65 and the project's final checks on the same layout
-(runs/signoff_top_revised.rst, Third whole run).
+its ECO (commit 5d9983c; rebuilt with the same figures at commit 390fe2c). The top's rows that name run S are from its
+routed ECO layout (RTL of commit 670f0b3, flow of commit db7f32b), judged by
+its whole sign-off run at commit 9b2d030 and the project's final checks on
+the same layout (runs/signoff_top_revised.rst, Fourth whole run); run N
+(flow of commit 31efb65) is the best earlier layout, from the RTL before
+the port and reset repair.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, after the ECO, sign-off: setup +17.6 ps at SS, both modes and corners pass; top routed first pass, sign-off: -1,028.6 ps at SS (func); revised top, run N: +5.8 ps at the end of global routing, -163.5 ps extracted before the ECO, sign-off after the ECO: +0.5 ps, setup passes at every corner in both modes (tiles timed by their Liberty views); flat, with the tiles' netlists: -87.0 ps | runs/signoff_tile.rst (commit 5d9983c), runs/signoff_top.rst (flow e55d99a), runs/signoff_top_revised.rst |
-| hold at FF, 8 ps | met | tile, sign-off: +6.0 ps; top routed first pass, sign-off: -260.7 ps (func); revised top, run N: +10.0 ps at the end of global routing, -50.9 ps extracted before the ECO, sign-off after the ECO: -25.2 ps at FF, -25.1 ps at TT, -36.6 ps at SS; flat: -35.0 ps at FF, -56.9 ps at SS; run Q (hold margin at global routing), sign-off in part after the ECO: -14.0 ps at FF, -8.3 ps at TT, -31.2 ps at SS; flat: -14.0 ps at FF, -44.7 ps at SS | runs/signoff_tile.rst, runs/signoff_top.rst, runs/signoff_top_revised.rst, runs/mxu_top_revision.rst (Run Q) |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, after the ECO, sign-off: setup +17.6 ps at SS, both modes and corners pass; top, run S: +0.3 ps at the end of global routing, -251.2 ps extracted before the ECO, sign-off after the ECO: -47.1 ps at SS in func mode (33 endpoints, all on the status port's ready path), TT and FF and shift mode pass (tiles timed by their Liberty views); flat, with the tiles' netlists: -52.2 ps; run N, sign-off: +0.5 ps, flat -87.0 ps | runs/signoff_tile.rst, runs/signoff_top_revised.rst |
+| hold at FF, 8 ps | met | tile, sign-off: +6.0 ps; top, run S: +8.9 ps at the end of global routing, -53.8 ps extracted before the ECO, sign-off after the ECO: -32.0 ps at FF, -7.4 ps at TT, -37.3 ps at SS; flat: -32.0 ps at FF, -37.3 ps at SS; run N, sign-off: -25.2, -25.1 and -36.6 ps | runs/signoff_tile.rst, runs/signoff_top_revised.rst |
 | throughput, K = 256 streamed | one result every 256 cycles | `result_cycles` 256 (full and partial load) | tile and top sign-off runs, bench |
 | tile cells | plan 27,000 (ceiling 54,000) | 51,373 synthesized, 55,269 routed | runs/signoff_tile.rst |
 | tile utilization | 58% +/- 3 | 60.1% routed (after the ECO) | `make check-utilization CHECK_STAGE=6_final`, runs/checks.rst |
-| top utilization (flat) | 52% | 52.7% routed (run N) | runs/signoff_top_revised.rst |
-| SLVT share | at most 28% | tile 0.71% routed, after the ECO; top run N 0.42% own, 0.68% flat | runs/checks.rst, runs/signoff_top_revised.rst |
-| flops behind clock gates | at least 90% | tile 92.86% routed, after the ECO; top run N 91.98% flat | runs/checks.rst, runs/signoff_top_revised.rst |
-| scan chains | at most 600 flops, one domain | tile 8 chains of 590 to 591; top 16 core chains of 576 and 577, one ring chain of 239 and the tiles' 64 (`SCAN_CHAINS` = 81); the shift simulation of every chain passes on both final netlists (tile in Icarus, 54 s; top in Verilator, its bench built in 228 s; run N) | runs/checks.rst, runs/signoff_top_revised.rst |
-| static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes its 0.5% share in sign-off; top first pass failed its 1.5% (VDD 2.59%, VSS 3.91%); revised top, runs M and N: sign-off's ir check passes | runs/signoff_tile.rst, runs/signoff_top.rst, runs/signoff_top_revised.rst |
-| full load power | standard cells, from bench activity | 504.28 mW standard cells, SRAMs 16.96 mW (estimate); TT, window 1,167 to 3,727 ns, activity set on 2.7% of pins (94.3% of flops), run N | runs/signoff_top_revised.rst |
-| idle power | at most 15% of full load | 23.18 mW standard cells, 4.6%; SRAMs 16.91 mW (estimate); TT, window 5,858 to 7,858 ns, run N | runs/signoff_top_revised.rst |
-| partial load power | at most 40% of full load | 148.55 mW standard cells, 29.5%; SRAMs 16.96 mW (estimate); TT, window 4,571 to 5,851 ns, run N | runs/signoff_top_revised.rst |
+| top utilization (flat) | 52% | 52.9% routed (run S) | runs/signoff_top_revised.rst |
+| SLVT share | at most 28% | tile 0.71% routed, after the ECO; top run S 0.44% own, 0.68% flat | runs/checks.rst, runs/signoff_top_revised.rst |
+| flops behind clock gates | at least 90% | tile 92.86% routed, after the ECO; top run S 91.97% flat | runs/checks.rst, runs/signoff_top_revised.rst |
+| scan chains | at most 600 flops, one domain | tile 8 chains of 590 to 591; top 16 core chains of 576 and 577, one ring chain of 239 and the tiles' 64 (`SCAN_CHAINS` = 81); the shift simulation of every chain and the top's capture edge pass on both final netlists (tile in Icarus; top in Verilator, 3 min 7 s when run alone; its first build inside the final checks stopped on a compiler internal error; run S) | runs/checks.rst, runs/signoff_top_revised.rst |
+| static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes its 0.5% share in sign-off; top first pass failed its 1.5% (VDD 2.59%, VSS 3.91%); revised top, runs M, N and S: sign-off's ir check passes | runs/signoff_tile.rst, runs/signoff_top.rst, runs/signoff_top_revised.rst |
+| full load power | standard cells, from bench activity | 504.75 mW standard cells, SRAMs 16.96 mW (estimate); TT, window 1,167 to 3,727 ns, activity set on 2.8% of pins (94.8% of flops), run S | runs/signoff_top_revised.rst |
+| idle power | at most 15% of full load | 23.42 mW standard cells, 4.6%; SRAMs 16.91 mW (estimate); TT, window 5,860 to 7,860 ns, run S | runs/signoff_top_revised.rst |
+| partial load power | at most 40% of full load | 148.29 mW standard cells, 29.4%; SRAMs 16.96 mW (estimate); TT, window 4,572 to 5,852 ns, run S | runs/signoff_top_revised.rst |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | runs/coverage.rst |
-| DRC, LVS, routing | as the specification | tile passes drc, lvs and routing in sign-off (0 router markers); top first pass: 168 LVS shorts, 12,318 router markers; revised top, run N: 46 router markers (11 real; 35 against the margin obstructions, which the final stage removes), 2 LVS shorts at the markers, no judged DRC rule failing on the 304 windows that sign-off samples (run M: 131 markers, 6 shorts, 4 of 7 DRC rule items failing); run Q: 83 markers (48 real, 45 of them at the first upper tile's north-west corner), 9 LVS shorts | runs/signoff_tile.rst, runs/signoff_top.rst, runs/mxu_top_revision.rst, runs/signoff_top_revised.rst |
+| DRC, LVS, routing | as the specification | tile passes drc, lvs and routing in sign-off (0 router markers); top, run S: 126 router markers (91 real: 67 in the north strip, 17 at the first upper tile's north-west corner, 7 at the edge of the top's M6 obstruction; 35 against the margin obstructions, which the final stage removes), 18 LVS shorts at the markers, 13 DRC markers on the 304 windows that sign-off samples; run N: 11 real markers, 2 LVS shorts | runs/signoff_tile.rst, runs/mxu_top_revision.rst, runs/signoff_top_revised.rst |
 
 ## What is closed and what is open
 
@@ -86,35 +88,33 @@ the top's two mutant survivors (`make mutant-proofs`).
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's layout. Run N's detailed routing ends with 11 real markers
-  (run M: 99): 4 shorts at the first upper tile's north-west corner, 3
-  VIA67 landings at the edge of the top's M6 obstruction over that tile, 2
-  in the north strip and 2 at the A and B banks' first read-data pins, so
-  LVS (2 shorts) and routing fail at those places. Run Q closed the band
-  over that tile's west edge to the detailed router, which took the VIA67
-  landings away, but its corner took 45 markers: the corner, where the SRAM
-  channel's nets turn into the north strip, has too little room, and that
-  is the next fix. The flow now sets the abutted banks apart (run R). The
+- The top's layout from the repaired RTL. Run S's detailed routing ends
+  with 91 real markers: 67 in the north strip at x 250 to 260 and 280 to
+  290 um, where the drain column stages' lower words, the check unit and
+  the feeder's words meet (runs R and S crowd there from the first pass;
+  run N, before the banks' gap and the wider leaf split, did not), 17 at the
+  first upper tile's north-west corner, where the SRAM channel's nets turn
+  into the north strip, and 7 at the edge of the top's M6 obstruction over
+  that tile. LVS (18 shorts), routing and DRC fail at those places. The
   router's stubborn-tiles iterations outgrow the machine's 47 GB, so
   routing must end clean within the earlier ones.
-- The top's hold. Setup passes in sign-off at every corner, but hold misses
-  by 36.6 ps at SS and 25.2 ps at FF on run N, on the fourth lower tile's
-  drain words into the north strip: the routed balance by Vt flavors leaves
-  the lower tiles early. Run Q's hold margin at global routing took those
-  paths off (-31.2 ps at SS between the top's own groups, -14.0 ps at FF).
-  Flat timing with the tiles' netlists reads -87.0 ps setup and -56.9 ps
-  hold at SS on run N (-83.3 and -44.7 ps on run Q): the lower tiles'
-  inputs are driven over the upper tiles on M7 wires of about 4.8 kohm and
-  33 fF, and the tiles' views hold their input constraints for a sharp
-  edge, so the view-based sign-off does not see that cost.
-- The top's clock slew at TT (117 ps at 42 pins, at most 60 ps) on a leaf
-  of the feeder's control clock that the tree stage did not split (the
-  flow now splits it, run R), port skew at SS (51.4 ps, at most 50 ps; a
-  port skew step in the routed ECO kept no move, since the command port's
-  registers stand late at SS and early at FF) and signal slew at 15 pins at
-  SS (run Q: 35).
+- The top's timing on run S. Setup misses in sign-off by 47.1 ps at SS on
+  the status port's ready path: `cmd_sts_ready` reaches the status FIFO's
+  valid, done flags and count, whose clock arrives 117 ps before the port
+  reference's; those registers belong in the port groups of the clock
+  trunk. Hold misses by 37.3 ps at SS (a scan hop from the check unit into
+  the feeder), 7.4 ps at TT and 32.0 ps at FF (the feeder's inject bits into
+  their tile-side registers). Flat timing with the tiles' netlists reads
+  -52.2 ps setup and -37.3 ps hold at SS; the tiles' views hold their input
+  constraints for a sharp edge, so the view-based sign-off does not see the
+  cost of the lower tiles' long input nets.
+- The top's clock slew at TT (104.4 ps at 32 pins, at most 60 ps) on the
+  feeder's control registers, and signal slew at 27 pins at SS and 12 at
+  FF, most in the drain's column stages. Port skew passes on run S (48.3
+  ps, at most 50 ps).
 - Mutant survivors with their reasons: 106 in the tile, read and not proved;
-  22 and 108 at the top, whose claims are proved by k-induction on the
+  23 and 109 at the top (22 and 108 before the port and reset repair),
+  whose claims are proved by k-induction on the
   control slice (`make mutant-proofs`, outside CI), while sign-off's own
   proof still counts them (runs/mutants.rst).
 - Release 1.0 waits for the top.
@@ -189,7 +189,9 @@ detailed routing pass of the top it passed its 15 steps in 35 minutes
 (2,122 s), the top's bench and mutants step being the longest. At commit
 2508aee with `CI_THREADS=6` on a clean clone with an empty home it passed
 its 15 steps in 22 minutes (1,339 s), the top's bench and mutants step
-(1,339 s) being the longest.
+(1,339 s) being the longest. At commit 9515462 with `CI_THREADS=6` on a
+clean clone with an empty home, beside the project's final checks, it
+passed its 15 steps in 24 minutes (1,417 s).
 
 `make signoff` rebuilds both levels to GDS with their routed ECO stages (`make tile-eco top-eco`),
 runs the whole `signoff run` on the tile and then on the top, and runs the
