@@ -102,8 +102,11 @@ module mxu_ring_crossing (
 
   // The ring node runs from its power-up state until its synchronized reset
   // acts, two ring edges after the pin falls, and may raise a request in that
-  // time. The core side therefore takes no request while the ring reset pin,
-  // seen through a synchronizer of its own, is low.
+  // time. The core side therefore clears armed at every edge at which the ring
+  // reset pin, seen through a synchronizer of its own, is low. The take at the
+  // first such edge still uses armed as it was, so a request raised within
+  // one core period plus the crossing's 1.0 ns bound of the pin's fall may be
+  // taken; one raised later is not.
   mxu_sync #(
     .WIDTH (1)
   ) u_ring_reset_sync (

@@ -24,7 +24,9 @@ status return are valid/ready outputs, `cmd_ready` and `ld_ready` fall one
 edge before the core domain's reset acts, the ring crossing takes no
 request once it has seen `ring_rst_n` low, and a scan capture runs with
 both domains out of reset (doc/design_review.rst, Port and reset defects).
-Its layout from that RTL, run S (flow of commit db7f32b), reaches the end of
+Its layout from that RTL, run S (flow of commit db7f32b; since then
+`rtl/mxu_ring_crossing.sv` has changed in a comment only, which makes
+`make` rebuild the top's stages from synthesis), reaches the end of
 global routing without overflow at +0.3 ps setup at SS and +8.9 ps hold at
 FF; detailed routing leaves 126 markers, 35 against the margin obstructions
 that the final stage removes and 91 real: 67 in the north strip at x 250 to
