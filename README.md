@@ -193,7 +193,8 @@ detailed routing pass of the top it passed its 15 steps in 35 minutes
 its 15 steps in 22 minutes (1,339 s), the top's bench and mutants step
 (1,339 s) being the longest. At commit 9515462 with `CI_THREADS=6` on a
 clean clone with an empty home, beside the project's final checks, it
-passed its 15 steps in 24 minutes (1,417 s).
+passed its 15 steps in 24 minutes (1,417 s), and at commit 3ba8696 with
+`CI_THREADS=8` on an otherwise idle machine in 18 minutes (1,081 s).
 
 `make signoff` rebuilds both levels to GDS with their routed ECO stages (`make tile-eco top-eco`),
 runs the whole `signoff run` on the tile and then on the top, and runs the
