@@ -272,7 +272,11 @@ by a 1.0 ns maximum delay.
 ``core_clk`` enters on the west edge. The top tree reaches the tile clock pins
 early by the tile's own insertion delay, so that the tile registers line up
 with the top's. The SRAM clock pins hang on the register tree. The command
-port registers sit next to their pins, at the mean clock arrival.
+port registers sit next to their pins, at the mean clock arrival. The
+registers and clock gates that a port input reaches through logic, such as
+those behind a ready input's FIFO advance, hang on the same port branches
+of the tree and are clocked no earlier than the mean arrival less the
+flow's alignment tolerance, since they capture within the port's budget.
 
 Each tile has its own tree with the clock gates right after its root. Every
 gate enable is a register loaded one cycle ahead, because an enable that

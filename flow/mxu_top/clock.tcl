@@ -65,3 +65,55 @@ proc port_registers {{leave_out {}}} {
   }
   return [lsort -unique $found]
 }
+
+# Clock pins that a port reaches through logic: the registers whose D or
+# enable logic an input port drives through any standard cells, and with
+# gates set, the clock gates whose enable it drives. The ready inputs of
+# the valid/ready ports reach a FIFO's advance term and, through it, its
+# valid, count, pointer and done registers and the output clock gate, so
+# these registers capture within the port's budget as the port registers
+# do. The clocks, the resets and the scan enable are left out, as in
+# port_registers, and the walk stops at macros and at clocked cells.
+proc port_cone_registers {{with_gates 0}} {
+  set block [ord::get_db_block]
+  set skip {core_clk ring_clk core_rst_n ring_rst_n scan_en}
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $skip
+        || [$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      if {$net eq "NULL" || [dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master findMTerm CLK] ne "NULL"} {
+          if {[regexp {^(SDF|DFF)} [$master getName]]
+              || ($with_gates && [string match ICG* [$master getName]])} {
+            lappend found [$inst findITerm CLK]
+          }
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}

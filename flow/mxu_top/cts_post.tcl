@@ -16,6 +16,16 @@ foreach inst [$block getInsts] {
   }
 }
 set ::port_clock_pins [port_registers]
+# Registers that an input port reaches through logic without being port
+# registers themselves: they are brought to the mean when they arrive
+# early, and left where they are when they arrive late, which only widens
+# their budget from the port
+set ::port_cone_pins {}
+foreach iterm [port_cone_registers] {
+  if {$iterm ni $::port_clock_pins} {
+    lappend ::port_cone_pins $iterm
+  }
+}
 set tolerance $::env(CTS_ALIGN_TOLERANCE_PS)
 if {![info exists ::clock_balance_routed]} {
   set ::clock_balance_routed 0
@@ -602,6 +612,11 @@ foreach name $sram_pins {
 update_arrivals
 
 set port_pins [lmap iterm $::port_clock_pins {sta_pin $iterm}]
+set cone_pins [lmap iterm $::port_cone_pins {sta_pin $iterm}]
+set cone_set [dict create]
+foreach pin $cone_pins {
+  dict set cone_set $pin 1
+}
 
 # Offsets of the port registers from the mean of their own clock
 proc port_offsets {pins corner} {
@@ -675,7 +690,8 @@ proc worst_offset {offsets} {
 # more than the tolerance moves to the leaf net of its own gate, with its
 # driver within reach, whose registers arrive nearest the mean. The early
 # ones that no such net brings closer go behind one more buffer, those of
-# one net together.
+# one net together. The registers behind a port's logic are taken the same
+# way when they arrive early by more than the tolerance at either corner.
 set port_reach [expr {$::env(CTS_PORT_REACH_UM) * $dbu}]
 for {set round 0} {$round < $::clock_balance_rounds} {incr round} {
   set means [dict create]
@@ -684,7 +700,7 @@ for {set round 0} {$round < $::clock_balance_rounds} {incr round} {
     foreach clock {core_clk ring_clk} {
       dict set means $clock $corner [mean_clock_arrival $clock $corner]
     }
-    foreach {pin offset} [port_offsets $port_pins $corner] {
+    foreach {pin offset} [port_offsets [concat $port_pins $cone_pins] $corner] {
       dict set pin_offsets $pin $corner $offset
     }
   }
@@ -694,6 +710,10 @@ for {set round 0} {$round < $::clock_balance_rounds} {incr round} {
   dict for {pin offsets} $pin_offsets {
     set current [worst_offset $offsets]
     if {$current <= $tolerance} {
+      continue
+    }
+    if {[dict exists $cone_set $pin]
+        && min([dict get $offsets ss], [dict get $offsets ff]) >= -$tolerance} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
@@ -741,4 +761,14 @@ foreach corner {ss ff} {
   }
   utl::info FLW 216 [format "%d port registers at %s: at most %.1f ps from their clock's mean, %d beyond %.0f ps." \
     [llength $port_pins] $corner $worst $outside $tolerance]
+  set earliest 0.0
+  set outside 0
+  foreach {pin offset} [port_offsets $cone_pins $corner] {
+    set earliest [expr {min($earliest, $offset)}]
+    if {$offset < -$tolerance} {
+      incr outside
+    }
+  }
+  utl::info FLW 217 [format "%d registers behind port logic at %s: earliest %.1f ps before their clock's mean, %d more than %.0f ps early." \
+    [llength $cone_pins] $corner [expr {-$earliest}] $outside $tolerance]
 }

@@ -111,8 +111,11 @@ foreach column {0 1 2 3} {
 # column, the west block and the south strip. One port group for every edge
 # put its root at (154, 281) um, between the command ports on the west edge
 # and the stream ports on the north edge, and its wires to both read 350 ps
-# at global routing against 200 ps on the placement's estimate.
-set port_pins [port_registers]
+# at global routing against 200 ps on the placement's estimate. The port
+# groups also take the registers and clock gates that an input port reaches
+# through logic (port_cone_registers), such as those behind a ready input,
+# since they capture within the same budget.
+set port_pins [lsort -unique [concat [port_registers] [port_cone_registers 1]]]
 set ::port_clock_pins $port_pins
 set port_gates [dict create]
 foreach iterm $port_pins {

@@ -13,6 +13,24 @@
 set block [ord::get_db_block]
 set tolerance $::env(ECO_CLOCK_TOLERANCE_PS)
 
+# Read the port budgets again on the extracted parasitics. The stage reads
+# the SDC when it opens the database, before the parasitics, and the SDC
+# measures the budgets from the register nearest the mean clock arrival on
+# the parasitics present at that reading; sign-off measures them on the
+# extracted layout.
+proc read_budgets {} {
+  set before [array names ::clock_arrival::chosen]
+  read_constraints
+  set_propagated_clock [all_clocks]
+  foreach name [array names ::clock_arrival::chosen] {
+    if {$name ni $before} {
+      lassign [split $name ,] clock pin
+      utl::info FLW 294 "Port budgets of $clock now measured from $pin."
+    }
+  }
+}
+read_budgets
+
 # Group roots with the copies that the tree builder cloned from them
 set clock_group_roots [dict create]
 foreach inst [$block getInsts] {
@@ -384,3 +402,8 @@ for {set round 0} {$round < $::env(ECO_SLEW_ROUNDS)} {incr round} {
   }
 }
 utl::info FLW 287 "Swapped $slew_swaps slew drivers to a faster flavor; [llength [eco_slew_pins]] pins over the limit at SS remain."
+
+# Read the budgets again from the arrivals that the swaps above left, and
+# report the layout as the ECO's repair starts from it
+read_budgets
+report_stage 7_eco_budgets

@@ -4,6 +4,8 @@
 # again leaves a pin's uncertainty in place (run P's end-of-stage report
 # read -13.2 ps at FF with it and +10.2 ps without)
 unset_clock_uncertainty -hold [get_pins $::env(GRT_EXTRA_HOLD_PINS)]
+# and the wider setup margin on the clock pins behind input ports
+unset_clock_uncertainty -setup $::grt_port_cone_pins
 
 # Repair slew and load once more with the wider margin (grt_routed.tcl), on
 # the nets that the hold buffers and the setup repair changed

@@ -15,13 +15,32 @@ source $::env(FLOW_DIR)/mxu_top/cts_post.tcl
 legalize {*}$::clock_balance_displacement
 global_route -end_incremental -congestion_report_file $::reports/5_1_congestion_clock.rpt {*}$::congestion
 
-# Read the port budgets again from the balanced arrivals. The placement
-# estimate ahead of the routed one empties the estimator's list of nets that
-# the balance edited, on which repair would otherwise stop (EST-0104).
-read_constraints
-set_propagated_clock [all_clocks]
+# Read the port budgets again from the balanced arrivals on the routes'
+# estimate. The SDC measures them from the register nearest the mean clock
+# arrival on the parasitics present when it is read, as sign-off does on
+# its own, so it is read after the estimate. The placement estimate ahead
+# of the routed one empties the estimator's list of nets that the balance
+# edited, on which repair would otherwise stop (EST-0104).
 estimate_parasitics -placement
 estimate_parasitics -global_routing
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+# A wider setup margin for this stage's repair on the registers and clock
+# gates that an input port reaches through logic (port_cone_registers), the
+# SDC's 30 ps plus this, in ps. After a port's external delay they have
+# about 230 ps at SS, and a ready input's way through a FIFO's advance term
+# takes most of it, so the margin covers what detailed routing adds to
+# these paths beyond global routing's estimate. grt_post.tcl takes it off
+# again.
+set ::grt_port_cone_pins [lmap iterm [port_cone_registers 1] {sta_pin $iterm}]
+if {![llength $::grt_port_cone_pins]} {
+  utl::error FLW 292 "No register or clock gate is reached from an input port."
+}
+set_clock_uncertainty -setup [expr {$::env(GRT_PORT_SETUP_BASE_PS) + $::env(GRT_PORT_SETUP_MARGIN_PS)}] $::grt_port_cone_pins
+utl::info FLW 293 [format "Setup uncertainty %d ps on %d clock pins behind input ports for this stage's repair." \
+  [expr {$::env(GRT_PORT_SETUP_BASE_PS) + $::env(GRT_PORT_SETUP_MARGIN_PS)}] [llength $::grt_port_cone_pins]]
 
 # A wider hold margin for this stage's hold repair on the registers whose
 # hold the routed layout took furthest from global routing's estimate: the

@@ -190,6 +190,12 @@ export GRT_CAP_MARGIN_PERCENT = 10
 export GRT_EXTRA_HOLD_PINS = u_drain/gen_column*u_column/lower_register*/CLK
 export GRT_EXTRA_HOLD_BASE_PS = 8
 export GRT_EXTRA_HOLD_MARGIN_PS = 50
+# A wider setup margin for the stage's repair on the clock pins of the
+# registers and clock gates behind input ports (grt_routed.tcl): the SDC's
+# 30 ps plus this, in ps, for what detailed routing adds to those paths
+# beyond global routing's estimate.
+export GRT_PORT_SETUP_BASE_PS = 30
+export GRT_PORT_SETUP_MARGIN_PS = 40
 # Hold repair on the routed estimate read back from a SPEF (5_1_grt.tcl).
 # On the routes themselves it made no progress in 30 minutes. Read back,
 # run F's 2,052 hold buffers left +10.0 ps. The incremental router now
