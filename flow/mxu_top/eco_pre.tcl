@@ -407,3 +407,5 @@ utl::info FLW 287 "Swapped $slew_swaps slew drivers to a faster flavor; [llength
 # report the layout as the ECO's repair starts from it
 read_budgets
 report_stage 7_eco_budgets
+report_checks -path_delay max -corner ss -through [get_ports {cmd_sts_ready dr_ready}] \
+  -group_path_count 100 -endpoint_path_count 1 -format end > $::reports/7_eco_budgets_ports.rpt

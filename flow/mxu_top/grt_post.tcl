@@ -18,3 +18,15 @@ report_stage 5_1_grt_slew
 
 # Restore the signal layers of the top for detailed routing
 set_layers
+
+# Report the paths from the two ready inputs, whose logic reaches a FIFO's
+# registers and the drain's output clock gate, on the budgets read after the
+# routes' estimate: the SS setup and FF hold of each endpoint
+set channel [open $::reports/5_1_grt_ports.rpt w]
+puts $channel [format "Endpoints behind input ports: %d" [llength $::grt_port_cone_pins]]
+close $channel
+report_checks -path_delay max -corner ss -through [get_ports {cmd_sts_ready dr_ready}] \
+  -group_path_count 100 -endpoint_path_count 1 -format end >> $::reports/5_1_grt_ports.rpt
+report_checks -path_delay min -corner ff -through [get_ports {cmd_sts_ready dr_ready}] \
+  -group_path_count 100 -endpoint_path_count 1 -format end >> $::reports/5_1_grt_ports.rpt
+
