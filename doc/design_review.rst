@@ -433,10 +433,11 @@ on the RTL and flow of commit f184a5d.
        edge with ready high, no offered word withdrawn or changed, and a
        closing phase in which both sinks hold ready low until they see
        valid), and all twelve bench runs with standard valid/ready sinks.
-       On the first layout of the repaired RTL (run S), sign-off's setup at
-       SS misses by 47.1 ps from ``cmd_sts_ready`` into the status FIFO's
-       registers, whose clock arrives 117 ps before the port reference's
-       (open).
+       On the current layout (run T), sign-off's setup at SS misses by
+       48.4 ps from ``cmd_sts_ready`` into the status FIFO's registers,
+       which are clocked with the port registers: the data path after the
+       pin takes more than the 650 ps budget leaves (open); the paths from
+       ``dr_ready`` pass.
    * - The design idle with ``fault`` high, ``core_rst_n`` falling so that
        edge f samples it low first, and a command and a load beat offered
        from edge f on. ``cmd_ready`` and ``ld_ready`` were cleared by the

@@ -93,6 +93,13 @@ mxu_top     670f0b3  detailed route  open     open      open   0        417   op
 mxu_top     670f0b3  detailed route  open     open      open   0        126   open       mxu_top_revision
 mxu_top     670f0b3  final           -251.2   -8,730.9  -53.8  0        126   open       mxu_top_revision
 mxu_top     670f0b3  routed ECO      -27.9    -62.7     -32.0  0        126   open       mxu_top_revision
+mxu_top     3ba8696  placement       +14.0    0         open   open     open  open       mxu_top_revision
+mxu_top     3ba8696  clock tree      -15.9    -62.1     +5.3   open     open  open       mxu_top_revision
+mxu_top     3ba8696  global route    +1.1     0         -2.4   0        open  open       mxu_top_revision
+mxu_top     3ba8696  detailed route  open     open      open   0        270   open       mxu_top_revision
+mxu_top     3ba8696  detailed route  open     open      open   0        188   open       mxu_top_revision
+mxu_top     3ba8696  final           -160.0   -5,860.5  -45.1  0        188   open       mxu_top_revision
+mxu_top     3ba8696  routed ECO      -49.1    -717.8    -18.3  0        188   open       mxu_top_revision
 =========== ======== =============== ======== ========= ====== ======== ===== ========== ===================
 
 The first tile row is the run whose worst paths (the shadow's set selects
@@ -225,3 +232,14 @@ the final and ECO stages, judged by the fourth whole sign-off run. Of its
 126 markers, 35 lie against the margin obstructions, which the final stage
 removes, and 91 are real, 67 of them in the north strip
 (mxu_top_revision.rst, Run S).
+
+The seven last rows are run T, the same RTL (commit 3ba8696 changes a
+comment only) laid out with the flow of commit 5c1a2c9: the registers and
+clock gates that an input port reaches through logic in the port groups of
+the clock trunk, a 40 ps setup margin on them at global routing, and the
+port budgets read after the parasitics at global routing and in the ECO
+stage. Its ECO rows read the budgets as sign-off does; its final row, like
+every earlier routed row, reads them from a register chosen before the
+parasitics. Of its 188 markers, 33 lie against the margin obstructions and
+155 are real (mxu_top_revision.rst, Run T).
+

@@ -398,3 +398,78 @@ shift FF   +526.5 ps    +0.4 ps      0            104.1 ps
 
 Flat timing with the tiles' netlists reads setup at SS 5 ps worse than
 sign-off's view-based figure (run N: -87.0 ps flat against +0.5 ps).
+
+Fifth whole run, on run T
+-------------------------
+
+Run T (runs/mxu_top_revision.rst, Run T) lays the same RTL out again with
+the flow of commit 5c1a2c9: the registers and clock
+gates behind port logic in the port groups, a setup margin on them at
+global routing, and the port budgets read after the parasitics.
+``signoff run signoff/mxu_top.toml --record -j 11`` ran on its ECO layout
+at commit 5c1a2c9, alone on the machine but for short probes (35 min).
+runs/signoff.csv now holds its figures for ``mxu_top``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL mxu_top (not signed off): 22 passed; failed: levels; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+=========== ======== ============================================== ==============================
+Check       Verdict  Figure                                         Fourth run (run S)
+=========== ======== ============================================== ==============================
+slack       OPEN     31 of 36: setup misses at SS in func mode      29 of 36: -47.1 ps, 33
+                     (-49.1 ps, 32 endpoints: 18 from               endpoints; hold misses at all
+                     ``cmd_sts_ready``, 14 from the check unit's    three corners
+                     column vector into the checksum SRAM); hold
+                     misses at SS and FF, TT passes
+electrical  OPEN     7 of 13: slew over 320 ps at 22 pins at SS,    9 of 13: 27 pins at SS, 12 at
+                     1 at TT and 1 at FF (worst 349.8 ps at         FF
+                     ``u_check/_11935_/B``)
+clocks      OPEN     14 of 16: clock slew at TT 116.4 ps at 32      14 of 16: 104.4 ps at 32
+                     pins (u_feeder/tile_inject_position[2]);       pins; port skew 48.3 ps
+                     port skew passes (41.6 ps at SS)
+lvs         OPEN     6 of 7: 21 shorts at the router's markers      6 of 7: 18 shorts
+routing     OPEN     4 of 28: the router's 155 real markers         4 of 23: 91 real markers
+drc         OPEN     3 of 8: M4.AUX.3 (2), M4.S.2 (2), M5.S.2 (2),  3 of 5: 12 M4.S.2, 1 V4
+                     V4.S.1-2-3 (1) in the north strip and
+                     V6.S.1-2-3 (1) at the north-west corner, on
+                     the 304 sampled windows
+levels      FAIL     0 of 1: the tile's sign-off report predates    passed
+                     the comment change in
+                     ``rtl/mxu_ring_crossing.sv`` (commit 3ba8696)
+=========== ======== ============================================== ==============================
+
+Every other group passes (placement, size, structure, design, crossings,
+grid, parasitics, corners, bench, equiv, macros, power, coverage, gatesim,
+exceptions, constrained, sdc, ir, rtl, mutants, goals).
+
+====== ============ ============ ================== ==========================
+Corner Setup WNS    Hold WNS     Hold endpoints     Fourth run
+                                 under 0
+====== ============ ============ ================== ==========================
+SS     -49.1 ps     -28.1 ps     160 of 20,944      -47.1 / -37.3 ps, 118
+TT     +62.3 ps     +2.6 ps      0                  passes / -7.4 ps, 1
+FF     +102.2 ps    -18.3 ps     49 of 20,944       passes / -32.0 ps, 51
+====== ============ ============ ================== ==========================
+
+The status port's ready path still misses: ``cmd_sts_ready`` into
+``u_status/read_pointer[1]`` by 48.4 ps, ``done[7]`` by 45.0 ps, and 16 more
+of the FIFO's registers (``cmd_sts_valid`` by 6.7 ps). The flow's ECO stage
+read the first at -48.0 ps, so the flow now shows this miss. The paths from
+``dr_ready`` pass: the drain's output clock gate's enable at +19.6 ps (run
+S -17.5 ps, which run S's record did not name), ``credits[3]`` at +77.9
+ps. The clock of these registers now arrives with the port registers' (port
+skew 41.6 ps at SS over 629 port registers); what is left is the data path,
+seven gate levels after the pin at about 220 ps in SLVT, to which the ECO's
+hold swaps added four slower cells (Run T). The check unit's column vector
+into the checksum SRAM, which passed in run S, misses by 49.1 ps. The worst
+hold misses are ``cmd_data[0]`` into ``u_command/alloc_tag[0]`` at SS and
+the feeder's inject bits at FF.
+
+The levels group fails because the tile's sign-off report was written
+before commit 3ba8696 changed a comment in ``rtl/mxu_ring_crossing.sv``,
+one of the files that the tile's run lists; the tile's whole run was
+started again after this run (see runs/signoff_tile.rst).
+
+The project's final checks (``make checks-final``) were not run on run T;
+the rows of Project checks on run S's ECO layout above stay those of run S.

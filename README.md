@@ -7,12 +7,12 @@ against a shadow checker that runs two cycles behind the grid. It is hardened
 on ASAP7 at 1.0 GHz as eight instances of one logic-only tile (`mxu_tile`)
 under a top level (`mxu_top`) with six SRAMs.
 
-![routed top, run S](runs/mxu_top_routed.png)
+![routed top, run T](runs/mxu_top_routed.png)
 
-The picture is the top after its routed ECO stage, run S of
+The picture is the top after its routed ECO stage, run T of
 runs/mxu_top_revision.rst (`make top-route-picture`, supply mesh hidden):
 tiles grey, M7 over them pink, the SRAM column at the west side. Its
-detailed routing left 91 real router markers, so it is not a clean layout.
+detailed routing left 155 real router markers, so it is not a clean layout.
 
 The design is **not signed off**. The tile signs off: its whole `signoff
 run --record` gives SIGNOFF PASS on the layout rebuilt from the current RTL
@@ -24,42 +24,59 @@ status return are valid/ready outputs, `cmd_ready` and `ld_ready` fall one
 edge before the core domain's reset acts, the ring crossing takes no
 request once it has seen `ring_rst_n` low, and a scan capture runs with
 both domains out of reset (doc/design_review.rst, Port and reset defects).
-Its layout from that RTL, run S (flow of commit db7f32b; since then
-`rtl/mxu_ring_crossing.sv` has changed in a comment only, which makes
-`make` rebuild the top's stages from synthesis), reaches the end of
-global routing without overflow at +0.3 ps setup at SS and +8.9 ps hold at
-FF; detailed routing leaves 126 markers, 35 against the margin obstructions
-that the final stage removes and 91 real: 67 in the north strip at x 250 to
-260 and 280 to 290 um, 17 at the first upper tile's north-west corner and 7
-at the edge of the top's M6 obstruction over that tile. The routed ECO stage
-ends at -27.9 ps setup at SS and -32.0 ps hold at FF in the flow's timing.
-The top's whole sign-off run on that layout (commit 9b2d030) passes 23
-groups, the bench on the repaired ports among them, and leaves slack (setup
--47.1 ps at SS on the status port's ready path into the status FIFO, whose
-registers are clocked 117 ps before the port reference; hold -37.3, -7.4
-and -32.0 ps at SS, TT and FF), clocks (slew at TT), electrical (27 pins at
-SS, 12 at FF), LVS (18 shorts), routing and DRC (13 markers on the sampled
-windows) open or failing, all at the router's markers for the last three.
-Every miss of the top stands in `signoff/pending`. Run N (flow of commit
-31efb65), laid out from the RTL before the repair, had 11 real markers, set
-up at every corner and held to -25.2 ps at FF; its figures remain in the
-run records as the best layout so far, but it is not the current design.
+The current layout, run T, is built by `make` from the committed RTL
+(commit 3ba8696, that of 670f0b3 but for a comment) and flow (commit
+5c1a2c9): the registers and clock gates that an input
+port reaches through logic hang on the port groups of the clock trunk, and
+global routing and the routed ECO stage read the port budgets after their
+parasitics, as sign-off does. Run T reaches the end of global routing
+without overflow at +1.1 ps setup at SS and -2.4 ps hold at FF; detailed
+routing leaves 188 markers, 33 against the margin obstructions that the
+final stage removes and 155 real: 95 in the north strip at x 245 to 300
+um, 54 at the first upper tile's north-west corner, 5 at the edge of the
+top's M6 obstruction over that tile and 1 at the third upper tile's M6
+edge. The
+routed ECO stage ends at -49.1 ps setup at SS and -18.3 ps hold at FF in
+the flow's timing, which now reads the status port's ready path as
+sign-off does (-48.0 ps against sign-off's -48.4 ps).
+The top's whole sign-off run on that layout (commit 5c1a2c9) passes 22
+groups, the bench on the repaired ports among them, and leaves slack
+(setup -49.1 ps at SS on the check unit's path into the checksum SRAM and
+-48.4 ps on the status port's ready path into the status FIFO, 32
+endpoints; the paths from `dr_ready` pass; hold -28.1 ps at SS and -18.3 ps
+at FF, TT passes), clocks (slew at TT), electrical (22 pins at SS), LVS (21
+shorts), routing and DRC (on the sampled windows) open, all at the router's
+markers for the last three, and its levels group failed because the tile's
+sign-off report predates the comment change of commit 3ba8696; the tile's
+whole sign-off run was made again after it (runs/signoff_tile.rst).
+The ready path's registers now arrive with the port registers, and what
+remains is its data path: seven SLVT gate levels after the pin, about 220
+ps at SS, against about 230 ps that the 650 ps budget leaves.
+Every miss of the top stands in `signoff/pending`. Run S (flow of commit
+db7f32b), the layout before run T, had 91 real markers and missed setup by
+47.1 ps on the same ready path; run N (flow of commit 31efb65), laid out
+from the RTL before the repair, had 11 real markers, set up at every corner
+and held to -25.2 ps at FF. Their figures remain in the run records, but
+neither is the current design.
 
 ## Targets against measured results
 
 Figures are from the run named in each row. "Open" means not measured yet.
 The tile's rows that name runs/checks.rst are from the rebuilt tile after
-its ECO (commit 5d9983c; rebuilt with the same figures at commit 390fe2c). The top's rows that name run S are from its
-routed ECO layout (RTL of commit 670f0b3, flow of commit db7f32b), judged by
-its whole sign-off run at commit 9b2d030 and the project's final checks on
-the same layout (runs/signoff_top_revised.rst, Fourth whole run); run N
+its ECO (commit 5d9983c; rebuilt with the same figures at commit 390fe2c). The top's rows that name run T are from its
+routed ECO layout (RTL of commit 3ba8696, flow of commit 5c1a2c9), judged by
+its whole sign-off run at commit 5c1a2c9 (runs/signoff_top_revised.rst,
+Fifth whole run); the project's final checks were not run on run T, and
+the rows that name run S are from run S's routed ECO layout (RTL of commit
+670f0b3, flow of commit db7f32b), its whole sign-off run at commit 9b2d030
+and the project's final checks on the same layout (Fourth whole run); run N
 (flow of commit 31efb65) is the best earlier layout, from the RTL before
 the port and reset repair.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, after the ECO, sign-off: setup +17.6 ps at SS, both modes and corners pass; top, run S: +0.3 ps at the end of global routing, -251.2 ps extracted before the ECO, sign-off after the ECO: -47.1 ps at SS in func mode (33 endpoints, all on the status port's ready path), TT and FF and shift mode pass (tiles timed by their Liberty views); flat, with the tiles' netlists: -52.2 ps; run N, sign-off: +0.5 ps, flat -87.0 ps | runs/signoff_tile.rst, runs/signoff_top_revised.rst |
-| hold at FF, 8 ps | met | tile, sign-off: +6.0 ps; top, run S: +8.9 ps at the end of global routing, -53.8 ps extracted before the ECO, sign-off after the ECO: -32.0 ps at FF, -7.4 ps at TT, -37.3 ps at SS; flat: -32.0 ps at FF, -37.3 ps at SS; run N, sign-off: -25.2, -25.1 and -36.6 ps | runs/signoff_tile.rst, runs/signoff_top_revised.rst |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, after the ECO, sign-off: setup +17.6 ps at SS, both modes and corners pass; top, run T: +1.1 ps at the end of global routing, -160.0 ps extracted before the ECO (budgets read before the parasitics), -49.1 ps after the ECO in the flow's timing, sign-off after the ECO: -49.1 ps at SS in func mode (32 endpoints: 18 on the status port's ready path, worst -48.4 ps, and 14 on the check unit's path into the checksum SRAM), TT and FF and shift mode pass (tiles timed by their Liberty views); run S, sign-off: -47.1 ps, flat -52.2 ps; run N, sign-off: +0.5 ps, flat -87.0 ps | runs/signoff_tile.rst, runs/signoff_top_revised.rst |
+| hold at FF, 8 ps | met | tile, sign-off: +6.0 ps; top, run T: -2.4 ps at the end of global routing, -45.1 ps extracted before the ECO, sign-off after the ECO: -18.3 ps at FF, +2.6 ps at TT, -28.1 ps at SS; run S, sign-off: -32.0, -7.4 and -37.3 ps, flat -32.0 ps at FF; run N, sign-off: -25.2, -25.1 and -36.6 ps | runs/signoff_tile.rst, runs/signoff_top_revised.rst |
 | throughput, K = 256 streamed | one result every 256 cycles | `result_cycles` 256 (full and partial load) | tile and top sign-off runs, bench |
 | tile cells | plan 27,000 (ceiling 54,000) | 51,373 synthesized, 55,269 routed | runs/signoff_tile.rst |
 | tile utilization | 58% +/- 3 | 60.1% routed (after the ECO) | `make check-utilization CHECK_STAGE=6_final`, runs/checks.rst |
@@ -72,7 +89,7 @@ the port and reset repair.
 | idle power | at most 15% of full load | 23.42 mW standard cells, 4.6%; SRAMs 16.91 mW (estimate); TT, window 5,860 to 7,860 ns, run S | runs/signoff_top_revised.rst |
 | partial load power | at most 40% of full load | 148.29 mW standard cells, 29.4%; SRAMs 16.96 mW (estimate); TT, window 4,572 to 5,852 ns, run S | runs/signoff_top_revised.rst |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | runs/coverage.rst |
-| DRC, LVS, routing | as the specification | tile passes drc, lvs and routing in sign-off (0 router markers); top, run S: 126 router markers (91 real: 67 in the north strip, 17 at the first upper tile's north-west corner, 7 at the edge of the top's M6 obstruction; 35 against the margin obstructions, which the final stage removes), 18 LVS shorts at the markers, 13 DRC markers on the 304 windows that sign-off samples; run N: 11 real markers, 2 LVS shorts | runs/signoff_tile.rst, runs/mxu_top_revision.rst, runs/signoff_top_revised.rst |
+| DRC, LVS, routing | as the specification | tile passes drc, lvs and routing in sign-off (0 router markers); top, run T: 188 router markers (155 real: 95 in the north strip, 54 at the first upper tile's north-west corner, 5 at the edge of the top's M6 obstruction, 1 at the third upper tile's M6 edge; 33 against the margin obstructions, which the final stage removes), 21 LVS shorts at the markers, 8 DRC markers on the 304 windows that sign-off samples; run S: 91 real markers, 18 shorts; run N: 11 real markers, 2 LVS shorts | runs/signoff_tile.rst, runs/mxu_top_revision.rst, runs/signoff_top_revised.rst |
 
 ## What is closed and what is open
 
@@ -90,30 +107,38 @@ the top's two mutant survivors (`make mutant-proofs`).
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's layout from the repaired RTL. Run S's detailed routing ends
-  with 91 real markers: 67 in the north strip at x 250 to 260 and 280 to
-  290 um, where the drain column stages' lower words, the check unit and
-  the feeder's words meet (runs R and S crowd there from the first pass;
-  run N, before the banks' gap and the wider leaf split, did not), 17 at the
-  first upper tile's north-west corner, where the SRAM channel's nets turn
-  into the north strip, and 7 at the edge of the top's M6 obstruction over
-  that tile. LVS (18 shorts), routing and DRC fail at those places. The
-  router's stubborn-tiles iterations outgrow the machine's 47 GB, so
-  routing must end clean within the earlier ones.
-- The top's timing on run S. Setup misses in sign-off by 47.1 ps at SS on
-  the status port's ready path: `cmd_sts_ready` reaches the status FIFO's
-  valid, done flags and count, whose clock arrives 117 ps before the port
-  reference's; those registers belong in the port groups of the clock
-  trunk. Hold misses by 37.3 ps at SS (a scan hop from the check unit into
-  the feeder), 7.4 ps at TT and 32.0 ps at FF (the feeder's inject bits into
-  their tile-side registers). Flat timing with the tiles' netlists reads
-  -52.2 ps setup and -37.3 ps hold at SS; the tiles' views hold their input
-  constraints for a sharp edge, so the view-based sign-off does not see the
-  cost of the lower tiles' long input nets.
-- The top's clock slew at TT (104.4 ps at 32 pins, at most 60 ps) on the
-  feeder's control registers, and signal slew at 27 pins at SS and 12 at
-  FF, most in the drain's column stages. Port skew passes on run S (48.3
-  ps, at most 50 ps).
+- The top's layout from the repaired RTL. Run T's detailed routing ends
+  with 155 real markers: 95 in the north strip at x 245 to 300 um, where
+  the drain column stages' lower words, the check unit and the feeder's
+  words meet, 54 at the first upper tile's north-west corner, where the
+  SRAM channel's nets turn into the north strip, 5 at the edge of the
+  top's M6 obstruction over that tile and 1 at the third upper tile's M6
+  edge (run S: 91, run N: 11). Run T's port north group reaches across the
+  strip from the status FIFO to the drain collector; whether that adds to
+  the crowding was not read. LVS (21 shorts), routing and DRC fail at
+  those places. The router's stubborn-tiles iterations outgrow the
+  machine's 47 GB, so routing must end clean within the earlier ones.
+- The top's timing on run T. Setup misses in sign-off at SS by 48.4 ps on
+  the status port's ready path (`cmd_sts_ready` into the status FIFO's
+  read pointer, done flags, count, valid and data registers, 18
+  endpoints) and by 49.1 ps on the check unit's column vector into the
+  checksum SRAM (14 endpoints, passed on run S). The ready path's registers
+  are clocked with the port registers; its data path, seven SLVT gate
+  levels after the pin (about 220 ps at SS), does not fit the about 230
+  ps that the 650 ps budget leaves once the routed ECO's hold swaps have
+  slowed four of its shared cells. Hold misses by 28.1 ps at SS
+  (`cmd_data[0]` into the command unit's tag register) and 18.3 ps at FF
+  (the feeder's inject bits into their tile-side registers); TT passes.
+  Flat timing with the tiles' netlists was not run on run T (run S: -52.2
+  ps setup and -37.3 ps hold at SS); the tiles' views hold their input
+  constraints for a sharp edge, so the view-based sign-off does not see
+  the cost of the lower tiles' long input nets.
+- The top's clock slew at TT (116.4 ps at 32 pins, at most 60 ps) on the
+  feeder's control registers, and signal slew at 22 pins at SS and one at
+  TT and FF. Port skew passes on run T (41.6 ps, at most 50 ps).
+- The levels group of the top's sign-off on run T failed because the
+  tile's sign-off report predated commit 3ba8696's comment change; the
+  tile's whole sign-off run was made again after it (runs/signoff_tile.rst).
 - Mutant survivors with their reasons: 106 in the tile, read and not proved;
   23 and 109 at the top (22 and 108 before the port and reset repair),
   whose claims are proved by k-induction on the
