@@ -1,11 +1,11 @@
 name,figure,value
 mxu_tile,bench_full_end_ns,3727
 mxu_tile,bench_full_start_ns,1167
-mxu_tile,bench_idle_end_ns,7858
-mxu_tile,bench_idle_start_ns,5858
-mxu_tile,bench_partial_end_ns,5851
+mxu_tile,bench_idle_end_ns,7860
+mxu_tile,bench_idle_start_ns,5860
+mxu_tile,bench_partial_end_ns,5852
 mxu_tile,bench_partial_result_cycles,256
-mxu_tile,bench_partial_start_ns,4571
+mxu_tile,bench_partial_start_ns,4572
 mxu_tile,bench_result_cycles,256
 mxu_tile,cell_area_um2,7551.08
 mxu_tile,core_area_um2,12655.7
@@ -14,7 +14,7 @@ mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,2
 mxu_tile,hold_slack_ns,0.006049
 mxu_tile,period_ns,1
-mxu_tile,power_mw,13.9606
+mxu_tile,power_mw,13.9627
 mxu_tile,setup_slack_ns,0.017618
 mxu_tile,synth_cells,51373
 mxu_tile,timed_endpoints,19416

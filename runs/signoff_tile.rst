@@ -153,3 +153,23 @@ repair, and the tile's configuration runs the top's bench, so
 Its figures in runs/signoff.csv (setup +17.6 ps at SS, hold +6.0 ps at FF,
 port skew 26.8 ps, clock slew 30.5 ps, IR drop 0.36%) came out as the last
 run's, and the record check passed.
+
+Run again after the ring crossing's comment change
+--------------------------------------------------
+
+The top's whole run on run T (runs/signoff_top_revised.rst, Fifth whole
+run) failed its levels check: sign-off counts ``rtl/mxu_ring_crossing.sv``
+among the tile's inputs, and commit 3ba8696 changed a comment in it after
+the tile's last run. ``signoff run signoff/mxu_tile.toml --record -j 12``
+ran again at commit c50a195 on the same tile layout (its stage stamps
+unchanged), 14 min, beside a CI run:
+
+.. code-block:: text
+
+   SIGNOFF PASS mxu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its figures in runs/signoff.csv are those of the run at commit 390fe2c but
+for the bench's windows, which now come from the repaired RTL's bench
+(idle 5,860 to 7,860 ns, partial 4,572 to 5,852 ns), and the workload
+power (13.96 mW). ``signoff run signoff/mxu_top.toml --only levels`` then
+passed on the top (SIGNOFF PARTIAL, 1 passed).

@@ -468,8 +468,9 @@ the feeder's inject bits at FF.
 
 The levels group fails because the tile's sign-off report was written
 before commit 3ba8696 changed a comment in ``rtl/mxu_ring_crossing.sv``,
-one of the files that the tile's run lists; the tile's whole run was
-started again after this run (see runs/signoff_tile.rst).
+one of the files that the tile's run lists. The tile's whole run was made
+again after this run (SIGNOFF PASS, runs/signoff_tile.rst), and the top's
+levels group then passed alone (``--only levels``).
 
 The project's final checks (``make checks-final``) were not run on run T;
 the rows of Project checks on run S's ECO layout above stay those of run S.

@@ -17,7 +17,7 @@ detailed routing left 155 real router markers, so it is not a clean layout.
 The design is **not signed off**. The tile signs off: its whole `signoff
 run --record` gives SIGNOFF PASS on the layout rebuilt from the current RTL
 and fixed by the routed ECO stage (runs/signoff_tile.rst, last at commit
-390fe2c; its picture is runs/mxu_tile_route.png). The top does not.
+c50a195; its picture is runs/mxu_tile_route.png). The top does not.
 
 The top's RTL was repaired at commit 670f0b3: the drain stream and the
 status return are valid/ready outputs, `cmd_ready` and `ld_ready` fall one
@@ -47,8 +47,10 @@ endpoints; the paths from `dr_ready` pass; hold -28.1 ps at SS and -18.3 ps
 at FF, TT passes), clocks (slew at TT), electrical (22 pins at SS), LVS (21
 shorts), routing and DRC (on the sampled windows) open, all at the router's
 markers for the last three, and its levels group failed because the tile's
-sign-off report predates the comment change of commit 3ba8696; the tile's
-whole sign-off run was made again after it (runs/signoff_tile.rst).
+sign-off report predated the comment change of commit 3ba8696; the tile's
+whole sign-off run was made again after it (SIGNOFF PASS at commit
+c50a195, runs/signoff_tile.rst), and the top's levels group then passed
+alone.
 The ready path's registers now arrive with the port registers, and what
 remains is its data path: seven SLVT gate levels after the pin, about 220
 ps at SS, against about 230 ps that the 650 ps budget leaves.
@@ -136,9 +138,10 @@ Open, each with its figure in `signoff/pending`:
 - The top's clock slew at TT (116.4 ps at 32 pins, at most 60 ps) on the
   feeder's control registers, and signal slew at 22 pins at SS and one at
   TT and FF. Port skew passes on run T (41.6 ps, at most 50 ps).
-- The levels group of the top's sign-off on run T failed because the
-  tile's sign-off report predated commit 3ba8696's comment change; the
-  tile's whole sign-off run was made again after it (runs/signoff_tile.rst).
+- The levels group of the top's whole sign-off run on run T failed
+  because the tile's sign-off report predated commit 3ba8696's comment
+  change; after the tile's whole run again (SIGNOFF PASS) it passes alone,
+  and the next whole run of the top will show it.
 - Mutant survivors with their reasons: 106 in the tile, read and not proved;
   23 and 109 at the top (22 and 108 before the port and reset repair),
   whose claims are proved by k-induction on the
