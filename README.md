@@ -53,7 +53,8 @@ c50a195, runs/signoff_tile.rst), and the top's levels group then passed
 alone.
 The ready path's registers now arrive with the port registers, and what
 remains is its data path: seven SLVT gate levels after the pin, about 220
-ps at SS, against about 230 ps that the 650 ps budget leaves.
+ps at SS at global routing, against about 230 ps that the 650 ps budget
+leaves, and the routed ECO's hold swaps slowed four of its shared cells.
 Every miss of the top stands in `signoff/pending`. Run S (flow of commit
 db7f32b), the layout before run T, had 91 real markers and missed setup by
 47.1 ps on the same ready path; run N (flow of commit 31efb65), laid out
@@ -222,7 +223,9 @@ its 15 steps in 22 minutes (1,339 s), the top's bench and mutants step
 (1,339 s) being the longest. At commit 9515462 with `CI_THREADS=6` on a
 clean clone with an empty home, beside the project's final checks, it
 passed its 15 steps in 24 minutes (1,417 s), and at commit 3ba8696 with
-`CI_THREADS=8` on an otherwise idle machine in 18 minutes (1,081 s).
+`CI_THREADS=8` on an otherwise idle machine in 18 minutes (1,081 s). At
+commit c50a195 with `CI_THREADS=6`, beside the tile's sign-off run, it
+passed its 15 steps in 22 minutes (1,346 s).
 
 `make signoff` rebuilds both levels to GDS with their routed ECO stages (`make tile-eco top-eco`),
 runs the whole `signoff run` on the tile and then on the top, and runs the
