@@ -396,7 +396,7 @@ Review of the revision
        request check and the four-state reset check pass, and the mutant
        check catches 29 of 30 mutants and 19 of 20 in control logic, whose
        survivors are the two changes that Mutants lists as open (drawn now
-       as 23 and 109). The path at global routing of the revised top is
+       as 23 and 108). The path at global routing of the revised top is
        open.
 
 Port and reset defects

@@ -123,7 +123,11 @@ the drain port. The oldest entry, once finished, is loaded into
 ``cmd_sts_ready`` is high, and the load frees its window entry. The status
 then waits with ``cmd_sts_valid`` high until an edge with ``cmd_sts_ready``
 high. The status of a result therefore moves at the earliest three edges
-after its last drain beat. No result starts its
+after its last drain beat. The window's registers that a load changes (the
+done flags, the read pointer, the count and ``cmd_sts_valid``) take their
+next state for each value of ``cmd_sts_ready``, which selects between the
+two in one gate before them (``mxu_status_select``, kept whole in
+synthesis), so that the input meets its 650 ps budget. No result starts its
 check while four entries that the check pointer has passed wait for the
 port. A finished entry that the check pointer has not reached, such as a
 rejection behind the result in check, is not counted, because it cannot

@@ -4,7 +4,7 @@ FORMAL_DIR := build/formal
 FORMAL_PROOFS := mxu_idle mxu_rerun
 FORMAL_CASES := mxu_idle_early_pop:idle_claim mxu_rerun_free_slot:rerun_claim
 
-# Prove the claims behind the top's mutants 22 and 108, then reach the
+# Prove the claims behind the top's mutants 23 and 108, then reach the
 # covers that show the slice doing the work the claims are about. A run
 # passes only when sby reports PASS; a failed, undecided or timed-out proof
 # fails.

@@ -61,8 +61,20 @@ module mxu_status_fifo
   logic [3:0]          check_count;
   logic [3:0]          waiting;
   logic                check_advance;
+  logic                advance_idle;
   logic                advance;
-  logic                pop;
+  logic                pop_due;
+  logic                pop_on_ready;
+  logic                pop_on_idle;
+  logic [ENTRIES-1:0]  done_on_ready;
+  logic [ENTRIES-1:0]  done_on_idle;
+  logic [2:0]          read_pointer_on_ready;
+  logic [2:0]          read_pointer_on_idle;
+  logic [3:0]          count_on_ready;
+  logic [3:0]          count_on_idle;
+  logic                valid_on_ready;
+  logic                valid_on_idle;
+  logic [15:0]         port_state;
 
   assign alloc_index = write_pointer;
 
@@ -92,13 +104,11 @@ module mxu_status_fifo
     if (!rst_n) begin
       started <= '0;
       checked <= '0;
-      done <= '0;
     end else begin
       for (int index = 0; index < ENTRIES; index++) begin
         if (alloc_valid && (write_pointer == 3'(index))) begin
           started[index] <= 1'b0;
           checked[index] <= alloc_rejected;
-          done[index] <= alloc_rejected;
         end else begin
           if (start_valid && (start_index == 3'(index))) begin
             started[index] <= 1'b1;
@@ -106,12 +116,6 @@ module mxu_status_fifo
           if ((reject_valid && (reject_index == 3'(index))) || (abandon_valid && (abandon_index == 3'(index)))
               || (checked_valid && (check_pointer == 3'(index)))) begin
             checked[index] <= 1'b1;
-          end
-          if ((reject_valid && (reject_index == 3'(index))) || (abandon_valid && (abandon_index == 3'(index)))
-              || (drained_valid && (drained_index == 3'(index)))) begin
-            done[index] <= 1'b1;
-          end else if (pop && (read_pointer == 3'(index))) begin
-            done[index] <= 1'b0;
           end
         end
       end
@@ -136,17 +140,69 @@ module mxu_status_fifo
   assign status_full = waiting >= 4'(STATUS_WORDS);
 
   // send the status
-  assign advance = !cmd_sts_valid || cmd_sts_ready;
-  assign pop = advance && (count != 4'd0) && done[read_pointer];
+  //
+  // The port advances at an edge with cmd_sts_ready high, or with no status
+  // held (advance_idle). A status is popped into the port register when the
+  // port advances and the oldest entry is done. The registers that the pop
+  // changes (done, the read pointer, the count and cmd_sts_valid) take their
+  // next state for each value of cmd_sts_ready, and cmd_sts_ready selects
+  // between the two last (mxu_status_select), so that the input reaches
+  // these registers through one select and not through the pop's logic.
+  assign advance_idle = !cmd_sts_valid;
+  assign advance = advance_idle || cmd_sts_ready;
+  assign pop_due = (count != 4'd0) && done[read_pointer];
+  assign pop_on_ready = pop_due;
+  assign pop_on_idle = advance_idle && pop_due;
+
+  always_comb begin
+    done_on_ready = done;
+    done_on_idle = done;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (alloc_valid && (write_pointer == 3'(index))) begin
+        done_on_ready[index] = alloc_rejected;
+        done_on_idle[index] = alloc_rejected;
+      end else if ((reject_valid && (reject_index == 3'(index))) || (abandon_valid && (abandon_index == 3'(index)))
+                   || (drained_valid && (drained_index == 3'(index)))) begin
+        done_on_ready[index] = 1'b1;
+        done_on_idle[index] = 1'b1;
+      end else if (read_pointer == 3'(index)) begin
+        if (pop_on_ready) begin
+          done_on_ready[index] = 1'b0;
+        end
+        if (pop_on_idle) begin
+          done_on_idle[index] = 1'b0;
+        end
+      end
+    end
+    read_pointer_on_ready = read_pointer + 3'(pop_on_ready);
+    read_pointer_on_idle = read_pointer + 3'(pop_on_idle);
+    count_on_ready = count + 4'(alloc_valid) - 4'(pop_on_ready);
+    count_on_idle = count + 4'(alloc_valid) - 4'(pop_on_idle);
+    // With ready high the held status is taken, so valid stays high only
+    // when another is popped; with ready low it is held.
+    valid_on_ready = pop_on_ready;
+    valid_on_idle = pop_on_idle || cmd_sts_valid;
+    if (!rst_n) begin
+      done_on_ready = '0;
+      done_on_idle = '0;
+      read_pointer_on_ready = '0;
+      read_pointer_on_idle = '0;
+      count_on_ready = '0;
+      count_on_idle = '0;
+      valid_on_ready = 1'b0;
+      valid_on_idle = 1'b0;
+    end
+  end
+
+  mxu_status_select #(.WIDTH(16)) u_ready_select (
+    .select  (cmd_sts_ready),
+    .on_high ({valid_on_ready, count_on_ready, read_pointer_on_ready, done_on_ready}),
+    .on_low  ({valid_on_idle, count_on_idle, read_pointer_on_idle, done_on_idle}),
+    .result  (port_state)
+  );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cmd_sts_valid <= 1'b0;
-    end else if (pop) begin
-      cmd_sts_valid <= 1'b1;
-    end else if (cmd_sts_ready) begin
-      cmd_sts_valid <= 1'b0;
-    end
+    {cmd_sts_valid, count, read_pointer, done} <= port_state;
   end
 
   // The data register loads at every edge at which the port advances, so
@@ -158,29 +214,39 @@ module mxu_status_fifo
     end
   end
 
-  // move the pointers
+  // move the other pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
       check_pointer <= '0;
-      count <= '0;
       check_count <= '0;
     end else begin
       if (alloc_valid) begin
         write_pointer <= write_pointer + 3'd1;
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
-      end
       if (check_advance) begin
         check_pointer <= check_pointer + 3'd1;
       end
-      count <= count + 4'(alloc_valid) - 4'(pop);
       check_count <= check_count + 4'(alloc_valid) - 4'(check_advance);
     end
   end
 
   assign empty = count == 4'd0;
+
+endmodule
+
+// The last select of the status port's registers. Kept as a module of its
+// own in synthesis, so that the select input stays the last gate before
+// the registers whatever the logic ahead of its data inputs.
+module mxu_status_select #(
+  parameter int WIDTH = 1
+) (
+  input  logic             select,
+  input  logic [WIDTH-1:0] on_high,
+  input  logic [WIDTH-1:0] on_low,
+  output logic [WIDTH-1:0] result
+);
+
+  assign result = select ? on_high : on_low;
 
 endmodule

@@ -68,6 +68,17 @@ Fourth whole run) passed its mutants group, 2 of 2 items, with these notes:
    survivor 23 (all): rtl/mxu_top.sv:721: '!sequencer_busy' stuck at 1, in the logic of u_registers.idle
    survivor 109 (control): rtl/mxu_sequencer.sv:303: u_check.rerun_valid stuck at 1 as the condition of 'if (rerun_valid) begin', in the logic of u_sequencer.rerun_slot
 
+With the status FIFO's ready select (``mxu_status_select``) the draw
+changed again, and the same two mutations survive as 23 and 108. The run
+``signoff run signoff/mxu_top.toml --only lock,design,bench,coverage,mutants
+-j 6`` on that RTL passed all five groups (mutants 2 of 2 items, 804 s,
+beside the tile's flow) with these notes:
+
+.. code-block:: text
+
+   survivor 23 (all): rtl/mxu_top.sv:721: '!sequencer_busy' stuck at 1, in the logic of u_registers.idle
+   survivor 108 (control): rtl/mxu_sequencer.sv:303: u_check.rerun_valid stuck at 1 as the condition of 'if (rerun_valid) begin', in the logic of u_sequencer.rerun_slot
+
 The two survivors below change no output, so no test can catch them. The
 command's own proof did not decide either of them (its log for each is
 empty), so it still counts them as survivors, and the figures above stand.

@@ -154,7 +154,12 @@ proc slower_master {master} {
 # given back, and a round that makes the worst hold slack worse (by more
 # than 0.05 ps) or does not lower the total of hold misses at both corners
 # is undone. Flops, clock gates, latches and the clock trees keep their
-# flavor, as in the setup rounds.
+# flavor, as in the setup rounds, and so do the cells that the level's
+# eco_pre hook lists in ::eco_hold_kept_cells (a dict keyed by instance
+# name), such as the gates that several paths from a tight input port share.
+if {![info exists ::eco_hold_kept_cells]} {
+  set ::eco_hold_kept_cells [dict create]
+}
 set setup_floor [expr {min(0.0, [sta::worst_slack -corner ss -max])}]
 set slowed 0
 for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
@@ -168,7 +173,7 @@ for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
     foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count $::env(ECO_HOLD_PATHS) \
                    -endpoint_path_count 1 -slack_max 0] {
       foreach name [data_cells $end] {
-        if {[dict exists $changes $name]} {
+        if {[dict exists $changes $name] || [dict exists $::eco_hold_kept_cells $name]} {
           continue
         }
         set db_inst [[ord::get_db_block] findInst $name]

@@ -167,6 +167,46 @@ foreach iterm [$core_clk getITerms] {
   dict lappend groups $group $iterm
 }
 
+# Split each port group where its sinks, in order along its edge, leave a
+# gap wider than CTS_PORT_GROUP_GAP_UM, so that each part has a root of its
+# own among its sinks. The north port group holds the status FIFO's
+# registers in the west and the drain collector's in the east; from one
+# root between them its tree would run along the north strip, the top's most
+# crowded routing area.
+set gap [expr {$::env(CTS_PORT_GROUP_GAP_UM) * $dbu}]
+foreach group [dict keys $groups] {
+  if {![regexp {^port_(north|south|west|east)$} $group -> edge]} {
+    continue
+  }
+  set axis [expr {$edge in {north south} ? 0 : 1}]
+  set ordered [lsort -integer -index 0 [lmap iterm [dict get $groups $group] {
+    list [lindex [iterm_xy $iterm] $axis] $iterm
+  }]]
+  set parts {}
+  set part {}
+  set last ""
+  foreach item $ordered {
+    lassign $item position iterm
+    if {$last ne "" && $position - $last > $gap} {
+      lappend parts $part
+      set part {}
+    }
+    lappend part $iterm
+    set last $position
+  }
+  lappend parts $part
+  if {[llength $parts] > 1} {
+    dict unset groups $group
+    set index 0
+    foreach part $parts {
+      dict set groups ${group}_$index $part
+      incr index
+    }
+    utl::info FLW 297 [format "Port group %s split into %d at gaps over %.0f um along its edge." \
+      $group [llength $parts] $::env(CTS_PORT_GROUP_GAP_UM)]
+  }
+}
+
 # Drive each group from a root at its centre, fed from the trunk: the strip's
 # column groups from their column, each port group from the trunk buffer
 # nearest its centre, the west block and the south strip from the root

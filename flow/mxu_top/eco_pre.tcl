@@ -409,3 +409,31 @@ read_budgets
 report_stage 7_eco_budgets
 report_checks -path_delay max -corner ss -through [get_ports {cmd_sts_ready dr_ready}] \
   -group_path_count 100 -endpoint_path_count 1 -format end > $::reports/7_eco_budgets_ports.rpt
+
+# Keep the ECO's hold rounds off the gates that paths from the two ready
+# inputs share: the input buffers and any gate whose fan-out reaches more
+# than one register or clock gate. Slowing one of them for the hold of one
+# register takes the setup of every path through it, and a swap is given
+# back only when setup falls under the stage's worst slack, which another
+# path may hold lower. Gates that lead to one register alone may be slowed.
+set ::eco_hold_kept_cells [dict create]
+foreach inst [get_cells -quiet [all_fanout -from [get_ports {cmd_sts_ready dr_ready}] -only_cells]] {
+  set name [get_full_name $inst]
+  set ref [get_property $inst ref_name]
+  if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $ref] || ![regexp {_ASAP7_75t_} $ref]} {
+    continue
+  }
+  set ends [dict create]
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    foreach end [get_pins -quiet [all_fanout -from $pin -endpoints_only]] {
+      dict set ends [get_full_name [get_cells -of_objects $end]] 1
+    }
+  }
+  if {[dict size $ends] > 1} {
+    dict set ::eco_hold_kept_cells $name 1
+  }
+}
+if {![dict size $::eco_hold_kept_cells]} {
+  utl::error FLW 298 "No gate is shared by the paths from cmd_sts_ready and dr_ready."
+}
+utl::info FLW 298 "The hold rounds keep the flavor of [dict size $::eco_hold_kept_cells] gates that paths from the ready inputs share: [lsort [dict keys $::eco_hold_kept_cells]]"

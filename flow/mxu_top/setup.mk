@@ -139,6 +139,8 @@ export CTS_SETUP_MARGIN_PS = 10
 export CTS_HOLD_MARGIN_PS = 12
 export CTS_SRAM_REACH_UM = 80
 export CTS_PORT_REACH_UM = 40
+# Port groups split at gaps over this along their edge (cts_pre.tcl)
+export CTS_PORT_GROUP_GAP_UM = 40
 export CTS_ALIGN_TOLERANCE_PS = 20
 export CTS_ALIGN_BUFFER = BUFx2
 export CTS_MACRO_BUFFER = BUFx6f

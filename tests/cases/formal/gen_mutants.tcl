@@ -23,8 +23,8 @@ set out_dir [lindex $argv 1]
 
 # Load a status into the port before its result has drained
 write_mutant $rtl_dir/mxu_status_fifo.sv $out_dir/early_pop/mxu_status_fifo.sv \
-  {assign pop = advance && \(count != 4'd0\) && done\[read_pointer\];} \
-  {assign pop = advance \&\& (count != 4'd0);}
+  {assign pop_due = \(count != 4'd0\) && done\[read_pointer\];} \
+  {assign pop_due = (count != 4'd0);}
 
 # Give the rerun the first free set instead of the failed result's set
 write_mutant $rtl_dir/mxu_sequencer.sv $out_dir/free_slot/mxu_sequencer.sv \

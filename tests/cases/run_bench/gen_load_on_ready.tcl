@@ -8,10 +8,10 @@ set target [lindex $argv 1]
 set channel [open $source]
 set text [read $channel]
 close $channel
-set count [regsub {assign advance = !cmd_sts_valid \|\| cmd_sts_ready;} $text {assign advance = cmd_sts_ready;} text]
+set count [regsub {assign advance_idle = !cmd_sts_valid;} $text {assign advance_idle = 1'b0;} text]
 incr count [regsub {assign pop = \(!dr_valid \|\| dr_ready\) && } $text {assign pop = dr_ready \&\& } text]
 if {$count != 1} {
-  puts "gen_load_on_ready: neither the status advance nor the drain pop term was found once in $source"
+  puts "gen_load_on_ready: neither the status FIFO's idle advance nor the drain pop term was found once in $source"
   exit 1
 }
 file mkdir [file dirname $target]

@@ -144,7 +144,8 @@ Open, each with its figure in `signoff/pending`:
   change; after the tile's whole run again (SIGNOFF PASS) it passes alone,
   and the next whole run of the top will show it.
 - Mutant survivors with their reasons: 106 in the tile, read and not proved;
-  23 and 109 at the top (22 and 108 before the port and reset repair),
+  23 and 108 at the top (22 and 108 before the port and reset repair, 23
+  and 109 before the status FIFO's ready select),
   whose claims are proved by k-induction on the
   control slice (`make mutant-proofs`, outside CI), while sign-off's own
   proof still counts them (runs/mutants.rst).
