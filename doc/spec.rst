@@ -277,6 +277,8 @@ registers and clock gates that a port input reaches through logic, such as
 those behind a ready input's FIFO advance, hang on the same port branches
 of the tree and are clocked no earlier than the mean arrival less the
 flow's alignment tolerance, since they capture within the port's budget.
+A port branch whose registers lie more than 40 um apart along their edge
+is split, each part with its root among its own registers.
 
 Each tile has its own tree with the clock gates right after its root. Every
 gate enable is a register loaded one cycle ahead, because an enable that

@@ -416,21 +416,63 @@ report_checks -path_delay max -corner ss -through [get_ports {cmd_sts_ready dr_r
 # register takes the setup of every path through it, and a swap is given
 # back only when setup falls under the stage's worst slack, which another
 # path may hold lower. Gates that lead to one register alone may be slowed.
-set ::eco_hold_kept_cells [dict create]
-foreach inst [get_cells -quiet [all_fanout -from [get_ports {cmd_sts_ready dr_ready}] -only_cells]] {
-  set name [get_full_name $inst]
-  set ref [get_property $inst ref_name]
-  if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $ref] || ![regexp {_ASAP7_75t_} $ref]} {
-    continue
+proc eco_sequential {master} {
+  return [expr {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] || ![regexp {_ASAP7_75t_} $master]}]
+}
+# Registers, clock gates and macros that a gate's outputs reach through
+# combinational cells, memoized in ::eco_reach
+proc eco_reached {inst} {
+  set name [$inst getName]
+  if {[info exists ::eco_reach($name)]} {
+    return $::eco_reach($name)
   }
+  set ::eco_reach($name) {}
   set ends [dict create]
-  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
-    foreach end [get_pins -quiet [all_fanout -from $pin -endpoints_only]] {
-      dict set ends [get_full_name [get_cells -of_objects $end]] 1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[$sink isOutputSignal]} {
+        continue
+      }
+      set next [$sink getInst]
+      if {[eco_sequential [[$next getMaster] getName]]} {
+        dict set ends [$next getName] 1
+      } else {
+        foreach end [eco_reached $next] {
+          dict set ends $end 1
+        }
+      }
     }
   }
-  if {[dict size $ends] > 1} {
-    dict set ::eco_hold_kept_cells $name 1
+  set ::eco_reach($name) [dict keys $ends]
+  return $::eco_reach($name)
+}
+set ::eco_hold_kept_cells [dict create]
+foreach port {cmd_sts_ready dr_ready} {
+  set nets [list [[$block findBTerm $port] getNet]]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach sink [$net getITerms] {
+      if {[$sink isOutputSignal]} {
+        continue
+      }
+      set inst [$sink getInst]
+      if {[dict exists $seen [$inst getName]] || [eco_sequential [[$inst getMaster] getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {[llength [eco_reached $inst]] > 1} {
+        dict set ::eco_hold_kept_cells [$inst getName] 1
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
   }
 }
 if {![dict size $::eco_hold_kept_cells]} {
