@@ -403,6 +403,83 @@ for {set round 0} {$round < $::env(ECO_SLEW_ROUNDS)} {incr round} {
 }
 utl::info FLW 287 "Swapped $slew_swaps slew drivers to a faster flavor; [llength [eco_slew_pins]] pins over the limit at SS remain."
 
+# Launch registers of the setup paths under ECO_LAUNCH_SLACK_PS at SS to a
+# faster flavor. The stage's setup rounds below take only combinational
+# cells, since a faster clock-to-output can break scan shift hold; here a
+# register keeps its swap only where no hold path at either corner falls
+# under the hold floor (zero, or the worst hold slack before the swaps if
+# that is lower). A long path whose cells are all SLVT already, such as
+# the check unit's column vectors into the checksum SRAM's write data,
+# then still gains its launch register's clock-to-output.
+set launch_swaps 0
+for {set round 0} {$round < $::env(ECO_LAUNCH_ROUNDS)} {incr round} {
+  set hold_floor [expr {min(0.0, [sta::worst_slack -corner ss -min], [sta::worst_slack -corner ff -min])}]
+  set changes [dict create]
+  foreach end [find_timing_paths -path_delay max -corner ss -group_path_count 1000 \
+                 -endpoint_path_count 1 -slack_max $::env(ECO_LAUNCH_SLACK_PS)] {
+    # The path's pins run from the endpoint back to the launch point
+    # (names from the timer escape brackets, so take the database's)
+    set db_inst NULL
+    foreach pin [[$end path] pins] {
+      set inst [$pin instance]
+      if {$inst ne "NULL" && [get_property $pin direction] eq "output"
+          && [regexp {^(SDF|DFF|ICG|DHL|DLL)} [get_property $inst ref_name]]} {
+        set db_inst [sta::sta_to_db_inst $inst]
+        break
+      }
+    }
+    if {$db_inst eq "NULL" || $db_inst eq ""} {
+      continue
+    }
+    set name [$db_inst getName]
+    if {[dict exists $changes $name]} {
+      continue
+    }
+    set master [$db_inst getMaster]
+    if {![regexp {^(SDF|DFF)} [$master getName]]} {
+      continue
+    }
+    set faster [eco_faster [$master getName]]
+    if {$faster ne ""} {
+      dict set changes $name [list $master $faster]
+      $db_inst swapMaster $faster
+    }
+  }
+  if {![dict size $changes]} {
+    break
+  }
+  set restored 0
+  foreach corner {ss ff} {
+    foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                   -endpoint_path_count 1 -slack_max [expr {$hold_floor - 0.05}]] {
+      foreach pin [[$end path] pins] {
+        set inst [$pin instance]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {$db_inst eq "NULL" || $db_inst eq ""} {
+          continue
+        }
+        set name [$db_inst getName]
+        if {[dict exists $changes $name]} {
+          $db_inst swapMaster [lindex [dict get $changes $name] 0]
+          dict unset changes $name
+          incr restored
+        }
+      }
+    }
+  }
+  incr launch_swaps [dict size $changes]
+  utl::info FLW 299 [format "Launch round %d: %d registers to a faster flavor (%d given back for hold), SS setup WNS %.1f ps, hold WNS %.1f ps (SS and FF)." \
+    $round [dict size $changes] $restored [sta::worst_slack -corner ss -max] \
+    [expr {min([sta::worst_slack -corner ss -min], [sta::worst_slack -corner ff -min])}]]
+  if {![dict size $changes]} {
+    break
+  }
+}
+utl::info FLW 299 "Swapped $launch_swaps launch registers to a faster flavor."
+
 # Read the budgets again from the arrivals that the swaps above left, and
 # report the layout as the ECO's repair starts from it
 read_budgets

@@ -264,6 +264,9 @@ export ECO_CLOCK_FAST_STEP_PS = 5
 # Rounds of faster flavors for the drivers of pins over the slew limit at SS
 # after the clock balance (eco_pre.tcl)
 export ECO_SLEW_ROUNDS = 3
+# Rounds and slack (ps) of the launch register swaps in eco_pre.tcl
+export ECO_LAUNCH_ROUNDS = 3
+export ECO_LAUNCH_SLACK_PS = 0
 
 # final layout, with the routed tile; the fakeram views have no layout
 export MACRO_GDS_FILES = $(abspath build/mxu_tile/7_eco.gds)
