@@ -480,6 +480,85 @@ for {set round 0} {$round < $::env(ECO_LAUNCH_ROUNDS)} {incr round} {
 }
 utl::info FLW 299 "Swapped $launch_swaps launch registers to a faster flavor."
 
+# Launch registers of the hold paths under zero at SS or FF to a slower
+# flavor, where the register's setup paths at SS keep ECO_SETUP_MARGIN_PS.
+# A scan stitch from one clock unit into another has no gate between the
+# registers, so the stage's hold rounds below find nothing to slow on it.
+proc eco_slower {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base tag]} {
+    return ""
+  }
+  set order {R L SL}
+  set allowed [lmap vt $::flow_vts {dict get $::vt_tag $vt}]
+  for {set index [expr {[lsearch -exact $order $tag] - 1}]} {$index >= 0} {incr index -1} {
+    set next [lindex $order $index]
+    if {$next in $allowed} {
+      set other [[ord::get_db] findMaster ${base}${next}]
+      if {$other ne "NULL"} {
+        return $other
+      }
+    }
+  }
+  return ""
+}
+set hold_launch_swaps 0
+for {set round 0} {$round < $::env(ECO_LAUNCH_ROUNDS)} {incr round} {
+  set changes [dict create]
+  foreach corner {ss ff} {
+    foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                   -endpoint_path_count 1 -slack_max 0] {
+      set db_inst NULL
+      foreach pin [[$end path] pins] {
+        set inst [$pin instance]
+        if {$inst ne "NULL" && [get_property $pin direction] eq "output"
+            && [regexp {^(SDF|DFF|ICG|DHL|DLL)} [get_property $inst ref_name]]} {
+          set db_inst [sta::sta_to_db_inst $inst]
+          break
+        }
+      }
+      if {$db_inst eq "NULL" || $db_inst eq ""} {
+        continue
+      }
+      set name [$db_inst getName]
+      set master [$db_inst getMaster]
+      if {[dict exists $changes $name] || ![regexp {^(SDF|DFF)} [$master getName]]} {
+        continue
+      }
+      set slower [eco_slower [$master getName]]
+      if {$slower ne ""} {
+        dict set changes $name [list $master $slower $inst]
+        $db_inst swapMaster $slower
+      }
+    }
+  }
+  if {![dict size $changes]} {
+    break
+  }
+  # Give back a swap whose register now launches a setup path under the margin
+  set restored 0
+  dict for {name masters} $changes {
+    set db_inst [$block findInst $name]
+    set pins [get_pins -quiet -of_objects [lindex $masters 2] -filter "direction == output"]
+    if {![llength $pins]} {
+      continue
+    }
+    set worst [lindex [find_timing_paths -path_delay max -corner ss -through $pins -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$worst ne "" && [$worst slack] * 1e12 < $::env(ECO_SETUP_MARGIN_PS)} {
+      $db_inst swapMaster [lindex $masters 0]
+      dict unset changes $name
+      incr restored
+    }
+  }
+  incr hold_launch_swaps [dict size $changes]
+  utl::info FLW 299 [format "Hold launch round %d: %d registers to a slower flavor (%d given back for setup), hold WNS %.1f ps at SS and %.1f ps at FF, SS setup WNS %.1f ps." \
+    $round [dict size $changes] $restored [sta::worst_slack -corner ss -min] [sta::worst_slack -corner ff -min] \
+    [sta::worst_slack -corner ss -max]]
+  if {![dict size $changes]} {
+    break
+  }
+}
+utl::info FLW 299 "Swapped $hold_launch_swaps launch registers to a slower flavor for hold."
+
 # Read the budgets again from the arrivals that the swaps above left, and
 # report the layout as the ECO's repair starts from it
 read_budgets
