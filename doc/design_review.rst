@@ -433,11 +433,14 @@ on the RTL and flow of commit f184a5d.
        edge with ready high, no offered word withdrawn or changed, and a
        closing phase in which both sinks hold ready low until they see
        valid), and all twelve bench runs with standard valid/ready sinks.
-       On the current layout (run T), sign-off's setup at SS misses by
-       48.4 ps from ``cmd_sts_ready`` into the status FIFO's registers,
-       which are clocked with the port registers: the data path after the
-       pin takes more than the 650 ps budget leaves (open); the paths from
-       ``dr_ready`` pass.
+       The status FIFO takes ``cmd_sts_ready`` as the last select before
+       the registers it changes (``mxu_status_select``), proved equivalent
+       to the FIFO before it register by register. On the current layout
+       (run U) sign-off's setup passes at every corner (worst +5.7 ps at
+       SS, elsewhere); in the flow's timing of the same layout the paths
+       from ``cmd_sts_ready`` have +27.4 ps (``cmd_sts_valid``) and more,
+       and those from ``dr_ready`` +21.5 ps (the drain's output clock
+       gate).
    * - The design idle with ``fault`` high, ``core_rst_n`` falling so that
        edge f samples it low first, and a command and a load beat offered
        from edge f on. ``cmd_ready`` and ``ld_ready`` were cleared by the

@@ -106,7 +106,7 @@ mxu_top     0a4abed  global route    +8.6     0         -0.0   0        open  op
 mxu_top     0a4abed  detailed route  open     open      open   0        468   open       mxu_top_revision
 mxu_top     0a4abed  detailed route  open     open      open   0        197   open       mxu_top_revision
 mxu_top     0a4abed  final           -170.8   -3,012.2  -64.1  0        197   open       mxu_top_revision
-mxu_top     0a4abed  routed ECO      +6.7     0         -26.6  0        197   open       mxu_top_revision
+mxu_top     0a4abed  routed ECO      +5.7     0         -18.7  0        197   open       mxu_top_revision
 =========== ======== =============== ======== ========= ====== ======== ===== ========== ===================
 
 The first tile row is the run whose worst paths (the shadow's set selects
@@ -251,8 +251,9 @@ parasitics. Of its 188 markers, 33 lie against the margin obstructions and
 155 are real (mxu_top_revision.rst, Run T).
 
 The seven last rows are run U, the RTL of commit 0a4abed (the status
-FIFO's ready select) laid out with the flow of commit fcc6829 (port groups
+FIFO's ready select) laid out with the flow of commit 00e982f (port groups
 split at 40 um gaps, the routed ECO's kept gates and launch register
-swaps), from an empty build folder. Of its 197 markers, 39 lie against
-the margin obstructions and 158 are real (mxu_top_revision.rst, Run U).
-Its ECO row's hold is at FF; hold at SS reads -51.4 ps there.
+swaps for setup and hold), from an empty build folder. Of its 197
+markers, 39 lie against the margin obstructions and 158 are real
+(mxu_top_revision.rst, Run U). Its ECO row's hold is at FF; hold at SS
+reads -31.6 ps there.

@@ -474,3 +474,97 @@ levels group then passed alone (``--only levels``).
 
 The project's final checks (``make checks-final``) were not run on run T;
 the rows of Project checks on run S's ECO layout above stay those of run S.
+
+Sixth whole run, on run U
+-------------------------
+
+Run U (runs/mxu_top_revision.rst, Run U) lays out the RTL of commit 0a4abed
+(the status FIFO's ready select) with the flow of commit 00e982f.
+``signoff run signoff/mxu_top.toml --record -j 8`` ran on its ECO layout at
+commit 00e982f, beside the project's final checks and a CI run, in
+about 47 minutes. runs/signoff.csv now holds its figures for ``mxu_top``. The
+tile's whole run had been made again on this machine at commit 0a4abed
+(SIGNOFF PASS, 27 passed, its figures unchanged).
+
+.. code-block:: text
+
+   SIGNOFF OPEN mxu_top (not signed off): 23 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+=========== ======== ============================================== ==============================
+Check       Verdict  Figure                                         Fifth run (run T)
+=========== ======== ============================================== ==============================
+slack       OPEN     30 of 36: setup passes at every corner and     31 of 36: setup -49.1 ps at
+                     mode; hold misses at SS (-30.7 ps, 343         SS; hold -28.1 / -18.3 ps at
+                     endpoints), TT (-8.3 ps, 39) and FF (-18.7     SS / FF
+                     ps, 84) in both modes
+electrical  OPEN     7 of 13: slew over 320 ps at 127 pins at SS,   7 of 13: 22 pins at SS, 1 at
+                     99 at TT and 143 at FF (worst 419.1 ps at SS   TT and 1 at FF
+                     at ``u_drain/_14735_/A``)
+clocks      OPEN     14 of 16: clock slew at TT 118.0 ps at 35      14 of 16: 116.4 ps at 32
+                     pins (``u_feeder/tile_col_en[1]``); port       pins
+                     skew passes
+lvs         OPEN     6 of 7: 20 shorts at the router's markers      6 of 7: 21 shorts
+routing     OPEN     4 of 25: the router's 158 real markers         4 of 28: 155 real markers
+drc         OPEN     3 of 8: M4.AUX.3 (2), M4.S.2 (8) at x       3 of 8: M4.AUX.3 (2), M4.S.2
+                     268.6 to 269.2 um in the north strip, M6.S.2   (2), M5.S.2 (2), V4.S.1-2-3
+                     (2), V4.S.1-2-3 (1) and V6.S.1-2-3 (1) at x    (1), V6.S.1-2-3 (1)
+                     58.0 to 58.4 um at the north-west corner, on
+                     the sampled windows, all at the router's
+                     markers
+levels      PASS     the tile's sign-off report is current          failed (stale tile report)
+=========== ======== ============================================== ==============================
+
+Every other group passes (placement, size, structure, design, crossings,
+grid, parasitics, corners, bench, equiv, macros, power, coverage, gatesim,
+exceptions, constrained, sdc, ir, rtl, mutants, levels, goals).
+
+====== ============ ============ ================== ==========================
+Corner Setup WNS    Hold WNS     Hold endpoints     Fifth run
+                                 under 0
+====== ============ ============ ================== ==========================
+SS     +5.7 ps      -30.7 ps     343 of 20,944      -49.1 / -28.1 ps, 160
+TT     +87.5 ps     -8.3 ps      39 of 20,944       +62.3 / +2.6 ps, 0
+FF     +113.7 ps    -18.7 ps     84 of 20,944       +102.2 / -18.3 ps, 49
+====== ============ ============ ================== ==========================
+
+Setup passes at every corner: the worst path at SS, +5.7 ps, is
+``u_feeder/output_col_mask[0]`` into ``u_feeder/tile_b[386]``. The paths
+from ``cmd_sts_ready`` and ``dr_ready`` are not among sign-off's worst; in
+the flow's timing of the same layout (extracted, budgets read as sign-off
+reads them) they have +27.4 ps (``u_status/cmd_sts_valid``), +36 ps and
+more (the done flags) and +21.5 ps (the drain's output clock gate), and
+the check unit's column vectors into the checksum SRAM +9.1 ps
+(``wd_in[158]``). The worst hold miss at SS is ``cmd_sts_ready`` into
+``u_status/cmd_sts_data[0]`` through the advance term, whose gates the
+routed ECO keeps in their flavor for the ready paths' setup; at TT a
+tile's drain word into the drain column's upper register; at FF the
+feeder's inject bits, as in run T.
+
+A whole run on the ECO layout of commit fcc6829 (the same routed layout,
+without the hold swaps of launch registers) was stopped after 26 groups,
+when those swaps were ready; it recorded nothing. Its slack group had
+passed setup at every corner and read hold at -51.4, -8.3 and -26.6 ps.
+
+Project checks on run U's ECO layout
+------------------------------------
+
+``make checks-final CHECK_FINAL_SPEF=6_final.spef`` ran on the same layout
+beside the sign-off run (commit 00e982f):
+
+======================= ======== ===========================================
+Check                   Verdict  Figure
+======================= ======== ===========================================
+gating                  PASS     tile 92.86%, top flat 91.97% (top own 88.43%)
+SLVT                    PASS     tile 0.71%, top own 0.54%, top flat 0.69%
+utilization             PASS     tile 60.1%, top flat 52.9%
+timing (flat)           FAIL     func SS setup -68.1 ps (44 endpoints), hold
+                                 -48.5 ps; func FF hold -18.7 ps; func TT
+                                 hold -23.2 ps, clock slew 118.0 ps; shift
+                                 SS hold -37.0 ps; shift FF hold -7.3 ps
+power                   PASS     full 504.90 mW, idle 23.32 mW (4.6%),
+                                 partial 148.45 mW (29.4%), standard cells
+four-state reset        PASS     both levels, with overlapping resets
+scan                    PASS     tile 8 chains in Icarus; top 81 chains in
+                                 Verilator and the capture edge with both
+                                 synchronized resets high
+======================= ======== ===========================================
