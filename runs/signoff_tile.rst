@@ -173,3 +173,21 @@ for the bench's windows, which now come from the repaired RTL's bench
 (idle 5,860 to 7,860 ns, partial 4,572 to 5,852 ns), and the workload
 power (13.96 mW). ``signoff run signoff/mxu_top.toml --only levels`` then
 passed on the top (SIGNOFF PARTIAL, 1 passed).
+
+On a new machine, from an empty build folder
+--------------------------------------------
+
+The tile was rebuilt from RTL to its routed ECO layout on a new machine
+with an empty build folder (``make tile-eco THREADS=8``, about 1 h 15 min,
+with the flow's routed ECO stage at commit 0a4abed, which adds a list of
+cells that a level's hook keeps out of the hold rounds; the tile lists
+none). Its ECO ended at +17.6 ps setup and +6.0 ps hold, as before. Its
+whole sign-off, ``signoff run signoff/mxu_tile.toml --record -j 6`` at
+commit 0a4abed beside the top's flow:
+
+.. code-block:: text
+
+   SIGNOFF PASS mxu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+It wrote the same figures to runs/signoff.csv, which did not change. The
+top's levels group then passed in the top's whole run on run U.

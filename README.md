@@ -147,7 +147,9 @@ the status return made valid/ready, `cmd_ready` and `ld_ready` cleared one
 edge before the rest of the core domain enters reset, the ring crossing held
 off ring requests while `ring_rst_n` is low, and the reset synchronizers'
 scan stages tied to their released level (RTL of commit 670f0b3, top scan
-of commit 10924a0).
+of commit 10924a0), and the status FIFO's next state computed for both
+values of `cmd_sts_ready`, which selects last, for the port's 650 ps
+budget, with behaviour and latencies unchanged (commit 0a4abed).
 
 Flow steps that the current layout no longer uses stay in the tree behind
 their settings: the detailed router's M7 band over the first upper tile's
