@@ -211,7 +211,8 @@ commit c50a195 with `CI_THREADS=6`, beside the tile's sign-off run, it
 passed its 15 steps in 22 minutes (1,346 s). At commit 00e982f with
 `CI_THREADS=5` on a clean clone with an empty home, beside the top's
 routed ECO stage, its whole sign-off run and the project's final checks,
-it passed its 15 steps in 19 minutes (1,133 s).
+it passed its 15 steps in 19 minutes (1,133 s), and at commit 8d60dc8
+with `CI_THREADS=12` on an otherwise idle machine in 15 minutes (908 s).
 
 `make signoff` rebuilds both levels to GDS with their routed ECO stages (`make tile-eco top-eco`),
 runs the whole `signoff run` on the tile and then on the top, and runs the
