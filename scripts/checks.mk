@@ -46,14 +46,16 @@ $(CHECK_VIEWS)/mxu_top/%.v: $(CHECK_BUILD)/mxu_top/%.odb
 .PHONY: checks checks-final checks-cases checks-cases-ci check-gating check-gating-cases check-slvt check-slvt-cases \
   check-xprop check-xprop-cases check-scan check-scan-cases check-utilization check-utilization-cases \
   check-scan-top-cases check-timing check-timing-cases check-power check-power-cases \
-  check-drain check-drain-cases bench-latency-cases bench-ready-cases bench-one-set
+  check-drain check-drain-cases bench-latency-cases bench-ready-cases bench-one-set \
+  check-metal-gaps check-metal-gaps-cases
 
 checks: check-gating check-slvt check-xprop check-scan
 checks-cases: checks-cases-ci check-scan-top-cases check-timing-cases check-power-cases check-drain-cases \
   bench-latency-cases bench-ready-cases
 
 # The failing cases that need no placed top
-checks-cases-ci: check-gating-cases check-slvt-cases check-xprop-cases check-scan-cases check-utilization-cases
+checks-cases-ci: check-gating-cases check-slvt-cases check-xprop-cases check-scan-cases check-utilization-cases \
+  check-metal-gaps-cases
 
 # Every check on the final layout of both levels, each run even when an
 # earlier one fails
@@ -65,6 +67,7 @@ checks-final:
 	$(MAKE) --no-print-directory check-scan CHECK_SCAN_STAGE=$(CHECK_FINAL_STAGE) \
 	  CHECK_SCAN_LEVELS="mxu_tile mxu_top" || status=1; \
 	$(MAKE) --no-print-directory check-xprop || status=1; \
+	$(MAKE) --no-print-directory check-metal-gaps || status=1; \
 	exit $$status
 
 # Run a share check on the tile, then on the top with each tile counted.
@@ -79,6 +82,23 @@ define level_checks
 	  CHECK_TILE_COUNTS=$(CHECKS_DIR)/$(1)/mxu_tile_$(CHECK_STAGE).counts \
 	  $(CHECK_OPENROAD) scripts/check_$(1).tcl)
 endef
+
+# M2 and M3 gaps under 18 nm at every edge length, on the whole final GDS of
+# each level (signoff/decks/metal_gaps.drc, which sign-off also runs)
+check-metal-gaps:
+	status=0; \
+	for level in $(CHECK_LEVELS); do \
+	  $(CHECK_RUN) $(CHECKS_DIR)/metal_gaps/$$level.log scripts/check_metal_gaps.sh \
+	    $(CHECK_BUILD)/$$level/$(call final_stage,$$level).gds $$level $(CHECKS_DIR)/metal_gaps/$$level.lyrdb || status=1; \
+	done; \
+	exit $$status
+
+check-metal-gaps-cases:
+	mkdir -p $(CHECKS_DIR)/cases
+	klayout -b -r tests/cases/check_metal_gaps/gen_gaps.py -rd output=$(CHECKS_DIR)/cases/metal_gaps.gds
+	$(CHECK_RUN) --expect-fail "FAIL: metal gaps of gaps: 3 markers (M2.space_18nm 1, M3.space_18nm 2)" \
+	  $(CHECKS_DIR)/cases/metal_gaps.log scripts/check_metal_gaps.sh $(CHECKS_DIR)/cases/metal_gaps.gds gaps \
+	  $(CHECKS_DIR)/cases/metal_gaps.lyrdb
 
 # Gated-flop share
 check-gating:

@@ -8,6 +8,11 @@ synth = "build/mxu_tile/1_synth.v"
 odb = "build/mxu_tile/7_eco.odb"
 gds = "build/mxu_tile/7_eco.gds"
 
+# The project's own deck: M2 and M3 gaps under 18 nm at every edge length,
+# which the flow's deck judges only between edges longer than 36 nm
+[decks]
+own = ["signoff/decks/metal_gaps.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mxu_tile_func.sdc"]
