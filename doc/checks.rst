@@ -28,6 +28,8 @@ workload power     idle at most 15% and partial load at  ``check-power``       `
                    most 40% of full load
 drain requests     each tile asked for data words 0 to   ``check-drain``       ``check-drain-cases``
                    7 exactly once in every drain
+metal gaps         no M2 or M3 gap under 18 nm, at any   ``check-metal-gaps``  ``check-metal-gaps-cases``
+                   edge length, on the whole final GDS
 ================== ===================================== ===================== ===========================
 
 ``make checks-final`` runs every check on the final layout of both levels
@@ -96,6 +98,25 @@ limit on its own cells, and the top also flat with each tile counted as in
 the gating check. The make target takes ``CHECK_STAGE`` and ``CHECK_LEVELS``
 in the same way. Synthesis maps to LVT and RVT only and SLVT comes from timing
 repair, so the figure that matters is that of a placed or routed database.
+
+Metal gaps
+----------
+
+The kit's design rule manual sets 18 nm as the least gap between two M2 (or
+M3) edges; its other spacing rules for these layers ask for more at short
+edges and corners. The flow's KLayout deck, which sign-off runs on sampled
+windows of the die, judges its 18 nm rules (M2.S.1, M3.S.1) only where
+neither edge is 36 nm or shorter, and its short-edge rules only where no long
+edge takes part, so a line end that comes within 18 nm of a wire's side
+breaks none of its rules. ``signoff/decks/metal_gaps.drc`` measures every
+M2 and M3 gap under 18 nm (Euclidean, so corner to corner too) on the whole
+layout, with its hierarchy. Sign-off runs it at both levels as an own deck
+(``[decks] own``; item ``own/metal_gaps``), and ``make check-metal-gaps``
+runs it through ``scripts/check_metal_gaps.sh`` on each level's
+``7_eco.gds``, prints the place and gap of the first 40 markers and fails on
+any, or when KLayout leaves no report or a report without both rules. It
+takes about half a minute on the tile. The deck does not judge the kit's
+larger gaps for short edges (25, 27 and 31 nm) or corners (20 nm).
 
 Utilization
 -----------
@@ -437,6 +458,11 @@ Case                                                Expected failure
                                                     with overlapping resets the core side takes the
                                                     unknown request of the ring node and 14 of the
                                                     15 outputs become X
+``gen_gaps.py``                                     an M2 line end 16 nm above the side of another
+(``tests/cases/check_metal_gaps/``)                 M2 wire, and two M3 wires whose corners are
+                                                    15.6 nm apart, beside M2 and M3 pairs at 18 nm,
+                                                    drawn into ``build/checks/cases/``: 1 marker on
+                                                    M2 and 2 on M3 (the corner's two edge pairs)
 ``tests/cases/check_scan/chain_over_limit.v``       chain 0 with 601 flops
 ``tests/cases/check_scan/``                         the tile's chains without chain 7, so eight
 ``tile_chains_without_7.txt``                       chains of the placed top reach a tile chain that

@@ -191,3 +191,25 @@ commit 0a4abed beside the top's flow:
 
 It wrote the same figures to runs/signoff.csv, which did not change. The
 top's levels group then passed in the top's whole run on run U.
+
+With the own metal gap deck
+---------------------------
+
+The tile was rebuilt again on another machine with an empty build folder
+(``make tile-eco THREADS=8``, about 1 h 30 min, the same flow; ECO +17.6
+ps setup, +6.0 ps hold). Its sign-off configuration now runs the
+project's own deck ``signoff/decks/metal_gaps.drc`` (every M2 and M3 gap
+under 18 nm, at any edge length, on the whole GDS; doc/checks.rst, Metal
+gaps) through ``[decks] own``. Its whole sign-off, ``signoff run
+signoff/mxu_tile.toml --record -j 6`` with the configuration of commit
+fd78b85, beside the top's placement and global routing, in about 25 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS mxu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The drc group passed 4 of 4 items, ``own/metal_gaps`` among them (2 rules
+ran, no marker; the own deck read the whole GDS, the flow's deck 36 of the
+die's 143 windows). ``make check-metal-gaps CHECK_LEVELS=mxu_tile`` on the
+same GDS: PASS, no M2 or M3 gap under 18 nm. runs/signoff.csv did not
+change.

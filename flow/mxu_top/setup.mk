@@ -227,15 +227,14 @@ export GRT_REPAIR_TNS_PERCENT = 20
 export GRT_CONGESTION_ITERATIONS = 10
 export GRT_ALLOW_CONGESTION = 1
 export GRT_SKIP_REPAIR = 0
-# Detailed routing takes 14 of the machine's 15 cores (the first pass's
-# detailed routing took 2 h 28 min) for its first five iterations, which
-# took 1 h 53 min on run L and left 94 markers. Run L's single pass at 14
-# threads reached 52 markers after eight iterations and was stopped by the
-# kernel at 45 GB in the ninth, the first of the stubborn-tiles iterations
-# (its guides-tiles iterations had peaked at 33.6 GB), and its second pass
-# at 6 threads was stopped there at 49 GB. The second pass therefore ends
-# after its guides-tiles iterations (its own iterations 3 to 5, after three
-# incremental ones, which took 1 h 6 min and 1 h 17 min on 6 threads).
+# Detailed routing takes 14 of the machine's 15 cores. The first pass runs
+# the router's iterations 0 to 4, the late pass its iterations 0 to 5 again
+# on the first pass's database. The router's stubborn-tiles iterations,
+# which follow its eighth, outgrow the machine's 47 GB at this size (45 GB at
+# 14 threads and 49 GB at 6), so no pass reaches them. A pass started on a
+# routed database sweeps the whole die in each iteration (about 13 min at 14
+# threads on run V), and its iteration 0 left the first pass's 517 markers
+# as they were.
 export ROUTE_THREADS = 14
 # The M7 band over the first upper tile's west edge closed to the detailed
 # router (route_pre.tcl) took run N's 3 VIA67 landings away, but runs Q and R
@@ -246,6 +245,14 @@ export ROUTE_WEST_BAND = 0
 export ROUTE_FIRST_END_ITERATION = 4
 export ROUTE_LATE_THREADS = 14
 export ROUTE_END_ITERATION = 5
+# Repair rounds after the late pass (route_post.tcl): the wires come off the
+# signal nets whose guides pass within the radius of a marker not against the
+# margin obstructions, and the router runs again up to its iteration, with a
+# seed of each round's own. Off: its one trial (run V, with the late pass cut
+# to iteration 0) did not finish.
+export ROUTE_REPAIR_ROUNDS = 0
+export ROUTE_REPAIR_RADIUS_UM = 1.5
+export ROUTE_REPAIR_END_ITERATION = 4
 
 # routed ECO: Vt swaps on the setup paths under the margin at SS, and to
 # slower flavors on the hold paths under zero
