@@ -91,7 +91,7 @@ constraints of both levels in both modes, the tile from RTL to GDS with its
 routed ECO stage and SIGNOFF PASS, the hand-off targets (`make handoff`,
 `make handoff-check`, `make handoff-compare` and `make handoff-cases`, shown on run N's routed ECO layout in a scratch folder, Hand-off views), the integration
 notes, and the project's own gating, SLVT, utilization, four-state reset,
-scan shift, flat timing and workload power checks with their failing cases,
+scan shift, flat timing, workload power and metal gap checks with their failing cases,
 the drain request check, and the k-induction proofs of the claims behind
 the top's two mutant survivors (`make mutant-proofs`).
 
@@ -107,6 +107,13 @@ Open, each with its figure in `signoff/pending`:
   branch did not reduce them. LVS (20 shorts), routing and DRC fail at
   those places. The router's stubborn-tiles iterations outgrow the
   machine's 47 GB, so routing must end clean within the earlier ones.
+  Run U's GDS holds M2 and M3 gaps under the kit's 18 nm at both clusters
+  (x 55.4 to 57.3 um, y 264.3 to 265.5 um; x 259.8 to 268.9 um, y 271.3 to
+  274.2 um), which sign-off's run of the flow's deck did not show. The
+  project's own deck now measures those gaps on the whole GDS, in sign-off
+  and in `make check-metal-gaps`, but has not yet read a top layout: run V,
+  which was to clear the clusters with a repair round after the late pass,
+  did not finish (runs/mxu_top_revision.rst, Run V).
 - The top's hold on run U: -30.7 ps at SS (`cmd_sts_ready` into the status
   data register through the advance term, a gate that the routed ECO keeps
   in its flavor for the ready paths' setup), -8.3 ps at TT (a tile's drain
@@ -165,6 +172,15 @@ PASS signs the design off), OpenROAD, Yosys with `read_slang`, Verilator,
 Icarus Verilog, KLayout and the ASAP7 kit of OpenROAD-flow-scripts read where
 it lies. `make model` needs the Debian package `rumur`, and `make
 mutant-proofs` needs SymbiYosys with the Yices solver.
+
+Sign-off's ASAP7 deck (the flow's KLayout deck, run on sampled windows of
+a large die) judges the 18 nm M2 and M3 spacing rules only between edges
+longer than 36 nm, and its short-edge rules only where no long edge takes
+part, so a line end within 18 nm of a wire's side breaks none of them. The
+project's own deck, `signoff/decks/metal_gaps.drc`, stands in: sign-off
+runs it on the whole GDS at both levels (`[decks] own`, item
+`own/metal_gaps`), and so does `make check-metal-gaps` (doc/checks.rst,
+Metal gaps).
 
 ## Test command
 
