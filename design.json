@@ -20,6 +20,7 @@
     "rtl/mxu_sram_log.sv",
     "rtl/mxu_sram_operand.sv",
     "rtl/mxu_status_fifo.sv",
+    "rtl/mxu_status_select.sv",
     "rtl/mxu_sync.sv",
     "rtl/mxu_tile.sv",
     "rtl/mxu_tile_check.sv",

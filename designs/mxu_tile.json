@@ -46,6 +46,7 @@
       "rtl/mxu_sram_log.sv",
       "rtl/mxu_sram_operand.sv",
       "rtl/mxu_status_fifo.sv",
+      "rtl/mxu_status_select.sv",
       "rtl/mxu_sync.sv",
       "rtl/mxu_top.sv",
       "model/mxu_ref_pkg.sv",
@@ -60,10 +61,13 @@
       "+test=idle",
       "+test=backpressure",
       "+test=resets",
+      "+test=crossing",
       "+test=ring",
       "+test=inject",
+      "+test=faults",
       "+test=review",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=backpressure +seed=2"
     ],
     "instance": "dut.u_tile_r0_c0"
   },

@@ -27,10 +27,15 @@ proc data_cells {end} {
       }
       continue
     }
-    lappend cells [get_full_name $inst]
+    # The timer's name of a cell whose database name holds escaped brackets
+    # is not that name, so the database cell is taken from the timer's
+    set name [get_full_name $inst]
+    dict set ::eco_db_insts $name [sta::sta_to_db_inst $inst]
+    lappend cells $name
   }
   return $cells
 }
+set ::eco_db_insts [dict create]
 
 # Faster flavor of a cell with the same footprint, or nothing
 proc faster_master {master} {
@@ -73,8 +78,8 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
       if {[dict exists $changes $name]} {
         continue
       }
-      set db_inst [[ord::get_db_block] findInst $name]
-      if {$db_inst eq "NULL"} {
+      set db_inst [dict get $::eco_db_insts $name]
+      if {$db_inst eq "NULL" || $db_inst eq ""} {
         continue
       }
       set master [[$db_inst getMaster] getName]
@@ -176,8 +181,8 @@ for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
         if {[dict exists $changes $name] || [dict exists $::eco_hold_kept_cells $name]} {
           continue
         }
-        set db_inst [[ord::get_db_block] findInst $name]
-        if {$db_inst eq "NULL"} {
+        set db_inst [dict get $::eco_db_insts $name]
+        if {$db_inst eq "NULL" || $db_inst eq ""} {
           continue
         }
         set master [[$db_inst getMaster] getName]

@@ -356,9 +356,12 @@ for {set round 0} {$round < $::env(ECO_SLEW_ROUNDS)} {incr round} {
       continue
     }
     foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
-      set inst_name [get_full_name [get_cells -of_objects $driver]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL" || [dict exists $changes $inst_name]} {
+      # The timer's name of a cell whose database name holds escaped
+      # brackets is not that name, so the cell is found through the timer
+      set sta_inst [get_cells -of_objects $driver]
+      set inst_name [get_full_name $sta_inst]
+      set inst [sta::sta_to_db_inst $sta_inst]
+      if {$inst eq "NULL" || $inst eq "" || [dict exists $changes $inst_name]} {
         continue
       }
       set master [$inst getMaster]
@@ -367,7 +370,7 @@ for {set round 0} {$round < $::env(ECO_SLEW_ROUNDS)} {incr round} {
       }
       set faster [eco_faster [$master getName]]
       if {$faster ne ""} {
-        dict set changes $inst_name [list $master $faster]
+        dict set changes $inst_name [list $master $faster $inst]
         $inst swapMaster $faster
       }
     }
@@ -386,7 +389,7 @@ for {set round 0} {$round < $::env(ECO_SLEW_ROUNDS)} {incr round} {
         }
         set name [get_full_name $inst]
         if {[dict exists $changes $name]} {
-          [$block findInst $name] swapMaster [lindex [dict get $changes $name] 0]
+          [lindex [dict get $changes $name] 2] swapMaster [lindex [dict get $changes $name] 0]
           dict unset changes $name
           incr restored
         }

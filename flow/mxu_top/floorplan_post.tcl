@@ -16,7 +16,15 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set strip_density $::env(FLOORPLAN_PIN_BAND_DENSITY)
+# The share of the rows that each band's cells fill: one value for both
+# bands, or the upper row's and the lower row's
+set band_densities $::env(FLOORPLAN_PIN_BAND_DENSITY)
+if {[llength $band_densities] == 1} {
+  lappend band_densities [lindex $band_densities 0]
+}
+if {[llength $band_densities] != 2} {
+  utl::error FLW 305 "FLOORPLAN_PIN_BAND_DENSITY ($::env(FLOORPLAN_PIN_BAND_DENSITY)) needs one or two values."
+}
 set band_gap_rows $::env(FLOORPLAN_PIN_BAND_GAP_ROWS)
 
 # Tiles and the top of the array
@@ -186,6 +194,7 @@ proc lay_band {cells rows} {
 set next_row 0
 set ::pin_band_cells {}
 foreach {label column} {upper 0 lower 1} {
+  set strip_density [lindex $band_densities $column]
   set cells {}
   set area 0
   dict for {inst tile} $owner {

@@ -74,9 +74,16 @@ export FLOORPLAN_BANK_GAP_UM = 0.096
 export FLOORPLAN_NORTH_STRIP_CELLS = u_load/* u_feeder/* u_drain/*
 export FLOORPLAN_NORTH_STRIP_DENSITY = 0.5
 # Bands in the north strip for the cells on the tile pins (floorplan_post.tcl):
-# the share of each band's rows that its cells fill, and rows left between
-# the upper row's band and the lower row's
-export FLOORPLAN_PIN_BAND_DENSITY = 0.3
+# the share of each band's rows that its cells fill (upper row's band, lower
+# row's band), and rows left between the upper row's band and the lower
+# row's. The lower row's band holds the drain column stages' registers of
+# the lower tiles' words, under the M7 wires that come down over the upper
+# tiles, and global routing's hold repair puts their hold buffers
+# (GRT_EXTRA_HOLD_MARGIN_PS) beside them: at 0.3, run V's 11 rows of that
+# band held 1,550 hold buffers (130 to 260 a row, against 30 to 60 in the
+# strip's other rows) and the first detailed routing pass left 355 markers
+# there (y 270.5 to 274.5 um). At 0.15 the band takes twice the rows.
+export FLOORPLAN_PIN_BAND_DENSITY = 0.3 0.15
 export FLOORPLAN_PIN_BAND_GAP_ROWS = 4
 # The check unit is left to the placer. A fence of it and the drain's
 # check word registers (FLOORPLAN_CHECK_REGION_UM = x0 y0 x1 y1 in um for
@@ -172,6 +179,11 @@ export GRT_LAYER_ADJUSTMENTS = M2-M3 0.15 M4-M7 0.1
 # database), with which grt_pre.tcl takes from it the M7 tracks over the
 # tiles that the detailed router cannot use
 export GRT_GCELL_UM = 0.57
+# Share of M2 to M5 taken from global routing at the first upper tile's
+# north-west corner (grt_pre.tcl), in a window west, east, south and north
+# of the corner (um)
+export GRT_CORNER_WINDOW_UM = 3 1.5 1.5 2.5
+export GRT_CORNER_ADJUSTMENT = 0.5
 export GRT_SETUP_MARGIN_PS = 5
 # Layer assignment by resistance: the critical nets go to the upper layers.
 # On run D's clock tree with four balance rounds it took the SS setup WNS

@@ -13,7 +13,7 @@ read_slang --top mxu_control_props \
   --blackboxed-module mxu_ring_node \
   --blackboxed-module mxu_ring_crossing \
   mxu_pkg.sv mxu_residue_pkg.sv \
-  mxu_top.sv mxu_command_unit.sv mxu_status_fifo.sv mxu_sequencer.sv mxu_feeder.sv \
+  mxu_top.sv mxu_command_unit.sv mxu_status_fifo.sv mxu_status_select.sv mxu_sequencer.sv mxu_feeder.sv \
   mxu_check_unit.sv mxu_drain_collector.sv mxu_drain_column.sv \
   mxu_clock_gate.sv mxu_reset_sync.sv mxu_sync.sv \
   mxu_tile.sv mxu_tile_step.sv mxu_tile_mac.sv mxu_tile_multiplier.sv mxu_tile_shadow.sv \
