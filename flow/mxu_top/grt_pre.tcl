@@ -208,25 +208,34 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 276 "Took $tracks_taken M7 tracks that the detailed router cannot use from $adjusted gcell columns over the tiles ($closed closed)."
 
-# Take a share of M2 to M5 at the first upper tile's north-west corner,
-# where the SRAM channel's nets turn into the north strip beside the tile's
-# first north pins and the feeder's cells: every detailed routing pass from
-# run Q on left its second cluster of markers there (run V: 111 after the
-# first pass, at x -2.6 to +0.8 um and y -1.2 to +2.2 um from the corner),
-# on routes that global routing counted free of overflow. The window is
-# GRT_CORNER_WINDOW_UM (west, east, south and north of the corner, in um)
-# and GRT_CORNER_ADJUSTMENT the share taken.
+# Take a share of M2 to M5 from the gcells of the SRAM channel at the first
+# upper tile's north-west corner, where the channel's nets turn into the
+# north strip beside the tile's first north pins and the feeder's cells:
+# every detailed routing pass from run Q on left its second cluster of
+# markers there (run V: 111 after the first pass, at x -2.6 to +0.8 um and
+# y -1.2 to +2.2 um from the corner), on routes that global routing counted
+# free of overflow. The window runs GRT_CORNER_WINDOW_UM (west, south and
+# north of the corner, in um) out to whole gcells and stops at the gcell
+# column west of the tile's edge, so that the tile's pin gcells keep their
+# capacity (a window over them left 12 overflows at the tile's first pins);
+# as above, it reaches 1 nm into the gcells around it, which it leaves as
+# they are. GRT_CORNER_ADJUSTMENT is the share taken.
 if {[info exists ::env(GRT_CORNER_WINDOW_UM)] && [llength $::env(GRT_CORNER_WINDOW_UM)]} {
-  if {[llength $::env(GRT_CORNER_WINDOW_UM)] != 4} {
-    utl::error FLW 307 "GRT_CORNER_WINDOW_UM ($::env(GRT_CORNER_WINDOW_UM)) needs four values."
+  if {[llength $::env(GRT_CORNER_WINDOW_UM)] != 3} {
+    utl::error FLW 307 "GRT_CORNER_WINDOW_UM ($::env(GRT_CORNER_WINDOW_UM)) needs three values."
   }
-  lassign $::env(GRT_CORNER_WINDOW_UM) west east south north
-  set corner_x [expr {[$west_box xMin] / double($dbu)}]
-  set corner_y [expr {[$west_box yMax] / double($dbu)}]
-  set window [list [expr {$corner_x - $west}] [expr {$corner_y - $south}] [expr {$corner_x + $east}] [expr {$corner_y + $north}]]
+  lassign $::env(GRT_CORNER_WINDOW_UM) west south north
+  set corner_x [$west_box xMin]
+  set corner_y [$west_box yMax]
+  set column_west [expr {($corner_x - round($west * $dbu)) / $gcell}]
+  set column_east [expr {$corner_x / $gcell}]
+  set row_south [expr {($corner_y - round($south * $dbu)) / $gcell}]
+  set row_north [expr {($corner_y + round($north * $dbu) + $gcell - 1) / $gcell}]
+  set window [list [expr {($column_west * $gcell - 1) / double($dbu)}] [expr {($row_south * $gcell - 1) / double($dbu)}] \
+    [expr {($column_east * $gcell + 1) / double($dbu)}] [expr {($row_north * $gcell + 1) / double($dbu)}]]
   foreach layer {M2 M3 M4 M5} {
     set_global_routing_region_adjustment $window -layer $layer -adjustment $::env(GRT_CORNER_ADJUSTMENT)
   }
-  utl::info FLW 306 [format "Took %.0f%% of M2 to M5 from %.3f %.3f to %.3f %.3f um at u_tile_r0_c0's north-west corner." \
+  utl::info FLW 306 [format "Took %.0f%% of M2 to M5 from %.3f %.3f to %.3f %.3f um west of u_tile_r0_c0's north-west corner." \
     [expr {100.0 * $::env(GRT_CORNER_ADJUSTMENT)}] {*}$window]
 }

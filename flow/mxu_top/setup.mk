@@ -179,10 +179,10 @@ export GRT_LAYER_ADJUSTMENTS = M2-M3 0.15 M4-M7 0.1
 # database), with which grt_pre.tcl takes from it the M7 tracks over the
 # tiles that the detailed router cannot use
 export GRT_GCELL_UM = 0.57
-# Share of M2 to M5 taken from global routing at the first upper tile's
-# north-west corner (grt_pre.tcl), in a window west, east, south and north
-# of the corner (um)
-export GRT_CORNER_WINDOW_UM = 3 1.5 1.5 2.5
+# Share of M2 to M5 taken from global routing in the SRAM channel's gcells at
+# the first upper tile's north-west corner (grt_pre.tcl), in a window west,
+# south and north of the corner (um)
+export GRT_CORNER_WINDOW_UM = 3 0.6 2.5
 export GRT_CORNER_ADJUSTMENT = 0.5
 export GRT_SETUP_MARGIN_PS = 5
 # Layer assignment by resistance: the critical nets go to the upper layers.

@@ -239,7 +239,7 @@ several hours and runs outside CI.
 
 | Folder | Contents |
 | --- | --- |
-| rtl/ | SystemVerilog, one module per file (the status FIFO's ready select `mxu_status_select` stands in the FIFO's file), with `mxu_pkg` |
+| rtl/ | SystemVerilog, one module per file, with `mxu_pkg` |
 | tb/, model/ | the top-level bench, the reference model and the Murphi models |
 | constraints/ | SDC by level and mode |
 | flow/ | the Tcl flow library and the setup, floorplan, pins and grid of each level |
