@@ -435,12 +435,12 @@ on the RTL and flow of commit f184a5d.
        valid), and all twelve bench runs with standard valid/ready sinks.
        The status FIFO takes ``cmd_sts_ready`` as the last select before
        the registers it changes (``mxu_status_select``), proved equivalent
-       to the FIFO before it register by register. On the current layout
-       (run U) sign-off's setup passes at every corner (worst +5.7 ps at
-       SS, elsewhere); in the flow's timing of the same layout the paths
-       from ``cmd_sts_ready`` have +27.4 ps (``cmd_sts_valid``) and more,
-       and those from ``dr_ready`` +21.5 ps (the drain's output clock
-       gate).
+       to the FIFO before it register by register; it stands in a file
+       of its own, with the same netlist. On the current layout (run W)
+       sign-off's setup passes at every corner (worst +7.3 ps at SS,
+       elsewhere); in the flow's timing of the same layout the paths from
+       ``cmd_sts_ready`` have +19.1 ps (``cmd_sts_valid``) and more, and
+       those from ``dr_ready`` +13.8 ps (the drain's output clock gate).
    * - The design idle with ``fault`` high, ``core_rst_n`` falling so that
        edge f samples it low first, and a command and a load beat offered
        from edge f on. ``cmd_ready`` and ``ld_ready`` were cleared by the

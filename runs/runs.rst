@@ -107,6 +107,13 @@ mxu_top     0a4abed  detailed route  open     open      open   0        468   op
 mxu_top     0a4abed  detailed route  open     open      open   0        197   open       mxu_top_revision
 mxu_top     0a4abed  final           -170.8   -3,012.2  -64.1  0        197   open       mxu_top_revision
 mxu_top     0a4abed  routed ECO      +5.7     0         -18.7  0        197   open       mxu_top_revision
+mxu_top     7c42d14  placement       +54.2    0         open   open     open  open       mxu_top_revision
+mxu_top     7c42d14  clock tree      +5.6     0         +1.5   open     open  open       mxu_top_revision
+mxu_top     7c42d14  global route    -1.4     -1.4      -4.3   1        open  open       mxu_top_revision
+mxu_top     7c42d14  detailed route  open     open      open   1        138   open       mxu_top_revision
+mxu_top     7c42d14  detailed route  open     open      open   1        54    open       mxu_top_revision
+mxu_top     7c42d14  final           -155.2   -2,511.2  -59.0  1        54    open       mxu_top_revision
+mxu_top     7c42d14  routed ECO      +7.3     0         -26.3  1        54    7,478      mxu_top_revision
 =========== ======== =============== ======== ========= ====== ======== ===== ========== ===================
 
 The first tile row is the run whose worst paths (the shadow's set selects
@@ -257,3 +264,14 @@ swaps for setup and hold), from an empty build folder. Of its 197
 markers, 39 lie against the margin obstructions and 158 are real
 (mxu_top_revision.rst, Run U). Its ECO row's hold is at FF; hold at SS
 reads -31.6 ps there.
+
+The seven last rows are run W, the RTL of commit 7c42d14 (the status
+select in a file of its own, the same netlist as run U's) laid out with
+the flow of commit 6950619 (the lower row's pin band at half density,
+global routing capacity taken at the first upper tile's north-west corner),
+from synthesis. Its overflow column gives the one gcell over capacity by
+one track that the stage's last incremental route left at the first upper
+tile's first north pins. Of its 54 markers, 32 lie against the margin
+obstructions and 22 are real (mxu_top_revision.rst, Run W). Its ECO row's
+hold is at FF and its area is sign-off's cell area; hold at SS reads -34.3
+ps in sign-off.

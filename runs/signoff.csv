@@ -27,16 +27,16 @@ mxu_top,bench_partial_end_ns,5852
 mxu_top,bench_partial_result_cycles,256
 mxu_top,bench_partial_start_ns,4572
 mxu_top,bench_result_cycles,256
-mxu_top,cell_area_um2,7333.48
+mxu_top,cell_area_um2,7478.07
 mxu_top,core_area_um2,142920
 mxu_top,die_area_um2,144604
 mxu_top,excepted_endpoints,324
 mxu_top,exceptions,8
-mxu_top,hold_slack_ns,-0.030661
+mxu_top,hold_slack_ns,-0.034319
 mxu_top,max_delays_ns,1
 mxu_top,period_ns,1
-mxu_top,power_mw,164.541
-mxu_top,setup_slack_ns,0.005703
+mxu_top,power_mw,164.859
+mxu_top,setup_slack_ns,0.007311
 mxu_top,synth_cells,37900
 mxu_top,timed_endpoints,42628
-mxu_top,wire_length_um,905669
+mxu_top,wire_length_um,932252

@@ -213,3 +213,23 @@ ran, no marker; the own deck read the whole GDS, the flow's deck 36 of the
 die's 143 windows). ``make check-metal-gaps CHECK_LEVELS=mxu_tile`` on the
 same GDS: PASS, no M2 or M3 gap under 18 nm. runs/signoff.csv did not
 change.
+
+With the status select in its own file
+--------------------------------------
+
+Commit 7c42d14 moves ``mxu_status_select`` into a file of its own (the
+tile's RTL is unchanged), adds it to every file list (design.json and
+designs/mxu_tile.json from ``scripts/gen_designs.py``, which also gives the
+tile's bench entry the top's list of runs), and changes the routed ECO's
+cell lookup (flow/lib/7_eco.tcl: the database cell is taken through the
+timer). The tile's ECO stage ran again and wrote the same netlist and DEF
+as before (115 swaps, +17.6 ps setup, +6.0 ps hold), and the views written
+from it are byte-identical. Its whole sign-off, ``signoff run
+signoff/mxu_tile.toml -j 6 --record`` at commit 7c42d14, beside the top's
+placement, in 24 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS mxu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+runs/signoff.csv did not change.

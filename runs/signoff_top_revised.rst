@@ -568,3 +568,80 @@ scan                    PASS     tile 8 chains in Icarus; top 81 chains in
                                  Verilator and the capture edge with both
                                  synchronized resets high
 ======================= ======== ===========================================
+
+Seventh whole run, on run W
+---------------------------
+
+Run W (runs/mxu_top_revision.rst, Run W) lays out the RTL of commit
+7c42d14 (``mxu_status_select`` in a file of its own; the same netlist as
+run U's) with the flow of commit 6950619 (the lower row's pin band at
+half density, global routing capacity taken at the first upper tile's
+north-west corner, the routed ECO's cell lookup through the timer).
+``signoff run signoff/mxu_top.toml --record -j 8`` ran on its ECO layout at
+commit 6950619, beside the project's final checks, in 49 min 45 s.
+runs/signoff.csv now holds its figures for ``mxu_top``. The tile's whole
+run had been made again at commit 7c42d14 (SIGNOFF PASS, 27 passed, its
+figures unchanged).
+
+.. code-block:: text
+
+   SIGNOFF OPEN mxu_top (not signed off): 23 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+=========== ======== ============================================== ==============================
+Check       Verdict  Figure                                         Sixth run (run U)
+=========== ======== ============================================== ==============================
+slack       OPEN     30 of 36: setup passes at every corner and     30 of 36: setup passes; hold
+                     mode (+7.3 ps at SS); hold misses at SS        -30.7 / -8.3 / -18.7 ps at SS
+                     (-34.3 ps, ``ld_data[253]`` into               / TT / FF
+                     ``u_load/data_in[253]``, 419 endpoints), TT
+                     (-1.5 ps, 1) and FF (-26.3 ps, the feeder's
+                     inject bits, 147) in both modes
+electrical  OPEN     7 of 13: slew over 320 ps at 93 pins at SS,    7 of 13: 127 pins at SS
+                     82 at TT and 83 at FF (worst 417.9 ps at SS
+                     at ``u_drain/gen_column[3].u_column/_394_/A``)
+clocks      OPEN     13 of 16: clock slew at TT 176.5 ps at 53      14 of 16: 118.0 ps at 35
+                     pins (``u_feeder/output_inject_bit[1]``);      pins; port skew passes
+                     port skew at SS in func mode 55.1 ps (at
+                     most 50 ps, ``u_load/data_in[155]``)
+lvs         OPEN     6 of 7: 5 shorts at the router's markers in    6 of 7: 20 shorts
+                     the north strip
+routing     OPEN     4 of 15: the router's 22 real markers          4 of 25: 158 real markers
+drc         OPEN     4 of 6: the own deck's M2 (1) and M3 (3) gaps  3 of 8: five of the flow's
+                     under 18 nm at x 257.5 to 259.3 um in the      rules on the sampled windows
+                     north strip; the flow's deck fails no rule on
+                     the sampled windows
+levels      PASS     the tile's sign-off report is current          PASS
+=========== ======== ============================================== ==============================
+
+Every other group passes (placement, size, structure, design, crossings,
+grid, equiv, bench, parasitics, corners, coverage, power, macros, ir,
+gatesim, exceptions, constrained, sdc, rtl, mutants with survivors 23 and
+108, lock, goals). Port skew is a target that run U met and run W loses:
+the load port's input registers stand 55 ps after the port registers' mean
+at SS, which is also the direction of the SS hold miss from ``ld_data``.
+
+Project checks on run W's ECO layout
+------------------------------------
+
+``make checks-final CHECK_FINAL_SPEF=6_final.spef`` ran on the same layout
+beside the sign-off run (commit 6950619), 30 min 26 s:
+
+======================= ======== ===========================================
+Check                   Verdict  Figure
+======================= ======== ===========================================
+gating                  PASS     tile 92.86%, top flat 91.97% (top own 88.43%)
+SLVT                    PASS     tile 0.71%, top own 0.41%, top flat 0.68%
+utilization             PASS     tile 60.1%, top flat 53.0%
+timing (flat)           FAIL     func SS setup -35.0 ps, hold -40.3 ps; func
+                                 FF hold -26.3 ps; func TT hold -9.7 ps,
+                                 clock slew 176.5 ps; shift SS hold -26.7
+                                 ps; shift FF hold -16.0 ps
+power                   PASS     full 505.48 mW, idle 23.37 mW (4.6%),
+                                 partial 148.94 mW (29.5%), standard cells
+four-state reset        PASS     both levels, with overlapping resets
+scan                    PASS     tile 8 chains in Icarus; top 81 chains in
+                                 Verilator and the capture edge with both
+                                 synchronized resets high
+metal gaps              FAIL     tile none; top 4 (M2 1, M3 3), at the
+                                 router's markers in the north strip
+======================= ======== ===========================================

@@ -7,79 +7,85 @@ against a shadow checker that runs two cycles behind the grid. It is hardened
 on ASAP7 at 1.0 GHz as eight instances of one logic-only tile (`mxu_tile`)
 under a top level (`mxu_top`) with six SRAMs.
 
-![routed top, run U](runs/mxu_top_routed.png)
+![routed top, run W](runs/mxu_top_routed.png)
 
-The picture is the top after its routed ECO stage, run U of
+The picture is the top after its routed ECO stage, run W of
 runs/mxu_top_revision.rst (`make top-route-picture`, supply mesh hidden):
 tiles grey, M7 over them pink, the SRAM column at the west side. Its
-detailed routing left 158 real router markers, so it is not a clean layout.
+detailed routing left 22 real router markers, so it is not a clean layout.
 
 The design is **not signed off**. The tile signs off: its whole `signoff
 run --record` gives SIGNOFF PASS on the layout rebuilt from the current RTL
 and fixed by the routed ECO stage (runs/signoff_tile.rst, last at commit
-0a4abed; its picture is runs/mxu_tile_route.png). The top does not.
+7c42d14; its picture is runs/mxu_tile_route.png). The top does not.
 
-The current layout, run U, is built by `make` from the committed RTL
-(commit 0a4abed) and flow (commit 00e982f). The status FIFO takes
-`cmd_sts_ready` as the last select before the registers it changes
-(`mxu_status_select`, proved equivalent to the FIFO before it), port
-branches of the clock trunk split where their registers lie far apart, and
-the routed ECO stage keeps the gates that the ready inputs' paths share,
-swaps the launch registers of setup paths under zero to a faster flavor
-and those of hold paths under zero to a slower one. Run U reaches the end
-of global routing without overflow at +8.6 ps setup at SS; detailed
-routing leaves 197 markers, 39 against the margin obstructions that the
-final stage removes and 158 real: 77 in the north strip at the third
-upper tile's west edge, 75 at the first upper tile's north-west corner, 4
-at the edge of the top's M6 obstruction over that tile and 2 at the second
-upper tile's M6 edge. The routed ECO stage ends at +5.7 ps setup at SS and
--18.7 ps hold at FF in the flow's timing.
-The top's whole sign-off run on that layout (commit 00e982f,
-runs/signoff_top_revised.rst, Sixth whole run) passes setup at every
-corner and mode: the status port's ready paths, the drain's ready paths
-and the check unit's path into the checksum SRAM all meet their budgets.
-Hold (-30.7 ps at SS, -8.3 ps at TT, -18.7 ps at FF), clocks (slew at TT,
-118.0 ps), electrical (127 pins at SS, 72 of them on one net of the drain
-collector), LVS (20 shorts), routing and DRC stay open, the last three at
-the router's markers. Every miss of the top stands in `signoff/pending`.
-Run T (flow of commit 5c1a2c9), the layout before run U, missed setup by
-49.1 ps and had 155 real markers and 22 slew pins; run N (flow of commit
-31efb65), laid out from the RTL before the port and reset repair, had 11
-real markers and 15 slew pins, set up at every corner and held to -36.6 ps
-at SS. Their figures remain in the run records, but neither is the current
-design.
+The current layout, run W, is built by `make` from the committed RTL
+(commit 7c42d14) and flow (commit 6950619). Its logic is run U's (the
+status FIFO takes `cmd_sts_ready` as the last select before the registers
+it changes, in `mxu_status_select`, now a file of its own; synthesis gives
+the same netlist). The lower row's pin band in the north strip, which holds
+the drain column registers of the lower tiles' words and their hold
+buffers under the M7 wires from the lower tiles, takes twice the rows, and
+global routing leaves room in the SRAM channel's gcells at the first upper
+tile's north-west corner. Run W ends global routing at -1.4 ps setup at SS
+with one gcell over capacity by one track, at that tile's first north
+pins; detailed routing leaves 54 markers, 32 against the margin
+obstructions that the final stage removes and 22 real: 21 in one spot of
+the north strip (x 256.3 to 261.7 um, y 271.5 to 273.6 um, the drain's
+lower words of the second tile column) and 1 at the edge of the top's M6
+obstruction over the first upper tile. The north-west corner's cluster and
+the third upper tile's are gone (run U: 158 real markers). The routed ECO
+stage ends at +7.3 ps setup at SS and -26.3 ps hold at FF in the flow's
+timing.
+The top's whole sign-off run on that layout (commit 6950619,
+runs/signoff_top_revised.rst, Seventh whole run) passes setup at every
+corner and mode, and the flow's DRC deck finds no failing rule on the
+windows that it samples. Open: routing (the 22 markers), DRC (the
+project's own deck finds 1 M2 and 3 M3 gaps under 18 nm, all at the
+strip's markers; run U's GDS had 8 at its two clusters), LVS (5 shorts,
+at the strip's markers), hold (-34.3 ps at SS, -1.5 ps at TT, -26.3 ps at
+FF), clocks (slew at TT 176.5 ps on one leaf of the feeder's output clock,
+and port skew 55.1 ps at SS, which run U passed) and electrical (93 pins at
+SS, nearly all on two drain nets in the lower pin band). Every miss of the
+top stands in `signoff/pending`. Run U (RTL of commit 0a4abed, flow of
+commit 00e982f), the layout before run W, had 158 real markers, 20 shorts,
+127 slew pins and 118.0 ps of clock slew and passed port skew; run N (flow
+of commit 31efb65), laid out from the RTL before the port and reset repair,
+had 11 real markers and 15 slew pins, set up at every corner and held to
+-36.6 ps at SS. Their figures remain in the run records, but neither is
+the current design.
 
 ## Targets against measured results
 
 Figures are from the run named in each row. "Open" means not measured yet.
 The tile's rows that name runs/checks.rst are from the rebuilt tile after
 its ECO (commit 5d9983c; rebuilt with the same figures at commit 390fe2c
-and again, on this machine, at commit 0a4abed). The top's rows that name
-run U are from its routed ECO layout (RTL of commit 0a4abed, flow of
-commit 00e982f), judged by its whole sign-off run and the project's final
-checks on that layout at commit 00e982f (runs/signoff_top_revised.rst,
-Sixth whole run); run T (RTL of commit 3ba8696, flow of commit 5c1a2c9) is
-the layout before it, and run N (flow of commit 31efb65) the best earlier
-layout by its router markers, from the RTL before the port and reset
-repair.
+and again, on this machine, at commits 0a4abed and 7c42d14). The top's
+rows that name run W are from its routed ECO layout (RTL of commit
+7c42d14, flow of commit 6950619), judged by its whole sign-off run and the
+project's final checks on that layout at commit 6950619
+(runs/signoff_top_revised.rst, Seventh whole run); run U (RTL of commit
+0a4abed, flow of commit 00e982f) is the layout before it, and run N (flow
+of commit 31efb65) the earlier layout with the fewest router markers, from
+the RTL before the port and reset repair.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, after the ECO, sign-off: setup +17.6 ps at SS, both modes and corners pass; top, run U: +8.6 ps at the end of global routing, -170.8 ps extracted before the ECO, +5.7 ps after the ECO in the flow's timing, sign-off after the ECO: setup passes at every corner and mode (+5.7 ps at SS; the ready paths +21.5 ps and more in the flow's timing), tiles timed by their Liberty views; flat timing with the tiles' netlists -68.1 ps at SS (44 endpoints into the lower tiles' inputs); run T, sign-off: -49.1 ps; run N, sign-off: +0.5 ps, flat -87.0 ps | runs/signoff_tile.rst, runs/signoff_top_revised.rst |
-| hold at FF, 8 ps | met | tile, sign-off: +6.0 ps; top, run U: -0.0 ps at the end of global routing, -64.1 ps extracted before the ECO, sign-off after the ECO: -18.7 ps at FF, -8.3 ps at TT, -30.7 ps at SS (flat -18.7, -23.2 and -48.5 ps); run T, sign-off: -18.3, +2.6 and -28.1 ps; run N, sign-off: -25.2, -25.1 and -36.6 ps | runs/signoff_tile.rst, runs/signoff_top_revised.rst |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile routed, after the ECO, sign-off: setup +17.6 ps at SS, both modes and corners pass; top, run W: -1.4 ps at the end of global routing, -155.2 ps extracted before the ECO, +7.3 ps after the ECO in the flow's timing, sign-off after the ECO: setup passes at every corner and mode (+7.3 ps at SS), tiles timed by their Liberty views; flat timing with the tiles' netlists -35.0 ps at SS; run U, sign-off: +5.7 ps, flat -68.1 ps; run N, sign-off: +0.5 ps, flat -87.0 ps | runs/signoff_tile.rst, runs/signoff_top_revised.rst |
+| hold at FF, 8 ps | met | tile, sign-off: +6.0 ps; top, run W: -4.3 ps at the end of global routing, -59.0 ps extracted before the ECO, sign-off after the ECO: -26.3 ps at FF, -1.5 ps at TT, -34.3 ps at SS (flat -26.3, -9.7 and -40.3 ps); run U, sign-off: -18.7, -8.3 and -30.7 ps; run N, sign-off: -25.2, -25.1 and -36.6 ps | runs/signoff_tile.rst, runs/signoff_top_revised.rst |
 | throughput, K = 256 streamed | one result every 256 cycles | `result_cycles` 256 (full and partial load) | tile and top sign-off runs, bench |
 | tile cells | plan 27,000 (ceiling 54,000) | 51,373 synthesized, 55,269 routed | runs/signoff_tile.rst |
 | tile utilization | 58% +/- 3 | 60.1% routed (after the ECO) | `make check-utilization CHECK_STAGE=6_final`, runs/checks.rst |
-| top utilization (flat) | 52% | 52.9% routed (run U) | runs/signoff_top_revised.rst |
-| SLVT share | at most 28% | tile 0.71% routed, after the ECO; top run U 0.54% own, 0.69% flat | runs/checks.rst, runs/signoff_top_revised.rst |
-| flops behind clock gates | at least 90% | tile 92.86% routed, after the ECO; top run U 91.97% flat | runs/checks.rst, runs/signoff_top_revised.rst |
-| scan chains | at most 600 flops, one domain | tile 8 chains of 590 to 591; top 16 core chains of 576 and 577, one ring chain of 239 and the tiles' 64 (`SCAN_CHAINS` = 81); the shift simulation of every chain and the top's capture edge pass on both final netlists (tile in Icarus; top in Verilator; run U) | runs/checks.rst, runs/signoff_top_revised.rst |
-| static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes its 0.5% share in sign-off; top first pass failed its 1.5% (VDD 2.59%, VSS 3.91%); revised top, runs M, N, S, T and U: sign-off's ir check passes | runs/signoff_tile.rst, runs/signoff_top.rst, runs/signoff_top_revised.rst |
-| full load power | standard cells, from bench activity | 504.90 mW standard cells, SRAMs 16.96 mW (estimate); TT, window 1,167 to 3,727 ns, run U | runs/signoff_top_revised.rst |
-| idle power | at most 15% of full load | 23.32 mW standard cells, 4.6%; SRAMs 16.91 mW (estimate); TT, window 5,860 to 7,860 ns, run U | runs/signoff_top_revised.rst |
-| partial load power | at most 40% of full load | 148.45 mW standard cells, 29.4%; SRAMs 16.96 mW (estimate); TT, window 4,572 to 5,852 ns, run U | runs/signoff_top_revised.rst |
+| top utilization (flat) | 52% | 53.0% routed (run W) | runs/signoff_top_revised.rst |
+| SLVT share | at most 28% | tile 0.71% routed, after the ECO; top run W 0.41% own, 0.68% flat | runs/checks.rst, runs/signoff_top_revised.rst |
+| flops behind clock gates | at least 90% | tile 92.86% routed, after the ECO; top run W 91.97% flat | runs/checks.rst, runs/signoff_top_revised.rst |
+| scan chains | at most 600 flops, one domain | tile 8 chains of 590 to 591; top 16 core chains of 576 and 577, one ring chain of 239 and the tiles' 64 (`SCAN_CHAINS` = 81); the shift simulation of every chain and the top's capture edge pass on both final netlists (tile in Icarus; top in Verilator; run W) | runs/checks.rst, runs/signoff_top_revised.rst |
+| static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes its 0.5% share in sign-off; top first pass failed its 1.5% (VDD 2.59%, VSS 3.91%); revised top, runs M, N, S, T, U and W: sign-off's ir check passes | runs/signoff_tile.rst, runs/signoff_top.rst, runs/signoff_top_revised.rst |
+| full load power | standard cells, from bench activity | 505.48 mW standard cells, SRAMs 16.96 mW (estimate); TT, window 1,167 to 3,727 ns, run W | runs/signoff_top_revised.rst |
+| idle power | at most 15% of full load | 23.37 mW standard cells, 4.6%; SRAMs 16.91 mW (estimate); TT, window 5,860 to 7,860 ns, run W | runs/signoff_top_revised.rst |
+| partial load power | at most 40% of full load | 148.94 mW standard cells, 29.5%; SRAMs 16.96 mW (estimate); TT, window 4,572 to 5,852 ns, run W | runs/signoff_top_revised.rst |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | runs/coverage.rst |
-| DRC, LVS, routing | as the specification | tile passes drc, lvs and routing in sign-off (0 router markers); top, run U: 197 router markers (158 real: 77 in the north strip, 75 at the first upper tile's north-west corner, 4 at the edge of the top's M6 obstruction, 2 at the second upper tile's M6 edge; 39 against the margin obstructions, which the final stage removes), 20 LVS shorts at the markers, DRC rules M4.AUX.3, M4.S.2, M6.S.2, V4.S.1-2-3 and V6.S.1-2-3 failing on the windows that sign-off samples, at the markers; run T: 155 real markers, 21 shorts; run N: 11 real markers, 2 LVS shorts | runs/signoff_tile.rst, runs/mxu_top_revision.rst, runs/signoff_top_revised.rst |
+| DRC, LVS, routing | as the specification | tile passes drc, lvs and routing in sign-off (0 router markers); top, run W: 54 router markers (22 real: 21 in one spot of the north strip, 1 at the edge of the top's M6 obstruction; 32 against the margin obstructions, which the final stage removes), 5 LVS shorts at the markers, no rule of the flow's deck failing on the windows that sign-off samples, 1 M2 and 3 M3 gaps under 18 nm on the whole GDS (the project's own deck), at the markers; run U: 158 real markers, 20 shorts, five of the flow's rules failing on the sampled windows and 8 gaps under 18 nm; run N: 11 real markers, 2 LVS shorts | runs/signoff_tile.rst, runs/mxu_top_revision.rst, runs/signoff_top_revised.rst |
 
 ## What is closed and what is open
 
@@ -97,39 +103,37 @@ the top's two mutant survivors (`make mutant-proofs`).
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's layout from the repaired RTL. Run U's detailed routing ends
-  with 158 real markers: 77 in the north strip at the third upper tile's
-  west edge (x 268.7 um, the drain collector's nets), 75 at the first upper
-  tile's north-west corner (x 57 to 58 um, the feeder's nets), both just
-  north of where the tiles' west margin obstructions end, 4 at the edge of
-  the top's M6 obstruction over the first upper tile and 2 at the second
-  upper tile's M6 edge (run T: 155, run N: 11). Splitting the north port
-  branch did not reduce them. LVS (20 shorts), routing and DRC fail at
-  those places. The router's stubborn-tiles iterations outgrow the
-  machine's 47 GB, so routing must end clean within the earlier ones.
-  Run U's GDS holds M2 and M3 gaps under the kit's 18 nm at both clusters
-  (x 55.4 to 57.3 um, y 264.3 to 265.5 um; x 259.8 to 268.9 um, y 271.3 to
-  274.2 um), which sign-off's run of the flow's deck did not show. The
-  project's own deck now measures those gaps on the whole GDS, in sign-off
-  and in `make check-metal-gaps`, but has not yet read a top layout: run V,
-  which was to clear the clusters with a repair round after the late pass,
-  did not finish (runs/mxu_top_revision.rst, Run V).
-- The top's hold on run U: -30.7 ps at SS (`cmd_sts_ready` into the status
-  data register through the advance term, a gate that the routed ECO keeps
-  in its flavor for the ready paths' setup), -8.3 ps at TT (a tile's drain
-  word into the drain column) and -18.7 ps at FF (the feeder's inject
-  bits). Flat timing with the tiles' netlists fails: setup -68.1 ps at SS
-  into the lower tiles' inputs (the tiles' views hold their input
-  constraints for a sharp edge, so the view-based sign-off, which passes,
-  does not see the lower tiles' long input nets) and hold -48.5 ps at SS.
-  The routed ECO's Vt rounds look cells up by the timer's names and miss
-  the 1,869 combinational cells whose names hold brackets.
-- The top's signal slew: 127 pins over 320 ps at SS, 72 of them on one
-  net of the drain collector (`u_drain/net10706`, fan-out 72 in the north
-  strip) and 41 in the register file (run T: 22, run N: 15), which the
-  routed ECO, swapping flavors only, cannot mend. Clock slew at TT is
-  118.0 ps at 35 pins (at most 60 ps) on the feeder's control registers,
-  1 ps over run N's; port skew passes.
+- The top's layout from the repaired RTL. Run W's detailed routing ends
+  with 22 real markers: 21 in one spot of the north strip (x 256.3 to
+  261.7 um, y 271.5 to 273.6 um), among the drain's lower words of the
+  second tile column and the column stages' nets in the lower row's pin
+  band, and 1 M6 short at the edge of the top's M6 obstruction over the
+  first upper tile (run U: 158, run N: 11). LVS (5 shorts), routing and
+  the own metal gap deck fail there: 1 M2 gap (17.0 nm) and 3 M3 gaps (8.0
+  and 9.0 nm) under the kit's 18 nm, at x 257.5 to 259.3 um, y 271.6 to
+  272.8 um. The router's stubborn-tiles iterations outgrow the machine's
+  47 GB, so routing must end clean within the earlier ones. Global routing
+  ends with one gcell over capacity by one track at the first upper tile's
+  first north pins.
+- The top's hold on run W: -34.3 ps at SS (`ld_data[253]` into the load
+  port's input register, whose clock stands late), -1.5 ps at TT
+  (`cmd_sts_ready` into `cmd_sts_valid`) and -26.3 ps at FF (the feeder's
+  inject bits), 1.1 ps worse at FF than run N's -25.2 ps. Flat timing with
+  the tiles' netlists fails: setup -35.0 ps at SS (the tiles' views hold
+  their input constraints for a sharp edge, so the view-based sign-off,
+  which passes, does not see the lower tiles' long input nets), hold -40.3
+  ps at SS and -26.3 ps at FF, shift hold -26.7 ps at SS and -16.0 ps at
+  FF.
+- The top's clocks: slew at TT 176.5 ps at 53 pins (at most 60 ps; run N
+  117.0 ps, run U 118.0 ps) on one leaf of the feeder's output clock that
+  spans 105 um from a buffer in the SRAM channel, and port skew 55.1 ps at
+  SS (at most 50 ps; the load port's input registers late), which run U
+  met.
+- The top's signal slew: 93 pins over 320 ps at SS, nearly all on two
+  nets of the drain collector in the lower pin band (`u_drain/net10824`,
+  fan-out 77, and `u_drain/gen_column[3].u_column/net11782`, fan-out 48;
+  run U: 127, run N: 15), which the routed ECO, swapping flavors only,
+  cannot mend.
 - Mutant survivors with their reasons: 106 in the tile, read and not proved;
   23 and 108 at the top (22 and 108 before the port and reset repair, 23
   and 109 before the status FIFO's ready select),
@@ -156,7 +160,9 @@ off ring requests while `ring_rst_n` is low, and the reset synchronizers'
 scan stages tied to their released level (RTL of commit 670f0b3, top scan
 of commit 10924a0), and the status FIFO's next state computed for both
 values of `cmd_sts_ready`, which selects last, for the port's 650 ps
-budget, with behaviour and latencies unchanged (commit 0a4abed).
+budget, with behaviour and latencies unchanged (commit 0a4abed). Commit
+7c42d14 moves `mxu_status_select` into a file of its own, with the
+synthesized netlist unchanged.
 
 Flow steps that the current layout no longer uses stay in the tree behind
 their settings: the detailed router's M7 band over the first upper tile's
@@ -164,6 +170,9 @@ west edge (`ROUTE_WEST_BAND` = 1, `flow/mxu_top/route_pre.tcl` and
 `route_post.tcl`; runs Q and R) and the tiles' later alignment
 (`CTS_TILE_LATE_PS` = 30, `flow/mxu_top/cts_post.tcl`; run R) run as at
 commit 7dd116a (runs/mxu_top_revision.rst); the current flow sets both to 0.
+The repair rounds after the late pass (`ROUTE_REPAIR_ROUNDS`,
+`flow/mxu_top/route_post.tcl`; run V) run as at commit bf8b64a; the
+current flow sets them to 0.
 
 ## Tools
 
@@ -229,6 +238,9 @@ passed its 15 steps in 22 minutes (1,346 s). At commit 00e982f with
 routed ECO stage, its whole sign-off run and the project's final checks,
 it passed its 15 steps in 19 minutes (1,133 s), and at commit 8d60dc8
 with `CI_THREADS=12` on an otherwise idle machine in 15 minutes (908 s).
+At commit 6950619 with `CI_THREADS=6` on a clean clone with an empty home,
+beside the top's global routing, it passed its 15 steps in 19 minutes
+(1,148 s).
 
 `make signoff` rebuilds both levels to GDS with their routed ECO stages (`make tile-eco top-eco`),
 runs the whole `signoff run` on the tile and then on the top, and runs the
