@@ -240,7 +240,9 @@ it passed its 15 steps in 19 minutes (1,133 s), and at commit 8d60dc8
 with `CI_THREADS=12` on an otherwise idle machine in 15 minutes (908 s).
 At commit 6950619 with `CI_THREADS=6` on a clean clone with an empty home,
 beside the top's global routing, it passed its 15 steps in 19 minutes
-(1,148 s).
+(1,148 s). At commit 2bc2c22 with `CI_THREADS=4`, beside a 14-thread
+detailed routing probe of the top, it passed its 15 steps in 28 minutes
+(1,663 s).
 
 `make signoff` rebuilds both levels to GDS with their routed ECO stages (`make tile-eco top-eco`),
 runs the whole `signoff run` on the tile and then on the top, and runs the
